@@ -1,0 +1,15 @@
+# Latchkey-FDE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+THREADS ?= 8
+
+include tools/tools.mk
+include model/model.mk
+include tests/tests.mk
+include flow/flow.mk
+
+.PHONY: all
+all: cases synth place

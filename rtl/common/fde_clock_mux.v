@@ -1,0 +1,18 @@
+// Clock mux wrapper
+
+module fde_clock_mux (
+    input  wire func_clk,
+    input  wire test_clk,
+    input  wire test_mode,
+    output wire clk_out
+);
+
+    // test_mode is static in every mode, so a plain mux cell serves.
+    sg13g2_mux2_2 u_cell (
+        .A0 (func_clk),
+        .A1 (test_clk),
+        .S  (test_mode),
+        .X  (clk_out)
+    );
+
+endmodule
