@@ -371,8 +371,9 @@ Requests on one resource
      - Each accumulator is read and rewritten once per frame and tap, and
        the write lands before the next read of that word.
    * - history
-     - The new power is written into the slot of the oldest value after the
-       window has been read.
+     - The sorting network takes the new power in place of the oldest value,
+       and the new power is written into that slot after the window has been
+       read.
    * - bin store
      - One read and one write in four cycles, in different cycles.
    * - ``ring_shift`` with ``ring_update``
