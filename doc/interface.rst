@@ -167,7 +167,8 @@ A frame is 64 words with ``fwd_valid`` high, exactly 4 cycles apart, with
 Let F be the edge at which a frame's first word is in the bank's input
 register.
 
-A word with ``fwd_start`` high and ``fwd_valid`` low is a restart. The bank
+A word with ``fwd_start`` high and ``fwd_valid`` low is a restart, and is in
+the bank's input register at e + 2 after a cadence error at edge e. The bank
 drops the frames in flight, clears its SRAMs in a 256-cycle sweep, and starts
 a new epoch with frame 0 at the next ``fwd_start``, which the top sends at
 least 264 cycles after the restart.

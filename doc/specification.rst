@@ -315,7 +315,7 @@ plan, in cycles after the first edge of frame f (A(128f)), is:
    * - last sample accepted
      - 254
    * - first word (``fwd_start``) in the bank's ``fwd`` input register
-     - F, from 210 to 250
+     - F = 210
    * - first flag in the bank's ``flag`` output register
      - F + D_flag, D_flag at most 352
    * - last flag of frame f + 1 in ``u_mask``
@@ -359,7 +359,8 @@ synchronizer of its own domain in each level. Each must be held low for at
 least 100 ns (four ``ring_clk`` periods), which covers the two-flop
 synchronizer of the other domain at either level.
 
-After ``rst_n`` rises, the core clears every SRAM in one 256-cycle sweep.
+After ``rst_n`` rises, the core clears every SRAM in one 256-cycle sweep,
+which ends before edge 264.
 Sample 0 of the first epoch is the first sample whose ``adc_valid`` is high at
 an edge at least 264 edges after the first edge at which ``rst_n`` is high.
 Samples before that are ignored.
@@ -369,7 +370,7 @@ A cadence error restarts the datapath. The cadence is kept while
 edge that breaks it (a sample one or three cycles after the last, or none
 after two) is the error edge e. At e + 1 ``cor_valid`` goes low, the error is
 counted, and the top and all four banks drop the frames in flight and clear
-their SRAMs again, as after a reset. Sample 0 of the new epoch is the first
+their SRAMs again, as after a reset, in a sweep that ends before e + 264. Sample 0 of the new epoch is the first
 sample whose ``adc_valid`` is high at an edge at least e + 264. The
 configuration is kept.
 
