@@ -1,0 +1,301 @@
+// Synthesis and overlap-add
+
+module fde_synthesis (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        restart,
+    input  wire        frame_tick,
+    output reg         reorder_read,
+    output reg  [7:0]  reorder_address,
+    input  wire [31:0] reorder_data,
+    output reg         cor_valid,
+    output reg  [11:0] cor_i,
+    output reg  [11:0] cor_q
+);
+
+    // Cycle count after A(128(f + 6)) at which read k = 0 of frame f is
+    // addressed: 1,664 - 6 x 256 - 5 pipeline stages - 1.
+    localparam [7:0] READ_START = 8'd122;
+
+    reg  [7:0]  count;
+    reg         sweeping;
+    reg  [2:0]  ticks;
+    reg         running;
+    reg  [2:0]  frame;
+    reg  [3:0]  running_delay;
+    reg         outputs_on;
+
+    reg  [31:0] sample;
+
+    reg         overlap_read;
+    reg  [7:0]  overlap_read_address;
+    reg         overlap_write;
+    reg  [7:0]  overlap_write_address;
+
+    wire [7:0]  read_index;
+    wire [10:0] stage1;
+    wire [7:0]  stage2;
+    wire [10:0] stage3;
+    wire [10:0] stage4;
+    wire [10:0] stage5;
+    wire [1:0]  tap_macro;
+    wire [1:0]  add_macro;
+    wire [1:0]  output_macro;
+    wire        add_fresh;
+    wire [15:0] tap [0:3];
+    wire [31:0] result [0:3];
+    wire [7:0]  read_word;
+    wire [7:0]  read_overlap_word;
+    wire [7:0]  write_overlap_word;
+    wire [31:0] finished;
+    wire [11:0] rounded_i;
+    wire [11:0] rounded_q;
+
+    // Follow the frame schedule. The count also addresses the sweep, which
+    // ends before the first frame tick of the epoch can come.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            count <= 8'd0;
+        else if (restart)
+            count <= 8'd0;
+        else if (frame_tick)
+            count <= 8'd1;
+        else
+            count <= count + 8'd1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweeping <= 1'b1;
+            ticks <= 3'd0;
+            running <= 1'b0;
+            frame <= 3'd0;
+            running_delay <= 4'd0;
+            outputs_on <= 1'b0;
+        end else if (restart) begin
+            sweeping <= 1'b1;
+            ticks <= 3'd0;
+            running <= 1'b0;
+            frame <= 3'd0;
+            running_delay <= 4'd0;
+            outputs_on <= 1'b0;
+        end else begin
+            if (count == 8'd255)
+                sweeping <= 1'b0;
+            if (frame_tick && ticks != 3'd7)
+                ticks <= ticks + 3'd1;
+            if (ticks == 3'd7 && count == READ_START - 8'd1)
+                running <= 1'b1;
+            if (running && read_index == 8'd255)
+                frame <= frame + 3'd1;
+            running_delay <= {running_delay[2:0], running};
+            if (running && frame == 3'd7 && read_index == 8'd4)
+                outputs_on <= 1'b1;
+        end
+    end
+
+    // Index k of the read addressed in this cycle, and of the reads that
+    // are one to five stages further on, with their frame numbers
+    assign read_index = count - READ_START;
+    assign stage1 = {frame, read_index} - 11'd1;
+    assign stage2 = read_index - 8'd2;
+    assign stage3 = {frame, read_index} - 11'd3;
+    assign stage4 = {frame, read_index} - 11'd4;
+    assign stage5 = {frame, read_index} - 11'd5;
+
+    // Read y[p] in the order p = 0, 128, 1, 129, ... from the word that the
+    // inverse stage rotated by f + 1
+    assign read_word = rotate(read_index, frame + 3'd1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reorder_read <= 1'b0;
+            reorder_address <= 8'd0;
+        end else begin
+            reorder_read <= running && !restart;
+            reorder_address <= read_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        sample <= reorder_data;
+    end
+
+    // Window taps h[p + 256t] for p = k / 2 + 128 (k mod 2)
+    fde_window_rom u_window (
+        .clk   (clk),
+        .phase ({stage2[0], stage2[7:1]}),
+        .tap0  (tap[0]),
+        .tap1  (tap[1]),
+        .tap2  (tap[2]),
+        .tap3  (tap[3])
+    );
+
+    // Multiply for each macro. Output o = 128f + p + 256t lives in macro
+    // (o >> 8) mod 4 at word o mod 256, so macro j takes tap (j - c) mod 4,
+    // where c = ((128f + p) >> 8) mod 4.
+    assign tap_macro = macro_base(stage3);
+
+    genvar macro;
+    generate
+        for (macro = 0; macro < 4; macro = macro + 1) begin : g_macro
+            reg  [15:0] term_re;
+            reg  [15:0] term_im;
+            reg  [31:0] accumulator;
+            reg  [31:0] sum;
+
+            wire [1:0]  tap_select;
+            wire [15:0] window_tap;
+            wire [31:0] overlap_data;
+
+            assign tap_select = macro[1:0] - tap_macro;
+            assign window_tap = tap[tap_select];
+
+            always @(posedge clk) begin
+                term_re <= scale(window_tap, sample[31:16]);
+                term_im <= scale(window_tap, sample[15:0]);
+            end
+
+            // Accumulate, starting afresh where the term is the first of its
+            // output (t = 3 for p = 128 to 255)
+            always @(posedge clk) begin
+                accumulator <= overlap_data;
+            end
+
+            always @(posedge clk) begin
+                if (sweeping)
+                    sum <= 32'd0;
+                else if (add_fresh && add_macro == macro[1:0] + 2'd1)
+                    sum <= {term_re, term_im};
+                else
+                    sum <= {sat_add(accumulator[31:16], term_re), sat_add(accumulator[15:0], term_im)};
+            end
+
+            assign result[macro] = sum;
+
+            fde_sram_2p u_overlap (
+                .clk     (clk),
+                .rd_en   (overlap_read),
+                .rd_addr (overlap_read_address),
+                .rd_data (overlap_data),
+                .wr_en   (overlap_write),
+                .wr_addr (overlap_write_address),
+                .wr_data (sum),
+                .wr_mask (32'hffffffff)
+            );
+        end
+    endgenerate
+
+    assign add_macro = macro_base(stage4);
+    assign add_fresh = stage4[0];
+
+    // Address the overlap macros, all at the same word
+    assign read_overlap_word = overlap_word(stage1);
+    assign write_overlap_word = overlap_word(stage4);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overlap_read <= 1'b0;
+            overlap_read_address <= 8'd0;
+            overlap_write <= 1'b0;
+            overlap_write_address <= 8'd0;
+        end else begin
+            overlap_read <= running_delay[0] && !restart;
+            overlap_read_address <= read_overlap_word;
+            overlap_write <= (running_delay[3] || sweeping) && !restart;
+            overlap_write_address <= sweeping ? count : write_overlap_word;
+        end
+    end
+
+    // Round the finished accumulator of output 128f + p into the output
+    // register, in the cycle after each read of p = 0 to 127
+    assign output_macro = macro_base(stage5);
+    assign finished = result[output_macro];
+    assign rounded_i = round12(finished[31:16]);
+    assign rounded_q = round12(finished[15:0]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cor_valid <= 1'b0;
+            cor_i <= 12'd0;
+            cor_q <= 12'd0;
+        end else if (outputs_on && !stage5[0] && !restart) begin
+            cor_valid <= 1'b1;
+            cor_i <= rounded_i;
+            cor_q <= rounded_q;
+        end else begin
+            cor_valid <= 1'b0;
+            cor_i <= 12'd0;
+            cor_q <= 12'd0;
+        end
+    end
+
+    function [7:0] overlap_word;
+        input [10:0] position;
+        begin
+            overlap_word = {position[0] ^ position[8], position[7:1]};
+        end
+    endfunction
+
+    function [1:0] macro_base;
+        input [10:0] position;
+        reg   [2:0]  half;
+        begin
+            half = position[10:8] + {2'b00, position[0]};
+            macro_base = half[2:1];
+        end
+    endfunction
+
+    function [15:0] scale;
+        input [15:0] window_tap;
+        input [15:0] value;
+        reg   [31:0] product;
+        reg   [16:0] rounded;
+        begin
+            product = $signed(window_tap) * $signed(value) + 32'sd16384;
+            rounded = product[31:15];
+            if (rounded[16] != rounded[15])
+                scale = rounded[16] ? 16'h8000 : 16'h7fff;
+            else
+                scale = rounded[15:0];
+        end
+    endfunction
+
+    function [15:0] sat_add;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [16:0] sum;
+        begin
+            sum = {a[15], a} + {b[15], b};
+            if (sum[16] != sum[15])
+                sat_add = sum[16] ? 16'h8000 : 16'h7fff;
+            else
+                sat_add = sum[15:0];
+        end
+    endfunction
+
+    function [11:0] round12;
+        input [15:0] value;
+        reg   [16:0] sum;
+        reg   [12:0] rounded;
+        begin
+            sum = {value[15], value} + 17'd8;
+            rounded = sum[16:4];
+            if (rounded[12] != rounded[11])
+                round12 = rounded[12] ? 12'h800 : 12'h7ff;
+            else
+                round12 = rounded[11:0];
+        end
+    endfunction
+
+    function [7:0] rotate;
+        input [7:0] value;
+        input [2:0] amount;
+        reg   [15:0] doubled;
+        begin
+            doubled = {value, value} << amount;
+            rotate = doubled[15:8];
+        end
+    endfunction
+
+endmodule
