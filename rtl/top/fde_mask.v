@@ -3,8 +3,8 @@
 module fde_mask #(
     // Forward start F - A(128f) and the bank latencies
     parameter TAU_F = 210,
-    parameter D_FLAG = 352,
-    parameter D_BWD = 320
+    parameter D_FLAG = 266,
+    parameter D_BWD = 276
 ) (
     input  wire       clk,
     input  wire       rst_n,

@@ -1,0 +1,162 @@
+// Bank frame schedule
+
+module fde_bank_schedule #(
+    parameter WINDOW = 32
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        word_valid,
+    input  wire        word_start,
+    input  wire        mask_valid,
+    input  wire [15:0] offset,
+    output wire [7:0]  frame_cycle,
+    output wire        epoch_clear,
+    output reg         sweep,
+    output reg  [7:0]  sweep_address,
+    output reg         frame_valid,
+    output reg  [4:0]  frame_slot,
+    output reg  [1:0]  frame_third,
+    output reg         frame_warm,
+    output reg  [15:0] frame_offset,
+    output reg  [7:0]  mask_cycle,
+    output wire        mask_accept,
+    output reg  [5:0]  mask_index,
+    output reg  [1:0]  mask_third
+);
+
+    localparam [4:0] LAST_SLOT = WINDOW - 1;
+
+    reg  [7:0]  frame_count;
+    reg  [4:0]  slot_count;
+    reg  [1:0]  third_count;
+    reg         wrapped;
+    reg         next_valid;
+    reg  [4:0]  next_slot;
+    reg  [1:0]  next_third;
+    reg         next_warm;
+    reg  [15:0] next_offset;
+
+    wire        frame_start;
+    wire        last_slot;
+    wire        first_mask;
+
+    // Decode start and restart words
+    assign frame_start = word_valid && word_start && !sweep;
+    assign epoch_clear = !word_valid && word_start;
+
+    // Count cycles from the first word of each frame
+    assign frame_cycle = frame_start ? 8'd0 : frame_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_count <= 8'd0;
+        else
+            frame_count <= frame_cycle + 8'd1;
+    end
+
+    // Clear all SRAMs after reset and restart
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep <= 1'b1;
+            sweep_address <= 8'd0;
+        end else if (epoch_clear) begin
+            sweep <= 1'b1;
+            sweep_address <= 8'd0;
+        end else if (sweep) begin
+            sweep <= (sweep_address != 8'd255);
+            sweep_address <= sweep_address + 8'd1;
+        end
+    end
+
+    // Number frames within the epoch
+    assign last_slot = (slot_count == LAST_SLOT);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_count <= 5'd0;
+            third_count <= 2'd0;
+            wrapped <= 1'b0;
+        end else if (epoch_clear) begin
+            slot_count <= 5'd0;
+            third_count <= 2'd0;
+            wrapped <= 1'b0;
+        end else if (frame_start) begin
+            slot_count <= last_slot ? 5'd0 : slot_count + 5'd1;
+            third_count <= (third_count == 2'd2) ? 2'd0 : third_count + 2'd1;
+            wrapped <= wrapped || last_slot;
+        end
+    end
+
+    // Tag the frame at its first word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_valid <= 1'b0;
+        end else if (epoch_clear) begin
+            next_valid <= 1'b0;
+        end else if (frame_start) begin
+            next_valid <= 1'b1;
+        end else if (frame_cycle == 8'd255) begin
+            next_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_start) begin
+            next_slot <= slot_count;
+            next_third <= third_count;
+            next_warm <= wrapped || last_slot;
+            next_offset <= offset;
+        end
+    end
+
+    // Hand the tag on when the frame's bins start to leave the transform
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_valid <= 1'b0;
+        end else if (epoch_clear) begin
+            frame_valid <= 1'b0;
+        end else if (frame_cycle == 8'd255) begin
+            frame_valid <= next_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_cycle == 8'd255) begin
+            frame_slot <= next_slot;
+            frame_third <= next_third;
+            frame_warm <= next_warm;
+            frame_offset <= next_offset;
+        end
+    end
+
+    // Count masks from the start of the epoch. The inverse transform runs on
+    // the registered count, which keeps the mask port out of its multiplier
+    // paths. The count is late only in the cycle of an epoch's first mask,
+    // when the transform holds nothing of the new epoch yet.
+    assign mask_accept = mask_valid && !sweep;
+    assign first_mask = mask_accept && (mask_index == 6'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            mask_cycle <= 8'd0;
+        else if (first_mask)
+            mask_cycle <= 8'd1;
+        else
+            mask_cycle <= mask_cycle + 8'd1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask_index <= 6'd0;
+            mask_third <= 2'd0;
+        end else if (epoch_clear) begin
+            mask_index <= 6'd0;
+            mask_third <= 2'd0;
+        end else if (mask_accept) begin
+            mask_index <= mask_index + 6'd1;
+            if (mask_index == 6'd63)
+                mask_third <= (mask_third == 2'd2) ? 2'd0 : mask_third + 2'd1;
+        end
+    end
+
+endmodule
