@@ -1,1 +1,136 @@
-# flow rules
+# Synthesis and layout of fde_bank and fde_top
+
+FLOW_OUT := $(BUILD)/flow
+FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
+
+.PHONY: synth floorplan place cts flow-check utilization flow-early flow-pictures FORCE
+
+synth: $(FLOW_OUT)/fde_bank/synth.v $(FLOW_OUT)/fde_top/synth.v
+floorplan: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
+place: $(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_top/3_place.odb
+cts: $(FLOW_OUT)/fde_bank/4_cts.odb $(FLOW_OUT)/fde_top/4_cts.odb
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and never on a new date alone.
+# Two make runs at once in one build folder race on the stamps.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: $(1) changed"; fi
+endef
+
+FORCE:
+
+BANK_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/bank/*.v))
+TOP_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/bank/fde_bank.v
+RTL_INCLUDES = $(wildcard rtl/bank/*.vh)
+
+fde_bank_SOURCES = $(BANK_SOURCES)
+fde_top_SOURCES = $(TOP_SOURCES)
+fde_bank_VIEWS =
+fde_top_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(FLOW_OUT)/fde_bank/fde_bank_slow.lib
+
+flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) FLOW_THREADS=$(THREADS) \
+    FLOW_SDC=constraints/$(1).func.sdc \
+    FLOW_BANK_LEF=$(FLOW_OUT)/fde_bank/fde_bank.lef FLOW_BANK_LIB=$(FLOW_OUT)/fde_bank/fde_bank_slow.lib
+
+define level_rules
+$(FLOW_OUT)/$(1)/stamps/synth: FORCE
+	$$(call content_stamp,$$@,$$($(1)_SOURCES) $(RTL_INCLUDES) constraints/$(1).func.sdc tools/synth.tcl)
+
+$(FLOW_OUT)/$(1)/synth.v: $(FLOW_OUT)/$(1)/stamps/synth
+	@echo "flow: synthesizing $(1)"
+	@mkdir -p $$(@D)
+	$$(call synth_run,$(1),$(FLOW_OUT)/$(1),$$($(1)_SOURCES))
+	@grep -E "^(cells|registers|area|worst slack)" $(FLOW_OUT)/$(1)/synth_results.rpt
+
+$(FLOW_OUT)/$(1)/stamps/floorplan: FORCE $(FLOW_OUT)/$(1)/synth.v $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/synth.v $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl constraints/$(1).func.sdc)
+
+$(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/stamps/floorplan
+	@echo "flow: floorplan of $(1)"
+	@mkdir -p $(FLOW_OUT)/$(1)/logs $(FLOW_OUT)/$(1)/reports
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/floorplan.tcl,$(FLOW_OUT)/$(1)/logs/2_floorplan.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/2_floorplan.log | tail -4
+
+$(FLOW_OUT)/$(1)/stamps/place: FORCE $(FLOW_OUT)/$(1)/2_floorplan.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/2_floorplan.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc)
+
+$(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/stamps/place
+	@echo "flow: placement of $(1)"
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/place.tcl,$(FLOW_OUT)/$(1)/logs/3_place.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/3_place.log | tail -4
+
+$(FLOW_OUT)/$(1)/stamps/cts: FORCE $(FLOW_OUT)/$(1)/3_place.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/3_place.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc)
+
+$(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/stamps/cts
+	@echo "flow: clock trees of $(1)"
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/cts.tcl,$(FLOW_OUT)/$(1)/logs/4_cts.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/4_cts.log | tail -3
+endef
+
+$(eval $(call level_rules,fde_bank))
+$(eval $(call level_rules,fde_top))
+
+# Bank views for the top
+# The timing view is written without the driving cells, which would count the
+# slow library's buffer into every arc.
+$(FLOW_OUT)/fde_bank/views.sdc: constraints/fde_bank.func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(FLOW_OUT)/fde_bank/stamps/views: FORCE $(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_bank/views.sdc
+	$(call content_stamp,$@,$(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_bank/views.sdc flow/lib/abstract.tcl flow/lib/common.tcl)
+
+BANK_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(foreach corner,slow typ fast,$(FLOW_OUT)/fde_bank/fde_bank_$(corner).lib)
+
+$(BANK_VIEWS) &: $(FLOW_OUT)/fde_bank/stamps/views
+	@echo "flow: views of fde_bank"
+	@for corner in slow typ fast; do \
+	    $(call flow_env,fde_bank) FLOW_SDC=$(FLOW_OUT)/fde_bank/views.sdc FLOW_CORNER=$$corner \
+	    $(call pnr_run,flow/lib/abstract.tcl,$(FLOW_OUT)/fde_bank/logs/views_$$corner.log) || exit 1; \
+	done
+
+# Views the checks and pictures read
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+fde_bank_LEFS = $(FLOW_LEFS)
+fde_top_LEFS = $(FLOW_LEFS) $(FLOW_OUT)/fde_bank/fde_bank.lef
+
+# Floorplan and scan check of each placed level
+flow-check: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
+	@for level in fde_bank fde_top; do \
+	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
+	    CHECK_LEVEL=$$level CHECK_DEF=$(FLOW_OUT)/$$level/3_place.def CHECK_SETUP=flow/$$level/setup.tcl CHECK_LEFS="$$lefs" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check:" ; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+$(FLOW_OUT)/%/3_place.def: $(FLOW_OUT)/%/3_place.odb ;
+
+# Utilization of each floorplan over its placeable area, which the outline
+# derivation sets to 62% of the synthesized cells with their scan flops
+utilization: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
+	@for level in fde_bank fde_top; do \
+	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
+	    UTIL_DEF=$(FLOW_OUT)/$$level/2_floorplan.def UTIL_TARGET=62.0 UTIL_TOLERANCE=1.5 UTIL_LEFS="$$lefs" \
+	    openroad -exit -no_init scripts/utilization.tcl 2>&1 | grep "^utilization:" ; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# Constraints and taps of the placed levels, bank first
+flow-early: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
+	signoff run signoff/fde_bank.toml --early $(FLOW_OUT)/fde_bank/3_place.def --out $(FLOW_OUT)/signoff/fde_bank.early
+	signoff run signoff/fde_top.toml --early $(FLOW_OUT)/fde_top/3_place.def --out $(FLOW_OUT)/signoff/fde_top.early
+
+# Placed layout pictures, named after the run that made them
+RUN ?= place
+flow-pictures: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
+	@for level in fde_bank fde_top; do \
+	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
+	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/$$level/3_place.def PICTURE_PNG=runs/$(RUN)-$$level.png \
+	    PICTURE_RESOLUTION=$$(test $$level = fde_bank && echo 2.0 || echo 3.0) PICTURE_LEFS="$$lefs" \
+	    openroad -exit -no_init flow/lib/picture.tcl 2>&1 | grep "^picture:" ; \
+	done

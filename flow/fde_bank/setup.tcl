@@ -1,0 +1,29 @@
+# fde_bank settings
+
+# Floorplan
+# The outline is derived in the floorplan document. The width is a multiple
+# of the 0.48 um column and the height of the 3.78 um row, so the mirrored
+# copies keep their pins on the top's tracks.
+set ::die_width 1769.28
+set ::die_height 990.36
+set ::core_margin_x 4.80
+set ::core_margin_y 3.78
+set ::macro_halo 8.0
+set ::utilization_target 62.0
+set ::pin_corner_reach 150.0
+
+# Placement
+set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_sdf*}
+set ::place_density 0.70
+set ::place_padding 0
+set ::place_repair_timing 1
+set ::scan_chains 2
+set ::scan_blocks {}
+
+# Clock tree
+# Hold into the SRAMs needs margin at the fast corner.
+set ::hold_margin 0.1
+
+# Routing
+set ::min_layer Metal2
+set ::max_layer Metal5

@@ -1,0 +1,32 @@
+# fde_top settings
+
+# Floorplan
+# The outline is derived in the floorplan document. The die is 1.4 times as
+# wide as it is high, and the bank rows meet the die edges with only the core
+# margin between.
+set ::die_width 3588.00
+set ::die_height 2562.84
+set ::core_margin_x 4.80
+set ::core_margin_y 3.78
+set ::bank_channel 39.84
+set ::bank_halo 10.0
+set ::macro_halo 8.0
+set ::crossbar_width 302.4
+set ::utilization_target 62.0
+
+# Placement
+set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_sdf*}
+set ::place_density 0.70
+set ::place_padding 0
+set ::place_repair_timing 1
+set ::scan_chains 8
+set ::scan_blocks {{u_bank0 0} {u_bank0 1} {u_bank1 0} {u_bank1 1} {u_bank2 0} {u_bank2 1} {u_bank3 0} {u_bank3 1}}
+
+# Clock tree
+# Hold into the SRAMs needs margin at the fast corner.
+set ::hold_margin 0.1
+
+# Routing
+# TopMetal2 carries power only.
+set ::min_layer Metal2
+set ::max_layer TopMetal1

@@ -1,0 +1,346 @@
+# Scan flops and chains
+
+set ::scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+proc scan_port_net {name} {
+    set block [ord::get_db_block]
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $term connect $net
+    }
+    return $net
+}
+
+# Replace every flop by its scan twin, with the enable on scan_en
+proc scan_swap {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [scan_port_net scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $::scan_twins $plain]} {
+            continue
+        }
+        set master [$db findMaster [dict get $::scan_twins $plain]]
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$iterm isSpecial]} {
+                lappend nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set twin [odb::dbInst_create $block $master $name]
+        foreach {pin net} $nets {
+            [$twin findITerm $pin] connect $net
+        }
+        [$twin findITerm SCE] connect $enable
+        incr count
+    }
+    flow_step "scan: $count flops swapped"
+    return $count
+}
+
+proc scan_is_flop {inst} {
+    string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follow a clock net back through buffers, gates and muxes to its port
+proc scan_clock_root {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver [scan_driver $net]
+        if {$driver eq "NULL"} {
+            error "scan: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            *slgcp* - *lgcp* { set pin CLK }
+            *mux2* { set pin A0 }
+            *buf* - *inv* - *dlygate* { set pin A }
+            default { error "scan: clock of [$net getName] passes $master" }
+        }
+        set net [[$inst findITerm $pin] getNet]
+    }
+    error "scan: clock net [$net getName] is too deep"
+}
+
+proc scan_q_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The flop that alone reads this flop's Q at its D pin, in the same domain
+proc scan_follower {inst domains} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] ne "D" || ![scan_is_flop $next]} {
+        return ""
+    }
+    set name [$next getName]
+    if {![dict exists $domains $name] || [dict get $domains $name] ne [dict get $domains [$inst getName]]} {
+        return ""
+    }
+    return $next
+}
+
+# Groups of flops that shift into each other, so a synchronizer stays whole
+proc scan_groups {flops domains} {
+    set follower {}
+    set led {}
+    foreach inst $flops {
+        set next [scan_follower $inst $domains]
+        if {$next ne ""} {
+            dict set follower [$inst getName] $next
+            dict set led [$next getName] 1
+        }
+    }
+    set groups {}
+    set seen {}
+    foreach pass {heads rest} {
+        foreach inst $flops {
+            set name [$inst getName]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            if {$pass eq "heads" && [dict exists $led $name]} {
+                continue
+            }
+            set group {}
+            while {$inst ne "" && ![dict exists $seen [$inst getName]]} {
+                dict set seen [$inst getName] 1
+                lappend group $inst
+                set inst [expr {[dict exists $follower [$inst getName]] ? [dict get $follower [$inst getName]] : ""}]
+            }
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+# Serpentine order through bands 30 um high
+proc scan_order {groups} {
+    set band [flow_um 30]
+    set keyed {}
+    foreach group $groups {
+        lassign [[lindex $group 0] getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $group]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Cut ordered groups into count parts of nearly equal length
+proc scan_split {groups count} {
+    set total 0
+    foreach group $groups {
+        incr total [llength $group]
+    }
+    set parts {}
+    set part {}
+    set done 0
+    set index 1
+    foreach group $groups {
+        lappend part {*}$group
+        incr done [llength $group]
+        if {$index < $count && $done >= $total * $index / double($count)} {
+            lappend parts $part
+            set part {}
+            incr index
+        }
+    }
+    lappend parts $part
+    while {[llength $parts] < $count} {
+        lappend parts {}
+    }
+    return $parts
+}
+
+# Lockup latch, transparent while the launching clock is low
+proc scan_lockup {name clock_net location} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_reset_b]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect $clock_net
+    foreach inst [list $latch $tie] {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+    }
+    return $latch
+}
+
+# Stitch one chain: links are {kind object}, kind flop, latch or pin
+proc scan_stitch_chain {index links} {
+    set block [ord::get_db_block]
+    set source [scan_port_net scan_in\[$index\]]
+    foreach {kind object} $links {
+        switch $kind {
+            flop {
+                [$object findITerm SCD] connect $source
+                set source [scan_q_net $object]
+            }
+            latch {
+                [$object findITerm D] connect $source
+                set source [scan_q_net $object]
+            }
+            pin {
+                lassign $object inst pin_in pin_out
+                [$inst findITerm $pin_in] connect $source
+                set source [[$inst findITerm $pin_out] getNet]
+                if {$source eq "NULL"} {
+                    set source [odb::dbNet_create $block "[$inst getName]_$pin_out"]
+                    [$inst findITerm $pin_out] connect $source
+                }
+            }
+        }
+    }
+
+    # Take the chain output off its tie and onto the last link
+    set term [$block findBTerm scan_out\[$index\]]
+    set old [$term getNet]
+    if {$old ne "NULL"} {
+        $term disconnect
+        scan_remove_unread_tie $old
+    }
+    # A last flop that already drives a port reaches scan_out through a buffer
+    if {[llength [$source getBTerms]] > 0} {
+        set db [ord::get_db]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_out_buffer_$index]
+        set output [odb::dbNet_create $block scan_out_buffer_${index}_x]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $output
+        set driver [scan_driver $source]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set source $output
+    }
+    $term connect $source
+}
+
+proc scan_remove_unread_tie {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set inst [$driver getInst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+# Stitch count chains in the order clk flops, lockup latch, ring_clk flops.
+# At the top, blocks gives {instance port} for each chain, and the chain
+# passes through that block between the two parts.
+proc scan_stitch {count {blocks {}}} {
+    set block [ord::get_db_block]
+    set flops {}
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {[scan_is_flop $inst]} {
+            lappend flops $inst
+            dict set domains [$inst getName] [scan_clock_root [[$inst findITerm CLK] getNet]]
+        }
+    }
+    set by_domain {clk {} ring_clk {}}
+    foreach inst $flops {
+        set domain [dict get $domains [$inst getName]]
+        if {![dict exists $by_domain $domain]} {
+            error "scan: [$inst getName] is clocked from $domain"
+        }
+        dict lappend by_domain $domain $inst
+    }
+    set core_parts [scan_split [scan_order [scan_groups [dict get $by_domain clk] $domains]] $count]
+    set ring_parts [scan_split [scan_order [scan_groups [dict get $by_domain ring_clk] $domains]] $count]
+
+    set lengths {}
+    for {set index 0} {$index < $count} {incr index} {
+        set links {}
+        foreach inst [lindex $core_parts $index] {
+            lappend links flop $inst
+        }
+        set launch_clock ""
+        set location {0 0}
+        if {[llength $links]} {
+            set last [lindex $links end]
+            set launch_clock [[$last findITerm CLK] getNet]
+            set location [$last getLocation]
+        }
+        if {[llength $blocks]} {
+            lassign [lindex $blocks $index] name port
+            set inst [$block findInst $name]
+            lappend links pin [list $inst scan_in\[$port\] scan_out\[$port\]]
+            set launch_clock [[$inst findITerm ring_clk] getNet]
+            set location [$inst getLocation]
+        }
+        set ring_part [lindex $ring_parts $index]
+        if {[llength $ring_part] && $launch_clock ne "" && [scan_clock_root $launch_clock] ne "ring_clk"} {
+            lappend links latch [scan_lockup scan_lockup_$index $launch_clock $location]
+        }
+        foreach inst $ring_part {
+            lappend links flop $inst
+        }
+        scan_stitch_chain $index $links
+        lappend lengths [expr {[llength [lindex $core_parts $index]] + [llength $ring_part]}]
+    }
+    flow_step "scan: $count chains of [join $lengths { }] flops"
+}

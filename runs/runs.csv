@@ -1,0 +1,12 @@
+run,level,stage,rtl,cells,flops,cell_area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+synth-1,fde_bank,synthesis,first full size,45418,6489,673206,,-5.242,,,,,WINDOW 32; median network timed in one cycle
+synth-1,fde_top,synthesis,first full size,41005,3206,520607,,-1.016,,,,,bank as black box
+synth-1,total,synthesis,first full size,222677,29162,3213431,,,,,,,four banks and the top
+place-1,fde_bank,place,earlier,,,,,-2.339,-163.017,-0.544,,0,superseded by place-2
+place-1,fde_top,floorplan,earlier,,,,,,,,,,failed: overlap SRAM names
+place-2,fde_bank,place,21e42b6f637b,51443,6419,808580,65.6,-1.951,-100.852,-0.590,0.0997,0,ideal clocks
+place-2,fde_top,place,21e42b6f637b,47105,3206,614664,67.2,0.145,0.000,-0.669,0.0985,0,ideal clocks
+place-2,total,place,21e42b6f637b,252877,28882,3848984,,,,,,,four banks and the top
+mcp-1,fde_bank,place,21e42b6f637b,46857,6419,764155,62.0,0.007,0.000,-0.504,0.0996,0,experiment: median multicycle in a copy of the SDC
+cts-1,fde_bank,clock tree,21e42b6f637b,,6419,,,-1.965,-111.070,0.103,,0,propagated clocks; median multicycle not constrained
+cts-1,fde_top,clock tree,21e42b6f637b,,3206,,,0.242,0.000,0.100,,0,propagated clocks

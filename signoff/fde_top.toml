@@ -1,0 +1,59 @@
+# fde_top: implementation settings
+include = "signoff/fde_top.limits.toml"
+
+[files]
+synth = "build/flow/fde_top/synth.v"
+def = "build/flow/fde_top/6_final.def"
+gds = "build/flow/fde_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "fde_bank"
+lef = "build/flow/fde_bank/fde_bank.lef"
+gds = "build/flow/fde_bank/6_final.gds"
+lib = { slow = "build/flow/fde_bank/fde_bank_slow.lib", typical = "build/flow/fde_bank/fde_bank_typ.lib", fast = "build/flow/fde_bank/fde_bank_fast.lib" }
+
+# Chain ports carry no data in functional use and take the budgets of their
+# first and last links.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the resets are held steady from their ports while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
