@@ -183,8 +183,11 @@ the first bin of a frame is in the output register at F + D_flag.
 The top sends one mask for each stored bin, in the same order, with
 ``mask_valid`` high exactly 4 cycles apart. The first mask of a frame is in
 the bank's input register at M, and M - F lies between D_flag + 520 and
-1,020 (see :doc:`specification`, section Latency). The bank counts masks from
-the start of an epoch, so mask number 64f + i applies to bin i of frame f.
+1,020 (see :doc:`specification`, section Latency). In this design M - F is
+910. The bank counts masks from
+the start of an epoch, so mask number 64f + i applies to bin i of frame f. A
+mask that reaches the bank together with a restart word belongs to the old
+epoch and is ignored.
 
 Inverse words
 ~~~~~~~~~~~~~
@@ -202,10 +205,10 @@ M + D_bwd.
      - Value
    * - D_flag
      - at most 352
-     - given with the bank's RTL
+     - 266
    * - D_bwd
      - at most 320
-     - given with the bank's RTL
+     - 276
 
 
 Ring
@@ -281,8 +284,9 @@ staging registers and sent when the first is acknowledged. The latest update
 always takes effect, and no transfer carries a mixture of two updates.
 
 The core uses its configuration from the start of a frame. The mask enable is
-taken by ``u_mask`` when it sends the first mask of a frame, and a bank's
-offset is taken by ``u_detect`` for the first bin of a frame. A transfer
+taken by ``u_mask`` when it sends the first mask of a frame. A bank's offset
+is the one held at edge F of a frame, and applies to all 64 bins of that
+frame. A transfer
 completes within 4 ``ring_clk`` periods plus 4 ``clk`` periods of the update
 edge.
 
@@ -348,7 +352,8 @@ No port takes a transfer while the logic behind it is in reset. Samples are
 taken from edge 264 after ``rst_n`` rises (see :doc:`specification`). The ring
 acts on the registered controls from the third ``ring_clk`` edge after
 ``ring_rst_n`` rises, so a shift registered at the second edge acts at the
-third.
+third. The input registers of ``ring_shift``, ``ring_update`` and ``ring_in``
+have no reset for this reason.
 
 
 Requests on one resource

@@ -202,7 +202,8 @@ unsigned 16-bit value
    frac = (e >= 10) ? m >> (e - 10) : m << (10 - e)
    L    = 1024 e + frac
 
-and L = 0 for P = 0. One unit of e is 3.01 dB.
+and L = 0 for P = 0. One unit of e is 3.01 dB. L is at most 32,767, so it is
+carried on 15 bits.
 
 History, median and detection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,18 +216,19 @@ before it. After the clearing sweep every slot holds 0.
 The median M is the value of rank N/2 - 1 (counting from 0) of the window
 sorted in ascending order, the lower median. The sorting network always has
 32 inputs. For N below 32 the spare inputs carry (32 - N)/2 copies of 0 and
-(32 - N)/2 copies of 65535, which leaves the lower median in place and gives
+(32 - N)/2 copies of 32767, which leaves the lower median in place and gives
 every N the same pipeline depth.
 
 The flag of bin (q, f) is
 
 .. code-block:: text
 
-   flag = (f >= N - 1) and (L > M + offset)
+   flag = (f >= N + 6) and (L > M + offset)
 
 where the comparison is taken on 17 bits and ``offset`` is the bank's
-threshold register. No flag is raised in the first N - 1 frames of an epoch,
-while the window still holds the zeros of the sweep.
+threshold register. Frames 0 to 6 analyse samples from before sample 0, which
+are zeros, so their powers are low. No flag is raised until the window holds
+only frames 7 and later, which is from frame N + 6 of an epoch on.
 
 Mask
 ~~~~
@@ -317,21 +319,29 @@ plan, in cycles after the first edge of frame f (A(128f)), is:
    * - first word (``fwd_start``) in the bank's ``fwd`` input register
      - F = 210
    * - first flag in the bank's ``flag`` output register
-     - F + D_flag, D_flag at most 352
+     - F + D_flag = 476
    * - last flag of frame f + 1 in ``u_mask``
-     - at most F + D_flag + 510
+     - F + D_flag + 510 = 986
    * - first mask in the bank's ``mask`` input register
-     - M, from F + D_flag + 520 to F + 1,020
+     - M = F + D_flag + 520 + 4s = 1,120
    * - first inverse word (``bwd_start``) in the bank's ``bwd`` output register
-     - M + D_bwd, D_bwd at most 320
+     - M + D_bwd = 1,396
+   * - first write of the inverse reorder SRAM
+     - M + D_bwd + 9 = 1,405
    * - first synthesis read of the inverse reorder SRAM
-     - from 128 to 255 cycles after its first write of the frame
+     - 1,660
    * - output register loads output 128f + p, p = 0 to 127
      - 1,664 + 2p
 
-The upper bound on M keeps the bin store's three frames sufficient. The
-window on the synthesis read lets one SRAM hold the frame while it is
-rewritten in place. The shares of the latency are
+The bank's latencies are D_flag = 266 and D_bwd = 276 cycles. Three rules
+bind the schedule. The masks of frame f can leave only after the last flag of
+frame f + 1, so ``u_mask`` keeps s flag slots beyond four frames to delay
+them (s = 31). M must be at most F + 1,020, or frame f + 3 overwrites a bin
+in ``u_binstore`` before its mask returns. The first synthesis read must come
+128 to 255 cycles after the first write of the frame, so that one SRAM can
+hold the frame while it is rewritten in place. Together these require
+F + D_flag + D_bwd + 4s to lie between 876 and 1,003. The shares of the
+latency are
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +355,6 @@ rewritten in place. The shares of the latency are
      - 1,664
    * - total
      - 3,456
-
-The bank's own latencies D_flag and D_bwd are fixed by its pipeline and given
-in :doc:`interface`.
 
 
 Resets and restarts
@@ -406,7 +413,8 @@ and every output goes into a register.
      - 1,024 overlap-add accumulators
    * - ``u_bank<r>.u_history.u_ram0..3``
      - 2P
-     - 8 log powers of each of the 64 subbands per macro
+     - 8 log powers of each of the 64 subbands per macro, slot v of subband q
+       in macro v / 8, word 4q + (v mod 8) / 2, bits 15:0 for even v
    * - ``u_bank<r>.u_binstore.u_ram``
      - 1P
      - the bins of three frames, frame f at word (f mod 3) x 64 + q

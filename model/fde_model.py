@@ -233,9 +233,18 @@ def median32(windows):
     return sort_network(pad_window(windows))[..., NETWORK_INPUTS // 2 - 1]
 
 
+# Frames 0 to 6 analyse samples from before sample 0, so the first flag may
+# come only when the window holds frames 7 and later.
+FIRST_FULL_FRAME = 7
+
+
+def first_flag_frame(window):
+    return window + FIRST_FULL_FRAME - 1
+
+
 def detect(power, median, frame, window, offset):
     offset = np.asarray(offset, dtype=np.int64).reshape(-1, 1)
-    if frame < window - 1:
+    if frame < first_flag_frame(window):
         return np.zeros(power.shape, dtype=np.int64)
     return (power > median + offset).astype(np.int64)
 

@@ -216,17 +216,18 @@ def no_early_flags():
     lines = []
     ok = True
     for window in fm.WINDOWS:
-        frames = window + 4
+        first_frame = fm.first_flag_frame(window)
+        frames = first_frame + 5
         count = fm.HOP * frames
         signal = fm.noise(count, NOISE_RMS, 40 + window)
-        signal = signal + fm.pulsed_tone(count, 90.0, 1500.0, 2, window - 3, 2)
-        signal = signal + fm.pulsed_tone(count, 150.0, 1500.0, 8, 100, window - 5)
+        signal = signal + fm.pulsed_tone(count, 90.0, 1500.0, 2, first_frame - 4, 2)
+        signal = signal + fm.pulsed_tone(count, 150.0, 1500.0, 8, 100, first_frame - 4)
         adc_i, adc_q = fm.to_adc(signal)
         epoch = fm.run_epoch(adc_i, adc_q, window=window, trace=True)
-        early = int(epoch.flag_counts[:window - 1].sum())
-        first = int(epoch.traces["flags"][window - 1, 149:152].sum())
+        early = int(epoch.flag_counts[:first_frame].sum())
+        first = int(epoch.traces["flags"][first_frame, 149:152].sum())
         ok = ok and early == 0 and first > 0
-        lines.append("N=%d %d early, %d at subband 150 in frame N-1" % (window, early, first))
+        lines.append("N=%d %d early, %d at subband 150 in frame N+6" % (window, early, first))
     return ok, ", ".join(lines)
 
 

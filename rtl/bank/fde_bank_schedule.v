@@ -26,10 +26,14 @@ module fde_bank_schedule #(
 
     localparam [4:0] LAST_SLOT = WINDOW - 1;
 
+    // Frames 0 to 6 analyse samples from before sample 0, so flags wait
+    // until the window holds only frames 7 and later.
+    localparam [5:0] FIRST_FLAG_FRAME = WINDOW + 6;
+
     reg  [7:0]  frame_count;
     reg  [4:0]  slot_count;
     reg  [1:0]  third_count;
-    reg         wrapped;
+    reg  [5:0]  warm_count;
     reg         next_valid;
     reg  [4:0]  next_slot;
     reg  [1:0]  next_third;
@@ -75,15 +79,16 @@ module fde_bank_schedule #(
         if (!rst_n) begin
             slot_count <= 5'd0;
             third_count <= 2'd0;
-            wrapped <= 1'b0;
+            warm_count <= 6'd0;
         end else if (epoch_clear) begin
             slot_count <= 5'd0;
             third_count <= 2'd0;
-            wrapped <= 1'b0;
+            warm_count <= 6'd0;
         end else if (frame_start) begin
             slot_count <= last_slot ? 5'd0 : slot_count + 5'd1;
             third_count <= (third_count == 2'd2) ? 2'd0 : third_count + 2'd1;
-            wrapped <= wrapped || last_slot;
+            if (warm_count != FIRST_FLAG_FRAME)
+                warm_count <= warm_count + 6'd1;
         end
     end
 
@@ -104,7 +109,7 @@ module fde_bank_schedule #(
         if (frame_start) begin
             next_slot <= slot_count;
             next_third <= third_count;
-            next_warm <= wrapped || last_slot;
+            next_warm <= (warm_count == FIRST_FLAG_FRAME);
             next_offset <= offset;
         end
     end

@@ -44,6 +44,7 @@ module fde_synthesis (
     wire        add_fresh;
     wire [15:0] tap [0:3];
     wire [31:0] result [0:3];
+    wire [31:0] overlap_data [0:3];
     wire [7:0]  read_word;
     wire [7:0]  read_overlap_word;
     wire [7:0]  write_overlap_word;
@@ -146,7 +147,6 @@ module fde_synthesis (
 
             wire [1:0]  tap_select;
             wire [15:0] window_tap;
-            wire [31:0] overlap_data;
 
             assign tap_select = macro[1:0] - tap_macro;
             assign window_tap = tap[tap_select];
@@ -159,7 +159,7 @@ module fde_synthesis (
             // Accumulate, starting afresh where the term is the first of its
             // output (t = 3 for p = 128 to 255)
             always @(posedge clk) begin
-                accumulator <= overlap_data;
+                accumulator <= overlap_data[macro];
             end
 
             always @(posedge clk) begin
@@ -172,19 +172,53 @@ module fde_synthesis (
             end
 
             assign result[macro] = sum;
-
-            fde_sram_2p u_overlap (
-                .clk     (clk),
-                .rd_en   (overlap_read),
-                .rd_addr (overlap_read_address),
-                .rd_data (overlap_data),
-                .wr_en   (overlap_write),
-                .wr_addr (overlap_write_address),
-                .wr_data (sum),
-                .wr_mask (32'hffffffff)
-            );
         end
     endgenerate
+
+    // Overlap-add SRAMs
+    fde_sram_2p u_overlap0 (
+        .clk     (clk),
+        .rd_en   (overlap_read),
+        .rd_addr (overlap_read_address),
+        .rd_data (overlap_data[0]),
+        .wr_en   (overlap_write),
+        .wr_addr (overlap_write_address),
+        .wr_data (result[0]),
+        .wr_mask (32'hffffffff)
+    );
+
+    fde_sram_2p u_overlap1 (
+        .clk     (clk),
+        .rd_en   (overlap_read),
+        .rd_addr (overlap_read_address),
+        .rd_data (overlap_data[1]),
+        .wr_en   (overlap_write),
+        .wr_addr (overlap_write_address),
+        .wr_data (result[1]),
+        .wr_mask (32'hffffffff)
+    );
+
+    fde_sram_2p u_overlap2 (
+        .clk     (clk),
+        .rd_en   (overlap_read),
+        .rd_addr (overlap_read_address),
+        .rd_data (overlap_data[2]),
+        .wr_en   (overlap_write),
+        .wr_addr (overlap_write_address),
+        .wr_data (result[2]),
+        .wr_mask (32'hffffffff)
+    );
+
+    fde_sram_2p u_overlap3 (
+        .clk     (clk),
+        .rd_en   (overlap_read),
+        .rd_addr (overlap_read_address),
+        .rd_data (overlap_data[3]),
+        .wr_en   (overlap_write),
+        .wr_addr (overlap_write_address),
+        .wr_data (result[3]),
+        .wr_mask (32'hffffffff)
+    );
 
     assign add_macro = macro_base(stage4);
     assign add_fresh = stage4[0];

@@ -73,7 +73,7 @@ if cmp -s rtl/top/fde_top_ring.v "$build/ring_no_clear.v"; then
 fi
 sed "s#rtl/top/fde_top_ring.v#$build/ring_no_clear.v#" "$build/ring_files.f" > "$build/ring_mutant.f"
 
-# run_bench(name, expected, files, bench, poppy options...)
+# run_bench(name, expected, files, bench, simulator options...)
 run_bench() {
     local name=$1
     local expected=$2
@@ -82,7 +82,7 @@ run_bench() {
     shift 4
     local log=$build/$name.log
     echo "top_back: running $name"
-    poppy sim --threads 2 -f "$files" --top tb "$@" > "$log" 2>&1
+    tools/simulate.sh --files "$files" --top tb "$@" > "$log" 2>&1
     local status=$?
     local verdict=fail
     if [ $status -eq 0 ] && grep -q "^PASS $bench" "$log"; then
@@ -100,19 +100,19 @@ run_bench() {
 }
 
 run_bench bank_limits pass "$build/files.f" tb_top_back --seed 1 +trace="$build/trace" +frames="$frames"
-run_bench short_loop pass "$build/files.f" tb_top_back --seed 2 -G D_FLAG=300 -G D_BWD=280 +trace="$build/trace" +frames="$frames"
-run_bench late_forward pass "$build/files.f" tb_top_back --seed 3 -G TAU_F=250 +trace="$build/trace" +frames="$frames"
-run_bench random_start pass "$build/files.f" tb_top_back --seed 4 --two-state=random:4 --two-state-scope tb +trace="$build/trace" +frames="$frames"
+run_bench short_loop pass "$build/files.f" tb_top_back --seed 2 --param D_FLAG=300 --param D_BWD=280 +trace="$build/trace" +frames="$frames"
+run_bench late_forward pass "$build/files.f" tb_top_back --seed 3 --param TAU_F=250 +trace="$build/trace" +frames="$frames"
+run_bench random_start pass "$build/files.f" tb_top_back --seed 4 --random-start 4 +trace="$build/trace" +frames="$frames"
 run_bench restart_ctrl pass "$build/files.f" tb_top_back --seed 5 +restart_at=4601 +ctrl_at=1500 +ctrl_back_at=400 +trace="$build/trace" +frames="$frames"
 run_bench core_reset pass "$build/files.f" tb_top_back --seed 6 +reset_at=3700 +poke_after_reset +trace="$build/trace" +frames="$frames"
 run_bench ring_reset pass "$build/files.f" tb_top_back --seed 7 +ring_reset_at=3000 +ctrl_at=1500 +trace="$build/trace" +frames="$frames"
 run_bench both_resets pass "$build/files.f" tb_top_back --seed 8 +reset_at=4403 +ring_reset_at=4403 +poke_after_reset +trace="$build/trace" +frames="$frames"
-run_bench random_reset pass "$build/files.f" tb_top_back --seed 9 --two-state=random:9 --two-state-scope tb +reset_at=5111 +trace="$build/trace" +frames="$frames"
+run_bench random_reset pass "$build/files.f" tb_top_back --seed 9 --random-start 9 +reset_at=5111 +trace="$build/trace" +frames="$frames"
 run_bench corrupted_trace fail "$build/files.f" tb_top_back --seed 1 +trace="$build/trace_bad" +frames="$frames"
-run_bench wrong_bank_latency fail "$build/files.f" tb_top_back --seed 1 -G BANK_D_BWD=180 +trace="$build/trace" +frames="$frames"
+run_bench wrong_bank_latency fail "$build/files.f" tb_top_back --seed 1 --param BANK_D_BWD=180 +trace="$build/trace" +frames="$frames"
 run_bench ring_phase_1 pass "$build/ring_files.f" tb_ring --seed 1
 run_bench ring_phase_2 pass "$build/ring_files.f" tb_ring --seed 2
-run_bench ring_random_start pass "$build/ring_files.f" tb_ring --seed 3 --two-state=random:3 --two-state-scope tb
+run_bench ring_random_start pass "$build/ring_files.f" tb_ring --seed 3 --random-start 3
 run_bench ring_without_clear fail "$build/ring_mutant.f" tb_ring --seed 1
 
 echo "top_back: $passed passed, $failed failed"

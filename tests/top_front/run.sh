@@ -72,7 +72,7 @@ python3 model/fde_model.py trace --frames 16 --seed 6 --window 8 --noise 300 --t
     exit 1
 }
 
-# run_bench(name, expected, trace, poppy options...)
+# run_bench(name, expected, trace, simulator options...)
 run_bench() {
     local name=$1
     local expected=$2
@@ -80,7 +80,7 @@ run_bench() {
     shift 3
     local log=$build/$name.log
     echo "top_front: running $name"
-    poppy sim --threads 2 "$@" +trace="$trace" > "$log" 2>&1
+    tools/simulate.sh "$@" +trace="$trace" > "$log" 2>&1
     local status=$?
     local verdict=fail
     if [ $status -eq 0 ] && grep -q "^PASS tb_top_" "$log"; then
@@ -96,15 +96,15 @@ run_bench() {
     fi
 }
 
-front=(-f "$build/files.f" --top tb +frames="$frames")
-wiring=(-f "$build/wiring.f" --top tb +frames=16 +d_flag=352 +d_bwd=320)
+front=(--files "$build/files.f" --top tb +frames="$frames")
+wiring=(--files "$build/wiring.f" --top tb +frames=16 +d_flag=266 +d_bwd=276)
 
 run_bench four_state pass "$build/trace" "${front[@]}" --seed 1
-run_bench random_start_11 pass "$build/trace" "${front[@]}" --seed 11 --two-state=random:11 --two-state-scope tb
-run_bench random_start_12 pass "$build/trace" "${front[@]}" --seed 12 --two-state=random:12 --two-state-scope tb
+run_bench random_start_11 pass "$build/trace" "${front[@]}" --seed 11 --random-start 11
+run_bench random_start_12 pass "$build/trace" "${front[@]}" --seed 12 --random-start 12
 run_bench corrupted_trace fail "$build/trace_bad" "${front[@]}" --seed 1
 run_bench top_wiring pass "$build/trace_wiring" "${wiring[@]}" --seed 2
-run_bench top_wiring_random_start pass "$build/trace_wiring" "${wiring[@]}" --seed 3 --two-state=random:3 --two-state-scope tb
+run_bench top_wiring_random_start pass "$build/trace_wiring" "${wiring[@]}" --seed 3 --random-start 3
 
 echo "top_front: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by
+reviewers who had only the requirements and the plan and worked concrete
+cases through it. The tables below keep every fault that they showed, with the
+fix that was taken and the test or run that covers it. Runs of the top-level
+testbench are named by their plusargs (``make bench`` runs them all).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The mask of subband 0 in frame f needs the flag of subband 255 in
+       frame f + 1, which comes after a two-frame bin store has overwritten
+       bin (0, f).
+     - high
+     - The bin store keeps three frames (frame f at word (f mod 3) x 64 + q)
+       and the mask unit four frames of flags. Masks return in the order the
+       bins were stored, within the window of the specification's latency
+       plan.
+     - @DR1@
+   * - DR-2
+     - A reset of one domain alone cleared one side of the toggle handshake,
+       so the other side saw a false request, acknowledged data it never
+       took, or lost a status report.
+     - high
+     - Both sides clear their handshake flops with either reset, their own
+       asynchronously and the other one synchronously through a two-flop
+       synchronizer. Held configuration survives ``ring_rst_n``, the core
+       receives it again after ``rst_n``, and status is resent every 256
+       cycles.
+     - @DR2@
+   * - DR-3
+     - A 1,480 x 780 um bank cannot hold its flops at 62%, and the 30 macros
+       alone take 2.70 mm2, so the die comes to 7.1 to 8 mm2.
+     - high
+     - The outline is derived from the first synthesis and the area plan is
+       worked in order. ``WINDOW`` stays at 32, because a smaller window
+       would drop history macros below the 30 that the requirements place.
+     - @DR3@
+   * - DR-4
+     - Three compare-and-swap layers per stage need 6.62 ns against
+       6.516 ns at the slow corner before any wire.
+     - medium
+     - @DR4FIX@
+     - @DR4@
+   * - DR-5
+     - Scan chains that pass between the ``clk`` and ``ring_clk`` trees have
+       about 0.2 ns of unbalanced skew in shift mode, against 0.22 ns of hold
+       margin.
+     - medium
+     - A lockup latch (``sg13g2_dllrq_1``) wherever a chain passes between
+       the trees, at both levels, and flat timing in shift mode.
+     - not built yet: the chains are stitched after placement, with the first
+       full layout
+   * - DR-6
+     - Utilization taken over the whole core counted channels and edge strips,
+       which put the spine at 73.5%, or 89% with halos.
+     - medium
+     - Utilization is taken over the placeable core, and unused strips are
+       left out of the outline.
+     - @DR6@
+   * - DR-7
+     - The forward reorder SRAM is read before it is written, so stale data
+       entered every history and turned the whole output unknown in
+       four-state simulation.
+     - medium
+     - Every SRAM is cleared in one 256-cycle sweep after each reset and
+       restart, and no sample is taken during the sweep.
+     - @DR7@
+   * - DR-8
+     - The latency estimate left out the reorder frames and the look-ahead.
+     - medium
+     - The frame schedule was settled in the reference model. The latency is
+       exactly 3,456 cycles for every ``WINDOW``.
+     - @DR8@
+   * - DR-9
+     - Bank dimensions that are not multiples of the site and row pitch put
+       the pins of the mirrored copies off the top's tracks.
+     - medium
+     - The bank is a multiple of 0.48 um wide and 3.78 um high, with its pins
+       on tracks that stay on track in all four orientations.
+     - @DR9@
+   * - DR-10
+     - After the sweep the history holds zeros, so every bin with signal is
+       flagged for the first 32 frames and the band is blanked.
+     - medium
+     - No flag is raised before frame ``WINDOW`` + 6 of an epoch, the first whose
+       window holds only frames of complete input.
+     - @DR10@
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A ring reset in the cycle where the core loads a new offset drops the
+       load enable inside the register's setup window, so some bits load and
+       others do not (0x0FFF to 0x1000 can give 0x0000).
+     - high
+     - The other domain's reset reaches each side through a two-flop
+       synchronizer and clears the handshake flops synchronously, so a
+       configuration register loads in one cycle or not at all.
+     - @SR1@
+   * - SR-2
+     - A bypass around the filter bank cannot keep the fixed latency, since
+       no memory is left for a matching delay.
+     - medium
+     - The bypass is removed. Clearing the mask enable passes the unexcised
+       stream through the whole filter bank at the normal latency.
+     - @SR2@
+   * - SR-3
+     - The area plan reaches 7 mm2 only above 62% utilization, and two
+       1,480 um banks with a 40 um channel leave at most 6.47 mm2 at the
+       minimum aspect.
+     - medium
+     - @SR3FIX@
+     - @SR3@
+   * - SR-4
+     - A ``ring_update`` during a transfer is either lost or tears the held
+       data.
+     - medium
+     - Every update is written to a staging register with a pending flag, and
+       the latest value is sent once the previous acknowledgement returns.
+     - @SR4@
+   * - SR-5
+     - After a broken cadence the stream is undefined, and one reading never
+       recovers.
+     - medium
+     - A cadence error is counted, ``cor_valid`` goes low, and the datapath
+       restarts as after a core reset, keeping its configuration.
+     - @SR5@
+   * - SR-6
+     - Nothing said which reset clears the record that a configuration has
+       been written.
+     - low
+     - ``ring_rst_n`` clears the written flag, so a later core reset gives
+       the reset values until the next update.
+     - @SR6@
