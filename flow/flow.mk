@@ -134,3 +134,13 @@ flow-pictures: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
 	    PICTURE_RESOLUTION=$$(test $$level = fde_bank && echo 2.0 || echo 3.0) PICTURE_LEFS="$$lefs" \
 	    openroad -exit -no_init flow/lib/picture.tcl 2>&1 | grep "^picture:" ; \
 	done
+
+# Outlines of both levels from the current synthesis reports
+# A die over the area limit is printed as a miss and does not stop the target,
+# because the flow still takes the outline at 62%.
+.PHONY: outline outline-write
+outline:
+	python3 scripts/derive_outline.py --reports $(FLOW_OUT)
+
+outline-write:
+	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --write
