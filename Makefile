@@ -10,6 +10,7 @@ include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
 include flow/flow.mk
+include tools/equiv.mk
 
 .PHONY: all
 all: cases synth place
