@@ -88,8 +88,11 @@ Top-level ports
      - north
      - scan chain outputs
 
-In functional use ``test_mode`` and ``scan_en`` are low. ``scan_out`` is
-driven low until the chains are stitched after synthesis.
+In functional use ``test_mode`` and ``scan_en`` are low. In the RTL,
+``scan_out`` is driven low and each bank's ``scan_in`` is tied to the top's
+``scan_in`` ports. The chains are stitched after the first placement, and
+each bank's ``scan_in`` is then driven from the end of the top's own segment
+of that chain.
 
 Sample stream
 ~~~~~~~~~~~~~
