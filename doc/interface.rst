@@ -384,7 +384,10 @@ Requests on one resource
        and the new power is written into that slot after the window has been
        read.
    * - bin store
-     - One read and one write in four cycles, in different cycles.
+     - In every four cycles the SRAM takes one mask read at edge M + 2 + 4i,
+       one bin write, and one read and one write of the forward transform's
+       first delay line, each at its own edge. The access that a mask read
+       would meet moves to the one edge left free.
    * - ``ring_shift`` with ``ring_update``
      - The ring shifts and the update is ignored.
    * - update against ``rst_n``

@@ -417,7 +417,9 @@ and every output goes into a register.
        in macro v / 8, word 4q + (v mod 8) / 2, bits 15:0 for even v
    * - ``u_bank<r>.u_binstore.u_ram``
      - 1P
-     - the bins of three frames, frame f at word (f mod 3) x 64 + q
+     - the bins of three frames, frame f at word (f mod 3) x 64 + q, and the
+       32-word delay line of the first stage of ``u_fft64`` at words 192 to
+       223
 
 The two ports of a two-port macro have no collision logic. The schedule never
 reads and writes one word in the same cycle, which :doc:`interface` states for

@@ -38,6 +38,7 @@ module fde_bank (
     reg         fwd_start_q;
     reg  [15:0] fwd_re_q;
     reg  [15:0] fwd_im_q;
+    wire        word_clk;
     reg         mask_valid_q;
     reg         mask_q;
 
@@ -58,6 +59,8 @@ module fde_bank (
 
     wire [15:0] bin_re;
     wire [15:0] bin_im;
+    wire [31:0] line_entry;
+    wire [31:0] line_word;
     wire [14:0] power;
     wire [479:0] window_values;
     wire [4:0]  history_slot;
@@ -96,7 +99,16 @@ module fde_bank (
         end
     end
 
-    always @(posedge clk) begin
+    // Hold each word until the next one arrives, because the bin store takes
+    // the points of the first half from here in the last cycle of their slot.
+    fde_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (fwd_valid),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+    );
+
+    always @(posedge word_clk) begin
         fwd_re_q <= fwd_re;
         fwd_im_q <= fwd_im;
     end
@@ -142,6 +154,8 @@ module fde_bank (
         .frame_cycle (frame_cycle),
         .in_re       (fwd_re_q),
         .in_im       (fwd_im_q),
+        .line_word   (line_word),
+        .line_entry  (line_entry),
         .out_re      (bin_re),
         .out_im      (bin_im)
     );
@@ -202,6 +216,7 @@ module fde_bank (
     fde_binstore u_binstore (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .frame_cycle   (frame_cycle),
         .sweep         (sweep),
         .sweep_address (sweep_address),
@@ -209,6 +224,8 @@ module fde_bank (
         .frame_third   (frame_third),
         .bin_re        (bin_re),
         .bin_im        (bin_im),
+        .line_entry    (line_entry),
+        .line_word     (line_word),
         .mask_accept   (mask_accept),
         .mask          (mask_q),
         .mask_index    (mask_index),

@@ -6,6 +6,8 @@ module fde_fft64 (
     input  wire [7:0]  frame_cycle,
     input  wire [15:0] in_re,
     input  wire [15:0] in_im,
+    input  wire [31:0] line_word,
+    output wire [31:0] line_entry,
     output wire [15:0] out_re,
     output wire [15:0] out_im
 );
@@ -69,6 +71,7 @@ module fde_fft64 (
                 .in_im      (stage_im[stage]),
                 .product_re (product_re),
                 .product_im (product_im),
+                .line_word  (line_word),
                 .diff_re    (diff_re[stage]),
                 .diff_im    (diff_im[stage]),
                 .out_re     (stage_re[stage+1]),
@@ -79,6 +82,10 @@ module fde_fft64 (
 
     assign out_re = stage_re[6];
     assign out_im = stage_im[6];
+
+    // Offer the first stage's line entries to the bin store, the new point
+    // in phase 3 and the product of the previous difference in phase 0
+    assign line_entry = (phase == 2'd3) ? {in_re, in_im} : {product_re, product_im};
 
     // Share one multiplier between the stages of half size 32 to 4, one
     // phase each. W(k) is read as V(256 - k), which the table holds exactly.

@@ -10,14 +10,14 @@ module fde_fft64_stage #(
     input  wire [15:0] in_im,
     input  wire [15:0] product_re,
     input  wire [15:0] product_im,
+    input  wire [31:0] line_word,
     output wire [15:0] diff_re,
     output wire [15:0] diff_im,
     output reg  [15:0] out_re,
     output reg  [15:0] out_im
 );
 
-    reg  [31:0] delay [0:HALF-1];
-
+    wire [31:0] oldest;
     wire signed [15:0] a_re;
     wire signed [15:0] a_im;
     wire signed [16:0] sum_re;
@@ -26,14 +26,10 @@ module fde_fft64_stage #(
     wire signed [16:0] difference_im;
     wire [31:0] difference;
     wire [31:0] turned;
-    wire [31:0] first_entry;
-    wire [31:0] second_entry;
-
-    integer index;
 
     // Butterfly on the oldest entry and the new point
-    assign a_re = delay[HALF-1][31:16];
-    assign a_im = delay[HALF-1][15:0];
+    assign a_re = oldest[31:16];
+    assign a_im = oldest[15:0];
     assign sum_re = a_re + $signed(in_re);
     assign sum_im = a_im + $signed(in_im);
     assign difference_re = a_re - $signed(in_re);
@@ -45,41 +41,56 @@ module fde_fft64_stage #(
     // Multiply by -j, saturating the negated real part
     assign turned = {diff_im, (diff_re == 16'h8000) ? 16'h7fff : (16'h0000 - diff_re)};
 
-    // Stages of half size 1 and 2 twiddle in place, larger ones take the
-    // shared product one tick later into the second entry.
-    generate
-        if (HALF == 1) begin : g_identity
-            assign first_entry = butterfly ? difference : {in_re, in_im};
-        end else if (HALF == 2) begin : g_quarter
-            assign first_entry = butterfly ? (rotate ? turned : difference) : {in_re, in_im};
-        end else begin : g_shared
-            assign first_entry = {in_re, in_im};
-        end
-    endgenerate
-
-    generate
-        if (HALF > 2) begin : g_due
-            reg product_due;
-
-            always @(posedge stage_clk)
-                product_due <= butterfly;
-
-            assign second_entry = product_due ? {product_re, product_im} : delay[0];
-        end else begin : g_plain
-            assign second_entry = delay[0];
-        end
-    endgenerate
-
     always @(posedge stage_clk) begin
         out_re <= butterfly ? sum_re[16:1] : a_re;
         out_im <= butterfly ? sum_im[16:1] : a_im;
-        delay[0] <= first_entry;
-        for (index = 1; index < HALF; index = index + 1) begin
-            if (index == 1)
-                delay[index] <= second_entry;
-            else
-                delay[index] <= delay[index-1];
-        end
     end
+
+    // The stage of half size 32 keeps its line in the bin store SRAM, which
+    // writes the new point and the product and returns the oldest entry.
+    generate
+        if (HALF == 32) begin : g_sram_line
+            assign oldest = line_word;
+        end else begin : g_flop_line
+            reg  [31:0] delay [0:HALF-1];
+            wire [31:0] first_entry;
+            wire [31:0] second_entry;
+
+            integer index;
+
+            assign oldest = delay[HALF-1];
+
+            // Stages of half size 1 and 2 twiddle in place, larger ones take
+            // the shared product one tick later into the second entry.
+            if (HALF == 1) begin : g_identity
+                assign first_entry = butterfly ? difference : {in_re, in_im};
+            end else if (HALF == 2) begin : g_quarter
+                assign first_entry = butterfly ? (rotate ? turned : difference) : {in_re, in_im};
+            end else begin : g_shared
+                assign first_entry = {in_re, in_im};
+            end
+
+            if (HALF > 2) begin : g_due
+                reg product_due;
+
+                always @(posedge stage_clk)
+                    product_due <= butterfly;
+
+                assign second_entry = product_due ? {product_re, product_im} : delay[0];
+            end else begin : g_plain
+                assign second_entry = delay[0];
+            end
+
+            always @(posedge stage_clk) begin
+                delay[0] <= first_entry;
+                for (index = 1; index < HALF; index = index + 1) begin
+                    if (index == 1)
+                        delay[index] <= second_entry;
+                    else
+                        delay[index] <= delay[index-1];
+                end
+            end
+        end
+    endgenerate
 
 endmodule

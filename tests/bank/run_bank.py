@@ -48,6 +48,17 @@ CASES = [
     ("w32_bank1_core_reset", 32, 1, 40, 803, 0x0e80, ["21:900:4:4:33"], ["+reset_after=9"]),
     ("w32_bank0_ring_reset", 32, 0, 40, 1001, 0x0d00, ["100:900:4:4:33"], ["+ring_reset_frame=20"]),
     ("w8_bank0", 8, 0, 40, 801, 0x1000, ["37:900:6:6:9", "200:600:3:5:12"], []),
+    # The bin store moves the access that a mask read displaces, which depends
+    # on (M - F) mod 4. These cover each residue at both ends of the mask
+    # window, and restarts while a frame's words arrive.
+    ("w32_bank1_read_waits_first", 32, 1, 40, 787, 0x1000, ["33:900:5:3:33"], []),
+    ("w32_bank2_write_waits_first", 32, 2, 40, 788, 0x1000, ["134:900:4:4:33"], []),
+    ("w32_bank2_mask_free_first", 32, 2, 40, 789, 0x1000, ["6:900:5:3:33"], []),
+    ("w32_bank0_mask_free_last", 32, 0, 40, 1017, 0x1000, ["100:900:5:3:33"], []),
+    ("w32_bank3_bin_waits_last", 32, 3, 40, 1018, 0x1000, ["255:900:4:4:33", "3:700:3:5:34"], []),
+    ("w32_bank1_read_waits_last", 32, 1, 40, 1019, 0x1000, ["33:900:5:3:33"], []),
+    ("w32_bank3_restart_inside", 32, 3, 40, 1018, 0x1000, ["131:900:4:4:33"], ["+restart_after=10", "+restart_inside=131"]),
+    ("w8_bank2_restart_inside", 8, 2, 36, 787, 0x1000, ["6:900:4:4:9"], ["+restart_after=6", "+restart_inside=66"]),
     ("w32_crossed_banks", 32, 0, 36, 800, 0x1000, ["37:900:6:6:33"], []),
 ]
 

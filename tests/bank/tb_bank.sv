@@ -43,6 +43,7 @@ module tb_bank;
     integer     frames;
     integer     mask_delay;
     integer     restart_after;
+    integer     restart_inside;
     integer     reset_after;
     integer     ring_reset_frame;
     integer     offset;
@@ -267,11 +268,17 @@ module tb_bank;
         epoch_start = cycle + 1;
         sending = 1'b1;
         if (cut != 0) begin
-            repeat (count * 256 + 100) @(posedge clk);
+            if (cut == 1 && restart_inside > 0) begin
+                // cut the next frame while its words arrive
+                sent_frames = count + 1;
+                repeat (count * 256 + restart_inside) @(posedge clk);
+            end else begin
+                repeat (count * 256 + 100) @(posedge clk);
+            end
             sending = 1'b0;
             if (cut == 1) begin
                 restart_request = 1'b1;
-                $display("tb_bank: epoch %0d restarted after %0d frames, %0d flags and %0d words back", epoch, count, flags_seen, words_seen);
+                $display("tb_bank: epoch %0d restarted %0d cycles into frame %0d, %0d flags and %0d words back", epoch, (restart_inside > 0) ? restart_inside : 100, count, flags_seen, words_seen);
             end else begin
                 rst_n = 1'b0;
                 #100000;
@@ -330,6 +337,8 @@ module tb_bank;
             mask_delay = 800;
         if (!$value$plusargs("restart_after=%d", restart_after))
             restart_after = 0;
+        if (!$value$plusargs("restart_inside=%d", restart_inside))
+            restart_inside = 0;
         if (!$value$plusargs("reset_after=%d", reset_after))
             reset_after = 0;
         if (!$value$plusargs("ring_reset_frame=%d", ring_reset_frame))
