@@ -102,14 +102,15 @@ place_cell [clock_mux clk] [expr {$core_left + 20.0}] $spine_middle
 place_cell [clock_mux ring_clk] [expr {$core_left + $bank_width + $::bank_channel / 2.0}] [expr {$spine_top - 20.0}]
 
 # Channel between the banks of each row
-# Soft blockages keep the cells of the spine out, and leave room for
-# repeaters.
+# Block the channels for every cell. Soft blockages let the detailed placer
+# pull the ring's input registers into the north channel, towards their
+# pins, and the ring and scan nets are slow enough to cross the channel
+# without repeaters.
 set block [ord::get_db_block]
 set channel_west [flow_um [expr {$core_left + $bank_width}]]
 set channel_east [flow_um $east_bank]
 foreach {low high} [list $core_bottom [expr {$core_bottom + $bank_height}] $north_bank $core_top] {
-    set blockage [odb::dbBlockage_create $block $channel_west [flow_um $low] $channel_east [flow_um $high]]
-    $blockage setSoft
+    odb::dbBlockage_create $block $channel_west [flow_um $low] $channel_east [flow_um $high]
 }
 
 # Pins
