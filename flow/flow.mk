@@ -131,7 +131,7 @@ flow-pictures: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
 	@for level in fde_bank fde_top; do \
 	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
 	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/$$level/3_place.def PICTURE_PNG=runs/$(RUN)-$$level.png \
-	    PICTURE_RESOLUTION=$$(test $$level = fde_bank && echo 2.0 || echo 3.0) PICTURE_LEFS="$$lefs" \
+	    PICTURE_RESOLUTION=$$(test $$level = fde_bank && echo 3.0 || echo 3.2) PICTURE_LEFS="$$lefs" \
 	    openroad -exit -no_init flow/lib/picture.tcl 2>&1 | grep "^picture:" ; \
 	done
 

@@ -74,13 +74,7 @@ and chains (two of 3,212 and 3,207 flops in the bank, eight of 400 to 402
 top flops around the banks). ``make flow-early`` gives SIGNOFF PARTIAL at
 both levels.
 
-.. figure:: place-2-fde_bank.png
 
-   ``fde_bank`` placed in run place-2, supply straps hidden.
-
-.. figure:: place-2-fde_top.png
-
-   ``fde_top`` placed in run place-2, banks as blocks, supply straps hidden.
 
 Bank
 ----
@@ -122,3 +116,5 @@ Not checked
 
 Hold is read on ideal clocks and will change with the tree. No routing,
 clock tree, parasitics, IR drop or shift-mode placement timing was run.
+
+The layout pictures of this run were replaced by those of run place-3.

@@ -10,3 +10,6 @@ place-2,total,place,21e42b6f637b,252877,28882,3848984,,,,,,,four banks and the t
 mcp-1,fde_bank,place,21e42b6f637b,46857,6419,764155,62.0,0.007,0.000,-0.504,0.0996,0,experiment: median multicycle in a copy of the SDC
 cts-1,fde_bank,clock tree,21e42b6f637b,,6419,,,-1.965,-111.070,0.103,,0,propagated clocks; median multicycle not constrained
 cts-1,fde_top,clock tree,21e42b6f637b,,3206,,,0.242,0.000,0.100,,0,propagated clocks
+place-3,fde_bank,place,b0b1a4f,45941,5437,702010,65.2,0.122,0.000,-0.580,,0,ideal clocks; first-stage delay line in the bin store; outline derived again
+place-3,fde_top,place,b0b1a4f,47378,3330,624434,66.5,0.132,0.000,-0.664,,0,ideal clocks; channels hard-blocked
+place-3,total,place,b0b1a4f,231142,25078,3432474,,,,,,,four banks and the top; die 8.58 mm2
