@@ -11,6 +11,7 @@ include model/model.mk
 include tests/tests.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tests/scan/scan.mk
 
 .PHONY: all
 all: cases synth place

@@ -92,7 +92,9 @@ In functional use ``test_mode`` and ``scan_en`` are low. In the RTL,
 ``scan_out`` is driven low and each bank's ``scan_in`` is tied to the top's
 ``scan_in`` ports. The chains are stitched after the first placement, and
 each bank's ``scan_in`` is then driven from the end of the top's own segment
-of that chain.
+of that chain. In shift mode ``clk`` and ``ring_clk`` are not used and are
+held low, ``rst_n`` and ``ring_rst_n`` are held high, and each chain's length
+and order are set by placement, so a testbench reads them from the netlist.
 
 Sample stream
 ~~~~~~~~~~~~~
