@@ -3,12 +3,15 @@
 FLOW_OUT := $(BUILD)/flow
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: synth floorplan place cts flow-check utilization flow-early flow-pictures FORCE
+.PHONY: synth floorplan place cts route final gds views signoff flow-check utilization flow-early flow-pictures FORCE
 
 synth: $(FLOW_OUT)/fde_bank/synth.v $(FLOW_OUT)/fde_top/synth.v
 floorplan: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
 place: $(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_top/3_place.odb
 cts: $(FLOW_OUT)/fde_bank/4_cts.odb $(FLOW_OUT)/fde_top/4_cts.odb
+route: $(FLOW_OUT)/fde_bank/5_route.odb $(FLOW_OUT)/fde_top/5_route.odb
+final: $(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_top/6_final.odb
+gds: $(FLOW_OUT)/fde_bank/6_final.gds $(FLOW_OUT)/fde_top/6_final.gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date alone.
@@ -33,6 +36,23 @@ fde_top_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(FLOW_OUT)/fde_bank/fde_bank_
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) FLOW_THREADS=$(THREADS) \
     FLOW_SDC=constraints/$(1).func.sdc \
     FLOW_BANK_LEF=$(FLOW_OUT)/fde_bank/fde_bank.lef FLOW_BANK_LIB=$(FLOW_OUT)/fde_bank/fde_bank_slow.lib
+
+# Views the checks and pictures read
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+fde_bank_LEFS = $(FLOW_LEFS)
+fde_top_LEFS = $(FLOW_LEFS) $(FLOW_OUT)/fde_bank/fde_bank.lef
+
+# Streams that replace the abstracts in each level's GDS
+FLOW_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
+    $(FLOW_SRAM_GDS)/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(FLOW_SRAM_GDS)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+fde_bank_GDS = $(FLOW_GDS)
+fde_top_GDS = $(FLOW_GDS) $(FLOW_OUT)/fde_bank/6_final.gds
+# The SRAM streams hold a few empty corner and edge cells of the array.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 define level_rules
 $(FLOW_OUT)/$(1)/stamps/synth: FORCE
@@ -67,7 +87,31 @@ $(FLOW_OUT)/$(1)/stamps/cts: FORCE $(FLOW_OUT)/$(1)/3_place.odb $$($(1)_VIEWS)
 $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/stamps/cts
 	@echo "flow: clock trees of $(1)"
 	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/cts.tcl,$(FLOW_OUT)/$(1)/logs/4_cts.log)
-	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/4_cts.log | tail -3
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/4_cts.log | tail -8
+
+$(FLOW_OUT)/$(1)/stamps/route: FORCE $(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc)
+
+$(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/stamps/route
+	@echo "flow: routing of $(1)"
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/route.tcl,$(FLOW_OUT)/$(1)/logs/5_route.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_route.log | grep -E "grt|route setup" 
+
+$(FLOW_OUT)/$(1)/stamps/final: FORCE $(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc)
+
+$(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/stamps/final
+	@echo "flow: final database of $(1)"
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/finish.tcl,$(FLOW_OUT)/$(1)/logs/6_final.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/6_final.log | tail -1
+
+$(FLOW_OUT)/$(1)/6_final.def $(FLOW_OUT)/$(1)/6_final.v $(FLOW_OUT)/$(1)/6_final.spef: $(FLOW_OUT)/$(1)/6_final.odb ;
+
+$(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_final.def flow/lib/gds.py $$($(1)_GDS)
+	@echo "flow: GDS of $(1)"
+	GDS_LEFS="$$($(1)_LEFS)" GDS_CELLS="$$($(1)_GDS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	    python3 flow/lib/gds.py $$< $$@ $(FLOW_PLATFORM)/sg13g2.lyt > $(FLOW_OUT)/$(1)/logs/6_gds.log 2>&1 \
+	    || { cat $(FLOW_OUT)/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call level_rules,fde_bank))
@@ -79,10 +123,14 @@ $(eval $(call level_rules,fde_top))
 $(FLOW_OUT)/fde_bank/views.sdc: constraints/fde_bank.func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(FLOW_OUT)/fde_bank/stamps/views: FORCE $(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_bank/views.sdc
-	$(call content_stamp,$@,$(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_bank/views.sdc flow/lib/abstract.tcl flow/lib/common.tcl)
+$(FLOW_OUT)/fde_bank/stamps/views: FORCE $(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_bank/views.sdc
+	$(call content_stamp,$@,$(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_bank/6_final.spef $(FLOW_OUT)/fde_bank/views.sdc flow/lib/abstract.tcl flow/lib/common.tcl)
 
 BANK_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(foreach corner,slow typ fast,$(FLOW_OUT)/fde_bank/fde_bank_$(corner).lib)
+
+# Hand-off views of the bank: abstract, timing at three corners, netlist,
+# parasitics and stream
+views: $(BANK_VIEWS) $(FLOW_OUT)/fde_bank/6_final.v $(FLOW_OUT)/fde_bank/6_final.spef $(FLOW_OUT)/fde_bank/6_final.gds
 
 $(BANK_VIEWS) &: $(FLOW_OUT)/fde_bank/stamps/views
 	@echo "flow: views of fde_bank"
@@ -91,13 +139,6 @@ $(BANK_VIEWS) &: $(FLOW_OUT)/fde_bank/stamps/views
 	    $(call pnr_run,flow/lib/abstract.tcl,$(FLOW_OUT)/fde_bank/logs/views_$$corner.log) || exit 1; \
 	done
 
-# Views the checks and pictures read
-FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-FLOW_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
-    $(FLOW_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(FLOW_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-fde_bank_LEFS = $(FLOW_LEFS)
-fde_top_LEFS = $(FLOW_LEFS) $(FLOW_OUT)/fde_bank/fde_bank.lef
 
 # Floorplan and scan check of each placed level
 flow-check: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def

@@ -1,11 +1,17 @@
 # fde_top clock trees
 
+# Build the trees
+# Leaves drive at most eight sinks, the cells' fanout limit. The bank clock
+# pins are balanced by the insertion delay of the banks' own trees, which
+# their timing views give, so the banks' registers line up with the top's.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -max_sink_slew 0.15 -max_skew 0.5
+
 # Clock the SRAMs 0.4 ns ahead of their registers
 # Every SRAM output goes straight into a register, and the read path closes
-# only with this early clock. The tree builds the latency as skew.
-set_clock_latency -0.4 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK"]
-
-# Build the trees
-# Leaves drive at most eight sinks, the cells' fanout limit.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
+# only with this early clock. The tree builder ignores set_clock_latency on
+# pins, so each macro's clock pins move up the tree to the first net that
+# arrives early enough.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+flow_early_sram_clocks 0.4

@@ -30,3 +30,12 @@ set ::hold_margin 0.1
 # TopMetal2 carries power only.
 set ::min_layer Metal2
 set ::max_layer TopMetal1
+
+# Hold margin of the repair on extracted wires
+set ::route_hold_margin 0.05
+
+# Global route must leave setup within this slack before detailed routing
+set ::route_min_slack -0.6
+
+# Fill, without decap cells, which break Metal1 spacing
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

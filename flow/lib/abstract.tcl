@@ -1,20 +1,22 @@
-# Views of the placed bank for the top
+# Views of the routed bank for the top
 
 source flow/lib/common.tcl
 
 # Write each corner's timing view in a session of its own, or the fast view
 # takes the slow corner's clock-to-output.
 set corner $::env(FLOW_CORNER)
-flow_step "read placement for the $corner corner"
+flow_step "read the final layout for the $corner corner"
 flow_read_lefs
 flow_read_liberty $corner
-read_db $::out/3_place.odb
+read_db $::out/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::out/6_final.spef
 
 flow_step "write views"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::out/$::level.lef
 }
 write_timing_model -library_name ${::level}_$corner $::out/${::level}_$corner.lib
+flow_step "clock latency [format %.3f [mean_clock_arrival clk]] ns at the $corner corner"

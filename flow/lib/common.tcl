@@ -41,6 +41,23 @@ proc flow_read_liberty {corner} {
     }
 }
 
+# Slow and fast corners in one session, so that hold repair sees the fast one
+proc flow_read_corners {} {
+    define_corners slow fast
+    set ::flow_corners {slow fast}
+    foreach corner {slow fast} {
+        set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+        set memories [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$cells.lib
+        foreach master $::sram_masters {
+            read_liberty -corner $corner $::sram_views/lib/${master}_$memories.lib
+        }
+        if {$::level eq "fde_top"} {
+            read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $::env(FLOW_BANK_LIB)]
+        }
+    }
+}
+
 proc flow_read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     source $::platform/setRC.tcl
@@ -114,5 +131,83 @@ proc flow_report_timing {name} {
     report_worst_slack -max >> $file
     report_worst_slack -min >> $file
     report_design_area >> $file
-    flow_step "$name setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]] hold [format %.3f [worst_slack -min]]"
+    set hold [format %.3f [worst_slack -min]]
+    if {[info exists ::flow_corners]} {
+        set hold "[format %.3f [worst_slack -min -corner slow]] slow [format %.3f [worst_slack -min -corner fast]] fast"
+    }
+    flow_step "$name setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]] hold $hold"
+}
+
+# Clock lead of each SRAM on its worst read path, and that path's slack
+proc flow_report_sram_clocks {} {
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+        set name [get_full_name $macro]
+        set ends [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -group_path_count 1]
+        foreach end $ends {
+            set lead [expr {-[$end clk_skew] * 1e9}]
+            set slack [expr {[$end slack] * 1e9}]
+            flow_step "$name read clock [format %.3f $lead] ns early, slack [format %.3f $slack] ns at [get_full_name [$end pin]]"
+        }
+    }
+}
+
+# Lead of a macro's read clock over the register that takes its worst read
+proc flow_sram_lead {name} {
+    set end [lindex [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max -group_path_count 1] 0]
+    expr {-[$end clk_skew] * 1e9}
+}
+
+# Move each SRAM's clock pins up its tree, one buffer at a time, until the
+# timer sees them lead the registers that take the read data by the given time
+proc flow_early_sram_clocks {lead} {
+    set block [ord::get_db_block]
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+        set name [get_full_name $macro]
+        set inst [$block findInst $name]
+        set net [[$inst findITerm A_CLK] getNet]
+        set measured [flow_sram_lead $name]
+        while {$measured < $lead} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+
+            # Reconnect the macro's clock pins
+            foreach pin {A_CLK B_CLK} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm ne "NULL"} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            estimate_parasitics -placement
+            set measured [flow_sram_lead $name]
+        }
+        flow_step "$name clocked from [$net getName], [format %.3f $measured] ns early"
+    }
+}
+
+# Antenna diode on a net, placed near a point in microns
+proc flow_place_diode {net x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set name "antenna_[$net getName]_[llength [$net getITerms]]"
+    set diode [odb::dbInst_create $block $master [regsub -all {[^A-Za-z0-9_]} $name _]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [flow_um $x] [flow_um $y]
+    $diode setPlacementStatus PLACED
+    return $diode
+}
+
+# Centre of an instance pin or a port, in microns
+proc flow_pin_centre {object} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
 }

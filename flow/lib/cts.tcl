@@ -4,7 +4,8 @@ source flow/lib/common.tcl
 source flow/$::level/setup.tcl
 
 flow_step "read placement"
-flow_read_views
+flow_read_lefs
+flow_read_corners
 read_db $::out/3_place.odb
 flow_read_constraints
 set_dont_use $::dont_use
@@ -20,13 +21,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file mkdir $::out/reports
 report_clock_skew > $::out/reports/4_cts.skew.rpt
+flow_report_sram_clocks
 flow_report_timing 4_cts_tree
 
-flow_step "repair setup and hold"
+flow_step "repair setup"
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+estimate_parasitics -placement
+flow_report_timing 4_cts_setup
+
+flow_step "repair hold at both corners"
+repair_timing -hold -skip_pin_swap -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+flow_report_sram_clocks
 flow_report_timing 4_cts
 flow_write_stage 4_cts

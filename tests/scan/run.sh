@@ -23,7 +23,7 @@ elapsed() {
     echo $(( $(date +%s) - $1 ))
 }
 
-for tool in openroad yosys verilator poppy; do
+for tool in openroad yosys verilator; do
     command -v $tool > /dev/null || fail "no $tool on the path"
 done
 test -f "$def" || fail "no placed layout $def (make place writes it)"
