@@ -63,6 +63,7 @@ bench: $(TB_BUILD)/obj/Vfde_tb
 		fi; \
 	done < <($(TB_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	printf 'bench: %.1f s in all, the budget is $(TB_BUDGET_S) s\n' "$$total"; \
-	if awk "BEGIN { exit !($$total > $(TB_BUDGET_S)) }"; then failed=$$((failed + 1)); echo "bench: over the time budget"; fi; \
+	over=0; \
+	if awk "BEGIN { exit !($$total > $(TB_BUDGET_S)) }"; then over=1; echo "bench: over the time budget"; fi; \
 	echo "bench: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$over -eq 0 ]

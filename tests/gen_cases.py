@@ -1,0 +1,1147 @@
+#!/usr/bin/env python3
+# Test cases for the top-level testbench
+
+import argparse
+import math
+import os
+import re
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import fde_model as fm
+
+PERIOD = 6.516
+RING_PERIOD = 25.0
+RING_PHASE = 7.0
+LATENCY = 3456
+SWEEP = 264
+NODES = 14
+STATUS_PERIOD = 256
+STATUS_SLACK = 40
+F_EDGE = 210
+D_FLAG = 266
+FLAGS_DONE = F_EDGE + D_FLAG + 252
+MASK_TAKE = 1118
+TAKE_MARGIN = 12
+TRANSFER_NS = 4 * 25.0 + 4 * 6.516
+MIN_RESET_NS = 100.0
+EDGE_MARGIN = 0.25
+RESET_VALUES = {"mask": 1, "offset": (0x1000, 0x1000, 0x1000, 0x1000)}
+
+OP_HEADER = 0x01
+OP_EPOCH = 0x02
+OP_IMAGE = 0x03
+OP_MASK = 0x04
+OP_PHASE = 0x05
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_SHIFT = 0x12
+OP_WRITE_RESET = 0x13
+OP_STEPS = 0x14
+OP_STEP_RESET = 0x15
+OP_RESET = 0x20
+OP_END = 0x7F
+
+CORE = 1
+RING = 2
+BOTH = 3
+
+CTRL = 0
+CADENCE = 1
+STATUS_NODES = (1, 4, 7, 10, 13)
+
+
+def window_size():
+    text = open(os.path.join(ROOT, "rtl", "bank", "fde_bank_config.vh")).read()
+    match = re.search(r"`define\s+FDE_WINDOW\s+(\d+)", text)
+    if not match:
+        raise SystemExit("gen_cases: no FDE_WINDOW in rtl/bank/fde_bank_config.vh")
+    return int(match.group(1))
+
+
+WINDOW = window_size()
+FIRST_FLAG = fm.first_flag_frame(WINDOW)
+
+
+# Clock model of the bench
+
+def edge_time(edge):
+    return (edge + 0.5) * PERIOD
+
+
+def command_time(cycle):
+    return (cycle + 1) * PERIOD
+
+
+def ring_negedge_after(time):
+    index = math.floor((time - RING_PHASE - RING_PERIOD / 2.0) / RING_PERIOD) + 1
+    negedge = RING_PHASE + RING_PERIOD / 2.0 + index * RING_PERIOD
+    if negedge <= time:
+        negedge += RING_PERIOD
+    return negedge
+
+
+def first_edge_after(time):
+    edge = math.floor(time / PERIOD - 0.5) + 1
+    if edge_time(edge) <= time:
+        edge += 1
+    return edge
+
+
+def edge_before(time):
+    return first_edge_after(time) - 1
+
+
+def clear_of_edges(time, what):
+    clk_phase = (time / PERIOD - 0.5) % 1.0 * PERIOD
+    ring_phase = (time - RING_PHASE) % (RING_PERIOD / 2.0)
+    near = min(clk_phase, PERIOD - clk_phase, ring_phase, RING_PERIOD / 2.0 - ring_phase)
+    if near < EDGE_MARGIN:
+        raise ValueError("%s at %.3f ns lies within %.2f ns of a clock edge" % (what, time, near))
+
+
+# Configuration and ring images
+
+class Config:
+
+    def __init__(self, mask=1, offset=(0x1000, 0x1000, 0x1000, 0x1000), ctrl_high=0):
+        self.mask = mask
+        self.offset = tuple(offset)
+        self.ctrl_high = ctrl_high
+
+    def image(self):
+        image = [0] * NODES
+        image[CTRL] = (self.ctrl_high << 1) | self.mask
+        for bank in range(4):
+            image[2 + 3 * bank] = self.offset[bank] >> 8
+            image[3 + 3 * bank] = self.offset[bank] & 0xFF
+        return image
+
+    def key(self):
+        return (self.mask, self.offset)
+
+
+class FrameConfig:
+
+    # Mask enable and offsets frame by frame, as u_mask and u_detect take them
+    def __init__(self, masks, offsets):
+        self.masks = list(masks)
+        self.offsets = [tuple(offset) for offset in offsets]
+
+    def arrays(self, frames):
+        masks = self.masks + [self.masks[-1]] * max(frames - len(self.masks), 0)
+        offsets = self.offsets + [self.offsets[-1]] * max(frames - len(self.offsets), 0)
+        return np.array(masks[:frames], dtype=np.int64), np.array(offsets[:frames], dtype=np.int64)
+
+    def key(self):
+        return (tuple(self.masks), tuple(self.offsets))
+
+
+def config_arrays(config, frames):
+    if isinstance(config, FrameConfig):
+        return config.arrays(frames)
+    return np.full(frames, config.mask, dtype=np.int64), np.tile(np.array(config.offset, dtype=np.int64), (frames, 1))
+
+
+RESET_CONFIG = Config()
+ZERO_CONFIG = Config(0, (0, 0, 0, 0))
+
+
+def describe(config):
+    if isinstance(config, FrameConfig):
+        return "a configuration that changes by frame"
+    return "mask %d offsets %s" % (config.mask, " ".join("0x%04x" % value for value in config.offset))
+
+
+def config_of(image):
+    offset = tuple((image[2 + 3 * bank] << 8) | image[3 + 3 * bank] for bank in range(4))
+    return Config(image[CTRL] & 1, offset, image[CTRL] >> 1)
+
+
+def mixtures(first, second):
+    # Every configuration that takes some bytes of one update and some of the other
+    found = []
+    for choice in range(1, 2 ** 9 - 1):
+        bytes_first = first.image()
+        bytes_second = second.image()
+        nodes = [0, 2, 3, 5, 6, 8, 9, 11, 12]
+        mixed = list(bytes_first)
+        for bit, node in enumerate(nodes):
+            if (choice >> bit) & 1:
+                mixed[node] = bytes_second[node]
+        offset = tuple((mixed[2 + 3 * bank] << 8) | mixed[3 + 3 * bank] for bank in range(4))
+        candidate = Config(mixed[0] & 1, offset)
+        if candidate.key() not in (first.key(), second.key()) and candidate.key() not in [item.key() for item in found]:
+            found.append(candidate)
+    return found
+
+
+def bank_mixtures(first, second):
+    # Each bank's whole offset and the mask enable from either update
+    found = []
+    for choice in range(1, 2 ** 5 - 1):
+        offset = tuple(second.offset[bank] if (choice >> bank) & 1 else first.offset[bank] for bank in range(4))
+        candidate = Config(second.mask if (choice >> 4) & 1 else first.mask, offset)
+        if candidate.key() not in (first.key(), second.key()) and candidate.key() not in [item.key() for item in found]:
+            found.append(candidate)
+    return found
+
+
+# Signals
+
+def gated(signal, start, stop, ramp=192):
+    # Raised-cosine edges keep the splatter of a burst out of distant subbands
+    index = np.arange(len(signal), dtype=np.float64)
+    rise = np.clip((index - start) / ramp, 0.0, 1.0)
+    fall = np.clip((stop - index) / ramp, 0.0, 1.0)
+    gate = np.minimum(0.5 - 0.5 * np.cos(np.pi * rise), 0.5 - 0.5 * np.cos(np.pi * fall))
+    return signal * gate
+
+
+# Case builder
+
+class Case:
+
+    def __init__(self, name):
+        self.name = name
+        self.adc_i = None
+        self.adc_q = None
+        self.sample_edges = []
+        self.pulses = []
+        self.commands = []
+        self.images = []
+        self.end_cycle = None
+        self.configs = {}
+
+    # Stream of samples, one every second edge from start_edge
+    def stream(self, start_edge, count, breaks=None):
+        breaks = breaks or {}
+        edge = start_edge
+        for index in range(count):
+            if index > 0:
+                edge += breaks.get(index, 2)
+            self.sample_edges.append(edge)
+
+    def signal(self, signal):
+        if len(signal) < len(self.sample_edges):
+            raise ValueError("%s: signal shorter than the stream" % self.name)
+        self.adc_i, self.adc_q = fm.to_adc(signal[:len(self.sample_edges)])
+
+    def image_index(self, image, mask=None):
+        entry = (tuple(image), None if mask is None else tuple(mask))
+        if entry not in self.images:
+            self.images.append(entry)
+        return self.images.index(entry)
+
+    def phase(self, cycle, text):
+        if len(text) > 15:
+            raise ValueError("phase text too long: %s" % text)
+        self.commands.append({"op": OP_PHASE, "cycle": cycle, "text": text})
+
+    def write(self, cycle, config, strict=False):
+        self.commands.append({"op": OP_WRITE, "cycle": cycle, "image": config.image(), "strict": strict})
+
+    def read(self, cycle, restore, strict="flags"):
+        self.commands.append({"op": OP_READ, "cycle": cycle, "restore": restore.image(), "strict": strict})
+
+    def shift(self, cycle, image):
+        self.commands.append({"op": OP_SHIFT, "cycle": cycle, "image": list(image)})
+
+    # Raw ring cycles, each (shift, update, byte)
+    def steps(self, cycle, steps, strict=False):
+        if len(steps) > 9:
+            raise ValueError("at most nine ring steps in one command")
+        self.commands.append({"op": OP_STEPS, "cycle": cycle, "steps": list(steps), "strict": strict})
+
+    # Shift one byte (or none), update, and reset a delay after the update acts
+    def step_reset(self, cycle, byte, which, delay_ns, length_ns=MIN_RESET_NS):
+        self.commands.append({"op": OP_STEP_RESET, "cycle": cycle, "byte": byte, "which": which,
+                              "delay": delay_ns, "length": length_ns})
+
+    def write_reset(self, cycle, config, which, delay_ns, length_ns=MIN_RESET_NS):
+        self.commands.append({"op": OP_WRITE_RESET, "cycle": cycle, "image": config.image(),
+                              "which": which, "delay": delay_ns, "length": length_ns})
+
+    def reset(self, cycle, which, delay_ns=0.0, length_ns=MIN_RESET_NS, first_access=None):
+        self.commands.append({"op": OP_RESET, "cycle": cycle, "which": which, "delay": delay_ns,
+                              "length": length_ns, "first": first_access})
+
+    def end(self, cycle):
+        self.end_cycle = cycle
+
+    def sorted_commands(self):
+        self.commands.sort(key=lambda command: (command["cycle"], command["op"] != OP_PHASE))
+
+    # Timing of the commands as the bench runs them
+    def schedule(self):
+        self.sorted_commands()
+        busy_until = 0.0
+        self.pulses = []
+        for command in self.commands:
+            op = command["op"]
+            if op == OP_PHASE:
+                continue
+            start = command_time(command["cycle"])
+            if start <= busy_until:
+                raise ValueError("%s: command at cycle %d starts before the one before it ends (%.1f ns)"
+                                 % (self.name, command["cycle"], busy_until))
+            first = ring_negedge_after(start)
+            if op == OP_WRITE:
+                command["update"] = first + 15.5 * RING_PERIOD
+                busy_until = first + 15 * RING_PERIOD
+            elif op == OP_READ:
+                command["update"] = first + 1.5 * RING_PERIOD
+                busy_until = first + 15 * RING_PERIOD
+            elif op == OP_SHIFT:
+                busy_until = first + 14 * RING_PERIOD
+            elif op == OP_STEPS:
+                command["times"] = [first + (index + 1.5) * RING_PERIOD for index in range(len(command["steps"]))]
+                busy_until = first + len(command["steps"]) * RING_PERIOD
+            elif op == OP_STEP_RESET:
+                raised = first + (RING_PERIOD if command["byte"] is not None else 0.0)
+                command["update"] = raised + 1.5 * RING_PERIOD
+                fall = command["update"] + command["delay"]
+                if fall < raised:
+                    raise ValueError("%s: reset placed before the update is driven" % self.name)
+                rise = fall + command["length"]
+                self.pulses.append((fall, rise, command["which"]))
+                command["fall"] = fall
+                command["rise"] = rise
+                busy_until = max(raised + RING_PERIOD, rise)
+            elif op == OP_WRITE_RESET:
+                command["update"] = first + 15.5 * RING_PERIOD
+                fall = command["update"] + command["delay"]
+                if fall < first + 14 * RING_PERIOD:
+                    raise ValueError("%s: reset placed before the update is driven" % self.name)
+                rise = fall + command["length"]
+                self.pulses.append((fall, rise, command["which"]))
+                command["fall"] = fall
+                command["rise"] = rise
+                busy_until = max(first + 15 * RING_PERIOD, rise)
+            elif op == OP_RESET:
+                if command["first"] is not None:
+                    fall = first + 1.0
+                    rise = fall + command["length"]
+                    busy_until = rise + 2.5 * RING_PERIOD
+                else:
+                    fall = start + command["delay"]
+                    rise = fall + command["length"]
+                    busy_until = rise
+                self.pulses.append((fall, rise, command["which"]))
+                command["fall"] = fall
+                command["rise"] = rise
+            command["busy_until"] = busy_until
+        if command_time(self.end_cycle) <= busy_until:
+            raise ValueError("%s: the end comes before the last command ends" % self.name)
+        for fall, rise, which in self.pulses:
+            clear_of_edges(fall, "%s: reset fall" % self.name)
+            clear_of_edges(rise, "%s: reset rise" % self.name)
+            if rise - fall < MIN_RESET_NS - 1e-9:
+                raise ValueError("%s: reset shorter than %.0f ns" % (self.name, MIN_RESET_NS))
+
+    # Epochs and accepted samples by the rules of the specification
+    def track(self):
+        core_pulses = [(fall, rise) for fall, rise, which in self.pulses if which & CORE]
+        core_pulses.append((-1.0, 200.0))
+        by_edge = {}
+        for index, edge in enumerate(self.sample_edges):
+            by_edge[edge] = index
+        self.epochs = []
+        self.core_releases = []
+        self.cadence_edges = []
+        in_reset = True
+        in_epoch = False
+        ready = None
+        last = 0
+        epoch = None
+        for edge in range(self.end_cycle + 1):
+            time = edge_time(edge)
+            holding = [fall for fall, rise in core_pulses if fall < time < rise]
+            valid = edge in by_edge
+            if holding:
+                if in_epoch:
+                    epoch["stop"] = edge_before(max(holding))
+                    epoch["cause"] = "reset"
+                in_reset = True
+                in_epoch = False
+                ready = None
+                continue
+            if in_reset:
+                in_reset = False
+                ready = edge + SWEEP
+                self.core_releases.append(edge)
+            if in_epoch:
+                if valid and edge == last + 2:
+                    epoch["count"] += 1
+                    last = edge
+                elif valid or edge == last + 2:
+                    in_epoch = False
+                    ready = edge + SWEEP
+                    epoch["stop"] = edge + 1
+                    epoch["cause"] = "cadence"
+                    self.cadence_edges.append(edge)
+            elif ready is not None and edge >= ready and valid:
+                epoch = {"n0": by_edge[edge], "a0": edge, "count": 1, "stop": None, "cause": None,
+                         "restart": ready - SWEEP}
+                self.epochs.append(epoch)
+                in_epoch = True
+                last = edge
+        for epoch in self.epochs:
+            if epoch["stop"] is None:
+                epoch["stop"] = self.end_cycle + 1
+                epoch["cause"] = "end"
+
+    def plan(self):
+        self.schedule()
+        self.track()
+
+    # Expected outputs of each epoch and variant
+    def expect(self):
+        self.outputs = []
+        for index, epoch in enumerate(self.epochs):
+            variants = self.configs.get(index, [RESET_CONFIG])
+            needed = 0
+            while epoch["a0"] + 2 * needed + LATENCY < epoch["stop"] and needed < epoch["count"]:
+                needed += 1
+            epoch["needed"] = needed
+            epoch["variants"] = variants
+            epoch["results"] = []
+            start = epoch["n0"]
+            stop = start + epoch["count"]
+            rows = []
+            for config in variants:
+                frames = max(epoch["count"] // 128, 1)
+                masks, offsets = config_arrays(config, frames)
+                result = fm.run_epoch(self.adc_i[start:stop], self.adc_q[start:stop], window=WINDOW,
+                                      mask_enable=masks, offset=offsets)
+                if len(result.outputs) < needed:
+                    raise ValueError("%s: epoch %d needs %d outputs, the model gives %d"
+                                     % (self.name, index, needed, len(result.outputs)))
+                epoch["results"].append(result)
+                rows.append(result.outputs[:needed])
+            for first in range(len(rows)):
+                for second in range(first + 1, len(rows)):
+                    if np.array_equal(rows[first], rows[second]):
+                        raise ValueError("%s: epoch %d variants %d and %d give the same outputs"
+                                         % (self.name, index, first, second))
+            epoch["offset"] = len(self.outputs)
+            for row in rows:
+                for value in row:
+                    self.outputs.append((int(value[0]) & 0xFFF, int(value[1]) & 0xFFF))
+
+    # Status that an update loads, None where the specification leaves it open
+    def status_at(self, update_time, strict):
+        edge = edge_before(update_time)
+        earliest = edge - STATUS_PERIOD - STATUS_SLACK
+        status, reasons = self.core_status(edge, earliest)
+        zeros = [0 if node in STATUS_NODES else None for node in range(NODES)]
+
+        # A reset inside the window leaves either the old or the cleared status
+        for fall, rise, which in self.pulses:
+            if fall > update_time or rise < edge_time(earliest) - 3 * RING_PERIOD:
+                continue
+            if which & CORE:
+                before = self.status_before(fall)
+                if before != zeros or status != zeros:
+                    reasons.append("a core reset released at %.1f ns" % rise)
+                    status = [None] * NODES
+            if which & RING and status != zeros:
+                reasons.append("a ring reset released at %.1f ns" % rise)
+                status = [None] * NODES
+
+        if reasons and (strict == "flags" or (strict and status[CADENCE] is None)):
+            raise ValueError("%s: status loaded at edge %d is unsettled by %s" % (self.name, edge, ", ".join(reasons)))
+        return status
+
+    # Status just before a reset falls, unknown if another reset is near
+    def status_before(self, fall):
+        edge = edge_before(fall) - 2
+        earliest = edge - STATUS_PERIOD - STATUS_SLACK
+        for other_fall, other_rise, which in self.pulses:
+            if other_fall < fall and other_rise >= edge_time(earliest) - 3 * RING_PERIOD:
+                return [None] * NODES
+        return self.core_status(edge, earliest)[0]
+
+    # Status of the core at an edge from its own counts
+    def core_status(self, edge, earliest):
+        status = [None] * NODES
+        reasons = []
+        releases = [release for release in self.core_releases if release <= edge]
+        if not releases:
+            return status, ["no core release yet"]
+        errors = [cadence for cadence in self.cadence_edges if releases[-1] < cadence <= edge]
+        moving = [cadence for cadence in errors if earliest - 2 <= cadence]
+        if moving:
+            reasons.append("a cadence error at edge %d" % moving[0])
+        else:
+            status[CADENCE] = min(len(errors), 255)
+
+        current = [epoch for epoch in self.epochs if releases[-1] < epoch["a0"] <= edge]
+        values = set()
+        reason = None
+        if not current:
+            if errors:
+                reason = "no epoch running after a cadence error"
+            else:
+                values.add((0, 0, 0, 0))
+        elif current[-1]["stop"] <= edge:
+            reason = "no epoch running"
+        else:
+            epoch = current[-1]
+            high = (edge - epoch["a0"] - FLAGS_DONE - TAKE_MARGIN) // 256
+            low = (earliest - epoch["a0"] - FLAGS_DONE + TAKE_MARGIN) // 256
+            for frame in range(low, high + 1):
+                if frame < 0:
+                    if epoch["restart"] not in self.core_releases:
+                        reason = "frames of the epoch before"
+                    values.add((0, 0, 0, 0))
+                    continue
+                for result in epoch.get("results", []):
+                    if frame >= len(result.flag_counts):
+                        reason = "frame %d not computed" % frame
+                        continue
+                    values.add(tuple(int(value) for value in result.flag_counts[frame]))
+            if reason is None and len(values) != 1:
+                reason = "frames %d to %d with counts %s" % (low, high, sorted(values))
+        if reason is not None:
+            reasons.append("flags: " + reason)
+        else:
+            flags = values.pop()
+            for bank in range(4):
+                status[4 + 3 * bank] = flags[bank]
+        return status, reasons
+
+    # Ring contents and the bytes that each readout must show
+    def ring_expectations(self):
+        shift = [0] * NODES
+        known = [True] * NODES
+        for command in self.commands:
+            op = command["op"]
+            if op == OP_STEP_RESET and command["byte"] is not None:
+                shift = [command["byte"]] + shift[:-1]
+                known = [True] + known[:-1]
+            if op in (OP_WRITE, OP_WRITE_RESET, OP_READ, OP_STEP_RESET):
+                if op in (OP_WRITE, OP_WRITE_RESET):
+                    shift = list(command["image"])
+                    known = [True] * NODES
+                status = self.status_at(command["update"], command.get("strict", False))
+                for node in STATUS_NODES:
+                    shift[node] = 0 if status[node] is None else status[node]
+                    known[node] = status[node] is not None
+            if op == OP_STEPS:
+                command["images"] = []
+                for (shift_flag, update_flag, byte), time in zip(command["steps"], command["times"]):
+                    if shift_flag:
+                        shift = [byte] + shift[:-1]
+                        known = [True] + known[:-1]
+                    elif update_flag:
+                        command["images"].append(list(shift))
+                        status = self.status_at(time, command["strict"])
+                        for node in STATUS_NODES:
+                            shift[node] = 0 if status[node] is None else status[node]
+                            known[node] = status[node] is not None
+            if op in (OP_READ, OP_SHIFT):
+                command["expect"] = (list(shift), [0xFF if flag else 0 for flag in known])
+                shift = list(command["restore"] if op == OP_READ else command["image"])
+                known = [True] * NODES
+            if op in (OP_WRITE_RESET, OP_RESET, OP_STEP_RESET) and command["which"] & RING:
+                shift = [0] * NODES
+                known = [True] * NODES
+                if op == OP_RESET and command["first"] is not None:
+                    shift[0] = command["first"][1]
+                    shift[1] = command["first"][0]
+
+    # Check that a wrong configuration would show at the outputs
+    def discriminate(self, index, others):
+        epoch = self.epochs[index]
+        start = epoch["n0"]
+        stop = start + epoch["count"]
+        trace = fm.run_epoch(self.adc_i[start:stop], self.adc_q[start:stop], window=WINDOW, trace=True).traces
+        last_frame = (fm.FIRST_OUTPUT + epoch["needed"] - 1) // 128
+
+        def masks(config):
+            frames = len(trace["logpow"])
+            enables, offsets = config_arrays(config, frames)
+            flags = []
+            for frame in range(frames):
+                bank_flags = fm.detect(trace["logpow"][frame], trace["median"][frame], frame, WINDOW, offsets[frame])
+                flags.append(fm.to_subbands(bank_flags))
+            empty = np.zeros(256, dtype=np.int64)
+            result = []
+            for frame in range(min(last_frame + 1, len(flags) - 1)):
+                before = flags[frame - 1] if frame > 0 else empty
+                result.append(fm.mask(before, flags[frame], flags[frame + 1], enables[frame]))
+            return np.array(result)
+
+        accepted = [masks(config) for config in epoch["variants"]]
+        for other in others:
+            wrong = masks(other)
+            for variant, right in enumerate(accepted):
+                if np.array_equal(wrong, right):
+                    raise ValueError("%s: epoch %d cannot tell %s from variant %d" % (self.name, index, describe(other), variant))
+
+    # Command words
+    def words(self):
+        lines = []
+        for epoch in self.epochs:
+            lines.append((OP_EPOCH, 0, (epoch["n0"] << 72) | (epoch["needed"] << 48) | (epoch["offset"] << 24)
+                          | len(epoch["variants"])))
+        for command in self.commands:
+            if "expect" in command:
+                self.image_index(*command["expect"])
+            for key in ("image", "restore"):
+                if key in command:
+                    self.image_index(command[key])
+            if command["op"] == OP_RESET and command["first"] is not None:
+                self.image_index(self.first_access_image(command))
+        for image, mask in self.images:
+            lines.append((OP_IMAGE, 0, pack_image(image)))
+            if mask is not None:
+                lines.append((OP_MASK, 0, pack_image(mask)))
+        for command in self.commands:
+            op = command["op"]
+            cycle = command["cycle"]
+            if op == OP_PHASE:
+                value = int.from_bytes(command["text"].encode("ascii"), "big")
+                lines.append((OP_PHASE, value >> 96, value & ((1 << 96) - 1)))
+            elif op == OP_WRITE:
+                lines.append((op, cycle, self.image_index(command["image"])))
+            elif op in (OP_READ, OP_SHIFT):
+                source = self.image_index(command["restore"] if op == OP_READ else command["image"])
+                check = self.image_index(*command["expect"])
+                lines.append((op, cycle, (check << 16) | source))
+            elif op == OP_STEPS:
+                value = len(command["steps"]) << 92
+                for index, (shift_flag, update_flag, byte) in enumerate(command["steps"]):
+                    value |= ((shift_flag << 9) | (update_flag << 8) | byte) << (10 * index)
+                lines.append((op, cycle, value))
+            elif op == OP_STEP_RESET:
+                byte = 0 if command["byte"] is None else (0x100 | command["byte"])
+                lines.append((op, cycle, (ps(command["length"]) << 64) | ((ps(command["delay"]) & 0xFFFFFFFF) << 32)
+                              | (command["which"] << 16) | byte))
+            elif op == OP_WRITE_RESET:
+                image = self.image_index(command["image"])
+                lines.append((op, cycle, (ps(command["length"]) << 64) | ((ps(command["delay"]) & 0xFFFFFFFF) << 32)
+                              | (image << 20) | (command["which"] << 16)))
+            elif op == OP_RESET:
+                first = 0
+                image = 0
+                if command["first"] is not None:
+                    first = 1
+                    image = self.image_index(self.first_access_image(command))
+                lines.append((op, cycle, (ps(command["length"]) << 64) | ((ps(command["delay"]) & 0xFFFFFFFF) << 32)
+                              | (image << 20) | (first << 18) | (command["which"] << 16)))
+        lines.append((OP_END, self.end_cycle, 0))
+        return lines
+
+    # Bytes for the first access after a ring reset: node 2 holds the byte
+    # registered at the first edge, which must be ignored
+    def first_access_image(self, command):
+        first, second = command["first"]
+        return [second, first, 0xA5] + [0] * (NODES - 3)
+
+    def finish(self):
+        # Reads added after the expectations must not move any epoch
+        saved = self.epochs
+        self.plan()
+        moved = [(epoch["n0"], epoch["a0"], epoch["count"], epoch["stop"]) for epoch in self.epochs]
+        if moved != [(epoch["n0"], epoch["a0"], epoch["count"], epoch["stop"]) for epoch in saved]:
+            raise ValueError("%s: commands added after the expectations moved the epochs" % self.name)
+        self.epochs = saved
+        self.ring_expectations()
+        body = self.words()
+        if len(self.images) > 256:
+            raise ValueError("%s: more than 256 ring images" % self.name)
+        header = (OP_HEADER, len(self.sample_edges), (len(self.outputs) << 72) | ((len(body) + 1) << 48)
+                  | (self.end_cycle << 24))
+        self.lines = [header] + body
+
+    def write_files(self, directory, command_line):
+        os.makedirs(directory, exist_ok=True)
+        note = "// Generated by %s, do not edit\n" % command_line
+        paths = []
+        path = os.path.join(directory, "%s_cmd.hex" % self.name)
+        with open(path, "w") as handle:
+            handle.write(note)
+            handle.write("// op, cycle and fields, one command a line\n")
+            for op, cycle, fields in self.lines:
+                handle.write("%032x\n" % ((op << 120) | (cycle << 96) | fields))
+        paths.append((path, len(self.lines)))
+        path = os.path.join(directory, "%s_in.hex" % self.name)
+        with open(path, "w") as handle:
+            handle.write(note)
+            handle.write("// marker, edges since the previous sample, adc_i, adc_q\n")
+            previous = 0
+            for index, edge in enumerate(self.sample_edges):
+                word = (1 << 40) | ((edge - previous) << 24) | ((int(self.adc_i[index]) & 0xFFF) << 12) | (int(self.adc_q[index]) & 0xFFF)
+                previous = edge
+                handle.write("%011x\n" % word)
+        paths.append((path, len(self.sample_edges)))
+        path = os.path.join(directory, "%s_out.hex" % self.name)
+        with open(path, "w") as handle:
+            handle.write(note)
+            handle.write("// marker, cor_i, cor_q by epoch and variant\n")
+            for value_i, value_q in self.outputs:
+                handle.write("%07x\n" % ((1 << 24) | (value_i << 12) | value_q))
+        paths.append((path, len(self.outputs)))
+        return paths
+
+
+def pack_image(image):
+    value = 0
+    for node in range(NODES):
+        value |= (image[node] & 0xFF) << (8 * node)
+    return value
+
+
+def ps(nanoseconds):
+    return int(round(nanoseconds * 1000.0))
+
+
+# Scenario helpers
+
+def frame_start(case, epoch, frame):
+    return case.epochs[epoch]["a0"] + 256 * frame
+
+
+def output_end(case, epoch, frame):
+    return case.epochs[epoch]["a0"] + 256 * frame + fm.FRAME_TO_OUTPUT
+
+
+def safe_write_reset(case, cycle, config, which, delay_ns, length_ns=MIN_RESET_NS):
+    first = ring_negedge_after(command_time(cycle))
+    update = first + 15.5 * RING_PERIOD
+    for attempt in range(40):
+        try:
+            clear_of_edges(update + delay_ns, "fall")
+            clear_of_edges(update + delay_ns + length_ns, "rise")
+            break
+        except ValueError:
+            delay_ns += 0.3
+    case.write_reset(cycle, config, which, delay_ns, length_ns)
+    return delay_ns
+
+
+def safe_reset(case, cycle, which, delay_ns, length_ns=MIN_RESET_NS):
+    start = command_time(cycle)
+    for attempt in range(40):
+        try:
+            clear_of_edges(start + delay_ns, "fall")
+            clear_of_edges(start + delay_ns + length_ns, "rise")
+            break
+        except ValueError:
+            delay_ns += 0.3
+    case.reset(cycle, which, delay_ns, length_ns)
+    return delay_ns
+
+
+def core_release_edge(cycle, delay_ns, length_ns=MIN_RESET_NS):
+    return first_edge_after(command_time(cycle) + delay_ns + length_ns)
+
+
+def aligned_core_reset(case, cycle, delay_ns=2.0):
+    # Move the reset by one cycle until a sample falls exactly 264 edges after release
+    edges = set(case.sample_edges)
+    for shift in range(4):
+        release = core_release_edge(cycle + shift, delay_ns)
+        if release + SWEEP in edges and release + SWEEP - 2 in edges:
+            safe_reset(case, cycle + shift, CORE, delay_ns)
+            return cycle + shift
+    raise ValueError("%s: no reset cycle near %d puts a sample at edge 264" % (case.name, cycle))
+
+
+def epoch_signal(case, seed, rms, bursts_by_epoch):
+    # Noise over the whole stream, bursts placed by epoch sample index
+    count = len(case.sample_edges)
+    signal = fm.noise(count, rms, seed)
+    for epoch, bursts in bursts_by_epoch.items():
+        base = case.epochs[epoch]["n0"]
+        for subband, amplitude, first_frame, last_frame in bursts:
+            start = base + int(round(first_frame * 128))
+            stop = base + int(round(last_frame * 128))
+            signal = signal + gated(fm.tone(count, subband, amplitude, phase=0.3 * subband), start, stop)
+    case.signal(signal)
+
+
+def safe_step_reset(case, cycle, byte, which, delay_ns, length_ns=MIN_RESET_NS):
+    first = ring_negedge_after(command_time(cycle))
+    update = first + (RING_PERIOD if byte is not None else 0.0) + 1.5 * RING_PERIOD
+    for attempt in range(40):
+        try:
+            clear_of_edges(update + delay_ns, "fall")
+            clear_of_edges(update + delay_ns + length_ns, "rise")
+            break
+        except ValueError:
+            delay_ns += 0.3
+    case.step_reset(cycle, byte, which, delay_ns, length_ns)
+    return first, update + delay_ns + length_ns
+
+
+def frame_timeline(case, epoch, initial, updates, frames):
+    # Configuration of each frame from updates at known times; an update whose
+    # transfer may end on either side of a take edge is refused
+    a0 = case.epochs[epoch]["a0"]
+    masks = []
+    offsets = []
+    for frame in range(frames):
+        for take, field in ((F_EDGE, "offset"), (MASK_TAKE, "mask")):
+            edge = a0 + 256 * frame + take
+            current = initial
+            for update_time, config in updates:
+                if update_time + TRANSFER_NS + TAKE_MARGIN * PERIOD < edge_time(edge):
+                    current = config
+                elif update_time - TAKE_MARGIN * PERIOD < edge_time(edge):
+                    raise ValueError("%s: update at %.1f ns may land on either side of edge %d" % (case.name, update_time, edge))
+            if field == "offset":
+                offsets.append(current.offset)
+            else:
+                masks.append(current.mask)
+    return FrameConfig(masks, offsets)
+
+
+def update_times(case, op=OP_WRITE):
+    case.schedule()
+    return {command["cycle"]: command["update"] for command in case.commands if command["op"] == op}
+
+
+def stable_reads(case, epoch, first_cycle, last_cycle, restore, count, spacing=200):
+    # Place reads where the flag counts of every candidate frame agree
+    placed = []
+    cycle = first_cycle
+    while cycle <= last_cycle and len(placed) < count:
+        update = ring_negedge_after(command_time(cycle)) + 1.5 * RING_PERIOD
+        try:
+            case.status_at(update, "flags")
+        except ValueError:
+            cycle += 16
+            continue
+        case.read(cycle, restore)
+        placed.append(cycle)
+        cycle += spacing
+    if len(placed) < count:
+        raise ValueError("%s: found %d settled flag reads between cycles %d and %d, %d wanted"
+                         % (case.name, len(placed), first_cycle, last_cycle, count))
+    return placed
+
+
+# Interferers as (subband, amplitude, first frame, last frame) of an epoch.
+# The warm-up ones would raise flags if the warm-up rule were broken.
+WARMUP_BURSTS = [
+    (60.0, 1800.0, 5.3, 7.6),
+    (0.0, 1500.0, 12.5, 14.5),
+    (254.5, 1200.0, 20.2, 21.9),
+    (130.0, 1600.0, 31.2, 33.0),
+    (250.5, 1300.0, 34.5, 36.5),
+]
+
+LATE_BURSTS = [
+    (0.0, 1500.0, 38.5, 40.5),
+    (255.0, 1200.0, 40.75, 41.4),
+    (1.0, 1000.0, 42.25, 44.5),
+    (255.5, 1400.0, 44.6, 45.4),
+    (120.3, 700.0, 37.0, 200.0),
+    (200.7, 900.0, 38.0, 39.0),
+    (200.7, 900.0, 41.0, 42.0),
+    (200.7, 900.0, 44.0, 45.0),
+    (88.0, 1100.0, 38.2, 60.0),
+]
+
+# Weaker tones whose excess over the median falls between the tested offsets
+LADDER = [(17.0 + 24.3 * index, 120.0 + 32.0 * index, 38.0 + 0.27 * index, 60.0) for index in range(10)]
+
+SHORT_BURSTS = [
+    (0.0, 1500.0, 38.5, 39.5),
+    (255.0, 1200.0, 39.75, 40.4),
+    (1.0, 1000.0, 38.25, 40.5),
+    (120.3, 700.0, 38.0, 200.0),
+    (200.7, 900.0, 38.0, 39.0),
+    (88.0, 1100.0, 39.2, 60.0),
+] + LADDER
+
+LAST_FRAME = FIRST_FLAG + 3
+
+CA = Config(1, (0x05FF, 0x0700, 0x06F0, 0x050F))
+CB = Config(1, (0x0700, 0x05FF, 0x050F, 0x06F0))
+
+
+def observe_until(case, epoch):
+    return output_end(case, epoch, LAST_FRAME) + 10
+
+
+def restream(case, breaks=None):
+    case.sample_edges = []
+    case.stream(1, case.end_cycle // 2, breaks=breaks)
+    case.plan()
+
+
+# Runs
+
+def case_workload():
+    case = Case("workload")
+    case.end(13800)
+    case.stream(1, 13800 // 2)
+    case.phase(300, "sustained run")
+    case.plan()
+    epoch_signal(case, 11, 200.0, {0: WARMUP_BURSTS + LATE_BURSTS + LADDER})
+    case.expect()
+    case.discriminate(0, [ZERO_CONFIG, Config(0)])
+    return case
+
+
+def case_ring():
+    case = Case("ring")
+    config = Config(1, (0x1800, 0x0C00, 0x2000, 0x1400), 0x2A)
+    unmasked = Config(0, config.offset, 0x15)
+    case.end(14000)
+    case.stream(1, 14000 // 2)
+    case.phase(300, "write config")
+    case.write(400, config)
+    case.phase(480, "read back")
+    case.read(500, config)
+    case.plan()
+    a0 = case.epochs[0]["a0"]
+
+    # Clear the mask enable for two frames, then set it again
+    off_cycle = a0 + 256 * 42 + 85
+    on_cycle = a0 + 256 * 44 + 85
+    case.phase(off_cycle - 10, "mask cleared")
+    case.write(off_cycle, unmasked)
+    case.phase(on_cycle - 10, "mask set")
+    case.write(on_cycle, config)
+    case.end(output_end(case, 0, 47) + 10)
+    restream(case)
+    times = update_times(case)
+    frames = case.end_cycle // 256 + 2
+    schedule = frame_timeline(case, 0, RESET_CONFIG, [(times[400], config), (times[off_cycle], unmasked),
+                                                     (times[on_cycle], config)], frames)
+    case.configs = {0: [schedule]}
+    epoch_signal(case, 12, 200.0, {0: WARMUP_BURSTS + LATE_BURSTS + LADDER})
+    case.expect()
+    constant = FrameConfig([1] * frames, schedule.offsets)
+    case.discriminate(0, [RESET_CONFIG, ZERO_CONFIG, constant])
+    case.phase(frame_start(case, 0, FIRST_FLAG + 1), "flag counts")
+    stable_reads(case, 0, frame_start(case, 0, FIRST_FLAG + 1), off_cycle - 100, config, 1)
+    case.read(on_cycle - 150, unmasked, strict=False)
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core")
+    config = Config(1, (0x0E00, 0x1400, 0x0D80, 0x1200))
+    case.end(20000)
+    case.stream(1, 20000 // 2)
+    case.phase(300, "write config")
+    case.write(400, config)
+    case.phase(3800, "core reset")
+    aligned_core_reset(case, 3900)
+    case.plan()
+    case.end(observe_until(case, 1))
+    restream(case)
+    case.configs = {0: [config], 1: [config]}
+    epoch_signal(case, 14, 200.0, {0: WARMUP_BURSTS, 1: WARMUP_BURSTS + SHORT_BURSTS})
+    case.expect()
+    case.discriminate(1, [RESET_CONFIG, ZERO_CONFIG])
+    second = case.epochs[1]["a0"]
+    case.phase(second + 300, "counts cleared")
+    case.read(second + 320, config, strict="flags")
+    case.phase(frame_start(case, 1, FIRST_FLAG), "flag counts")
+    stable_reads(case, 1, frame_start(case, 1, FIRST_FLAG), case.end_cycle - 300, config, 1)
+    return case
+
+
+def case_reset_ring():
+    case = Case("reset_ring")
+    config = Config(1, (0x1100, 0x0F00, 0x1300, 0x0E80), 0x11)
+    case.end(20000)
+    case.stream(1, 20000 // 2, breaks={200: 3})
+    case.phase(300, "write config")
+    case.write(400, config)
+    case.plan()
+    second = case.epochs[1]["a0"]
+    case.end(observe_until(case, 1))
+    restream(case, breaks={200: 3})
+    reset_cycle = second + 3700
+    case.phase(reset_cycle - 10, "ring reset")
+    case.reset(reset_cycle, RING, first_access=(0x3C, 0xC3))
+    case.phase(reset_cycle + 40, "cleared ring")
+    case.shift(reset_cycle + 60, [0] * NODES)
+    case.plan()
+    case.configs = {0: [config], 1: [config]}
+    epoch_signal(case, 15, 200.0, {1: WARMUP_BURSTS + SHORT_BURSTS})
+    case.expect()
+    case.discriminate(1, [RESET_CONFIG, ZERO_CONFIG])
+    case.phase(reset_cycle + 340, "status resent")
+    case.write(reset_cycle + 360, config, strict="flags")
+    case.shift(reset_cycle + 440, config.image())
+    return case
+
+
+def sweep(case, first_cycle, count, kinds, delays):
+    # One reset a position, after one update or after two since the last reset
+    cycle = first_cycle
+    for index in range(count):
+        even = (index // len(kinds)) % 2 == 1
+        kind = kinds[index % len(kinds)]
+        if even:
+            case.steps(cycle, [(1, 0, (0x37 * index) & 0xFF), (0, 1, 0)])
+            cycle += 40
+        first, rise = safe_step_reset(case, cycle, (0x59 * index + 0x21) & 0xFF, kind, delays[index])
+        cycle = int(math.ceil((rise + 10 * RING_PERIOD) / PERIOD))
+    return cycle
+
+
+def case_sweep_ring():
+    case = Case("sweep_ring")
+    count = 40
+    delays = [-20.0 + 4.3 * index for index in range(count)]
+    case.end(20000)
+    case.stream(1, 20000 // 2)
+    case.phase(300, "ring resets")
+    cycle = sweep(case, 400, count, (RING,), delays)
+    case.phase(cycle, "last position")
+    case.write(cycle, CA)
+    safe_write_reset(case, cycle + 90, CB, RING, 47.0)
+    case.plan()
+    if cycle + 250 > frame_start(case, 0, FIRST_FLAG - 10):
+        raise ValueError("sweep_ring: the sweep runs past the warm-up")
+    case.end(observe_until(case, 0))
+    restream(case)
+    case.configs = {0: [CA, CB]}
+    epoch_signal(case, 17, 200.0, {0: WARMUP_BURSTS + SHORT_BURSTS})
+    case.expect()
+    case.discriminate(0, [RESET_CONFIG, ZERO_CONFIG] + mixtures(CA, CB))
+    return case
+
+
+def case_sweep_reset():
+    case = Case("sweep_reset")
+    count = 48
+    delays = [-20.0 + 3.6 * index for index in range(count)]
+    case.end(24000)
+    case.stream(1, 24000 // 2, breaks={100: 3})
+    case.phase(700, "core and both")
+    cycle = sweep(case, 700, count, (CORE, BOTH), delays)
+    case.phase(cycle, "ring then core")
+    case.write(cycle, CB)
+    safe_reset(case, cycle + 100, RING, 1.3)
+    safe_reset(case, cycle + 160, CORE, 2.1)
+    case.plan()
+    last = len(case.epochs) - 1
+    case.end(observe_until(case, last))
+    restream(case, breaks={100: 3})
+    last = len(case.epochs) - 1
+    case.configs = {index: [RESET_CONFIG] for index in range(len(case.epochs))}
+    epoch_signal(case, 16, 200.0, {last: WARMUP_BURSTS + SHORT_BURSTS})
+    case.expect()
+    case.discriminate(last, [CA, CB, ZERO_CONFIG])
+    case.phase(case.epochs[last]["a0"] + 300, "count cleared")
+    case.read(case.epochs[last]["a0"] + 320, RESET_CONFIG, strict=True)
+    return case
+
+
+def case_sweep_status():
+    case = Case("sweep_status")
+    count = 20
+    case.end(15000)
+    case.stream(1, 15000 // 2, breaks={150: 3})
+    case.plan()
+    start = case.epochs[1]["a0"] + 100
+    case.phase(start - 10, "status resets")
+    cycle = start
+    # A period of 441 cycles moves each reset 71 cycles back in the status period
+    for index in range(count):
+        safe_reset(case, cycle, RING, (index * 2.37) % PERIOD)
+        case.read(cycle + 345, ZERO_CONFIG, strict=True)
+        cycle += 441
+    case.end(cycle + 200)
+    restream(case, breaks={150: 3})
+    if case.end_cycle > frame_start(case, 1, FIRST_FLAG - 1):
+        raise ValueError("sweep_status: the run goes past the warm-up")
+    epoch_signal(case, 19, 200.0, {1: WARMUP_BURSTS})
+    case.expect()
+    return case
+
+
+def case_update():
+    case = Case("update")
+    config = CA
+    case.end(20000)
+    case.stream(1, 20000 // 2)
+    case.phase(300, "write config")
+    case.write(400, config)
+    # The next update acts inside a core reset, one more acts right after the
+    # release, and a third follows two ring cycles later with a shift between
+    # them that also raises update
+    case.phase(560, "update in reset")
+    case.write_reset(600, CB, CORE, -30.0)
+    case.plan()
+    release = [command for command in case.commands if command["op"] == OP_WRITE_RESET][0]["rise"]
+    case.steps(int(math.floor(release / PERIOD)), [(0, 1, 0), (1, 1, 0x5B), (0, 1, 0)], strict=True)
+    case.plan()
+    case.ring_expectations()
+    steps = [command for command in case.commands if command["op"] == OP_STEPS][0]
+    pulse = [command for command in case.commands if command["op"] == OP_WRITE_RESET][0]
+    if not pulse["fall"] < pulse["update"] < pulse["rise"]:
+        raise ValueError("update: the update does not act inside the core reset")
+    if steps["times"][0] - pulse["rise"] > 8 * RING_PERIOD:
+        raise ValueError("update: the second update comes too late after the release")
+    final = config_of(steps["images"][-1])
+    case.configs = {0: [config], 1: [final]}
+    case.end(observe_until(case, 1))
+    restream(case)
+    epoch_signal(case, 20, 200.0, {1: WARMUP_BURSTS + SHORT_BURSTS})
+    case.expect()
+    case.discriminate(1, [config, CB, RESET_CONFIG] + bank_mixtures(CB, final) + bank_mixtures(config, final))
+    return case
+
+
+def case_cadence():
+    case = Case("cadence")
+    case.end(13400)
+    # A sample three cycles late, one a cycle early, and a pause
+    breaks = {2100: 3, 4200: 1, 6300: 40}
+    case.stream(1, 13400 // 2, breaks=breaks)
+    case.phase(300, "write config")
+    case.write(400, RESET_CONFIG)
+    case.plan()
+    for index, edge in enumerate(case.cadence_edges):
+        case.phase(edge + 380, "count %d" % (index + 1))
+        case.read(edge + 400, RESET_CONFIG, strict=True)
+    case.plan()
+    bursts = {index: WARMUP_BURSTS for index in range(len(case.epochs))}
+    epoch_signal(case, 21, 200.0, bursts)
+    case.expect()
+    return case
+
+
+CASES = [case_workload, case_ring, case_reset_core, case_reset_ring, case_sweep_ring, case_sweep_reset,
+         case_sweep_status, case_update, case_cadence]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Latchkey-FDE test cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="output folder")
+    parser.add_argument("--only", action="append", default=[], help="one case by name")
+    args = parser.parse_args(argv)
+
+    command_line = "tests/gen_cases.py from model/fde_model.py, window %d" % WINDOW
+    for builder in CASES:
+        name = builder.__name__[len("case_"):]
+        if args.only and name not in args.only:
+            continue
+        print("cases: building %s" % name)
+        case = builder()
+        case.finish()
+        for path, lines in case.write_files(args.out, command_line):
+            print("cases: %s, %d lines" % (os.path.relpath(path, ROOT) if path.startswith(ROOT) else path, lines))
+        print("cases: %s has %d epochs, %d expected outputs, ends at cycle %d"
+              % (name, len(case.epochs), len(case.outputs), case.end_cycle))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
