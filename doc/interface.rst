@@ -289,7 +289,8 @@ staging registers and sent when the first is acknowledged. The latest update
 always takes effect, and no transfer carries a mixture of two updates.
 
 The core uses its configuration from the start of a frame. The mask enable is
-taken by ``u_mask`` when it sends the first mask of a frame. A bank's offset
+taken by ``u_mask`` when it sends the first mask of frame f, at edge
+A(128f) + 1,118. A bank's offset
 is the one held at edge F of a frame, and applies to all 64 bins of that
 frame. A transfer
 completes within 4 ``ring_clk`` periods plus 4 ``clk`` periods of the update
@@ -298,8 +299,10 @@ edge.
 Status transfer
 ~~~~~~~~~~~~~~~
 
-Each level's core sends its status every 256 cycles by its own toggle
-handshake, when no status transfer is in flight. The ring keeps the last
+Each level's core sends its status every 256 cycles, counted from the release
+of its core reset, by its own toggle handshake, when no status transfer is in
+flight. After either reset the status reaches the ring within 256 cycles of
+both resets being released. The ring keeps the last
 status received, and an update loads it into the status nodes.
 
 
@@ -338,6 +341,11 @@ own two-flop synchronizers. Each must be held low for at least 100 ns.
    * - handshake toggles and synchronizers, both sides
      - 0
      - 0
+
+A cadence error restarts only the datapath. The cadence count rises by one,
+the configuration and the handshakes are untouched, and each bank's FLAGS
+node keeps the count of the last complete frame of the old epoch until the
+first frame of the new epoch is complete.
 
 Each side clears its own handshake flops asynchronously with its own reset,
 and clears them synchronously with the other domain's reset, which it sees

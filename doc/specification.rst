@@ -374,8 +374,8 @@ Samples before that are ignored.
 
 A cadence error restarts the datapath. The cadence is kept while
 ``adc_valid`` is high at A(0) + 2s and low at every edge between. The first
-edge that breaks it (a sample one or three cycles after the last, or none
-after two) is the error edge e. At e + 1 ``cor_valid`` goes low, the error is
+edge that breaks it (a sample one cycle after the last, or none two cycles
+after it) is the error edge e. At e + 1 ``cor_valid`` goes low, the error is
 counted, and the top and all four banks drop the frames in flight and clear
 their SRAMs again, as after a reset, in a sweep that ends before e + 264. Sample 0 of the new epoch is the first
 sample whose ``adc_valid`` is high at an edge at least e + 264. The

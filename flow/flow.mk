@@ -140,11 +140,12 @@ $(BANK_VIEWS) &: $(FLOW_OUT)/fde_bank/stamps/views
 	done
 
 
-# Floorplan and scan check of each placed level
-flow-check: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
+# Floorplan and scan check of each placed level, or of a later stage
+CHECK_STAGE ?= 3_place
+flow-check: $(FLOW_OUT)/fde_bank/$(CHECK_STAGE).def $(FLOW_OUT)/fde_top/$(CHECK_STAGE).def
 	@for level in fde_bank fde_top; do \
 	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
-	    CHECK_LEVEL=$$level CHECK_DEF=$(FLOW_OUT)/$$level/3_place.def CHECK_SETUP=flow/$$level/setup.tcl CHECK_LEFS="$$lefs" \
+	    CHECK_LEVEL=$$level CHECK_DEF=$(FLOW_OUT)/$$level/$(CHECK_STAGE).def CHECK_SETUP=flow/$$level/setup.tcl CHECK_LEFS="$$lefs" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check:" ; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
@@ -166,12 +167,13 @@ flow-early: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
 	signoff run signoff/fde_bank.toml --early $(FLOW_OUT)/fde_bank/3_place.def --out $(FLOW_OUT)/signoff/fde_bank.early
 	signoff run signoff/fde_top.toml --early $(FLOW_OUT)/fde_top/3_place.def --out $(FLOW_OUT)/signoff/fde_top.early
 
-# Placed layout pictures, named after the run that made them
+# Layout pictures of a stage, named after the run that made them
 RUN ?= place
-flow-pictures: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def
+PICTURE_STAGE ?= 3_place
+flow-pictures: $(FLOW_OUT)/fde_bank/$(PICTURE_STAGE).def $(FLOW_OUT)/fde_top/$(PICTURE_STAGE).def
 	@for level in fde_bank fde_top; do \
 	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
-	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/$$level/3_place.def PICTURE_PNG=runs/$(RUN)-$$level.png \
+	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/$$level/$(PICTURE_STAGE).def PICTURE_PNG=runs/$(RUN)-$$level.png \
 	    PICTURE_RESOLUTION=$$(test $$level = fde_bank && echo 3.0 || echo 3.2) PICTURE_LEFS="$$lefs" \
 	    openroad -exit -no_init flow/lib/picture.tcl 2>&1 | grep "^picture:" ; \
 	done
@@ -185,3 +187,16 @@ outline:
 
 outline-write:
 	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --write
+
+# Sign-off of both levels on their final layouts, bank first, then the
+# project's own checks of the final layouts
+# Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff
+signoff: gds views
+	@status=0; \
+	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank || status=1; \
+	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top || status=1; \
+	echo "signoff: floorplan checks of the final layouts"; $(MAKE) --no-print-directory flow-check CHECK_STAGE=6_final || status=1; \
+	echo "signoff: utilization"; $(MAKE) --no-print-directory utilization || status=1; \
+	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \
+	exit $$status

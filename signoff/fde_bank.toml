@@ -83,6 +83,28 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the resets are held steady from their ports while the chains shift"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.config_acknowledge", "u_ring.status_request", "u_ring.status_acknowledge"]
+reason = "toggles of the configuration and status handshakes, each through a two-flop synchronizer on the far side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+reason = "each side sees the other domain's released reset through a two-flop synchronizer, which clears its handshake flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_high", "u_ring.held_low"]
+to = ["u_ring.offset"]
+reason = "the held configuration stays still until the acknowledgement returns, and the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_status"]
+to = ["u_ring.ring_status"]
+reason = "the core holds its status until the acknowledgement returns, and the ring copies it on the synchronized request"
+
 # Scan and lockup latches
 [[inserted]]
 hold = { scan_en = 0 }

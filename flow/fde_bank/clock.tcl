@@ -13,3 +13,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_early_sram_clocks 0.4
+
+# Delay the ring tree to the core tree
+# In shift mode both clock pins carry scan_clk, and the registers on port
+# paths of both trees must lie within 0.6 ns of their mean.
+set ::clock_tree_built 1
+flow_balance_clock ring_clk ring_clk clk

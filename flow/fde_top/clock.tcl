@@ -15,3 +15,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_early_sram_clocks 0.4
+
+# Delay the ring tree to the core tree
+# In shift mode both trees carry scan_clk, and the registers on port paths
+# of both must lie within 0.6 ns of their mean. The buffers go behind the
+# ring clock mux, so that they delay scan_clk too.
+set ::clock_tree_built 1
+set ring_mux [[ord::get_db_block] findInst u_ring_clk_mux.u_cell]
+flow_balance_clock [[[$ring_mux findITerm X] getNet] getName] ring_clk clk

@@ -159,6 +159,7 @@ proc flow_sram_lead {name} {
 
 # Move each SRAM's clock pins up its tree, one buffer at a time, until the
 # timer sees them lead the registers that take the read data by the given time
+# and their net drives at most eight pins, the cells' fanout limit
 proc flow_early_sram_clocks {lead} {
     set block [ord::get_db_block]
     foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
@@ -166,7 +167,7 @@ proc flow_early_sram_clocks {lead} {
         set inst [$block findInst $name]
         set net [[$inst findITerm A_CLK] getNet]
         set measured [flow_sram_lead $name]
-        while {$measured < $lead} {
+        while {$measured < $lead || [llength [$net getITerms]] > 9} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -210,4 +211,29 @@ proc flow_pin_centre {object} {
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+}
+
+# Delay the root of a fast tree with buffers until its registers' mean clock
+# arrival at the slow corner is within 0.1 ns of another clock's
+proc flow_balance_clock {net_name clock reference} {
+    set block [ord::get_db_block]
+    set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
+    set count 0
+    while {$gap > 0.1 && $count < 24} {
+        set net [get_nets $net_name]
+        insert_buffer -net $net -buffer_cell sg13g2_buf_1 -buffer_name ${clock}_delay -net_name ${clock}_delayed
+        estimate_parasitics -placement
+        set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
+        incr count
+    }
+    flow_step "$clock delayed by $count buffers, [format %.3f $gap] ns behind $reference"
+}
+
+# Repair the scan enable net with its case analysis lifted
+# The functional constraints hold scan_en low, and repairs leave a constant
+# net alone, so its far flops see slow edges.
+proc flow_repair_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }

@@ -23,6 +23,19 @@ flow_step "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $::place_density -skip_initial_place
 
 flow_step "repair design"
+
+# Give every tie load its own tie cell
+# Buffering one shared tie net for fanout built chains of inverters, and
+# loads at odd depths took the inverted constant.
+repair_tie_fanout sg13g2_tielo/L_LO -separation 1
+repair_tie_fanout sg13g2_tiehi/L_HI -separation 1
+foreach tie [get_cells -filter "ref_name =~ sg13g2_tie*" *] {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $tie -filter "direction == output"]]
+}
+
+# Drive every port from a buffer, as the electrical checks ask
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
