@@ -28,7 +28,7 @@ First review
        and the mask unit four frames of flags. Masks return in the order the
        bins were stored, within the window of the specification's latency
        plan.
-     - @DR1@
+     - ``+test=workload`` (interferers in subbands 0, 1 and 255 across frame boundaries), ``tests/top_back/run.sh``
    * - DR-2
      - A reset of one domain alone cleared one side of the toggle handshake,
        so the other side saw a false request, acknowledged data it never
@@ -39,7 +39,7 @@ First review
        synchronizer. Held configuration survives ``ring_rst_n``, the core
        receives it again after ``rst_n``, and status is resent every 256
        cycles.
-     - @DR2@
+     - ``+test=sweep_ring``, ``+test=sweep_reset``, ``+test=sweep_status``, ``+test=reset_core``, ``+test=reset_ring``, the ring bench of ``tests/top_back/run.sh``
    * - DR-3
      - A 1,480 x 780 um bank cannot hold its flops at 62%, and the 30 macros
        alone take 2.70 mm2, so the die comes to 7.1 to 8 mm2.
@@ -47,13 +47,13 @@ First review
      - The outline is derived from the first synthesis and the area plan is
        worked in order. ``WINDOW`` stays at 32, because a smaller window
        would drop history macros below the 30 that the requirements place.
-     - @DR3@
+     - runs synth-1 and place-3, ``make outline``, goal ``die_area_um2`` (open, 8.58 mm2)
    * - DR-4
      - Three compare-and-swap layers per stage need 6.62 ns against
        6.516 ns at the slow corner before any wire.
      - medium
-     - @DR4FIX@
-     - @DR4@
+     - The network is registered after layers 2 and 14. Its registers advance once in four cycles, the 12 layers between them are timed as a four-cycle multicycle path, and assertions in ``fde_median`` check the conditions in every run.
+     - runs mcp-1 and place-3 (bank placed at +0.122 ns), the assertions in ``fde_median``
    * - DR-5
      - Scan chains that pass between the ``clk`` and ``ring_clk`` trees have
        about 0.2 ns of unbalanced skew in shift mode, against 0.22 ns of hold
@@ -69,7 +69,7 @@ First review
      - medium
      - Utilization is taken over the placeable core, and unused strips are
        left out of the outline.
-     - @DR6@
+     - ``make utilization`` (``scripts/utilization.tcl``), run checks-1
    * - DR-7
      - The forward reorder SRAM is read before it is written, so stale data
        entered every history and turned the whole output unknown in
@@ -77,27 +77,27 @@ First review
      - medium
      - Every SRAM is cleared in one 256-cycle sweep after each reset and
        restart, and no sample is taken during the sweep.
-     - @DR7@
+     - random-start runs of ``tests/top_front/run.sh`` and ``tests/top_back/run.sh`` (a run without the sweep fails), ``+test=reset_core``
    * - DR-8
      - The latency estimate left out the reorder frames and the look-ahead.
      - medium
      - The frame schedule was settled in the reference model. The latency is
        exactly 3,456 cycles for every ``WINDOW``.
-     - @DR8@
+     - ``+test=workload`` (every sample at 3,456 cycles), ``make model-test`` (the same latency for every ``WINDOW``)
    * - DR-9
      - Bank dimensions that are not multiples of the site and row pitch put
        the pins of the mirrored copies off the top's tracks.
      - medium
      - The bank is a multiple of 0.48 um wide and 3.78 um high, with its pins
        on tracks that stay on track in all four orientations.
-     - @DR9@
+     - ``make flow-check`` (bank pins on the top's tracks), run place-3
    * - DR-10
      - After the sweep the history holds zeros, so every bin with signal is
        flagged for the first 32 frames and the band is blanked.
      - medium
      - No flag is raised before frame ``WINDOW`` + 6 of an epoch, the first whose
        window holds only frames of complete input.
-     - @DR10@
+     - ``make model-test`` (no flag before frame ``WINDOW`` + 6), ``+test=workload`` and ``+test=reset_core`` checked against the model from the first output
 
 Second review
 -------------
@@ -119,39 +119,39 @@ Second review
      - The other domain's reset reaches each side through a two-flop
        synchronizer and clears the handshake flops synchronously, so a
        configuration register loads in one cycle or not at all.
-     - @SR1@
+     - ``+test=sweep_ring`` (40 ring resets across a transfer, old or new and never a mixture), ``+test=sweep_reset``, the ring bench of ``tests/top_back/run.sh``
    * - SR-2
      - A bypass around the filter bank cannot keep the fixed latency, since
        no memory is left for a matching delay.
      - medium
      - The bypass is removed. Clearing the mask enable passes the unexcised
        stream through the whole filter bank at the normal latency.
-     - @SR2@
+     - ``+test=ring`` (mask enable cleared for two frames)
    * - SR-3
      - The area plan reaches 7 mm2 only above 62% utilization, and two
        1,480 um banks with a 40 um channel leave at most 6.47 mm2 at the
        minimum aspect.
      - medium
-     - @SR3FIX@
-     - @SR3@
+     - The forward transform's first delay line was moved into the bin store, which took 987 flops off each bank, and the outline is derived from the measured area. The die is 8.58 mm2, so the case still holds.
+     - run place-3, ``make outline``; open, listed in ``signoff/pending``
    * - SR-4
      - A ``ring_update`` during a transfer is either lost or tears the held
        data.
      - medium
      - Every update is written to a staging register with a pending flag, and
        the latest value is sent once the previous acknowledgement returns.
-     - @SR4@
+     - ``+test=update``
    * - SR-5
      - After a broken cadence the stream is undefined, and one reading never
        recovers.
      - medium
      - A cadence error is counted, ``cor_valid`` goes low, and the datapath
        restarts as after a core reset, keeping its configuration.
-     - @SR5@
+     - ``+test=cadence``
    * - SR-6
      - Nothing said which reset clears the record that a configuration has
        been written.
      - low
      - ``ring_rst_n`` clears the written flag, so a later core reset gives
        the reset values until the next update.
-     - @SR6@
+     - ``+test=sweep_reset`` (its last sequence)
