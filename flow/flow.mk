@@ -176,6 +176,7 @@ flow-pictures: $(FLOW_OUT)/fde_bank/$(PICTURE_STAGE).def $(FLOW_OUT)/fde_top/$(P
 	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/$$level/$(PICTURE_STAGE).def PICTURE_PNG=runs/$(RUN)-$$level.png \
 	    PICTURE_RESOLUTION=$$(test $$level = fde_bank && echo 3.0 || echo 3.2) PICTURE_LEFS="$$lefs" \
 	    openroad -exit -no_init flow/lib/picture.tcl 2>&1 | grep "^picture:" ; \
+	    convert runs/$(RUN)-$$level.png -colors 64 PNG8:runs/$(RUN)-$$level.png ; \
 	done
 
 # Outlines of both levels from the current synthesis reports
@@ -190,13 +191,14 @@ outline-write:
 
 # Sign-off of both levels on their final layouts, bank first, then the
 # project's own checks of the final layouts
-# Every step runs even after a failure, and the target fails if any did.
+# Every step runs even after a failure, and the target fails if any did. The
+# checks call make by name, so that make -n never starts a sign-off run.
 SIGNOFF_OUT = $(BUILD)/signoff
 signoff: gds views
 	@status=0; \
 	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank || status=1; \
 	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top || status=1; \
-	echo "signoff: floorplan checks of the final layouts"; $(MAKE) --no-print-directory flow-check CHECK_STAGE=6_final || status=1; \
-	echo "signoff: utilization"; $(MAKE) --no-print-directory utilization || status=1; \
+	echo "signoff: floorplan checks of the final layouts"; make --no-print-directory flow-check CHECK_STAGE=6_final || status=1; \
+	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \
 	exit $$status

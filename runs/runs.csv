@@ -13,3 +13,13 @@ cts-1,fde_top,clock tree,21e42b6f637b,,3206,,,0.242,0.000,0.100,,0,propagated cl
 place-3,fde_bank,place,b0b1a4f,45941,5437,702010,65.2,0.122,0.000,-0.580,,0,ideal clocks; first-stage delay line in the bin store; outline derived again
 place-3,fde_top,place,b0b1a4f,47378,3330,624434,66.5,0.132,0.000,-0.664,,0,ideal clocks; channels hard-blocked
 place-3,total,place,b0b1a4f,231142,25078,3432474,,,,,,,four banks and the top; die 8.58 mm2
+cts-2,fde_bank,clock tree,b0b1a4f,,5437,,,0.383,0.000,0.102,,0,slow and fast corners; SRAM clocks 0.41 to 0.51 ns early
+cts-2,fde_top,clock tree,b0b1a4f,,3330,,,0.002,0.000,0.100,,0,slow and fast corners
+route-1,fde_bank,final,b0b1a4f,,5437,,,0.079,0.000,0.092,0,0,extracted; port budgets still ideal in the first try
+route-1,fde_top,global route,b0b1a4f,,3330,,,-0.711,-12.169,0.065,0,,failed: stopped at the global-route gate of -0.6 ns
+route-2,fde_bank,final,b0b1a4f,47185,5437,723227,73.6,0.421,0.000,0.091,0,0,tie nets kept whole; ports buffered; setup repair at global route
+route-2,fde_top,final,b0b1a4f,,3330,,,0.147,0.000,0.087,0,0,ring tree delayed to the core tree
+route-3,fde_bank,final,b0b1a4f,,5437,,,-0.027,-0.080,0.100,0,0,scan_en repaired; SRAM clocks kept off full nets
+route-3,fde_top,final,b0b1a4f,,3330,654330,,-0.003,-0.003,0.102,0,0,scan_en repaired; SRAM clocks kept off full nets
+signoff-1,fde_bank,sign-off,b0b1a4f,47185,5437,723227,73.6,0.272,0.000,0.079,0,0,on route-2; SIGNOFF FAIL; shift mode -4.167 setup and -1.697 removal
+signoff-1,fde_top,sign-off,b0b1a4f,,3330,654330,,-0.119,-0.119,-5.724,0,,on route-3; timing and layout only; SIGNOFF FAIL

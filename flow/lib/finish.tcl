@@ -1,0 +1,31 @@
+# Final database, parasitics and hand-off netlist
+
+source flow/lib/common.tcl
+source flow/$::level/setup.tcl
+
+flow_step "read routing"
+flow_read_lefs
+flow_read_corners
+read_db $::out/5_route.odb
+set ::clock_tree_built 1
+flow_read_constraints
+set_propagated_clock [all_clocks]
+
+flow_step "check"
+global_connect
+check_placement -verbose
+flow_write_stage 6_final
+write_verilog $::out/6_final.v
+
+# Extract after the database is written, since extraction drops the
+# router's patches
+flow_step "extract"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $::out/6_final.spef
+read_spef $::out/6_final.spef
+flow_report_timing 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out/reports/6_final.electrical.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -format full_clock_expanded > $::out/reports/6_final.hold_fast.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner slow -format full_clock_expanded > $::out/reports/6_final.hold_slow.rpt
+report_design_area

@@ -1,0 +1,68 @@
+# GDS merge of a routed level
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+def_file, out_file, lyt_file = sys.argv[1:4]
+lef_files = os.environ["GDS_LEFS"].split()
+gds_files = os.environ["GDS_CELLS"].split()
+
+# Read the DEF with every LEF named in full, since the technology file would
+# look for them beside the DEF
+technology = db.Technology()
+technology.load(lyt_file)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(path) for path in lef_files]
+config.read_lef_with_def = False
+config.map_file = os.path.join(os.path.dirname(lyt_file), "sg13g2.map")
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"gds: read {def_file}, top cell {top.name}")
+
+# Replace every cell's abstract by its layout
+# Cells that the stream files hold are cleared first, so their shapes are
+# not merged twice.
+names = set()
+for path in gds_files:
+    cells = db.Layout()
+    cells.read(path)
+    names.update(cell.name for cell in cells.each_cell())
+cleared = 0
+via_boxes = {}
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and cell.name in names:
+        if cell.name.startswith("VIA"):
+            via_boxes[cell.name] = cell.bbox()
+        cell.clear()
+        cleared += 1
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in gds_files:
+    layout.read(path, merge)
+    print(f"gds: merged {path}")
+
+# Check that a via cell of a block's stream has the shape of the top's own
+for name, box in via_boxes.items():
+    if layout.cell(name).bbox() != box:
+        print(f"gds: via {name} differs between the level and a block")
+        sys.exit(1)
+
+# Check that no instantiated cell is left without a layout
+# The SRAMs' own GDS holds a few empty corner and edge cells of the array.
+allowed = re.compile(os.environ.get("GDS_ALLOW_EMPTY", "^$"))
+empty = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and not cell.name.startswith("VIA") and not allowed.fullmatch(cell.name):
+        empty.append(cell.name)
+if empty:
+    print(f"gds: cells without layout: {' '.join(sorted(empty))}")
+    sys.exit(1)
+
+layout.write(out_file)
+print(f"gds: wrote {out_file} with {cleared} cells replaced")
