@@ -20,8 +20,21 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Ports
+# The top's own chain registers launch into the bank across the boundary, so
+# the budgets count from the mean clock arrival inside the bank, as in
+# functional mode.
+source /opt/signoff/sdc.tcl
+set shift_reference [at_mean_arrival scan_clk]
 set test_inputs [all_inputs -no_clocks]
-set_input_delay -clock scan_clk -max 5.0 $test_inputs
-set_input_delay -clock scan_clk -min 0.0 $test_inputs
-set_output_delay -clock scan_clk -max 5.0 [all_outputs]
-set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+set_input_delay {*}$shift_reference -max 5.0 $test_inputs
+set_input_delay {*}$shift_reference -min 0.0 $test_inputs
+set_output_delay {*}$shift_reference -max 5.0 [all_outputs]
+set_output_delay {*}$shift_reference -min 0.0 [all_outputs]
+
+# Median network
+# Every register takes its scan input while scan_en is high, so the network's
+# functional paths carry nothing in this mode. They keep the four cycles of
+# functional mode, where assertions in fde_median check them.
+set_multicycle_path -setup 4 -from [get_cells {u_median.stage_one*}] -to [get_cells {u_median.stage_two*}]
+# Hold is checked at the launching edge, as for a single-cycle path.
+set_multicycle_path -hold 3 -from [get_cells {u_median.stage_one*}] -to [get_cells {u_median.stage_two*}]

@@ -297,24 +297,30 @@ result tm2_spacing [expr {[llength $close] == 0}] \
     [format "%d TopMetal2 lines, widest %.2f um, %d pairs closer than 5 um" [llength $lines] [expr {double($widest) / $unit}] [llength $close]]
 
 # Signal wiring above the top layer
-set high {}
+# Read the routed segments from the DEF, because this database has no Tcl
+# access to a wire's shapes.
 set top_level [[$tech findLayer [dict get $target max_layer]] getRoutingLevel]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            lappend high [$net getName]
-            break
-        }
+set above {}
+foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] > $top_level} {
+        lappend above [$layer getName]
     }
 }
-result signal_layers [expr {[llength $high] == 0}] "[llength $high] nets above [dict get $target max_layer]"
+set handle [open $::env(CHECK_DEF)]
+set text [read $handle]
+close $handle
+set first [string first "\nNETS " $text]
+set last [string first "\nEND NETS" $text]
+if {$first < 0 || $last < 0} {
+    error "check: no NETS section in $::env(CHECK_DEF)"
+}
+set high {}
+foreach {match kind layer} [regexp -all -inline {(ROUTED|NEW) (\S+)} [string range $text $first $last]] {
+    if {$layer in $above} {
+        lappend high $layer
+    }
+}
+result signal_layers [expr {[llength $high] == 0}] "[llength $high] signal segments above [dict get $target max_layer]"
 
 # Scan flops and chains
 # Every flop is a scan flop, on one chain from scan_in to scan_out, with its

@@ -63,7 +63,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-against = "pin"
 
 [[timing.port]]
 name = "*"
