@@ -23,8 +23,8 @@ module fde_median #(
 
     wire        network_clk;
     wire        network_enable;
-    wire [14:0] node [0:LAYERS][0:INPUTS-1];
-    wire [14:0] link [0:LAYERS][0:INPUTS-1];
+
+    wire [INPUTS*15-1:0] network_inputs;
 
     reg  [14:0] stage_one [0:INPUTS-1];
     reg  [14:0] stage_two [0:INPUTS-1];
@@ -152,18 +152,28 @@ module fde_median #(
     generate
         for (lane = 0; lane < INPUTS; lane = lane + 1) begin : g_input
             if (lane < WINDOW) begin : g_window
-                assign node[0][lane] = (slot == lane) ? power : window_values[lane*15 +: 15];
+                assign network_inputs[lane*15 +: 15] = (slot == lane) ? power : window_values[lane*15 +: 15];
             end else if ((lane - WINDOW) % 2 == 0) begin : g_low
-                assign node[0][lane] = 15'h0000;
+                assign network_inputs[lane*15 +: 15] = 15'h0000;
             end else begin : g_high
-                assign node[0][lane] = 15'h7fff;
+                assign network_inputs[lane*15 +: 15] = 15'h7fff;
             end
         end
     endgenerate
 
     // Build the layers that feed the median
+    // Give each layer its own vectors, read only by the next layer. A single
+    // array for all layers forms a loop between variables, which the
+    // simulator settles by iterating every cycle.
     generate
         for (layer = 0; layer <= LAYERS; layer = layer + 1) begin : g_layer
+            wire [INPUTS*15-1:0] sorted;
+            wire [INPUTS*15-1:0] values;
+
+            if (layer == 0) begin : g_source
+                assign sorted = network_inputs;
+            end
+
             for (lane = 0; lane < INPUTS; lane = lane + 1) begin : g_lane
                 if (!needed(layer, lane) && layer == FIRST_CUT) begin : g_first_unused
                     assign stage_one_bits[lane*15 +: 15] = 15'd0;
@@ -176,27 +186,39 @@ module fde_median #(
                 if (needed(layer, lane)) begin : g_live
                     if (layer == FIRST_CUT) begin : g_first
                         always @(posedge network_clk)
-                            stage_one[lane] <= node[layer][lane];
+                            stage_one[lane] <= sorted[lane*15 +: 15];
 
-                        assign link[layer][lane] = stage_one[lane];
+                        assign values[lane*15 +: 15] = stage_one[lane];
                         assign stage_one_bits[lane*15 +: 15] = stage_one[lane];
                     end else if (layer == SECOND_CUT) begin : g_second
                         always @(posedge network_clk)
-                            stage_two[lane] <= node[layer][lane];
+                            stage_two[lane] <= sorted[lane*15 +: 15];
 
-                        assign link[layer][lane] = stage_two[lane];
+                        assign values[lane*15 +: 15] = stage_two[lane];
                         assign stage_two_bits[lane*15 +: 15] = stage_two[lane];
                     end else begin : g_wire
-                        assign link[layer][lane] = node[layer][lane];
+                        assign values[lane*15 +: 15] = sorted[lane*15 +: 15];
                     end
 
                     if (layer > 0) begin : g_node
-                        if (partner(layer, lane) < 0) begin : g_pass
-                            assign node[layer][lane] = link[layer-1][lane];
-                        end else if (partner(layer, lane) > lane) begin : g_min
-                            assign node[layer][lane] = (link[layer-1][lane] < link[layer-1][partner(layer, lane)]) ? link[layer-1][lane] : link[layer-1][partner(layer, lane)];
-                        end else begin : g_max
-                            assign node[layer][lane] = (link[layer-1][lane] < link[layer-1][partner(layer, lane)]) ? link[layer-1][partner(layer, lane)] : link[layer-1][lane];
+                        localparam OTHER = partner(layer, lane);
+
+                        wire [14:0] own_value;
+
+                        assign own_value = g_layer[layer-1].values[lane*15 +: 15];
+
+                        if (OTHER < 0) begin : g_pass
+                            assign sorted[lane*15 +: 15] = own_value;
+                        end else begin : g_compare
+                            wire [14:0] other_value;
+
+                            assign other_value = g_layer[layer-1].values[OTHER*15 +: 15];
+
+                            if (OTHER > lane) begin : g_min
+                                assign sorted[lane*15 +: 15] = (own_value < other_value) ? own_value : other_value;
+                            end else begin : g_max
+                                assign sorted[lane*15 +: 15] = (own_value < other_value) ? other_value : own_value;
+                            end
                         end
                     end
                 end
@@ -204,7 +226,7 @@ module fde_median #(
         end
     endgenerate
 
-    assign median = node[LAYERS][RANK];
+    assign median = g_layer[LAYERS].sorted[RANK*15 +: 15];
 
     // Carry the new power beside the network
     always @(posedge network_clk) begin

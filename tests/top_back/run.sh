@@ -73,6 +73,14 @@ if cmp -s rtl/top/fde_top_ring.v "$build/ring_no_clear.v"; then
 fi
 sed "s#rtl/top/fde_top_ring.v#$build/ring_no_clear.v#" "$build/ring_files.f" > "$build/ring_mutant.f"
 
+# Give CTRL a reset value of 1, as if a ring reset kept the shift bytes
+sed "s/ctrl_shift <= 8'd0;/ctrl_shift <= 8'd1;/" rtl/top/fde_top_ring.v > "$build/ring_ctrl_kept.v"
+if cmp -s rtl/top/fde_top_ring.v "$build/ring_ctrl_kept.v"; then
+    echo "top_back: could not make the CTRL mutant"
+    exit 1
+fi
+sed "s#rtl/top/fde_top_ring.v#$build/ring_ctrl_kept.v#" "$build/ring_files.f" > "$build/ring_ctrl_mutant.f"
+
 # run_bench(name, expected, files, bench, simulator options...)
 run_bench() {
     local name=$1
@@ -114,6 +122,7 @@ run_bench ring_phase_1 pass "$build/ring_files.f" tb_ring --seed 1
 run_bench ring_phase_2 pass "$build/ring_files.f" tb_ring --seed 2
 run_bench ring_random_start pass "$build/ring_files.f" tb_ring --seed 3 --random-start 3
 run_bench ring_without_clear fail "$build/ring_mutant.f" tb_ring --seed 1
+run_bench ring_ctrl_kept fail "$build/ring_ctrl_mutant.f" tb_ring --seed 1
 
 echo "top_back: $passed passed, $failed failed"
 [ $failed -eq 0 ]

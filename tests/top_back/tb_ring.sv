@@ -246,6 +246,14 @@ module tb;
             expect_true(mask_enable === 1'b1 && loads == loads_before, "reset values after ring reset then core reset");
         end
 
+        // Read back after ring reset then core reset. The read raises the
+        // update, so it sends the CTRL shift byte that the ring reset cleared.
+        $display("tb_ring: read after ring reset then core reset");
+        loads_before = loads;
+        read_nodes(cadence_read, ctrl_read);
+        expect_true(ctrl_read === 8'h00, $sformatf("CTRL reads %h after the ring reset, expected 00", ctrl_read));
+        expect_true(mask_enable === 1'b0 && loads == loads_before + 1, $sformatf("the read applies the cleared CTRL, mask_enable %b after %0d loads", mask_enable, loads - loads_before));
+
         // Core reset alone with a written configuration
         $display("tb_ring: core reset with a written configuration");
         write_ctrl(8'h00, acted);
