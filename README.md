@@ -13,16 +13,19 @@ and 30 SRAMs.
 *`fde_top` after placement, run place-3: four banks around the spine that
 holds the filter bank, the crossbar and the mask unit.*
 
-**Status.** The design is not signed off. Both levels are placed with timing
-met at the slow corner on ideal clocks, and the top-level testbench checks
-every output sample against the reference model. Routing, GDS and the full
-sign-off runs come next (see `signoff/pending`).
+**Status.** The design is not signed off. Both levels are routed to GDS with
+no router violation (run route-3), and the bank's first full sign-off passes
+DRC, LVS, IR drop, equivalence, crossings and the layout checks but fails on
+shift-mode timing and two electrical items (run signoff-1). The top-level
+testbench checks every output sample against the reference model; eight of
+its nine runs pass. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | placed worst setup slack +0.122 ns (bank), +0.132 ns (top), ideal clocks | place-3 |
+| Core clock | 6.516 ns (153.45 MHz) | placed +0.122 ns (bank), +0.132 ns (top); signed off +0.272 ns (bank, functional mode) | place-3, signoff-1 |
 | Throughput | one sample in 2 cycles | 2.000 cycles per output sample | bench, `+test=workload` |
 | Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and every `WINDOW` | bench, `+test=workload`; `make model-test` |
 | Die area | at most 7 mm2 | 8.58 mm2 (3,466.08 x 2,475.90 um), **missed** | place-3 |
@@ -32,8 +35,8 @@ sign-off runs come next (see `signoff/pending`).
 | Bank latency | at most 4 cycles each way | 2 register stages each way, equal for all banks | RTL |
 | Excision | | a pulsed 1,500 LSB tone suppressed by 63 to 71 dB | `make model-test` |
 | Pass-through | | 45 dB SNR at 200 LSB rms | `make model-test` |
-| Static IR drop | 1.5% per level | not run | |
-| Sign-off | SIGNOFF PASS at both levels | early sign-off passes (SIGNOFF PARTIAL); full runs not yet made | place-3 |
+| Static IR drop | 1.5% per level | 0.06% (bank); top not run | signoff-1 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL (shift-mode slack, electrical, bench), top partial run SIGNOFF FAIL | signoff-1 |
 
 The area miss is recorded in [doc/floorplan.rst](doc/floorplan.rst) with
 the area plan that was worked through.
@@ -44,10 +47,12 @@ The test command, which CI runs:
 
     make ci
 
-It checks the tools, runs the model's tests and the unit benches, runs
-`signoff run --only lock,design,bench` on the top, synthesizes and places
-both levels, and runs the floorplan checks, the early sign-off and the
-equivalence proofs. Other targets:
+It checks the tools, runs the model's tests, runs `signoff run --only
+lock,design,bench` on the top, synthesizes and places both levels, and runs
+the floorplan checks, the early sign-off and the equivalence proofs. The
+routed flow, the unit benches (`make unit-tests`), the scan flush (`make
+scan`) and the vector comparison (`make cases`) run outside CI, and `make
+signoff` rebuilds both levels to GDS and runs the full sign-off. Other targets:
 
 | Target | What it does |
 | --- | --- |
