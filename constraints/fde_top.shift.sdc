@@ -25,3 +25,13 @@ set_input_delay -clock scan_clk -max 5.0 $test_inputs
 set_input_delay -clock scan_clk -min 0.0 $test_inputs
 set_output_delay -clock scan_clk -max 5.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+
+# Functional data pins
+# While scan_en is high every register takes SCD and every clock gate passes
+# the clock, so D and GATE are not sampled, but the cells' hold checks on them
+# carry no condition on SCE. The ports are
+# timed at the pin against about 5 ns of test clock insertion, and padding
+# them for it would break their functional budgets. The scan flush (make scan)
+# drives every functional input with noise while it shifts and checks each
+# chain bit for bit.
+set_false_path -hold -from [get_ports {adc_* ring_in* ring_shift ring_update}] -to [get_pins {*/D */GATE}]

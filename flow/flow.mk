@@ -3,13 +3,14 @@
 FLOW_OUT := $(BUILD)/flow
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: synth floorplan place cts route final gds views signoff flow-check utilization flow-early flow-pictures FORCE
+.PHONY: synth floorplan place cts route eco final gds views signoff flow-check utilization flow-early flow-pictures FORCE
 
 synth: $(FLOW_OUT)/fde_bank/synth.v $(FLOW_OUT)/fde_top/synth.v
 floorplan: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
 place: $(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_top/3_place.odb
 cts: $(FLOW_OUT)/fde_bank/4_cts.odb $(FLOW_OUT)/fde_top/4_cts.odb
 route: $(FLOW_OUT)/fde_bank/5_route.odb $(FLOW_OUT)/fde_top/5_route.odb
+eco: $(FLOW_OUT)/fde_bank/5_eco.odb $(FLOW_OUT)/fde_top/5_eco.odb
 final: $(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_top/6_final.odb
 gds: $(FLOW_OUT)/fde_bank/6_final.gds $(FLOW_OUT)/fde_top/6_final.gds
 
@@ -34,7 +35,7 @@ fde_bank_VIEWS =
 fde_top_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(FLOW_OUT)/fde_bank/fde_bank_slow.lib
 
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) FLOW_THREADS=$(THREADS) \
-    FLOW_SDC=constraints/$(1).func.sdc \
+    FLOW_SDC=constraints/$(1).func.sdc FLOW_SHIFT_SDC=constraints/$(1).shift.sdc \
     FLOW_BANK_LEF=$(FLOW_OUT)/fde_bank/fde_bank.lef FLOW_BANK_LIB=$(FLOW_OUT)/fde_bank/fde_bank_slow.lib
 
 # Views the checks and pictures read
@@ -82,7 +83,7 @@ $(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/stamps/place
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/3_place.log | tail -4
 
 $(FLOW_OUT)/$(1)/stamps/cts: FORCE $(FLOW_OUT)/$(1)/3_place.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/3_place.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/3_place.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/stamps/cts
 	@echo "flow: clock trees of $(1)"
@@ -90,15 +91,23 @@ $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/stamps/cts
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/4_cts.log | tail -8
 
 $(FLOW_OUT)/$(1)/stamps/route: FORCE $(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/stamps/route
 	@echo "flow: routing of $(1)"
 	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/route.tcl,$(FLOW_OUT)/$(1)/logs/5_route.log)
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_route.log | grep -E "grt|route setup" 
 
-$(FLOW_OUT)/$(1)/stamps/final: FORCE $(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc)
+$(FLOW_OUT)/$(1)/stamps/eco: FORCE $(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+
+$(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
+	@echo "flow: routed ECO of $(1)"
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/eco.tcl,$(FLOW_OUT)/$(1)/logs/5_eco.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_eco.log | grep -E "eco|wrote"
+
+$(FLOW_OUT)/$(1)/stamps/final: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/stamps/final
 	@echo "flow: final database of $(1)"

@@ -51,9 +51,37 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the resets are held steady from their ports while the chains shift"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.status_request", "u_ring.status_ack"]
+reason = "toggles of the configuration and status handshakes, each through a two-flop synchronizer on the far side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_ring.u_core_alive.*", "u_ring.u_ring_alive.*"]
+reason = "each side sees the other domain's reset through a two-flop synchronizer, which clears its handshake flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ctrl_held"]
+to = ["u_ring.mask_enable"]
+reason = "the held control byte stays still until the acknowledgement returns, and the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_held"]
+to = ["u_ring.ring_status"]
+reason = "the core holds its status until the acknowledgement returns, and the ring copies it on the synchronized request"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the clk tree to the ring_clk tree"

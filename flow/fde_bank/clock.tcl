@@ -10,7 +10,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
 # only with this early clock. The tree builder ignores set_clock_latency on
 # pins, so each macro's clock pins move up the tree to the first net that
 # arrives early enough.
-set_propagated_clock [all_clocks]
+flow_propagate_clocks
 estimate_parasitics -placement
 flow_early_sram_clocks 0.4
 

@@ -34,5 +34,11 @@ set ::route_hold_margin 0.05
 # Global route must leave setup within this slack before detailed routing
 set ::route_min_slack -0.6
 
+# Routed ECO
+# The margin keeps in hand what signoff's extraction can read worse than the
+# flow's.
+set ::eco_rounds 3
+set ::eco_setup_margin 0.03
+
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,11 @@
 # fde_top clock trees
 
+# Drive the north clock ports to their muxes
+# The ports sit at the north end of the channel between the banks, about
+# 1 mm from the ring mux and 3 mm from the core mux.
+flow_clock_port_lines scan_clk 400.0
+flow_clock_port_lines ring_clk 400.0
+
 # Build the trees
 # Leaves drive at most eight sinks, the cells' fanout limit. The bank clock
 # pins are balanced by the insertion delay of the banks' own trees, which
@@ -12,7 +18,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
 # only with this early clock. The tree builder ignores set_clock_latency on
 # pins, so each macro's clock pins move up the tree to the first net that
 # arrives early enough.
-set_propagated_clock [all_clocks]
+flow_propagate_clocks
 estimate_parasitics -placement
 flow_early_sram_clocks 0.4
 

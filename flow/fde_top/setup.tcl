@@ -15,7 +15,10 @@ set ::crossbar_width 302.4
 set ::utilization_target 62.0
 
 # Placement
-set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_sdf*}
+# Latches are barred, delay cells are not: hold repair in shift mode pads the
+# scan and reset inputs by about the tree's 5 ns of insertion delay, which
+# took 1,684 buffers and still missed when only buffers were allowed.
+set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdf*}
 set ::place_density 0.70
 set ::place_padding 0
 set ::place_repair_timing 1
@@ -36,6 +39,12 @@ set ::route_hold_margin 0.05
 
 # Global route must leave setup within this slack before detailed routing
 set ::route_min_slack -0.6
+
+# Routed ECO
+# The margin keeps in hand what signoff's extraction can read worse than the
+# flow's.
+set ::eco_rounds 3
+set ::eco_setup_margin 0.03
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -48,19 +48,53 @@ proc flow_read_corners {} {
     foreach corner {slow fast} {
         set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
         set memories [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-        read_liberty -corner $corner $::platform/lib/sg13g2_stdcell_$cells.lib
+        set files [list $::platform/lib/sg13g2_stdcell_$cells.lib]
         foreach master $::sram_masters {
-            read_liberty -corner $corner $::sram_views/lib/${master}_$memories.lib
+            lappend files $::sram_views/lib/${master}_$memories.lib
         }
         if {$::level eq "fde_top"} {
-            read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $::env(FLOW_BANK_LIB)]
+            lappend files [string map [list _slow.lib _$corner.lib] $::env(FLOW_BANK_LIB)]
         }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+        set ::flow_libraries($corner) $files
     }
 }
 
 proc flow_read_constraints {} {
-    read_sdc $::env(FLOW_SDC)
+    read_sdc -mode func $::env(FLOW_SDC)
     source $::platform/setRC.tcl
+    set ::flow_modes func
+}
+
+# Shift mode beside the functional one, at both corners
+# Repair then pads the scan and reset paths of shift mode for hold, which the
+# functional constraints hold off by case analysis.
+proc flow_read_shift_constraints {} {
+    set_mode shift
+    foreach corner $::flow_corners {
+        define_scene shift_$corner -mode shift -liberty $::flow_libraries($corner)
+    }
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    set_mode func
+    set ::flow_modes {func shift}
+}
+
+# Read both modes' constraints again, so that port budgets count from the tree
+proc flow_reread_constraints {} {
+    read_sdc -mode func $::env(FLOW_SDC)
+    if {"shift" in $::flow_modes} {
+        read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    }
+}
+
+proc flow_propagate_clocks {} {
+    foreach mode $::flow_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
 }
 
 # Every metal on the cells' grid, 0.48 um across and 0.42 um up
@@ -133,9 +167,13 @@ proc flow_report_timing {name} {
     report_design_area >> $file
     set hold [format %.3f [worst_slack -min]]
     if {[info exists ::flow_corners]} {
-        set hold "[format %.3f [worst_slack -min -corner slow]] slow [format %.3f [worst_slack -min -corner fast]] fast"
+        set hold "[format %.3f [worst_slack -min -scene slow]] slow [format %.3f [worst_slack -min -scene fast]] fast"
     }
-    flow_step "$name setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]] hold $hold"
+    set line "$name setup wns [format %.3f [worst_slack -max]] tns [format %.3f [total_negative_slack -max]] hold $hold"
+    if {[info exists ::flow_modes] && "shift" in $::flow_modes} {
+        append line ", shift setup [format %.3f [worst_slack -max -scene shift_slow]] hold [format %.3f [worst_slack -min -scene shift_slow]] slow [format %.3f [worst_slack -min -scene shift_fast]] fast"
+    }
+    flow_step $line
 }
 
 # Clock lead of each SRAM on its worst read path, and that path's slack
@@ -157,16 +195,48 @@ proc flow_sram_lead {name} {
     expr {-[$end clk_skew] * 1e9}
 }
 
-# Move each SRAM's clock pins up its tree, one buffer at a time, until the
-# timer sees them lead the registers that take the read data by the given time
-# and their net drives at most eight pins, the cells' fanout limit
+# Give each SRAM a clock buffer of its own beside its clock pins, and move
+# the buffer's input up the tree, one level at a time, until the timer sees
+# the macro lead the registers that take its read data by the given time.
+# The macro then gets a sharp edge from a short wire, however far up the
+# tree its buffer is fed, and no tree net drives over eight pins.
 proc flow_early_sram_clocks {lead} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
     foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
         set name [get_full_name $macro]
         set inst [$block findInst $name]
-        set net [[$inst findITerm A_CLK] getNet]
+        set clock_pin [$inst findITerm A_CLK]
+        set net [$clock_pin getNet]
+        set label [regsub -all {[^A-Za-z0-9_]} $name _]
+
+        # Insert the buffer just outside the edge that holds the clock pin
+        set buffer [odb::dbInst_create $block $master sram_clock_$label]
+        set local [odb::dbNet_create $block sram_clock_${label}_net]
+        $local setSigType CLOCK
+        foreach pin {A_CLK B_CLK} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                $iterm disconnect
+                $iterm connect $local
+            }
+        }
+        [$buffer findITerm X] connect $local
+        [$buffer findITerm A] connect $net
+        lassign [flow_pin_centre $clock_pin] x y
+        set box [$inst getBBox]
+        set unit [$block getDbUnitsPerMicron]
+        if {$y * $unit - [$box yMin] < [$box yMax] - $y * $unit} {
+            set y [expr {[$box yMin] / double($unit) - 6.0}]
+        } else {
+            set y [expr {[$box yMax] / double($unit) + 6.0}]
+        }
+        $buffer setLocation [flow_um $x] [flow_um $y]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
         set measured [flow_sram_lead $name]
+
+        # Climb while the lead is short or the feeding net is full
         while {$measured < $lead || [llength [$net getITerms]] > 9} {
             set driver ""
             foreach iterm [$net getITerms] {
@@ -178,19 +248,13 @@ proc flow_early_sram_clocks {lead} {
                 break
             }
             set net [[$driver findITerm A] getNet]
-
-            # Reconnect the macro's clock pins
-            foreach pin {A_CLK B_CLK} {
-                set iterm [$inst findITerm $pin]
-                if {$iterm ne "NULL"} {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
             estimate_parasitics -placement
             set measured [flow_sram_lead $name]
         }
-        flow_step "$name clocked from [$net getName], [format %.3f $measured] ns early"
+        set_dont_touch [get_cells [$buffer getName]]
+        flow_step "$name clocked through [$buffer getName] from [$net getName], [format %.3f $measured] ns early"
     }
 }
 
@@ -236,4 +300,108 @@ proc flow_repair_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
+}
+
+# Whether a point in microns lies on free core, off every hard blockage and
+# 10 um clear of every macro
+proc flow_point_free {x y} {
+    set block [ord::get_db_block]
+    if {![info exists ::flow_blocked]} {
+        set ::flow_blocked {}
+        foreach blockage [$block getBlockages] {
+            if {![$blockage isSoft]} {
+                set box [$blockage getBBox]
+                lappend ::flow_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set halo [flow_um 10.0]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::flow_blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            }
+        }
+    }
+    set px [flow_um $x]
+    set py [flow_um $y]
+    foreach box $::flow_blocked {
+        lassign $box x_min y_min x_max y_max
+        if {$px >= $x_min && $px <= $x_max && $py >= $y_min && $py <= $y_max} {
+            return 0
+        }
+    }
+    set core [$block getCoreArea]
+    expr {$px > [$core xMin] && $px < [$core xMax] && $py > [$core yMin] && $py < [$core yMax]}
+}
+
+# Drive a clock port to each clock mux input that it reaches along a line of
+# strong buffers, in place of the placer's data buffers, which left the test
+# clock with 2.8 ns and a 0.9 ns slew ahead of the core mux. The line runs
+# down from the port, then across, with a buffer every spacing microns on free
+# core.
+proc flow_clock_port_lines {port spacing} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+
+    # Remove the buffers between the port and the muxes
+    set buffers {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+    }
+
+    # Lay a line to each load
+    set net [[$block findBTerm $port] getNet]
+    lassign [flow_pin_centre [$block findBTerm $port]] x0 y0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        lassign [flow_pin_centre $iterm] x1 y1
+        set down [expr {abs($y1 - $y0)}]
+        set length [expr {$down + abs($x1 - $x0)}]
+        set label "[regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
+        set source $net
+        set count 0
+        for {set distance $spacing} {$distance < $length - $spacing / 4.0} {set distance [expr {$distance + $spacing / 4.0}]} {
+            if {$distance <= $down} {
+                set x $x0
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $distance}]
+            } else {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $down)}]
+                set y $y1
+            }
+            if {![flow_point_free $x $y]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block $master ${port}_line_${label}_$count]
+            set output [odb::dbNet_create $block ${port}_line_${label}_${count}_net]
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $output
+            $buffer setLocation [flow_um $x] [flow_um $y]
+            $buffer setPlacementStatus PLACED
+            set_dont_touch [get_cells [$buffer getName]]
+            set source $output
+            incr count
+            set distance [expr {$distance + $spacing * 0.75}]
+        }
+        $iterm disconnect
+        $iterm connect $source
+        flow_step "$port drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] through $count buffers over [format %.0f $length] um"
+    }
 }

@@ -14,10 +14,12 @@ set_routing_layers -signal $::min_layer-$::max_layer
 flow_step "clock trees"
 source flow/$::level/clock.tcl
 
-# Read the constraints again, so port budgets count from the built tree
+# Read the constraints again, so port budgets count from the built tree,
+# and add shift mode, whose scan_clk reaches the same trees through the muxes
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+flow_reread_constraints
+flow_read_shift_constraints
+flow_propagate_clocks
 estimate_parasitics -placement
 file mkdir $::out/reports
 report_clock_skew > $::out/reports/4_cts.skew.rpt
@@ -30,7 +32,7 @@ detailed_placement
 estimate_parasitics -placement
 flow_report_timing 4_cts_setup
 
-flow_step "repair hold at both corners"
+flow_step "repair hold at both corners in both modes"
 repair_timing -hold -skip_pin_swap -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose

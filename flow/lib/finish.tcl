@@ -3,13 +3,14 @@
 source flow/lib/common.tcl
 source flow/$::level/setup.tcl
 
-flow_step "read routing"
+flow_step "read routed ECO"
 flow_read_lefs
 flow_read_corners
-read_db $::out/5_route.odb
+read_db $::out/5_eco.odb
 set ::clock_tree_built 1
 flow_read_constraints
-set_propagated_clock [all_clocks]
+flow_read_shift_constraints
+flow_propagate_clocks
 
 flow_step "check"
 global_connect

@@ -9,7 +9,8 @@ flow_read_corners
 read_db $::out/4_cts.odb
 set ::clock_tree_built 1
 flow_read_constraints
-set_propagated_clock [all_clocks]
+flow_read_shift_constraints
+flow_propagate_clocks
 set_dont_use $::dont_use
 set_routing_layers -signal $::min_layer-$::max_layer
 

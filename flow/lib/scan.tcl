@@ -251,7 +251,11 @@ proc scan_stitch_chain {index links} {
     set old [$term getNet]
     if {$old ne "NULL"} {
         $term disconnect
-        scan_remove_unread_tie $old
+        # A tie that still feeds other pins keeps its net, which must not
+        # keep the port's name, or the written netlist joins the two
+        if {![scan_remove_unread_tie $old] && [$old getName] eq [$term getName]} {
+            $old rename "[$term getName]_tie"
+        }
     }
     # A last flop that already drives a port reaches scan_out through a buffer
     if {[llength [$source getBTerms]] > 0} {
@@ -268,9 +272,10 @@ proc scan_stitch_chain {index links} {
     $term connect $source
 }
 
+# Remove a tie cell and its net when nothing reads the net; 1 if removed
 proc scan_remove_unread_tie {net} {
     if {[llength [$net getBTerms]] > 0} {
-        return
+        return 0
     }
     set loads 0
     set driver NULL
@@ -285,7 +290,9 @@ proc scan_remove_unread_tie {net} {
         set inst [$driver getInst]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        return 1
     }
+    return 0
 }
 
 # Stitch count chains in the order clk flops, lockup latch, ring_clk flops.

@@ -1,0 +1,36 @@
+# Timing ECO on the routed database
+
+source flow/lib/common.tcl
+source flow/$::level/setup.tcl
+
+flow_step "read routing"
+flow_read_lefs
+flow_read_corners
+read_db $::out/5_route.odb
+set ::clock_tree_built 1
+flow_read_constraints
+flow_read_shift_constraints
+flow_propagate_clocks
+set_dont_use $::dont_use
+set_routing_layers -signal $::min_layer-$::max_layer
+
+flow_step "extract"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+flow_report_timing 5_eco_before
+
+# Repair the last misses on extracted wires
+# Each round sizes and buffers, routes the touched nets again and extracts
+# them, and a round that loses is taken back.
+flow_step "repair on extracted parasitics"
+remove_fillers
+repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -hold_margin $::route_hold_margin \
+    -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
+    -repair_args {-skip_pin_swap} \
+    -route_args "-bottom_routing_layer $::min_layer -top_routing_layer $::max_layer"
+filler_placement $::fill_cells
+global_connect
+check_placement -verbose
+flow_write_stage 5_eco
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+flow_report_timing 5_eco
