@@ -10,6 +10,8 @@ include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
 include flow/flow.mk
+include flow/flat.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 

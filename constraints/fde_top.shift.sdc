@@ -35,3 +35,8 @@ set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 # drives every functional input with noise while it shifts and checks each
 # chain bit for bit.
 set_false_path -hold -from [get_ports {adc_* ring_in* ring_shift ring_update}] -to [get_pins {*/D */GATE}]
+
+# Resets
+# The resets are held steady while the chains shift, as the test mode of the
+# interface requires, so their release is not timed in this mode.
+set_false_path -from [get_ports {rst_n ring_rst_n}]

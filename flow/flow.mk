@@ -99,7 +99,7 @@ $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/stamps/route
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_route.log | grep -E "grt|route setup" 
 
 $(FLOW_OUT)/$(1)/stamps/eco: FORCE $(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/eco.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
 	@echo "flow: routed ECO of $(1)"
@@ -128,9 +128,14 @@ $(eval $(call level_rules,fde_top))
 
 # Bank views for the top
 # The timing view is written without the driving cells, which would count the
-# slow library's buffer into every arc.
-$(FLOW_OUT)/fde_bank/views.sdc: constraints/fde_bank.func.sdc
-	grep -v '^set_driving_cell' $< > $@
+# slow library's buffer into every arc, and keeps the removal arcs of the
+# reset pins, which the top pads for in shift mode, where the bank's test mode
+# takes the resets straight to every register.
+$(FLOW_OUT)/fde_bank/views.sdc: FORCE
+	@mkdir -p $(@D)
+	@grep -v -e '^set_driving_cell' -e '^set_false_path -hold -from \[get_ports {rst_n ring_rst_n}\]' \
+	    constraints/fde_bank.func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $@ changed"; fi
 
 $(FLOW_OUT)/fde_bank/stamps/views: FORCE $(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_bank/views.sdc
 	$(call content_stamp,$@,$(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_bank/6_final.spef $(FLOW_OUT)/fde_bank/views.sdc flow/lib/abstract.tcl flow/lib/common.tcl)

@@ -72,6 +72,10 @@ proc flow_read_constraints {} {
 # Repair then pads the scan and reset paths of shift mode for hold, which the
 # functional constraints hold off by case analysis.
 proc flow_read_shift_constraints {} {
+    if {"shift" in $::flow_modes} {
+        read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+        return
+    }
     set_mode shift
     foreach corner $::flow_corners {
         define_scene shift_$corner -mode shift -liberty $::flow_libraries($corner)
@@ -256,6 +260,36 @@ proc flow_early_sram_clocks {lead} {
         set_dont_touch [get_cells [$buffer getName]]
         flow_step "$name clocked through [$buffer getName] from [$net getName], [format %.3f $measured] ns early"
     }
+
+    # Remove the tree buffers that the climbs left without a load
+    flow_remove_unloaded_clock_buffers
+}
+
+# Remove clock tree buffers that drive no pin, and then those that only fed
+# them
+proc flow_remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 1
+    set count 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr count
+            set removed 1
+        }
+    }
+    flow_step "removed $count clock buffers without a load"
 }
 
 # Antenna diode on a net, placed near a point in microns

@@ -19,6 +19,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 flow_report_timing 5_eco_before
 
+# Edits of the level's own
+if {[file exists flow/$::level/eco_routed.tcl]} {
+    source flow/$::level/eco_routed.tcl
+}
+
 # Repair the last misses on extracted wires
 # Each round sizes and buffers, routes the touched nets again and extracts
 # them, and a round that loses is taken back.
