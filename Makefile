@@ -14,6 +14,7 @@ include flow/flat.mk
 include flow/handoff.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
+include scripts/checks.mk
 
 .PHONY: all
 all: cases synth place

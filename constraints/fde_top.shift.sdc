@@ -14,6 +14,8 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports test_mode]
 # Every register shifts.
 set_case_analysis 1 [get_ports scan_en]
+# Both resets are held high while the chains shift.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -35,8 +37,3 @@ set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 # drives every functional input with noise while it shifts and checks each
 # chain bit for bit.
 set_false_path -hold -from [get_ports {adc_* ring_in* ring_shift ring_update}] -to [get_pins {*/D */GATE}]
-
-# Resets
-# The resets are held steady while the chains shift, as the test mode of the
-# interface requires, so their release is not timed in this mode.
-set_false_path -from [get_ports {rst_n ring_rst_n}]

@@ -22,7 +22,8 @@ Clocks
      - 153.45 MHz
      - 15 x 10.23 MHz. The ADC and the correlators run on the same clock.
        Inputs arrive 2.3 ns after the edge and outputs are needed 2.9 ns
-       before the next one, at the mean clock arrival inside the macro.
+       before the next one, at the mean clock arrival of the top level's
+       own registers.
    * - ``ring_clk``
      - 40 MHz
      - Asynchronous to ``clk``. Ring ports are timed 10 ns each way at the
@@ -68,6 +69,42 @@ With ``test_mode`` high, ``scan_clk`` clocks every register through the two
 clock muxes and the reset synchronizers are bypassed. Eight chains run from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain k passes through chain k mod 2 of
 bank k / 2 and through one eighth of the top's registers.
+
+In shift mode ``clk`` and ``ring_clk`` stay low and both resets stay high.
+The top's shift constraints hold the resets high by case analysis, so their
+release is not timed in that mode.
+
+Timing exceptions
+-----------------
+
+The constraints in ``constraints/`` hold these exceptions inside one clock.
+Each rests on a proof or a test of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mode
+     - Exception
+     - Why it holds
+   * - func, shift
+     - four-cycle setup and three-cycle hold from ``u_median.stage_one`` to
+       ``u_median.stage_two`` in each bank
+     - The second stage loads once in four cycles, at the cycle its inputs
+       were last loaded plus four. Assertions in ``fde_median`` check both
+       conditions in every bench run.
+   * - func
+     - no setup check from ``scan_in`` to the scan data pins (``SCD``) at
+       the top
+     - ``scan_en`` is held low, so no register samples ``SCD``. ``make
+       equiv`` proves both levels equal to the RTL with ``scan_en`` at 0.
+   * - shift
+     - no hold check from the ADC and ring inputs to the data pins (``D``)
+       and clock gate enables (``GATE``) at the top
+     - ``scan_en`` is held high, so every register takes ``SCD`` and every
+       clock gate passes the clock. The scan flush (``make scan``) drives
+       every functional input with noise while it shifts and checks each
+       chain bit for bit.
 
 Physical views
 --------------

@@ -204,7 +204,7 @@ outline-write:
 	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --write
 
 # Sign-off of both levels on their final layouts, bank first, then the
-# project's own checks of the final layouts
+# project's own checks and the flat timing of the final layouts
 # Every step runs even after a failure, and the target fails if any did. The
 # checks call make by name, so that make -n never starts a sign-off run.
 SIGNOFF_OUT = $(BUILD)/signoff
@@ -212,7 +212,8 @@ signoff: gds views
 	@status=0; \
 	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank || status=1; \
 	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top || status=1; \
-	echo "signoff: floorplan checks of the final layouts"; make --no-print-directory flow-check CHECK_STAGE=6_final || status=1; \
+	echo "signoff: layout checks of the project"; make --no-print-directory checks || status=1; \
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
+	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
 	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \
 	exit $$status

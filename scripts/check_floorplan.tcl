@@ -314,13 +314,20 @@ set last [string first "\nEND NETS" $text]
 if {$first < 0 || $last < 0} {
     error "check: no NETS section in $::env(CHECK_DEF)"
 }
+# A layer name that the technology does not hold means the DEF was not read
+# as expected, so the check stops there.
 set high {}
-foreach {match kind layer} [regexp -all -inline {(ROUTED|NEW) (\S+)} [string range $text $first $last]] {
+set segments 0
+foreach {match kind layer} [regexp -all -inline {(ROUTED|FIXED|COVER|NEW) (\S+)} [string range $text $first $last]] {
+    if {[$tech findLayer $layer] eq "NULL"} {
+        error "check: routed segment on unknown layer $layer in $::env(CHECK_DEF)"
+    }
+    incr segments
     if {$layer in $above} {
         lappend high $layer
     }
 }
-result signal_layers [expr {[llength $high] == 0}] "[llength $high] signal segments above [dict get $target max_layer]"
+result signal_layers [expr {[llength $high] == 0}] "$segments segments read, [llength $high] above [dict get $target max_layer]"
 
 # Scan flops and chains
 # Every flop is a scan flop, on one chain from scan_in to scan_out, with its
@@ -367,7 +374,7 @@ proc through_buffers {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match {sg13g2_buf*} $master]} {
+            if {[string match {sg13g2_buf*} $master] || [string match {sg13g2_dlygate*} $master]} {
                 lappend pending [[$inst findITerm X] getNet]
             } elseif {[string match {sg13g2_inv*} $master]} {
                 lappend pending [[$inst findITerm Y] getNet]

@@ -330,10 +330,22 @@ proc flow_balance_clock {net_name clock reference} {
 # Repair the scan enable net with its case analysis lifted
 # The functional constraints hold scan_en low, and repairs leave a constant
 # net alone, so its far flops see slow edges.
+# Buffer the scan enable to every flop
+# Each mode holds scan_en by case analysis, and repair sees no slew on a
+# constant net, so the case analysis is lifted in every mode meanwhile. The
+# margins cover the routed wires, which no later repair sees on this net:
+# without them one net of the bank's tree came to 0.41 pF against 0.30.
 proc flow_repair_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
+    foreach mode $::flow_modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design -slew_margin 25 -cap_margin 25
+    foreach mode $::flow_modes {
+        set_mode $mode
+        set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    }
+    set_mode func
 }
 
 # Whether a point in microns lies on free core, off every hard blockage and

@@ -27,12 +27,26 @@ if {[file exists flow/$::level/eco_routed.tcl]} {
 # Repair the last misses on extracted wires
 # Each round sizes and buffers, routes the touched nets again and extracts
 # them, and a round that loses is taken back.
+# The scan enable's case analysis is lifted meanwhile, so that the repair
+# sees the slew and load limits of its tree on the routed wires. One net of
+# the bank's tree met its limit on estimated wires and routed to 0.31 pF
+# against 0.30.
 flow_step "repair on extracted parasitics"
 remove_fillers
+foreach mode $::flow_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
 repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -hold_margin $::route_hold_margin \
     -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
     -repair_args {-skip_pin_swap} \
     -route_args "-bottom_routing_layer $::min_layer -top_routing_layer $::max_layer"
+foreach mode $::flow_modes {
+    set_mode $mode
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
+set_mode func
 filler_placement $::fill_cells
 global_connect
 check_placement -verbose
