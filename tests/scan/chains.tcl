@@ -22,7 +22,7 @@ if {[info exists ::env(SCAN_BANK_CHAINS)]} {
     close $file
 }
 
-# Find the chain links on a net, past buffers and inverters
+# Find the chain links on a net, past buffers, delay cells and inverters
 proc chain_links {net} {
     set links {}
     set pending [list [list $net 0]]
@@ -41,7 +41,7 @@ proc chain_links {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_buf* $master]} {
+            if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend pending [list [[$inst findITerm X] getNet] $invert]
             } elseif {[string match sg13g2_inv* $master]} {
                 lappend pending [list [[$inst findITerm Y] getNet] [expr {!$invert}]]

@@ -3,13 +3,14 @@
 SCAN_OUT := $(BUILD)/scan
 SCAN_THREADS ?= 4
 SCAN_FLOW := $(BUILD)/flow
+SCAN_STAGE ?= 6_final
 SCAN_KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SCAN_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 SCAN_LEFS = $(SCAN_KIT_LEF)/sg13g2_tech.lef $(SCAN_KIT_LEF)/sg13g2_stdcell.lef \
     $(SCAN_SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SCAN_SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 SCAN_RUN = SCAN_THREADS=$(SCAN_THREADS) tests/scan/run.sh
 
-# The flush reads the placed layouts and does not rebuild them.
+# The flush reads the final layouts and does not rebuild them.
 .PHONY: scan scan-bank scan-top scan-fault
 
 scan:
@@ -27,12 +28,12 @@ scan:
 
 scan-bank:
 	@mkdir -p $(SCAN_OUT)
-	@$(SCAN_RUN) fde_bank $(SCAN_OUT)/fde_bank $(SCAN_FLOW)/fde_bank/3_place.def "$(SCAN_LEFS)" | tee $(SCAN_OUT)/fde_bank.txt; \
+	@$(SCAN_RUN) fde_bank $(SCAN_OUT)/fde_bank $(SCAN_FLOW)/fde_bank/$(SCAN_STAGE).def "$(SCAN_LEFS)" | tee $(SCAN_OUT)/fde_bank.txt; \
 	exit $${PIPESTATUS[0]}
 
 scan-top:
 	@mkdir -p $(SCAN_OUT)
-	@$(SCAN_RUN) fde_top $(SCAN_OUT)/fde_top $(SCAN_FLOW)/fde_top/3_place.def \
+	@$(SCAN_RUN) fde_top $(SCAN_OUT)/fde_top $(SCAN_FLOW)/fde_top/$(SCAN_STAGE).def \
 	    "$(SCAN_LEFS) $(SCAN_FLOW)/fde_bank/fde_bank.lef" $(SCAN_OUT)/fde_bank | tee $(SCAN_OUT)/fde_top.txt; \
 	exit $${PIPESTATUS[0]}
 
@@ -43,7 +44,7 @@ scan_failing = $$(grep -ohE "$(1): chain [0-9]+ FAIL" $(2) | grep -oE '[0-9]+' |
 scan-fault:
 	@mkdir -p $(SCAN_OUT)/fault
 	@test -f $(SCAN_OUT)/fde_bank.txt || { echo "scan-fault: run make scan-bank first"; echo "scan-fault: 0 passed, 1 failed"; exit 1; }
-	@$(SCAN_RUN) fde_bank $(SCAN_OUT)/fault $(SCAN_FLOW)/fde_bank/3_place.def "$(SCAN_LEFS)" "" \
+	@$(SCAN_RUN) fde_bank $(SCAN_OUT)/fault $(SCAN_FLOW)/fde_bank/$(SCAN_STAGE).def "$(SCAN_LEFS)" "" \
 	    $(if $(SCAN_FAULT_FLOP),$(SCAN_FAULT_FLOP),--cut-default) > $(SCAN_OUT)/fault/run.txt 2>&1; \
 	status=$$?; \
 	grep -E '^(break|scan: fde_bank: (two|four)-state: chain|scan: fde_bank: [0-9]+ passed)' $(SCAN_OUT)/fault/run.txt; \
