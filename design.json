@@ -48,7 +48,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 20.0,
       "target_ns": 20.0
     }
   ],
@@ -84,7 +84,10 @@
       "+test=sweep_reset",
       "+test=sweep_status",
       "+test=update",
-      "+test=cadence"
+      "+test=cadence",
+      "+test=restart",
+      "+test=overload",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

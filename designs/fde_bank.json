@@ -82,7 +82,10 @@
       "+test=sweep_reset",
       "+test=sweep_status",
       "+test=update",
-      "+test=cadence"
+      "+test=cadence",
+      "+test=restart",
+      "+test=overload",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

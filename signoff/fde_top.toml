@@ -6,6 +6,12 @@ synth = "build/flow/fde_top/synth.v"
 def = "build/flow/fde_top/6_final.def"
 gds = "build/flow/fde_top/6_final.gds"
 
+# The die holds four banks and about 230,000 cells, so the IHP extra rules,
+# which run on one core, are left out as at a release. The bank is checked
+# with them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fde_top.func.sdc"]

@@ -9,13 +9,15 @@ module fde_tb;
     localparam integer MAX_IN = 32768;
     localparam integer MAX_OUT = 131072;
     localparam integer MAX_CMD = 2048;
-    localparam integer MAX_EPOCHS = 64;
+    localparam integer MAX_EPOCHS = 512;
     localparam integer MAX_IMAGES = 256;
     localparam integer QUEUE = 4096;
     localparam integer PRINT_LIMIT = 12;
     localparam integer ERROR_LIMIT = 200;
     localparam real RING_PERIOD = 25.0;
     localparam real RING_PHASE = 7.0;
+    localparam real SCAN_PERIOD = 20.0;
+    localparam real MIN_RESET = 100.0;
 
     // Command codes
     localparam [7:0] OP_HEADER = 8'h01;
@@ -29,6 +31,7 @@ module fde_tb;
     localparam [7:0] OP_WRITE_RESET = 8'h13;
     localparam [7:0] OP_STEPS = 8'h14;
     localparam [7:0] OP_STEP_RESET = 8'h15;
+    localparam [7:0] OP_TEST_RING = 8'h16;
     localparam [7:0] OP_RESET = 8'h20;
     localparam [7:0] OP_END = 8'h7f;
 
@@ -95,6 +98,7 @@ module fde_tb;
     reg [3:0] epoch_alive [0:MAX_EPOCHS-1];
     integer epoch_a0 [0:MAX_EPOCHS-1];
     integer epoch_seen [0:MAX_EPOCHS-1];
+    integer epoch_checked [0:MAX_EPOCHS-1];
 
     integer image_total;
     reg [111:0] image_data [0:MAX_IMAGES-1];
@@ -136,7 +140,10 @@ module fde_tb;
     reg latency_seen = 1'b0;
 
     real update_act_time = 0.0;
+    reg functional_clocks = 1'b1;
+    reg scan_running = 1'b0;
 
+    integer checked_edge = -1;
     reg stopped = 1'b0;
 
     // Report one fault
@@ -238,6 +245,7 @@ module fde_tb;
                 epoch_variants[epoch_total] = cmd_mem[index][3:0];
                 epoch_alive[epoch_total] = (4'b0001 << cmd_mem[index][3:0]) - 4'b0001;
                 epoch_seen[epoch_total] = 0;
+                epoch_checked[epoch_total] = 0;
                 epoch_total = epoch_total + 1;
             end else if (op == OP_IMAGE) begin
                 image_data[image_total] = cmd_mem[index][111:0];
@@ -260,7 +268,7 @@ module fde_tb;
         load_cases();
         loaded = 1'b1;
         forever begin
-            #(period_ns / 2.0) clk = 1'b1;
+            #(period_ns / 2.0) clk = functional_clocks;
             #(period_ns / 2.0) clk = 1'b0;
         end
     end
@@ -268,9 +276,18 @@ module fde_tb;
     initial begin
         #(RING_PHASE);
         forever begin
-            ring_clk = 1'b1;
+            ring_clk = functional_clocks;
             #(RING_PERIOD / 2.0) ring_clk = 1'b0;
             #(RING_PERIOD / 2.0);
+        end
+    end
+
+    // Scan clock, only while a test-mode command runs
+    initial begin
+        forever begin
+            wait (scan_running);
+            #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+            #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
         end
     end
 
@@ -399,6 +416,7 @@ module fde_tb;
             sample = queue_sample[slot];
             if (sample >= epoch_outputs[epoch])
                 case_error($sformatf("epoch %0d needs output %0d, the cases hold %0d", epoch, sample + 896, epoch_outputs[epoch]));
+            epoch_checked[epoch] = epoch_checked[epoch] + 1;
             if (!cor_valid) begin
                 fault($sformatf("epoch %0d output %0d (sample %0d) missing at edge %0d, cor_valid low",
                                 epoch, sample + 896, sample, edge_index));
@@ -464,6 +482,7 @@ module fde_tb;
         if (loaded && !stopped && cycle >= 0) begin
             track_edge(cycle);
             check_output(cycle);
+            checked_edge = cycle;
         end
         if (loaded)
             drive_input(cycle + 1);
@@ -479,7 +498,10 @@ module fde_tb;
 
     // Ring access, one ring cycle a step
     task automatic ring_step(input reg shift, input reg update, input reg [7:0] data, output reg [7:0] seen);
-        @(negedge ring_clk);
+        if (test_mode)
+            @(negedge scan_clk);
+        else
+            @(negedge ring_clk);
         seen = ring_out;
         ring_shift = shift;
         ring_update = update;
@@ -567,6 +589,32 @@ module fde_tb;
         ring_step(1'b1, 1'b0, image_data[image][15:8], seen);
         ring_step(1'b1, 1'b0, image_data[image][7:0], seen);
         ring_step(1'b0, 1'b0, 8'd0, seen);
+    endtask
+
+    // Shift the ring on scan_clk in test mode. The functional clocks are
+    // held low, as in shift mode. A ring reset clears every node, an image
+    // goes in while the cleared bytes come out, then it comes out again.
+    task automatic test_mode_ring(input integer image, input integer cleared);
+        reg [7:0] seen;
+        integer edge_count;
+        functional_clocks = 1'b0;
+        #(RING_PERIOD);
+        test_mode = 1'b1;
+        scan_running = 1'b1;
+        for (edge_count = 0; edge_count < 4; edge_count = edge_count + 1)
+            @(negedge scan_clk);
+        pulse(2, 1.0, MIN_RESET);
+        for (edge_count = 0; edge_count < 3; edge_count = edge_count + 1)
+            ring_step(1'b0, 1'b0, 8'd0, seen);
+        ring_shift_image(image, cleared, "test mode in");
+        ring_shift_image(cleared, image, "test mode out");
+        $display("bench: ring shifted in and out on scan_clk in test mode, %0d faults so far", errors);
+        @(negedge scan_clk);
+        scan_running = 1'b0;
+        @(negedge scan_clk);
+        test_mode = 1'b0;
+        #(RING_PERIOD);
+        functional_clocks = 1'b1;
     endtask
 
     // Commands start at the falling clock edge of their cycle
@@ -686,8 +734,14 @@ module fde_tb;
                         pulse(which, delay_ns, length_ns);
                     end
                 end
-                OP_END: begin
+                OP_TEST_RING: begin
                     wait_cycle(target, index);
+                    test_mode_ring(command[15:0], command[31:16]);
+                end
+                OP_END: begin
+                    // Let the output at the last edge be compared first
+                    wait_cycle(target, index);
+                    wait (checked_edge >= target);
                     final_checks();
                 end
                 default:
@@ -703,6 +757,9 @@ module fde_tb;
         if (epochs_started != epoch_total)
             fault($sformatf("%0d epochs started, the cases plan %0d", epochs_started, epoch_total));
         for (epoch = 0; epoch < epochs_started; epoch = epoch + 1) begin
+            if (epoch_checked[epoch] != epoch_outputs[epoch])
+                fault($sformatf("epoch %0d: %0d outputs compared, the cases hold %0d",
+                                epoch, epoch_checked[epoch], epoch_outputs[epoch]));
             if (epoch_variants[epoch] > 1) begin
                 if ($countones(epoch_alive[epoch]) != 1)
                     case_error($sformatf("epoch %0d: the outputs did not tell its %0d variants apart", epoch, epoch_variants[epoch]));

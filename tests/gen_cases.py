@@ -17,6 +17,7 @@ import fde_model as fm
 PERIOD = 6.516
 RING_PERIOD = 25.0
 RING_PHASE = 7.0
+SCAN_PERIOD = 20.0
 LATENCY = 3456
 SWEEP = 264
 NODES = 14
@@ -43,6 +44,7 @@ OP_SHIFT = 0x12
 OP_WRITE_RESET = 0x13
 OP_STEPS = 0x14
 OP_STEP_RESET = 0x15
+OP_TEST_RING = 0x16
 OP_RESET = 0x20
 OP_END = 0x7F
 
@@ -270,6 +272,10 @@ class Case:
         self.commands.append({"op": OP_RESET, "cycle": cycle, "which": which, "delay": delay_ns,
                               "length": length_ns, "first": first_access})
 
+    # Ring reset and shifts on scan_clk in test mode, with the functional clocks stopped
+    def test_ring(self, cycle, image):
+        self.commands.append({"op": OP_TEST_RING, "cycle": cycle, "image": list(image)})
+
     def end(self, cycle):
         self.end_cycle = cycle
 
@@ -298,6 +304,8 @@ class Case:
                 busy_until = first + 15 * RING_PERIOD
             elif op == OP_SHIFT:
                 busy_until = first + 14 * RING_PERIOD
+            elif op == OP_TEST_RING:
+                busy_until = start + 3 * RING_PERIOD + 40 * SCAN_PERIOD + MIN_RESET_NS
             elif op == OP_STEPS:
                 command["times"] = [first + (index + 1.5) * RING_PERIOD for index in range(len(command["steps"]))]
                 busy_until = first + len(command["steps"]) * RING_PERIOD
@@ -489,16 +497,24 @@ class Case:
             else:
                 values.add((0, 0, 0, 0))
         elif current[-1]["stop"] <= edge:
-            reason = "no epoch running"
+            epoch = current[-1]
+            if epoch["cause"] != "cadence" or earliest - TAKE_MARGIN <= epoch["stop"]:
+                reason = "no epoch running"
+            else:
+                kept, reason = self.counts_after(self.epochs.index(epoch), releases[-1])
+                values |= kept
         else:
             epoch = current[-1]
             high = (edge - epoch["a0"] - FLAGS_DONE - TAKE_MARGIN) // 256
             low = (earliest - epoch["a0"] - FLAGS_DONE + TAKE_MARGIN) // 256
             for frame in range(low, high + 1):
                 if frame < 0:
-                    if epoch["restart"] not in self.core_releases:
-                        reason = "frames of the epoch before"
-                    values.add((0, 0, 0, 0))
+                    if epoch["restart"] in self.core_releases:
+                        values.add((0, 0, 0, 0))
+                    else:
+                        kept, before = self.counts_after(self.epochs.index(epoch) - 1, releases[-1])
+                        values |= kept
+                        reason = reason or before
                     continue
                 for result in epoch.get("results", []):
                     if frame >= len(result.flag_counts):
@@ -514,6 +530,31 @@ class Case:
             for bank in range(4):
                 status[4 + 3 * bank] = flags[bank]
         return status, reasons
+
+    # Counts that a cadence error leaves in the core, from the epoch's last
+    # complete frame, or from the epoch before if it completed none
+    def counts_after(self, index, release):
+        if index < 0 or self.epochs[index]["a0"] <= release:
+            return {(0, 0, 0, 0)}, None
+        epoch = self.epochs[index]
+        if epoch["cause"] != "cadence":
+            return set(), "frames of the epoch before"
+        surely = (epoch["stop"] - TAKE_MARGIN - epoch["a0"] - FLAGS_DONE) // 256
+        maybe = (epoch["stop"] + TAKE_MARGIN - epoch["a0"] - FLAGS_DONE) // 256
+        if surely != maybe:
+            return set(), "a frame that completes near the cadence error of edge %d" % (epoch["stop"] - 1)
+        if surely < 0:
+            if epoch["restart"] in self.core_releases:
+                return {(0, 0, 0, 0)}, None
+            return self.counts_after(index - 1, release)
+        values = set()
+        for result in epoch.get("results", []):
+            if surely >= len(result.flag_counts):
+                return set(), "frame %d not computed" % surely
+            values.add(tuple(int(value) for value in result.flag_counts[surely]))
+        if len(values) != 1:
+            return set(), "the last frame before the cadence error of edge %d" % (epoch["stop"] - 1)
+        return values, None
 
     # Ring contents and the bytes that each readout must show
     def ring_expectations(self):
@@ -544,6 +585,9 @@ class Case:
                         for node in STATUS_NODES:
                             shift[node] = 0 if status[node] is None else status[node]
                             known[node] = status[node] is not None
+            if op == OP_TEST_RING:
+                shift = [0] * NODES
+                known = [True] * NODES
             if op in (OP_READ, OP_SHIFT):
                 command["expect"] = (list(shift), [0xFF if flag else 0 for flag in known])
                 shift = list(command["restore"] if op == OP_READ else command["image"])
@@ -598,6 +642,8 @@ class Case:
                     self.image_index(command[key])
             if command["op"] == OP_RESET and command["first"] is not None:
                 self.image_index(self.first_access_image(command))
+            if command["op"] == OP_TEST_RING:
+                self.image_index([0] * NODES)
         for image, mask in self.images:
             lines.append((OP_IMAGE, 0, pack_image(image)))
             if mask is not None:
@@ -614,6 +660,8 @@ class Case:
                 source = self.image_index(command["restore"] if op == OP_READ else command["image"])
                 check = self.image_index(*command["expect"])
                 lines.append((op, cycle, (check << 16) | source))
+            elif op == OP_TEST_RING:
+                lines.append((op, cycle, (self.image_index([0] * NODES) << 16) | self.image_index(command["image"])))
             elif op == OP_STEPS:
                 value = len(command["steps"]) << 92
                 for index, (shift_flag, update_flag, byte) in enumerate(command["steps"]):
@@ -754,7 +802,7 @@ def aligned_core_reset(case, cycle, delay_ns=2.0):
     raise ValueError("%s: no reset cycle near %d puts a sample at edge 264" % (case.name, cycle))
 
 
-def epoch_signal(case, seed, rms, bursts_by_epoch):
+def burst_signal(case, seed, rms, bursts_by_epoch):
     # Noise over the whole stream, bursts placed by epoch sample index
     count = len(case.sample_edges)
     signal = fm.noise(count, rms, seed)
@@ -764,7 +812,11 @@ def epoch_signal(case, seed, rms, bursts_by_epoch):
             start = base + int(round(first_frame * 128))
             stop = base + int(round(last_frame * 128))
             signal = signal + gated(fm.tone(count, subband, amplitude, phase=0.3 * subband), start, stop)
-    case.signal(signal)
+    return signal
+
+
+def epoch_signal(case, seed, rms, bursts_by_epoch):
+    case.signal(burst_signal(case, seed, rms, bursts_by_epoch))
 
 
 def safe_step_reset(case, cycle, byte, which, delay_ns, length_ns=MIN_RESET_NS):
@@ -808,15 +860,18 @@ def update_times(case, op=OP_WRITE):
     return {command["cycle"]: command["update"] for command in case.commands if command["op"] == op}
 
 
-def stable_reads(case, epoch, first_cycle, last_cycle, restore, count, spacing=200):
+def stable_reads(case, epoch, first_cycle, last_cycle, restore, count, spacing=200, nonzero=False):
     # Place reads where the flag counts of every candidate frame agree
     placed = []
     cycle = first_cycle
     while cycle <= last_cycle and len(placed) < count:
         update = ring_negedge_after(command_time(cycle)) + 1.5 * RING_PERIOD
         try:
-            case.status_at(update, "flags")
+            status = case.status_at(update, "flags")
         except ValueError:
+            cycle += 16
+            continue
+        if nonzero and 0 in [status[node] for node in STATUS_NODES[1:]]:
             cycle += 16
             continue
         case.read(cycle, restore)
@@ -1021,8 +1076,11 @@ def case_sweep_reset():
     case = Case("sweep_reset")
     count = 48
     delays = [-20.0 + 3.6 * index for index in range(count)]
+    # The late sample falls in the first epoch, so the cadence count is 1
+    # until the first core reset of the sweep clears it
+    breaks = {200: 3}
     case.end(24000)
-    case.stream(1, 24000 // 2, breaks={100: 3})
+    case.stream(1, 24000 // 2, breaks=breaks)
     case.phase(700, "core and both")
     cycle = sweep(case, 700, count, (CORE, BOTH), delays)
     case.phase(cycle, "ring then core")
@@ -1030,16 +1088,31 @@ def case_sweep_reset():
     safe_reset(case, cycle + 100, RING, 1.3)
     safe_reset(case, cycle + 160, CORE, 2.1)
     case.plan()
+    if not case.cadence_edges or case.cadence_edges[0] >= 700:
+        raise ValueError("sweep_reset: no cadence error before the sweep")
     last = len(case.epochs) - 1
-    case.end(observe_until(case, last))
-    restream(case, breaks={100: 3})
+
+    # Read the cleared ring by shifting alone, since an update would load
+    # the cleared shift bytes into the core. CA goes into the shift bytes,
+    # where it must stay until the status read after the last checked output.
+    a0 = case.epochs[last]["a0"]
+    case.phase(a0 + 300, "ring cleared")
+    case.shift(a0 + 320, CA.image())
+    status_cycle = observe_until(case, last)
+    case.phase(status_cycle - 10, "count cleared")
+    case.read(status_cycle, CA, strict=True)
+    case.end(status_cycle + 80)
+    restream(case, breaks=breaks)
     last = len(case.epochs) - 1
+    frames = case.end_cycle // 256 + 2
+    schedule = frame_timeline(case, last, RESET_CONFIG, [(update_times(case, OP_READ)[status_cycle], CA)], frames)
+    if set(schedule.offsets[:LAST_FRAME + 2]) != {RESET_CONFIG.offset} or set(schedule.masks[:LAST_FRAME + 2]) != {1}:
+        raise ValueError("sweep_reset: the status read changes a checked frame")
     case.configs = {index: [RESET_CONFIG] for index in range(len(case.epochs))}
+    case.configs[last] = [schedule]
     epoch_signal(case, 16, 200.0, {last: WARMUP_BURSTS + SHORT_BURSTS})
     case.expect()
     case.discriminate(last, [CA, CB, ZERO_CONFIG])
-    case.phase(case.epochs[last]["a0"] + 300, "count cleared")
-    case.read(case.epochs[last]["a0"] + 320, RESET_CONFIG, strict=True)
     return case
 
 
@@ -1111,15 +1184,238 @@ def case_cadence():
     for index, edge in enumerate(case.cadence_edges):
         case.phase(edge + 380, "count %d" % (index + 1))
         case.read(edge + 400, RESET_CONFIG, strict=True)
+
+    # Take the count to its limit with short epochs, each of one sample on
+    # time and one late. The 255th and the 256th error leave 255.
+    edge = case.sample_edges[-1] + 300
+    for index in range(252):
+        if index == 251:
+            case.phase(edge - 20, "count saturated")
+            case.read(edge - 600, RESET_CONFIG, strict=True)
+        case.sample_edges += [edge, edge + 3]
+        edge += 300 if index < 250 else 1000
+    case.read(edge, RESET_CONFIG, strict=True)
+    case.end(edge + 100)
     case.plan()
-    bursts = {index: WARMUP_BURSTS for index in range(len(case.epochs))}
+    if len(case.cadence_edges) != 256:
+        raise ValueError("cadence: %d cadence errors, 256 wanted" % len(case.cadence_edges))
+    bursts = {index: WARMUP_BURSTS for index in range(4)}
     epoch_signal(case, 21, 200.0, bursts)
     case.expect()
     return case
 
 
+# Tones at subband centres that raise one flag each and keep every bank's
+# count the same from frame to frame (one in bank 0, up to four in bank 3)
+STEADY = [20.0, 61.0, 125.0, 102.0, 170.0, 38.0, 143.0, 31.0, 199.0, 235.0]
+STEADY_AMPLITUDE = 220.0
+
+C1 = Config(1, (0x0E00, 0x0D00, 0x0F00, 0x0C00))
+C2 = Config(1, (0x1400, 0x1700, 0x1300, 0x1600))
+
+
+def hovering(offsets, first_frame, last_frame, seed):
+    # Tones whose excess over the median lies near each bank's offset. A tone
+    # of amplitude 100 at a subband centre stands about 6,560 above the median
+    # over this noise, and every doubling adds 2,048.
+    generator = np.random.default_rng(seed)
+    bursts = []
+    for bank in range(4):
+        amplitude = 100.0 * 2.0 ** ((offsets[bank] - 6560) / 2048.0)
+        for index in range(16):
+            subband = 4 * (1 + 4 * index) + bank
+            bursts.append((float(subband), amplitude * generator.uniform(0.8, 1.25), first_frame, last_frame))
+    return bursts
+
+
+def check_boundary(case, index, wanted):
+    # Count the flags decided within two of their threshold, where a median
+    # or an offset one or two off would decide them the other way
+    epoch = case.epochs[index]
+    start = epoch["n0"]
+    stop = start + epoch["count"]
+    offsets = config_arrays(epoch["variants"][0], epoch["count"] // 128)[1]
+    trace = fm.run_epoch(case.adc_i[start:stop], case.adc_q[start:stop], window=WINDOW, offset=offsets, trace=True).traces
+    last_frame = (fm.FIRST_OUTPUT + epoch["needed"] - 1) // 128 + 1
+    found = 0
+    for frame in range(FIRST_FLAG, min(last_frame + 1, len(trace["logpow"]))):
+        excess = trace["logpow"][frame] - trace["median"][frame] - offsets[frame].reshape(4, 1)
+        found += int(((excess >= -1) & (excess <= 2)).sum())
+    if found < wanted:
+        raise ValueError("%s: epoch %d decides %d flags within two of the threshold, %d wanted" % (case.name, index, found, wanted))
+    return found
+
+
+def outputs_with_masks(trace, masks):
+    # The model's inverse path from given masks
+    overlap = fm.OverlapAdd()
+    blocks = []
+    for frame, mask in enumerate(masks):
+        masked = fm.mask_bins(trace["bins"][frame], fm.to_banks(mask))
+        blocks.append(overlap.add(frame, fm.radix4_inverse(fm.ifft64_inverse(masked))))
+    return fm.output(np.concatenate(blocks)[fm.FIRST_OUTPUT:])
+
+
+def check_stale_flags(case, old, new):
+    # Flags that u_mask took in before the cadence error must not widen into
+    # frame 0 of the next epoch. Take the last 64 of each bank as frame -1 and
+    # check that the outputs would show them.
+    epoch = case.epochs[old]
+    trace = fm.run_epoch(case.adc_i[epoch["n0"]:epoch["n0"] + epoch["count"]],
+                         case.adc_q[epoch["n0"]:epoch["n0"] + epoch["count"]], window=WINDOW,
+                         offset=config_arrays(epoch["variants"][0], epoch["count"] // 128)[1], trace=True).traces
+    taken = []
+    for frame in range(len(trace["flag"])):
+        for index in range(fm.POINTS):
+            if epoch["a0"] + 256 * frame + F_EDGE + D_FLAG + 2 + 4 * index <= epoch["stop"] - 1:
+                taken.append(trace["flag"][frame][:, index])
+    stale = fm.to_subbands(np.array(taken[-fm.POINTS:]).T)
+    epoch = case.epochs[new]
+    result = epoch["results"][0]
+    run = fm.run_epoch(case.adc_i[epoch["n0"]:epoch["n0"] + epoch["count"]],
+                       case.adc_q[epoch["n0"]:epoch["n0"] + epoch["count"]], window=WINDOW,
+                       offset=config_arrays(epoch["variants"][0], epoch["count"] // 128)[1], trace=True)
+    masks = np.array(run.traces["mask"])
+    masks[0] = fm.mask(stale, run.traces["flags"][0], run.traces["flags"][1], 1)
+    wrong = outputs_with_masks(run.traces, masks)[:epoch["needed"]]
+    differing = int(np.any(wrong != result.outputs[:epoch["needed"]], axis=1).sum())
+    if differing < 2:
+        raise ValueError("%s: flags kept from epoch %d would change %d outputs of epoch %d" % (case.name, old, differing, new))
+    return differing
+
+
+def case_restart():
+    case = Case("restart")
+    case.end(30000)
+    case.stream(1, 30000 // 2)
+    case.plan()
+    late = case.epochs[0]["n0"] + int(round(47.3 * 128))
+    breaks = {late: 3}
+    restream(case, breaks=breaks)
+
+    # Two updates, so that the request toggle is back at 0
+    case.phase(40, "two updates")
+    case.write(50, C1)
+    case.write(120, C2)
+
+    # Reset the core alone after an even number of transfers, so that the
+    # held configuration must be sent again from the written flag
+    case.plan()
+    reset_cycle = frame_start(case, 1, 15)
+    case.phase(reset_cycle - 10, "core reset")
+    aligned_core_reset(case, reset_cycle)
+    case.plan()
+    case.end(output_end(case, 2, LAST_FRAME + 3) + 10)
+    restream(case, breaks=breaks)
+    if len(case.epochs) != 3 or case.epochs[0]["cause"] != "cadence" or case.epochs[1]["cause"] != "reset":
+        raise ValueError("restart: the epochs are not the planned three")
+
+    frames = case.end_cycle // 256 + 2
+    times = update_times(case)
+    schedule = frame_timeline(case, 0, RESET_CONFIG, [(times[50], C1), (times[120], C2)], frames)
+    case.configs = {0: [schedule], 1: [C2], 2: [C2]}
+
+    # A comb over every subband of bank 3 before the cadence error flags all
+    # of that bank's bins in the last frames
+    signal = burst_signal(case, 23, 200.0, {
+        0: WARMUP_BURSTS + [(subband, STEADY_AMPLITUDE, 36.0, 60.0) for subband in STEADY],
+        2: WARMUP_BURSTS + hovering(C2.offset, 36.0, 60.0, 8),
+    })
+    base = case.epochs[0]["n0"]
+    stop = case.epochs[1]["n0"]
+    comb = sum(fm.tone(len(signal), float(subband), 130.0, phase=0.01 * subband * subband) for subband in range(3, 256, 4))
+    signal[base:stop] = signal[base:stop] + gated(comb, base + int(39.5 * 128), late + 512)[base:stop]
+
+    # Start the next epoch at full scale, so that the bins of its frame 0,
+    # which sees only the window's tail, are as large as they can be
+    phases = np.random.default_rng(1030).uniform(0.0, 2.0 * np.pi, 128)
+    signal[stop:stop + 128] = 2047.0 * np.exp(1j * phases) * (1 + 1j)
+    case.signal(signal)
+    case.expect()
+    check_stale_flags(case, 0, 1)
+    check_boundary(case, 2, 3)
+    case.discriminate(0, [RESET_CONFIG, C1])
+    case.discriminate(2, [RESET_CONFIG, C1] + bank_mixtures(RESET_CONFIG, C2))
+
+    # Read the steady counts, then the counts that the cadence error leaves
+    first = frame_start(case, 0, FIRST_FLAG + 3)
+    case.phase(first - 10, "flag counts")
+    stable_reads(case, 0, first, frame_start(case, 0, 45), C2, 3, spacing=200, nonzero=True)
+    error = case.cadence_edges[0]
+    case.phase(error + 330, "counts kept")
+    case.read(error + 340, C2, strict="flags")
+    updates = len([command for command in case.commands if command["op"] in (OP_WRITE, OP_READ)])
+    if updates % 2:
+        raise ValueError("restart: %d updates before the core reset, an even number wanted" % updates)
+    return case
+
+
+# Clipped tones in the warm-up as (subbands, amplitude, phase, phase step,
+# first frame, frames). Single tones drive the twiddle products past 16 bits.
+# The three tones 32 subbands apart meet in one butterfly block of the
+# inverse transform, whose partial sums then leave 16 bits.
+OVERLOAD = [
+    ((39.0,), 5000.0, 0.4, 0.0, 1.0, 4.0),
+    ((51.0,), 20000.0, 1.4, 0.0, 5.0, 4.0),
+    ((8.0, 40.0, 72.0), 4000.0, 0.0, 2.0, 9.0, 8.0),
+    ((99.0,), 20000.0, 3.4, 0.0, 17.0, 4.0),
+    ((151.0,), 5000.0, 4.4, 0.0, 21.0, 4.0),
+    ((199.0,), 20000.0, 5.4, 0.0, 25.0, 4.0),
+    ((37.5,), 3000.0, 6.4, 0.0, 29.0, 8.0),
+]
+
+LOUD_BURSTS = [
+    (0.0, 2500.0, 38.5, 40.5),
+    (255.0, 2000.0, 40.75, 41.4),
+    (130.0, 3000.0, 37.0, 60.0),
+    (61.0, 1800.0, 38.0, 60.0),
+]
+
+
+def case_overload():
+    case = Case("overload")
+    case.end(13800)
+    case.stream(1, 13800 // 2)
+    case.phase(300, "full scale")
+    case.plan()
+    count = len(case.sample_edges)
+    base = case.epochs[0]["n0"]
+    signal = burst_signal(case, 25, 100.0, {0: LOUD_BURSTS})
+    index = np.arange(count)
+    for subbands, amplitude, phase, step, first_frame, frames in OVERLOAD:
+        start = base + int(first_frame * 128)
+        for number, subband in enumerate(subbands):
+            tone = amplitude * np.exp(1j * (2.0 * np.pi * subband * index / fm.SUBBANDS + phase + step * number))
+            signal = signal + gated(tone, start, start + int(frames * 128), ramp=64)
+    case.signal(signal)
+    case.expect()
+
+    # Check that the stream still reaches every rail
+    start = case.epochs[0]["n0"]
+    stop = start + case.epochs[0]["count"]
+    trace = fm.run_epoch(case.adc_i[start:stop], case.adc_q[start:stop], window=WINDOW, trace=True).traces
+    for name in ("fwd", "bwd", "y"):
+        if trace[name].max() != 32767 and trace[name].min() != -32768:
+            raise ValueError("overload: %s stays inside 16 bits (%d to %d)" % (name, trace[name].min(), trace[name].max()))
+    outputs = case.epochs[0]["results"][0].outputs[:case.epochs[0]["needed"]]
+    if outputs.max() != 2047 or outputs.min() != -2048:
+        raise ValueError("overload: the output stays inside 12 bits")
+    return case
+
+
+def case_test_mode():
+    case = Case("test_mode")
+    image = [(0x3D * node + 0x5A) & 0xFF for node in range(NODES)]
+    case.phase(90, "ring in test")
+    case.test_ring(100, image)
+    case.end(400)
+    case.plan()
+    case.expect()
+    return case
+
+
 CASES = [case_workload, case_ring, case_reset_core, case_reset_ring, case_sweep_ring, case_sweep_reset,
-         case_sweep_status, case_update, case_cadence]
+         case_sweep_status, case_update, case_cadence, case_restart, case_overload, case_test_mode]
 
 
 def main(argv=None):

@@ -23,7 +23,14 @@ cases:
 	@rm -rf $(TB_BUILD)/cases
 	@mkdir -p $(TB_BUILD)/cases
 	$(TB_PYTHON) tests/gen_cases.py --out $(TB_BUILD)/cases
-	@if diff -r -q -x '*.log' tests/cases $(TB_BUILD)/cases; then \
+	@differ=0; \
+	for name in $$( { (cd tests/cases && ls *.hex); (cd $(TB_BUILD)/cases && ls *.hex); } | sort -u); do \
+		if ! cmp -s tests/cases/$$name $(TB_BUILD)/cases/$$name; then \
+			echo "cases: $$name differs or is missing"; \
+			differ=1; \
+		fi; \
+	done; \
+	if [ $$differ -eq 0 ]; then \
 		echo "cases: tests/cases matches tests/gen_cases.py"; \
 	else \
 		echo "cases: tests/cases differs from tests/gen_cases.py"; \
@@ -67,3 +74,15 @@ bench: $(TB_BUILD)/obj/Vfde_tb
 	if awk "BEGIN { exit !($$total > $(TB_BUDGET_S)) }"; then over=1; echo "bench: over the time budget"; fi; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$over -eq 0 ]
+
+# Coverage and mutants of the bench at both levels, as sign-off judges them
+TB_SIGNOFF := $(TB_BUILD)/signoff
+
+.PHONY: bench-coverage bench-mutants
+bench-coverage:
+	signoff run signoff/fde_bank.toml --only design,bench,coverage --out $(TB_SIGNOFF)/fde_bank-coverage
+	signoff run signoff/fde_top.toml --only design,bench,coverage --out $(TB_SIGNOFF)/fde_top-coverage
+
+bench-mutants:
+	signoff run signoff/fde_bank.toml --only mutants --out $(TB_SIGNOFF)/fde_bank-mutants
+	signoff run signoff/fde_top.toml --only mutants --out $(TB_SIGNOFF)/fde_top-mutants
