@@ -27,16 +27,25 @@ unit-tests:
 	tests/top_back/run.sh
 
 # Continuous integration
-# The test vectors are compared with their generator by make cases, and the
-# routed flow, the scan flush and sign-off run by make signoff, outside CI.
+# The full sign-off runs, which take about an hour with their layout checks,
+# run by make signoff outside CI, as do the unit benches (make unit-tests).
+# The current density check reads sign-off's currents, so it runs with make
+# signoff, as does the floorplan check of the final layouts, which CI runs on
+# the placed ones.
 CI_OUT := $(BUILD)/ci
+CI_CHECKS := clock-skew clock-slew bank-latency tm2-spacing pin-grid
 
 .PHONY: ci
 ci: tools-check
-	$(MAKE) model-test rom
-	signoff run signoff/fde_top.toml --only lock,design,bench --out $(CI_OUT)/fde_top
+	$(MAKE) model-test rom cases
+	signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
+	signoff run signoff/fde_bank.toml --only coverage,mutants --out $(CI_OUT)/fde_bank
 	$(MAKE) place
 	$(MAKE) flow-check utilization
 	$(MAKE) flow-early
 	$(MAKE) equiv equiv-fault
+	$(MAKE) gds views
+	$(MAKE) scan scan-fault
+	$(MAKE) -j2 $(CI_CHECKS)
+	$(MAKE) flat-timing
 	@echo "ci: all steps passed"

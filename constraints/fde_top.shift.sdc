@@ -28,12 +28,14 @@ set_input_delay -clock scan_clk -min 0.0 $test_inputs
 set_output_delay -clock scan_clk -max 5.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 
-# Functional data pins
+# Functional data inputs
 # While scan_en is high every register takes SCD and every clock gate passes
-# the clock, so D and GATE are not sampled, but the cells' hold checks on them
-# carry no condition on SCE. The ports are
-# timed at the pin against about 5 ns of test clock insertion, and padding
-# them for it would break their functional budgets. The scan flush (make scan)
-# drives every functional input with noise while it shifts and checks each
-# chain bit for bit.
-set_false_path -hold -from [get_ports {adc_* ring_in* ring_shift ring_update}] -to [get_pins {*/D */GATE}]
+# the clock, so no register samples these inputs, and they are held by case
+# analysis. Timed at the pin against about 3.7 ns of test clock insertion,
+# their paths to D and GATE would need more delay than their functional
+# budgets leave. The scan flush (make scan) drives every functional input
+# with noise while it shifts and checks each chain bit for bit.
+# adc_valid is held high, so that the enables of the sample clock gates stay
+# live and their registers are timed in this mode.
+set_case_analysis 1 [get_ports adc_valid]
+set_case_analysis 0 [get_ports {adc_i* adc_q* ring_in* ring_shift ring_update}]

@@ -72,7 +72,10 @@ bank k / 2 and through one eighth of the top's registers.
 
 In shift mode ``clk`` and ``ring_clk`` stay low and both resets stay high.
 The top's shift constraints hold the resets high by case analysis, so their
-release is not timed in that mode.
+release is not timed in that mode. They also hold the ADC and ring inputs by
+case analysis. No register samples them while ``scan_en`` is high, so any
+value serves, and the scan flush (``make scan``) drives them with noise while
+it shifts.
 
 Timing exceptions
 -----------------
@@ -98,13 +101,6 @@ Each rests on a proof or a test of the project.
        the top
      - ``scan_en`` is held low, so no register samples ``SCD``. ``make
        equiv`` proves both levels equal to the RTL with ``scan_en`` at 0.
-   * - shift
-     - no hold check from the ADC and ring inputs to the data pins (``D``)
-       and clock gate enables (``GATE``) at the top
-     - ``scan_en`` is held high, so every register takes ``SCD`` and every
-       clock gate passes the clock. The scan flush (``make scan``) drives
-       every functional input with noise while it shifts and checks each
-       chain bit for bit.
 
 Physical views
 --------------

@@ -95,6 +95,8 @@ each bank's ``scan_in`` is then driven from the end of the top's own segment
 of that chain. In shift mode ``clk`` and ``ring_clk`` are not used and are
 held low, ``rst_n`` and ``ring_rst_n`` are held high, and each chain's length
 and order are set by placement, so a testbench reads them from the netlist.
+With ``test_mode`` high and ``scan_en`` low, every register runs on
+``scan_clk`` as in functional use.
 
 Sample stream
 ~~~~~~~~~~~~~
@@ -359,7 +361,9 @@ After ``rst_n`` alone the core returns to the reset values and, if a
 configuration has been written since the last ``ring_rst_n``, receives the
 held configuration again within 8 ``ring_clk`` periods after both resets have
 been released. After ``ring_rst_n`` followed by ``rst_n`` the core therefore
-uses the reset values until the next update.
+uses the reset values until the next update. Note that an update copies the
+shift bytes, which ``ring_rst_n`` cleared, so read the ring back by shifting
+alone if the core is to keep its configuration.
 
 No port takes a transfer while the logic behind it is in reset. Samples are
 taken from edge 264 after ``rst_n`` rises (see :doc:`specification`). The ring

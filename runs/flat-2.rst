@@ -17,32 +17,32 @@ in ns; "top view" is the top timed with the bank's timing views.
      - Flat register hold
      - Flat scan links hold
    * - slow, func
-     - 0.073
-     - 0.176
-     - 0.073
-     - 0.157
-     - 0.176
-     - 0.349
+     - 0.278
+     - 0.194
+     - 0.278
+     - 0.194
+     - 0.194
+     - 0.326
    * - slow, shift
-     - 8.997
-     - 0.176
-     - 8.580
-     - 0.153
-     - 0.153
-     - 0.349
+     - 9.122
+     - 0.194
+     - 8.483
+     - 0.082
+     - 0.082
+     - 0.326
    * - fast, func
-     - 2.805
+     - 2.851
      - 0.096
-     - 2.678
-     - 0.050
-     - 0.093
+     - 2.774
+     - 0.096
+     - 0.096
      - 0.112
    * - fast, shift
-     - 12.395
+     - 12.438
      - 0.096
-     - 9.201
-     - 0.093
-     - 0.093
+     - 9.128
+     - 0.096
+     - 0.096
      - 0.112
 
 Causes and fixes
@@ -66,8 +66,8 @@ and in an intermediate layout the same registers missed by 0.768 ns. The routed 
 gap on extracted wires and removes or adds delay cells
 (``flow/fde_top/eco_routed.tcl``)::
 
-    flow: fde_top: bank ring_clk pins -0.738 ns ahead of clk with 7 delay cells
-    flow: fde_top: bank ring_clk pins 0.063 ns ahead of clk
+    flow: fde_top: bank ring_clk pins -0.752 ns ahead of clk with 7 delay cells
+    flow: fde_top: bank ring_clk pins 0.056 ns ahead of clk
 
 An intermediate layout, whose top padded the reset wires for the banks'
 removal arcs in shift mode, missed the functional reset budget flat by
@@ -77,6 +77,6 @@ delay cells). With the resets out of shift-mode timing that padding is gone.
 What is left
 ------------
 
-The timing view stays optimistic at the reset pins (1.692 ns at slow), for
+The timing view stays optimistic at the reset pins (1.661 ns at slow), for
 the reason given in run flat-1, so the flat figure is the one to use for
 them. The checks left out in flat-1 are still left out.

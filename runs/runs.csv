@@ -23,3 +23,7 @@ route-3,fde_bank,final,b0b1a4f,,5437,,,-0.027,-0.080,0.100,0,0,scan_en repaired;
 route-3,fde_top,final,b0b1a4f,,3330,654330,,-0.003,-0.003,0.102,0,0,scan_en repaired; SRAM clocks kept off full nets
 signoff-1,fde_bank,sign-off,b0b1a4f,47185,5437,723227,73.6,0.272,0.000,0.079,0,0,on route-2; SIGNOFF FAIL; shift mode -4.167 setup and -1.697 removal
 signoff-1,fde_top,sign-off,b0b1a4f,,3330,654330,,-0.119,-0.119,-5.724,0,,on route-3; timing and layout only; SIGNOFF FAIL
+route-5,fde_bank,final,511c35b,48082,5437,,67.8,0.301,0.000,0.098,0,0,both modes in the flow; SRAM clock buffers; routed ECO at 0.25 ns; tie trees removed and ties shared
+route-5,fde_top,final,511c35b,49632,3330,,68.5,0.278,0.000,0.096,0,0,both modes in the flow; SRAM clock buffers; clock port lines; ring mux delay trimmed on routed wires
+route-5,total,final,511c35b,241960,25078,,,,,,,,four banks and the top; 30 SRAMs
+flat-2,fde_top,flat timing,511c35b,,,,,0.278,0.000,0.082,,,both levels expanded; both modes; slow and fast

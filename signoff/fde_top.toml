@@ -46,16 +46,17 @@ output_ns = [0.0, 10.0]
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_bank0.rst_n", "u_bank1.rst_n", "u_bank2.rst_n", "u_bank3.rst_n", "u_bank0.ring_rst_n", "u_bank1.ring_rst_n", "u_bank2.ring_rst_n", "u_bank3.ring_rst_n"]
+modes = ["func"]
+reason = "each bank releases both resets through two-flop synchronizers of its own, which the bank's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the resets are held steady from their ports while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,9 +65,8 @@ reason = "toggles of the configuration and status handshakes, each through a two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_ring.u_core_alive.*", "u_ring.u_ring_alive.*"]
-reason = "each side sees the other domain's reset through a two-flop synchronizer, which clears its handshake flops"
+from = ["u_rst_sync.stage2", "u_ring_rst_sync.stage2"]
+reason = "each side sees the other domain's released reset through a two-flop synchronizer, which clears its handshake flops"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,12 +82,8 @@ reason = "the core holds its status until the acknowledgement returns, and the r
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement, so each bank's chain inputs come from the top's chain registers in place of the scan_in ports; the bank ignores them while scan_en is low, as its own equivalence proof shows"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a chain passes from the clk tree to the ring_clk tree"

@@ -41,10 +41,11 @@ set ::route_hold_margin 0.05
 set ::route_min_slack -0.6
 
 # Routed ECO
-# The margin keeps in hand what signoff's extraction can read worse than the
-# flow's.
+# The margin keeps in hand what sign-off's extraction reads worse than the
+# flow's, which takes nominal RC where sign-off takes 1.12 times the
+# capacitance: the top's worst path read +0.073 ns here and -0.118 ns there.
 set ::eco_rounds 3
-set ::eco_setup_margin 0.03
+set ::eco_setup_margin 0.25
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

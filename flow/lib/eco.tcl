@@ -40,7 +40,7 @@ foreach mode $::flow_modes {
 set_mode func
 repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -hold_margin $::route_hold_margin \
     -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
-    -repair_args {-skip_pin_swap} \
+    -repair_args {-skip_pin_swap} -design_args {-slew_margin 15 -cap_margin 15} \
     -route_args "-bottom_routing_layer $::min_layer -top_routing_layer $::max_layer"
 foreach mode $::flow_modes {
     set_mode $mode
