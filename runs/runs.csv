@@ -27,3 +27,6 @@ route-5,fde_bank,final,511c35b,48082,5437,,67.8,0.301,0.000,0.098,0,0,both modes
 route-5,fde_top,final,511c35b,49632,3330,,68.5,0.278,0.000,0.096,0,0,both modes in the flow; SRAM clock buffers; clock port lines; ring mux delay trimmed on routed wires
 route-5,total,final,511c35b,241960,25078,,,,,,,,four banks and the top; 30 SRAMs
 flat-2,fde_top,flat timing,511c35b,,,,,0.278,0.000,0.082,,,both levels expanded; both modes; slow and fast
+signoff-2,fde_bank,sign-off,511c35b,48082,5437,730006,67.8,0.244,0.000,0.096,0,0,on route-5; SIGNOFF PASS
+signoff-2,fde_top,sign-off,511c35b,49632,3330,642970,68.5,0.204,0.000,0.086,0,0,on route-5; SIGNOFF OPEN on the die area alone
+checks-2,both,layout checks,511c35b,,,,,,,,,,all checks pass but the top utilization 68.5% against 68.0%

@@ -14,7 +14,9 @@ and 30 SRAMs.
 holds the filter bank, the crossbar and the mask unit.*
 
 **Status.** Both levels are routed to GDS in both modes (run route-5) and
-have a full sign-off run on their GDS (run signoff-2). STATUS_LINE
+have a full sign-off run on their GDS (run signoff-2): the bank is signed off
+(SIGNOFF PASS), and the top ends in SIGNOFF OPEN, with the die area of
+8.58 mm2 against 7 mm2 as its one open item.
 Every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 511c35b. After the freeze, an RTL
@@ -25,8 +27,8 @@ commit.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | SETUP_LINE | signoff-2 |
-| Hold | met at every corner and mode | HOLD_LINE | signoff-2 |
+| Core clock | 6.516 ns (153.45 MHz) | setup +0.244 ns (bank), +0.204 ns (top), both modes | signoff-2 |
+| Hold | met at every corner and mode | +0.096 ns (bank), +0.086 ns (top) | signoff-2 |
 | Flat timing | both levels together, slow and fast, both modes | setup +0.278 ns, hold +0.082 ns (slow, shift) | flat-2 |
 | Throughput | one sample in 2 cycles | 2.000 cycles per output sample | bench, `+test=workload` |
 | Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and every `WINDOW` | bench, `+test=workload`; `make model-test` |
@@ -37,11 +39,11 @@ commit.
 | Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | checks-2 |
 | Excision | | a pulsed 1,500 LSB tone suppressed by 63 to 71 dB | `make model-test` |
 | Pass-through | | 45 dB SNR at 200 LSB rms | `make model-test` |
-| Static IR drop | 1.5% in all | IR_LINE | signoff-2 |
-| Power | | POWER_LINE | signoff-2 |
-| Coverage | 90% of lines and branches | COVERAGE_LINE | signoff-2 |
-| Mutants | the sign-off bars | MUTANT_LINE | signoff-2 |
-| Sign-off | SIGNOFF PASS at both levels | VERDICT_LINE | signoff-2 |
+| Static IR drop | 1.5% in all | 0.048% (bank) and 0.068% (top), 0.116% together | signoff-2 |
+| Power | | 60.0 mW a bank, 359 mW in all (workload, typical corner) | signoff-2 |
+| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | signoff-2 |
+| Mutants | the sign-off bars | 90% and 80% (bank), 86.7% and 85% (top), all draw and control draw | signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, top SIGNOFF OPEN (die area) | signoff-2 |
 
 The area miss is recorded in [doc/floorplan.rst](doc/floorplan.rst) with
 the area plan that was worked through.
@@ -105,6 +107,8 @@ Python 3 with NumPy for the reference model.
   checks, and padding the inputs at the pin for 3.7 ns of test clock
   insertion would break their functional budget. The scan flush drives these
   inputs with noise while it shifts.
+- The top reaches 68.5% of its placeable area after routing, over the
+  68.0% that the project's floorplan check allows (run checks-2).
 - The top's DRC runs without the IHP extra rules, as at a release, because
   they run on one core over the whole 8.6 mm2 die. The bank runs with them.
 - Not checked: the typical corner in the flow and in flat timing, crosstalk,
