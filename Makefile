@@ -43,8 +43,8 @@ ci: tools-check
 	$(MAKE) place
 	$(MAKE) flow-check utilization
 	$(MAKE) flow-early
-	$(MAKE) equiv equiv-fault
 	$(MAKE) gds views
+	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)
 	$(MAKE) flat-timing

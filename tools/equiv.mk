@@ -1,7 +1,7 @@
 # Equivalence of the last flow netlist with the RTL
 
 EQUIV_THREADS := 4
-EQUIV_STAGE ?= 3_place
+EQUIV_STAGE ?= 6_final
 
 equiv_fde_bank_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/bank/*.v))
 equiv_fde_top_SOURCES = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/bank/fde_bank.v
