@@ -27,3 +27,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: 1,708.32 x 933.66 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1595000

@@ -62,6 +62,8 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Whole outline, SRAMs included. The 62% outline of the RTL at freeze
+# (3,466.08 x 2,475.90 um, 8.58 mm2) is over this limit.
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
