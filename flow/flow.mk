@@ -75,7 +75,7 @@ $(FLOW_OUT)/$(1)/2_floorplan.odb: $(FLOW_OUT)/$(1)/stamps/floorplan
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/2_floorplan.log | tail -4
 
 $(FLOW_OUT)/$(1)/stamps/place: FORCE $(FLOW_OUT)/$(1)/2_floorplan.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/2_floorplan.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/2_floorplan.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/3_place.odb: $(FLOW_OUT)/$(1)/stamps/place
 	@echo "flow: placement of $(1)"
@@ -115,6 +115,7 @@ $(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/stamps/final
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/6_final.log | tail -1
 
 $(FLOW_OUT)/$(1)/6_final.def $(FLOW_OUT)/$(1)/6_final.v $(FLOW_OUT)/$(1)/6_final.spef: $(FLOW_OUT)/$(1)/6_final.odb ;
+$(foreach corner,slow typ fast,$(FLOW_OUT)/$(1)/6_final_$(corner).spef): $(FLOW_OUT)/$(1)/6_final.odb ;
 
 $(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_final.def flow/lib/gds.py $$($(1)_GDS)
 	@echo "flow: GDS of $(1)"
@@ -193,25 +194,46 @@ flow-pictures: $(FLOW_OUT)/fde_bank/$(PICTURE_STAGE).def $(FLOW_OUT)/fde_top/$(P
 	    convert runs/$(RUN)-$$level.png -colors 64 PNG8:runs/$(RUN)-$$level.png ; \
 	done
 
+# Cell area of each unit, from a synthesis of each level that keeps its modules
+AREA_OUT = $(BUILD)/area
+
+.PHONY: area-table
+area-table:
+	@mkdir -p $(AREA_OUT)/fde_bank $(AREA_OUT)/fde_top
+	@echo "area: synthesizing fde_bank by unit"
+	@$(call units_run,fde_bank,$(AREA_OUT)/fde_bank,$(fde_bank_SOURCES))
+	@echo "area: synthesizing fde_top by unit"
+	@$(call units_run,fde_top,$(AREA_OUT)/fde_top,$(fde_top_SOURCES))
+	python3 scripts/area_table.py --reports $(AREA_OUT)
+
 # Outlines of both levels from the current synthesis reports
 # A die over the area limit is printed as a miss and does not stop the target,
 # because the flow still takes the outline at 62%.
 .PHONY: outline outline-write
+OUTLINE_HOLDS ?= 7.0
 outline:
-	python3 scripts/derive_outline.py --reports $(FLOW_OUT)
+	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --holds $(OUTLINE_HOLDS)
 
 outline-write:
 	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --write
+
+# The kit's extra DRC rules on the top's final layout, which sign-off leaves
+# out at this size; over an hour on one core
+.PHONY: drc-extra
+drc-extra: gds
+	signoff run signoff/fde_top-extra.toml --only drc --out $(SIGNOFF_OUT)/fde_top-extra
 
 # Sign-off of both levels on their final layouts, bank first, then the
 # project's own checks and the flat timing of the final layouts
 # Every step runs even after a failure, and the target fails if any did. The
 # checks call make by name, so that make -n never starts a sign-off run.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \
-	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank || status=1; \
-	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top || status=1; \
+	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: layout checks of the project"; make --no-print-directory checks || status=1; \
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \

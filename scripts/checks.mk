@@ -66,11 +66,11 @@ tree_run = TREE_LEVEL=$(1) TREE_MODE=$(2) TREE_CORNER=$(3) TREE_DEF=$(4) TREE_SP
     && grep "^tree:" $(6:.tsv=.log) || { grep -E "^tree:|ERROR|Error" $(6:.tsv=.log); exit 1; }
 
 define tree_rule
-$(CLOCK_OUT)/$(1).$(2).$(3).tsv: $(CHECK_LAYOUT)/$(1)/6_final.def $(CHECK_LAYOUT)/$(1)/6_final.spef $(CHECK_VIEWS_$(1)) \
+$(CLOCK_OUT)/$(1).$(2).$(3).tsv: $(CHECK_LAYOUT)/$(1)/6_final.def $(CHECK_LAYOUT)/$(1)/6_final_$(3).spef $(CHECK_VIEWS_$(1)) \
     constraints/$(1).$(2).sdc scripts/clock_tree.tcl
 	@mkdir -p $(CLOCK_OUT)
 	@echo "clock-trees: $(1) $(2) $(3)"
-	@$$(call tree_run,$(1),$(2),$(3),$(CHECK_LAYOUT)/$(1)/6_final.def,$(CHECK_LAYOUT)/$(1)/6_final.spef,$$@)
+	@$$(call tree_run,$(1),$(2),$(3),$(CHECK_LAYOUT)/$(1)/6_final.def,$(CHECK_LAYOUT)/$(1)/6_final_$(3).spef,$$@)
 endef
 $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
     $(eval $(call tree_rule,$(level),$(mode),$(corner))))))
@@ -105,11 +105,11 @@ expect_failure = if [ $${PIPESTATUS[0]:-1} -eq 0 ]; then echo "$(1): FAIL the ch
     echo "$(1): PASS the check failed on the bad input, as it must"
 
 # An SRAM whose clock pins hang on the net of the latest register
-clock-skew-fault: $(CLOCK_OUT)/fde_bank.func.slow.tsv $(CHECK_LAYOUT)/fde_bank/6_final.def $(CHECK_LAYOUT)/fde_bank/6_final.spef
+clock-skew-fault: $(CLOCK_OUT)/fde_bank.func.slow.tsv $(CHECK_LAYOUT)/fde_bank/6_final.def $(CHECK_LAYOUT)/fde_bank/6_final_slow.spef
 	@mkdir -p $(FAULT_OUT)/skew
 	python3 scripts/make_fault.py late-clock --def $(CHECK_LAYOUT)/fde_bank/6_final.def \
 	    --tree $(CLOCK_OUT)/fde_bank.func.slow.tsv --macro u_history.u_ram0.u_macro --out $(FAULT_OUT)/skew/6_final.def
-	@$(call tree_run,fde_bank,func,slow,$(FAULT_OUT)/skew/6_final.def,$(CHECK_LAYOUT)/fde_bank/6_final.spef,$(FAULT_OUT)/skew/fde_bank.func.slow.tsv)
+	@$(call tree_run,fde_bank,func,slow,$(FAULT_OUT)/skew/6_final.def,$(CHECK_LAYOUT)/fde_bank/6_final_slow.spef,$(FAULT_OUT)/skew/fde_bank.func.slow.tsv)
 	@python3 scripts/check_clock_skew.py --trees $(FAULT_OUT)/skew --levels fde_bank --modes func --corners slow \
 	    --report $(FAULT_OUT)/skew/skew.rpt | grep -E "FAIL|PASS" | tee $(FAULT_OUT)/skew/check.log; \
 	$(call expect_failure,clock-skew-fault,$(FAULT_OUT)/skew/check.log,u_history.u_ram0.u_macro .*not ahead)

@@ -24,8 +24,8 @@ BLOCKS = {
     "fde_bank": {TWO_PORT: 4, ONE_PORT: 1},
     "fde_top": {TWO_PORT: 10, "fde_bank": 4},
 }
-BANK_INPUTS = ("core_margin_x", "core_margin_y", "macro_halo", "utilization_target")
-TOP_INPUTS = ("core_margin_x", "core_margin_y", "macro_halo", "bank_halo", "utilization_target")
+BANK_INPUTS = ("core_margin_x", "core_margin_y", "macro_halo", "macro_side_halo", "utilization_target")
+TOP_INPUTS = ("core_margin_x", "core_margin_y", "macro_halo", "macro_side_halo", "bank_halo", "utilization_target")
 
 
 class OutlineError(Exception):
@@ -226,15 +226,17 @@ def bank_outline(columns, area, setup, two_port, one_port):
     margin_x = setup["core_margin_x"]
     margin_y = setup["core_margin_y"]
     halo = setup["macro_halo"]
+    side = setup["macro_side_halo"]
     ram_width, ram_height = two_port
     store_width, store_height = one_port
     width = columns * COLUMN
     core_width = width - 2 * margin_x
 
-    # Take the rows under the macros and their halos
-    north = (2 * (ram_width + halo), rows_for(ram_height + halo))
-    median = (2 * (ram_width + halo), rows_for(ram_height + 2 * halo))
-    store = (store_width + 2 * halo, rows_for(store_height + halo))
+    # Take the rows under the macros, the full halo on their pin edges and
+    # the side halo on the edges that face rows
+    north = (2 * (ram_width + side), rows_for(ram_height + halo))
+    median = (2 * (ram_width + side), rows_for(ram_height + halo + side))
+    store = (store_width + 2 * side, rows_for(store_height + halo))
     macro_area = sum(w * rows * ROW for w, rows in (north, median, store))
 
     # Round the core up to whole rows
@@ -252,7 +254,7 @@ def bank_outline(columns, area, setup, two_port, one_port):
 
 
 def min_bank_columns(setup, two_port):
-    return math.ceil((2 * (two_port[0] + setup["macro_halo"]) + 2 * setup["core_margin_x"]) / COLUMN - 1e-9)
+    return math.ceil((2 * (two_port[0] + setup["macro_side_halo"]) + 2 * setup["core_margin_x"]) / COLUMN - 1e-9)
 
 
 # Die outline
@@ -261,10 +263,11 @@ def die_outline(bank_area, top_area, bank_setup, top_setup, two_port, one_port):
     margin_x = top_setup["core_margin_x"]
     margin_y = top_setup["core_margin_y"]
     halo = top_setup["macro_halo"]
+    side = top_setup["macro_side_halo"]
     ram_width, ram_height = two_port
     channel = math.floor(CHANNEL_LIMIT / COLUMN + 1e-9) * COLUMN
-    edge_row = (4 * ram_width + 6 * halo, rows_for(ram_height + halo))
-    middle_row = (ram_width + 2 * halo, rows_for(ram_height + 2 * halo))
+    edge_row = (4 * ram_width + 6 * side, rows_for(ram_height + halo))
+    middle_row = (ram_width + 2 * side, rows_for(ram_height + halo + side))
     spine_macro_area = 2 * edge_row[0] * edge_row[1] * ROW + 2 * middle_row[0] * middle_row[1] * ROW
     needed = top_area / (top_setup["utilization_target"] / 100.0)
     least_columns = min_bank_columns(bank_setup, two_port)
@@ -294,6 +297,42 @@ def die_outline(bank_area, top_area, bank_setup, top_setup, two_port, one_port):
                 "macro_area": spine_macro_area,
             }
     raise OutlineError("no die up to %d rows holds the top" % MAX_DIE_ROWS)
+
+
+def die_area(bank_area, top_area, bank_setup, top_setup, two_port, one_port):
+    _, die = die_outline(bank_area, top_area, bank_setup, top_setup, two_port, one_port)
+    return die["width"] * die["height"]
+
+
+def largest_scale(bank_area, top_area, bank_scale, top_scale, limit, *views):
+    """Largest factor on the scaled areas whose die stays within the limit"""
+    low, high = 0.0, 1.0
+    while die_area(bank_area * (high if bank_scale else 1), top_area * (high if top_scale else 1), *views) <= limit:
+        low, high = high, high * 2
+    for _ in range(40):
+        middle = (low + high) / 2
+        if die_area(bank_area * (middle if bank_scale else 1), top_area * (middle if top_scale else 1), *views) <= limit:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def print_holds(bank_area, top_area, limit, *views):
+    total = 4 * bank_area + top_area
+    print()
+    print("Cell area that a die of %.3f mm2 holds at 1.4:1 and the utilization target:" % (limit / 1e6))
+    print("%-38s %14s %14s %14s %8s" % ("", "fde_bank", "fde_top", "total", "of now"))
+    cases = (("both levels scaled alike", True, True), ("bank alone scaled", True, False), ("top alone scaled", False, True))
+    for label, bank_scale, top_scale in cases:
+        if die_area(bank_area * (0 if bank_scale else 1), top_area * (0 if top_scale else 1), *views) > limit:
+            print("%-38s %s" % (label, "does not fit even with no cells in the scaled level"))
+            continue
+        scale = largest_scale(bank_area, top_area, bank_scale, top_scale, limit, *views)
+        bank = bank_area * (scale if bank_scale else 1)
+        top = top_area * (scale if top_scale else 1)
+        print("%-38s %14s %14s %14s %7.1f%%" % (label, grouped(bank), grouped(top), grouped(4 * bank + top),
+                                                100 * (4 * bank + top) / total))
 
 
 def grouped(value):
@@ -338,6 +377,8 @@ def main():
     parser.add_argument("--bank-setup", default=os.path.join(ROOT, "flow", "fde_bank", "setup.tcl"))
     parser.add_argument("--top-setup", default=os.path.join(ROOT, "flow", "fde_top", "setup.tcl"))
     parser.add_argument("--write", action="store_true", help="rewrite the outline lines of both setup files")
+    parser.add_argument("--holds", type=float, metavar="MM2",
+                        help="also give the cell area that a die of this many mm2 holds")
     args = parser.parse_args()
 
     try:
@@ -372,6 +413,11 @@ def main():
         bank, die = die_outline(areas["fde_bank"], areas["fde_top"], bank_setup, top_setup, two_port, one_port)
         print()
         print_table(areas["fde_bank"], areas["fde_top"], bank, die)
+        if args.holds is not None:
+            if args.holds <= 0:
+                raise OutlineError("die area %.3f mm2 is not positive" % args.holds)
+            print_holds(areas["fde_bank"], areas["fde_top"], args.holds * 1e6,
+                        bank_setup, top_setup, two_port, one_port)
 
         # List the setup values
         bank_values = {"die_width": "%.2f" % bank["width"], "die_height": "%.2f" % bank["height"]}

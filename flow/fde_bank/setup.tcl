@@ -9,6 +9,7 @@ set ::die_height 933.66
 set ::core_margin_x 4.80
 set ::core_margin_y 3.78
 set ::macro_halo 8.0
+set ::macro_side_halo 2.0
 set ::utilization_target 62.0
 set ::pin_corner_reach 150.0
 
@@ -35,11 +36,11 @@ set ::route_hold_margin 0.05
 set ::route_min_slack -0.6
 
 # Routed ECO
-# The margin keeps in hand what sign-off's extraction reads worse than the
-# flow's, which takes nominal RC where sign-off takes 1.12 times the
-# capacitance: the bank's worst path read +0.094 ns here and -0.127 ns there.
+# The repair rounds extract nominal capacitance, which the final stage and
+# sign-off scale by 1.12 at the slow corner. The margin covers that scale:
+# the worst path read 0.058 ns better at nominal than scaled, plus 0.04 ns.
 set ::eco_rounds 3
-set ::eco_setup_margin 0.25
+set ::eco_setup_margin 0.10
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

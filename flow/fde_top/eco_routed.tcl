@@ -66,7 +66,7 @@ for {set round 0} {$round < 3 && abs($gap) > 0.12} {incr round} {
     filler_placement $::fill_cells
     global_connect
     detailed_route -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 0
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
     set last $gap
     set gap [bank_pin_gap]
     if {abs($last - $gap) > 0.02} {

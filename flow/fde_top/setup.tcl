@@ -11,6 +11,7 @@ set ::core_margin_y 3.78
 set ::bank_channel 39.84
 set ::bank_halo 10.0
 set ::macro_halo 8.0
+set ::macro_side_halo 2.0
 set ::crossbar_width 302.4
 set ::utilization_target 62.0
 
@@ -41,11 +42,11 @@ set ::route_hold_margin 0.05
 set ::route_min_slack -0.6
 
 # Routed ECO
-# The margin keeps in hand what sign-off's extraction reads worse than the
-# flow's, which takes nominal RC where sign-off takes 1.12 times the
-# capacitance: the top's worst path read +0.073 ns here and -0.118 ns there.
+# The repair rounds extract nominal capacitance, which the final stage and
+# sign-off scale by 1.12 at the slow corner. The margin covers that scale:
+# the worst path read 0.125 ns better at nominal than scaled, plus 0.04 ns.
 set ::eco_rounds 3
-set ::eco_setup_margin 0.25
+set ::eco_setup_margin 0.165
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,7 +12,7 @@ read_db $::out/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::out/6_final.spef
+read_spef $::out/6_final_$corner.spef
 
 flow_step "write views"
 if {$corner eq "slow"} {

@@ -32,13 +32,17 @@ proc flow_read_views {} {
 proc flow_read_liberty {corner} {
     set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set memories [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-    read_liberty $::platform/lib/sg13g2_stdcell_$cells.lib
+    set files [list $::platform/lib/sg13g2_stdcell_$cells.lib]
     foreach master $::sram_masters {
-        read_liberty $::sram_views/lib/${master}_$memories.lib
+        lappend files $::sram_views/lib/${master}_$memories.lib
     }
     if {$::level eq "fde_top"} {
-        read_liberty $::env(FLOW_BANK_LIB)
+        lappend files $::env(FLOW_BANK_LIB)
     }
+    foreach file $files {
+        read_liberty $file
+    }
+    set ::flow_libraries($corner) $files
 }
 
 # Slow and fast corners in one session, so that hold repair sees the fast one
@@ -138,6 +142,56 @@ proc flow_place_macro {inst x y orient} {
     flow_step "[$inst getName] at [format {%.2f %.2f} $x $y] $orient"
 }
 
+# Keep cells out of a strip of the given depth beside every edge of a macro
+# that holds signal pins, over the pins' span and the depth either side.
+# The rest of the macro's edges take only the side halo of cut_rows.
+proc flow_block_pin_edges {inst depth} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set reach [flow_um $depth]
+    set near [flow_um 1.0]
+    set box [$inst getBBox]
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach {edge inside low high} [list \
+            south [expr {[$pin yMin] - [$box yMin] < $near}] [$pin xMin] [$pin xMax] \
+            north [expr {[$box yMax] - [$pin yMax] < $near}] [$pin xMin] [$pin xMax] \
+            west [expr {[$pin xMin] - [$box xMin] < $near}] [$pin yMin] [$pin yMax] \
+            east [expr {[$box xMax] - [$pin xMax] < $near}] [$pin yMin] [$pin yMax]] {
+            if {!$inside} {
+                continue
+            }
+            if {[dict exists $spans $edge]} {
+                lassign [dict get $spans $edge] first last
+                set low [expr {min($low, $first)}]
+                set high [expr {max($high, $last)}]
+            }
+            dict set spans $edge [list $low $high]
+        }
+    }
+    # End each strip on a row or site boundary, so that no sliver of a row
+    # is left that no cell fits in
+    set row [flow_um 3.78]
+    set site [flow_um 0.48]
+    dict for {edge span} $spans {
+        lassign $span low high
+        set low [expr {$low - $reach}]
+        set high [expr {$high + $reach}]
+        switch $edge {
+            south { odb::dbBlockage_create $block $low [expr {int(floor(double([$box yMin] - $reach) / $row)) * $row}] $high [$box yMin] }
+            north { odb::dbBlockage_create $block $low [$box yMax] $high [expr {int(ceil(double([$box yMax] + $reach) / $row)) * $row}] }
+            west { odb::dbBlockage_create $block [expr {int(floor(double([$box xMin] - $reach) / $site)) * $site}] $low [$box xMin] $high }
+            east { odb::dbBlockage_create $block [$box xMax] $low [expr {int(ceil(double([$box xMax] + $reach) / $site)) * $site}] $high }
+        }
+        flow_step "[$inst getName]: pins on the $edge edge, [format %.1f [expr {double($high - $low) / $unit}]] um kept clear to [format %.1f $depth] um"
+    }
+    return [dict size $spans]
+}
+
 proc flow_macro_size {inst} {
     set master [$inst getMaster]
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
@@ -158,6 +212,55 @@ proc flow_write_stage {name} {
     write_db $::out/$name.odb
     write_def $::out/$name.def
     flow_step "wrote $name"
+}
+
+# Extraction as sign-off does it: the kit's rules, the kit's via
+# resistances, and one extraction whose capacitance is scaled by 1.12 at the
+# slow corner and by 0.88 at the fast one (maximum and minimum RC)
+set ::extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::corner_capacitance {slow 1.12 typ 1 fast 0.88}
+
+proc flow_set_via_resistance {} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::via_resistance {
+        set cut [$tech findLayer $layer]
+        if {$cut eq "NULL"} {
+            error "flow: no layer $layer in the technology"
+        }
+        $cut setResistance $ohms
+    }
+}
+
+# Write the nominal SPEF and one copy a corner, whose only change is the
+# capacitance unit, then time each loaded corner on its own copy
+proc flow_corner_parasitics {base} {
+    flow_set_via_resistance
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $base.spef
+    set handle [open $base.spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "flow: $base.spef has no capacitance unit of 1 PF"
+    }
+    dict for {corner scale} $::corner_capacitance {
+        set handle [open ${base}_$corner.spef w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $handle
+    }
+    flow_read_corner_parasitics $base
+}
+
+# Give every scene of a corner, functional and shift, that corner's copy
+proc flow_read_corner_parasitics {base} {
+    foreach corner $::flow_corners {
+        read_spef -corner $corner ${base}_$corner.spef
+        if {[info exists ::flow_modes] && "shift" in $::flow_modes} {
+            read_spef -corner shift_$corner ${base}_$corner.spef
+        }
+    }
 }
 
 proc flow_report_timing {name} {

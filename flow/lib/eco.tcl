@@ -15,8 +15,9 @@ set_dont_use $::dont_use
 set_routing_layers -signal $::min_layer-$::max_layer
 
 flow_step "extract"
+flow_set_via_resistance
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::extraction_rules
 flow_report_timing 5_eco_before
 
 # Edits of the level's own
@@ -39,7 +40,7 @@ foreach mode $::flow_modes {
 }
 set_mode func
 repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -hold_margin $::route_hold_margin \
-    -extract_args "-ext_model_file $::platform/rcx_patterns.rules" \
+    -extract_args "-ext_model_file $::extraction_rules" \
     -repair_args {-skip_pin_swap} -design_args {-slew_margin 15 -cap_margin 15} \
     -route_args "-bottom_routing_layer $::min_layer -top_routing_layer $::max_layer"
 foreach mode $::flow_modes {
@@ -51,5 +52,5 @@ filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 flow_write_stage 5_eco
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+flow_corner_parasitics $::out/5_eco
 flow_report_timing 5_eco

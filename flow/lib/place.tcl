@@ -182,3 +182,11 @@ estimate_parasitics -placement
 flow_report_timing 3_place
 report_design_area
 flow_write_stage 3_place
+
+# Time shift mode on the placed cells, with ideal clocks as in func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::flow_libraries(slow)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+set_mode func
+estimate_parasitics -placement
+flow_step "3_place shift setup wns [format %.3f [worst_slack -max -scene shift_slow]] tns [format %.3f [total_negative_slack -max -scene shift_slow]] hold [format %.3f [worst_slack -min -scene shift_slow]]"

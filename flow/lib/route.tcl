@@ -72,7 +72,7 @@ flow_write_stage 5_2_route
 # the placement estimate does not foresee.
 flow_step "repair hold on extracted parasitics"
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $::out/5_2_route.spef
 read_spef $::out/5_2_route.spef
 flow_report_timing 5_2_route
@@ -87,7 +87,7 @@ check_placement -verbose
 detailed_route -output_drc $::out/reports/5_3_route_drc.rpt \
     -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 1
 flow_write_stage 5_route
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $::out/5_route.spef
 read_spef $::out/5_route.spef
 flow_report_timing 5_route
