@@ -9,6 +9,7 @@ THREADS ?= 8
 include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
+include tests/xcheck/xcheck.mk
 include flow/flow.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -38,6 +39,7 @@ CI_CHECKS := clock-skew clock-slew bank-latency tm2-spacing pin-grid
 .PHONY: ci
 ci: tools-check
 	$(MAKE) model-test rom cases
+	$(MAKE) xcheck xcheck-fault
 	signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 	signoff run signoff/fde_bank.toml --only coverage,mutants --out $(CI_OUT)/fde_bank
 	$(MAKE) place

@@ -234,6 +234,9 @@ signoff: gds views
 	@status=0; \
 	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: four-state reset check"; make --no-print-directory xcheck || status=1; \
+	echo "signoff: scan flush"; make --no-print-directory scan || status=1; \
+	echo "signoff: equivalence of the final netlists"; make --no-print-directory equiv || status=1; \
 	echo "signoff: layout checks of the project"; make --no-print-directory checks || status=1; \
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
