@@ -2,23 +2,25 @@
 
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_SOURCE ?= $(FLOW_OUT)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow typ fast
 
 # Files copied from the final layouts, as name:source
+# The Liberty views are copied apart, since each gets a header that names
+# the mode it covers.
 handoff_fde_bank = fde_bank.gds:$(HANDOFF_SOURCE)/fde_bank/6_final.gds \
     fde_bank.lef:$(HANDOFF_SOURCE)/fde_bank/fde_bank.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),fde_bank_$(corner).lib:$(HANDOFF_SOURCE)/fde_bank/fde_bank_$(corner).lib) \
-    fde_bank.v:$(HANDOFF_SOURCE)/fde_bank/6_final.v fde_bank.spef:$(HANDOFF_SOURCE)/fde_bank/6_final.spef \
+    fde_bank.v:$(HANDOFF_SOURCE)/fde_bank/6_final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),fde_bank_$(corner).spef:$(HANDOFF_SOURCE)/fde_bank/6_final_$(corner).spef) \
     fde_bank.func.sdc:constraints/fde_bank.func.sdc fde_bank.shift.sdc:constraints/fde_bank.shift.sdc
 handoff_fde_top = fde_top.gds:$(HANDOFF_SOURCE)/fde_top/6_final.gds \
-    fde_top.v:$(HANDOFF_SOURCE)/fde_top/6_final.v fde_top.spef:$(HANDOFF_SOURCE)/fde_top/6_final.spef \
+    fde_top.v:$(HANDOFF_SOURCE)/fde_top/6_final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),fde_top_$(corner).spef:$(HANDOFF_SOURCE)/fde_top/6_final_$(corner).spef) \
     fde_top.func.sdc:constraints/fde_top.func.sdc fde_top.shift.sdc:constraints/fde_top.shift.sdc
 
 # Views of the top that the hand-off writes itself
 HANDOFF_VIEWS := $(HANDOFF_OUT)/views
-handoff_top_views = fde_top.lef:$(HANDOFF_VIEWS)/fde_top.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),fde_top_$(corner).lib:$(HANDOFF_VIEWS)/fde_top_$(corner).lib)
 
 # copy_views(level folder, name:source list)
 define copy_views
@@ -30,57 +32,83 @@ define copy_views
 	done
 endef
 
-# Write the manifest of a level and check that every view is there
-# write_manifest(level folder, name:source list)
-define write_manifest
-	@cd $(1) && { \
-	    echo "# Hand-off views of $(notdir $(1)), written by make handoff"; \
-	    echo "# sha256, bytes, file, source"; \
-	    for item in $(2); do \
-	        name=$${item%%:*}; \
-	        test -s $$name || { echo "handoff: $(1) has no $$name" >&2; exit 1; }; \
-	        echo "$$(sha256sum < $$name | cut -c1-64) $$(stat -c %s $$name) $$name $${item#*:}"; \
-	    done; \
-	} > manifest.txt
-	@echo "handoff: $(1) holds $(words $(2)) views, listed in manifest.txt"
-endef
-
 .PHONY: handoff
 handoff: THREADS = $(HANDOFF_THREADS)
 handoff:
 	@echo "handoff: copy the final layouts"
-	@rm -rf $(HANDOFF_OUT)/fde_bank $(HANDOFF_OUT)/fde_top $(HANDOFF_VIEWS)
-	$(call copy_views,$(HANDOFF_OUT)/fde_bank,$(handoff_fde_bank))
+	@rm -rf $(HANDOFF_OUT)/fde_bank $(HANDOFF_OUT)/fde_top $(HANDOFF_VIEWS) $(HANDOFF_OUT)/manifest.txt
+	$(call copy_views,$(HANDOFF_OUT)/fde_bank,$(handoff_fde_bank) \
+	    $(foreach corner,$(HANDOFF_CORNERS),fde_bank_$(corner).source.lib:$(HANDOFF_SOURCE)/fde_bank/fde_bank_$(corner).lib))
 	$(call copy_views,$(HANDOFF_OUT)/fde_top,$(handoff_fde_top))
-	$(call copy_views,$(HANDOFF_VIEWS),fde_top.odb:$(HANDOFF_SOURCE)/fde_top/6_final.odb)
-	$(call bank_pair_check,$(HANDOFF_SOURCE),$(HANDOFF_OUT)/fde_bank/fde_bank.spef,$(HANDOFF_OUT)/fde_bank/fde_bank_slow.lib)
+	$(call copy_views,$(HANDOFF_VIEWS),fde_top.odb:$(HANDOFF_SOURCE)/fde_top/6_final.odb \
+	    fde_bank.views.sdc:$(HANDOFF_SOURCE)/fde_bank/views.sdc)
+	$(call bank_pair_check,$(HANDOFF_SOURCE),$(HANDOFF_OUT)/fde_bank/fde_bank_slow.source.lib,\
+	    $(foreach corner,$(HANDOFF_CORNERS),6_final_$(corner).spef:$(HANDOFF_OUT)/fde_bank/fde_bank_$(corner).spef))
+
+# Label the bank's timing views with the mode of the constraints that the
+# views stamp holds
+	@grep -q "^$$(sha256sum < $(HANDOFF_VIEWS)/fde_bank.views.sdc | cut -c1-64) .*/views.sdc$$" \
+	    $(HANDOFF_SOURCE)/fde_bank/stamps/views \
+	    || { echo "handoff: the bank's views were not written from $(HANDOFF_SOURCE)/fde_bank/views.sdc"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	    python3 scripts/handoff_views.py liberty $(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.source.lib \
+	        $(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.lib --sdc $(HANDOFF_VIEWS)/fde_bank.views.sdc \
+	        --level fde_bank --corner $$corner || exit 1; \
+	    rm $(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.source.lib; \
+	done
 
 	@echo "handoff: abstract of fde_top"
 	@FLOW_LEVEL=fde_top FLOW_OUT=$(HANDOFF_VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) \
 	    FLOW_BANK_LEF=$(HANDOFF_OUT)/fde_bank/fde_bank.lef \
-	    TOP_ABSTRACT_DB=$(HANDOFF_VIEWS)/fde_top.odb TOP_ABSTRACT_LEF=$(HANDOFF_VIEWS)/fde_top.lef \
+	    TOP_ABSTRACT_DB=$(HANDOFF_VIEWS)/fde_top.odb TOP_ABSTRACT_LEF=$(HANDOFF_OUT)/fde_top/fde_top.lef \
 	    $(call pnr_run,flow/lib/top_abstract.tcl,$(HANDOFF_VIEWS)/fde_top_lef.log)
+	@rm -f $(HANDOFF_VIEWS)/fde_top.odb
 
 # The timing views come from the flat netlist, so they hold the banks' own
 # paths to the ring and scan ports, and from an SDC without the driving
-# cells, which would count the slow buffer into every arc.
+# cells, which would count the slow buffer into every arc. Each corner is a
+# session of its own with both levels' parasitics of that corner.
 	@grep -v '^set_driving_cell' constraints/fde_top.func.sdc > $(HANDOFF_VIEWS)/fde_top.views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	    echo "handoff: timing view of fde_top at the $$corner corner"; \
 	    FLOW_LEVEL=flat FLOW_OUT=$(HANDOFF_VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) \
 	    FLAT_CORNER=$$corner FLAT_MODE=func FLAT_VIEW=flat FLAT_BANKS="$(FLAT_BANKS)" \
-	    FLAT_TOP_NETLIST=$(HANDOFF_OUT)/fde_top/fde_top.v FLAT_TOP_SPEF=$(HANDOFF_OUT)/fde_top/fde_top.spef \
-	    FLAT_BANK_NETLIST=$(HANDOFF_OUT)/fde_bank/fde_bank.v FLAT_BANK_SPEF=$(HANDOFF_OUT)/fde_bank/fde_bank.spef \
+	    FLAT_TOP_NETLIST=$(HANDOFF_OUT)/fde_top/fde_top.v FLAT_TOP_SPEF=$(HANDOFF_OUT)/fde_top/fde_top_$$corner.spef \
+	    FLAT_BANK_NETLIST=$(HANDOFF_OUT)/fde_bank/fde_bank.v FLAT_BANK_SPEF=$(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.spef \
 	    FLAT_SDC=$(HANDOFF_VIEWS)/fde_top.views.sdc FLAT_BANK_SDC=$(HANDOFF_OUT)/fde_bank/fde_bank.func.sdc \
 	    FLAT_REPORT=$(HANDOFF_VIEWS)/fde_top_$$corner.rpt FLAT_PIN_TABLE=$(HANDOFF_VIEWS)/fde_top_$$corner.pins \
 	    FLAT_MODEL=$(HANDOFF_VIEWS)/fde_top_$$corner.lib \
 	    $(call pnr_run,flow/lib/flat.tcl,$(HANDOFF_VIEWS)/fde_top_$$corner.log) || exit 1; \
+	    python3 scripts/handoff_views.py liberty $(HANDOFF_VIEWS)/fde_top_$$corner.lib \
+	        $(HANDOFF_OUT)/fde_top/fde_top_$$corner.lib --sdc $(HANDOFF_VIEWS)/fde_top.views.sdc \
+	        --level fde_top --corner $$corner || exit 1; \
 	done
-	$(call copy_views,$(HANDOFF_OUT)/fde_top,$(handoff_top_views))
-	@rm -f $(HANDOFF_VIEWS)/fde_top.odb
 
-	$(call write_manifest,$(HANDOFF_OUT)/fde_bank,$(handoff_fde_bank))
-	$(call write_manifest,$(HANDOFF_OUT)/fde_top,$(handoff_fde_top) $(handoff_top_views))
+# List every view with its checksum, then check that each level's GDS holds
+# its layout, the top's with the four banks, and is the file that sign-off
+# judged
+	@cd $(HANDOFF_OUT) && { \
+	    echo "# Hand-off views of fde_top and fde_bank, written by make handoff from $(HANDOFF_SOURCE)"; \
+	    echo "# sha256, bytes, file"; \
+	    for file in fde_bank/* fde_top/*; do \
+	        echo "$$(sha256sum < $$file | cut -c1-64) $$(stat -c %s $$file) $$file"; \
+	    done; \
+	} > manifest.txt
+	@count=$$(grep -vc '^#' $(HANDOFF_OUT)/manifest.txt); \
+	expected=$$(( $(words $(handoff_fde_bank) $(handoff_fde_top)) + 2 * $(words $(HANDOFF_CORNERS)) + 1 )); \
+	test $$count -eq $$expected || { echo "handoff: the manifest lists $$count files, not $$expected"; exit 1; }; \
+	echo "handoff: $$count views listed in $(HANDOFF_OUT)/manifest.txt"
+	@status=0; rm -f $(HANDOFF_OUT)/signoff_gds.txt; \
+	for level in fde_bank fde_top; do \
+	    partition=""; test $$level = fde_bank || partition="--partition fde_bank --count 4"; \
+	    $(or $(PYTHON_EXE),python3) scripts/handoff_views.py gds $(HANDOFF_OUT)/$$level/$$level.gds --top $$level \
+	        $$partition --masters RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+	        --signoff-report $(HANDOFF_SIGNOFF)/$$level/report.json --signoff-config signoff/$$level.toml \
+	        | tee -a $(HANDOFF_OUT)/signoff_gds.txt; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	sed 's/^/# /' $(HANDOFF_OUT)/signoff_gds.txt >> $(HANDOFF_OUT)/manifest.txt; \
+	test $$status -eq 0 && echo "handoff: PASS" || { echo "handoff: FAIL, see $(HANDOFF_OUT)/manifest.txt"; exit 1; }
 
 # Pin order document from the top's final DEF, for the run named
 PIN_ORDER_DEF ?= $(FLOW_OUT)/fde_top/6_final.def
@@ -89,3 +117,30 @@ PIN_ORDER_DEF ?= $(FLOW_OUT)/fde_top/6_final.def
 pin-order:
 	$(if $(PIN_ORDER_RUN),,$(error name the run of $(PIN_ORDER_DEF) with PIN_ORDER_RUN=NAME))
 	python3 flow/lib/pin_order.py --def $(PIN_ORDER_DEF) --run $(PIN_ORDER_RUN) --output doc/pin_order.rst
+
+# Generated tables of the integration notes, for the run named
+# The clock and port slack tables come from the flat timing summary, which
+# must be of the same netlists, and the chain and supply tables from the
+# final DEFs, whose chains the scan flush's tracer follows.
+INTEGRATION_OUT := $(BUILD)/integration
+
+.PHONY: integration-tables
+integration-tables:
+	$(if $(INTEGRATION_RUN),,$(error name the run of the final layouts with INTEGRATION_RUN=NAME))
+	@mkdir -p $(INTEGRATION_OUT)/fde_bank $(INTEGRATION_OUT)/fde_top
+	@echo "integration: trace the chains of fde_bank"
+	@SCAN_LEFS="$(SCAN_LEFS)" SCAN_DEF=$(FLOW_OUT)/fde_bank/6_final.def SCAN_NETLIST=$(INTEGRATION_OUT)/fde_bank/final.v \
+	    SCAN_CHAINS=$(INTEGRATION_OUT)/fde_bank/chains.txt \
+	    openroad -exit -no_init -threads 1 tests/scan/chains.tcl > $(INTEGRATION_OUT)/fde_bank/chains.log 2>&1 \
+	    || { grep "^scan:" $(INTEGRATION_OUT)/fde_bank/chains.log; echo "integration: the bank's chains do not trace"; exit 1; }
+	@echo "integration: trace the chains of fde_top"
+	@SCAN_LEFS="$(SCAN_LEFS) $(FLOW_OUT)/fde_bank/fde_bank.lef" SCAN_DEF=$(FLOW_OUT)/fde_top/6_final.def \
+	    SCAN_NETLIST=$(INTEGRATION_OUT)/fde_top/final.v SCAN_CHAINS=$(INTEGRATION_OUT)/fde_top/chains.txt \
+	    SCAN_BANK_CHAINS=$(INTEGRATION_OUT)/fde_bank/chains.txt \
+	    openroad -exit -no_init -threads 1 tests/scan/chains.tcl > $(INTEGRATION_OUT)/fde_top/chains.log 2>&1 \
+	    || { grep "^scan:" $(INTEGRATION_OUT)/fde_top/chains.log; echo "integration: the top's chains do not trace"; exit 1; }
+	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --flat $(FLAT_OUT)/summary.txt \
+	    --top-netlist $(FLOW_OUT)/fde_top/6_final.v --bank-netlist $(FLOW_OUT)/fde_bank/6_final.v \
+	    --top-def $(FLOW_OUT)/fde_top/6_final.def --bank-def $(FLOW_OUT)/fde_bank/6_final.def \
+	    --top-chains $(INTEGRATION_OUT)/fde_top/chains.txt --bank-chains $(INTEGRATION_OUT)/fde_bank/chains.txt \
+	    --doc doc/integration.rst

@@ -19,4 +19,21 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::out/$::level.lef
 }
 write_timing_model -library_name ${::level}_$corner $::out/${::level}_$corner.lib
+
+# Name the mode in the view's header
+# A view holds the arcs of one mode's constraints, which its clocks tell.
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set modes {{clk ring_clk} func scan_clk shift}
+if {![dict exists $modes $clocks]} {
+    error "flow: the clocks $clocks of $::env(FLOW_SDC) belong to no mode"
+}
+set view $::out/${::level}_$corner.lib
+set channel [open $view]
+set text [read $channel]
+close $channel
+set channel [open $view w]
+puts $channel "/* modes covered: [dict get $modes $clocks]. $::level at the $corner corner, written from [file tail $::env(FLOW_SDC)] with 6_final_$corner.spef. */"
+puts -nonewline $channel $text
+close $channel
+
 flow_step "clock latency [format %.3f [mean_clock_arrival clk]] ns at the $corner corner"

@@ -64,5 +64,13 @@ if empty:
     print(f"gds: cells without layout: {' '.join(sorted(empty))}")
     sys.exit(1)
 
-layout.write(out_file)
-print(f"gds: wrote {out_file} with {cleared} cells replaced")
+# Drop the library cells that no instance uses
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+for index in unused:
+    layout.prune_cell(index, -1)
+
+# Write without timestamps, so that the same layout streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
+print(f"gds: wrote {out_file} with {cleared} cells replaced and {len(unused)} unused cells dropped")
