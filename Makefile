@@ -10,6 +10,7 @@ include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
 include tests/xcheck/xcheck.mk
+include tests/cmul/cmul.mk
 include flow/flow.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -26,6 +27,7 @@ unit-tests:
 	$(MAKE) -C tests/bank
 	tests/top_front/run.sh
 	tests/top_back/run.sh
+	tests/cmul/run.sh
 
 # Continuous integration
 # The full sign-off runs, which take about an hour with their layout checks,
