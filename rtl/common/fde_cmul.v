@@ -13,46 +13,31 @@ module fde_cmul (
 
     localparam LATENCY = 3;
 
-    // Three multiplications in place of four:
-    //   k1 = w_re (x_re + x_im), k2 = x_re (w_im - w_re), k3 = x_im (w_re + w_im)
-    //   re = k1 - k3, im = k1 + k2
-    // Each pre-sum is 17 bits wide because two inputs of -32768 overflow 16.
-    wire signed [16:0] data_sum;
-    wire signed [16:0] twiddle_difference;
-    wire signed [16:0] twiddle_sum;
-
-    reg signed [32:0] product_k1;
-    reg signed [32:0] product_k2;
-    reg signed [32:0] product_k3;
+    reg signed [31:0] product_rr;
+    reg signed [31:0] product_ii;
+    reg signed [31:0] product_ri;
+    reg signed [31:0] product_ir;
     reg signed [32:0] sum_re;
     reg signed [32:0] sum_im;
 
     wire signed [18:0] shifted_re;
     wire signed [18:0] shifted_im;
 
-    // Pre-add in the product cycle
-    // The twiddle sums are formed here rather than at the ROM's output
-    // register, where a third table column and 16 more flops cost more area
-    // than the two adders.
-    assign data_sum = x_re + x_im;
-    assign twiddle_difference = w_im - w_re;
-    assign twiddle_sum = w_re + w_im;
-
     // Form partial products
     always @(posedge clk) begin
         if (enable) begin
-            product_k1 <= w_re * data_sum;
-            product_k2 <= x_re * twiddle_difference;
-            product_k3 <= x_im * twiddle_sum;
+            product_rr <= x_re * w_re;
+            product_ii <= x_im * w_im;
+            product_ri <= x_re * w_im;
+            product_ir <= x_im * w_re;
         end
     end
 
     // Combine and add rounding constant
-    // k1 - k3 and k1 + k2 equal the four-product sums, which fit in 33 bits.
     always @(posedge clk) begin
         if (enable) begin
-            sum_re <= product_k1 - product_k3 + 33'sd8192;
-            sum_im <= product_k1 + product_k2 + 33'sd8192;
+            sum_re <= product_rr - product_ii + 33'sd8192;
+            sum_im <= product_ri + product_ir + 33'sd8192;
         end
     end
 
