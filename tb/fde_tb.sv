@@ -84,6 +84,7 @@ module fde_tb;
     reg [127:0] cmd_mem [0:MAX_CMD-1];
 
     string test_name;
+    string case_folder;
     real period_ns;
     integer in_count;
     integer out_count;
@@ -197,15 +198,15 @@ module fde_tb;
         for (index = 0; index < MAX_CMD; index = index + 1)
             cmd_mem[index] = 128'd0;
 
-        path = {"tests/cases/", test_name, "_cmd.hex"};
+        path = {case_folder, "/", test_name, "_cmd.hex"};
         $readmemh(path, cmd_mem);
-        path = {"tests/cases/", test_name, "_in.hex"};
+        path = {case_folder, "/", test_name, "_in.hex"};
         $readmemh(path, in_mem);
-        path = {"tests/cases/", test_name, "_out.hex"};
+        path = {case_folder, "/", test_name, "_out.hex"};
         $readmemh(path, out_mem);
 
         if (cmd_mem[0][127:120] != OP_HEADER) begin
-            case_error({"no header in tests/cases/", test_name, "_cmd.hex"});
+            case_error({"no header in ", case_folder, "/", test_name, "_cmd.hex"});
             return;
         end
         in_count = cmd_mem[0][119:96];
@@ -263,6 +264,8 @@ module fde_tb;
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        if (!$value$plusargs("cases=%s", case_folder))
+            case_folder = "tests/cases";
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 6.516;
         load_cases();

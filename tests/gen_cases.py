@@ -26,6 +26,9 @@ STATUS_SLACK = 40
 F_EDGE = 210
 D_FLAG = 266
 FLAGS_DONE = F_EDGE + D_FLAG + 252
+STATUS_PHASE = 1
+STATUS_JITTER = 2
+CAPTURE_EDGES = 18
 MASK_TAKE = 1118
 TAKE_MARGIN = 12
 TRANSFER_NS = 4 * 25.0 + 4 * 6.516
@@ -67,6 +70,16 @@ def window_size():
 
 WINDOW = window_size()
 FIRST_FLAG = fm.first_flag_frame(WINDOW)
+
+
+def use_window(window):
+    # Build the cases for another accepted window than the committed one
+    global WINDOW, FIRST_FLAG, LAST_FRAME
+    if window not in fm.WINDOWS:
+        raise SystemExit("gen_cases: window %d is not one of %s" % (window, fm.WINDOWS))
+    WINDOW = window
+    FIRST_FLAG = fm.first_flag_frame(window)
+    LAST_FRAME = FIRST_FLAG + 3
 
 
 # Clock model of the bench
@@ -443,6 +456,8 @@ class Case:
 
     # Status that an update loads, None where the specification leaves it open
     def status_at(self, update_time, strict):
+        if strict == "exact":
+            return self.exact_status(update_time)
         edge = edge_before(update_time)
         earliest = edge - STATUS_PERIOD - STATUS_SLACK
         status, reasons = self.core_status(edge, earliest)
@@ -463,6 +478,48 @@ class Case:
 
         if reasons and (strict == "flags" or (strict and status[CADENCE] is None)):
             raise ValueError("%s: status loaded at edge %d is unsettled by %s" % (self.name, edge, ", ".join(reasons)))
+        return status
+
+    # Status from the send edges themselves. Each core sends the counts it
+    # holds at edge R + 1 + 256k, R being the first edge with rst_n high, one
+    # edge for the reset synchronizer. A read is refused unless every send
+    # and every frame completion lies clear of the uncertainty around it.
+    def exact_status(self, update_time):
+        edge = edge_before(update_time)
+        releases = [release for release in self.core_releases if release <= edge]
+        if not releases:
+            raise ValueError("%s: exact status read at edge %d before any core release" % (self.name, edge))
+        release = releases[-1]
+        sends = [release + STATUS_PHASE + STATUS_PERIOD * index
+                 for index in range(1, (edge - release) // STATUS_PERIOD + 1)]
+        sends = [send for send in sends if send <= edge]
+        if not sends or sends[-1] + CAPTURE_EDGES + STATUS_JITTER >= edge:
+            raise ValueError("%s: exact status read at edge %d is too close to a status send" % (self.name, edge))
+        send = sends[-1]
+        for fall, rise, which in self.pulses:
+            if fall < update_time and rise > edge_time(send) - 3 * RING_PERIOD:
+                raise ValueError("%s: a reset lies between the status send at edge %d and its read" % (self.name, send))
+        status = [None] * NODES
+        errors = [cadence for cadence in self.cadence_edges if release < cadence]
+        if [cadence for cadence in errors if abs(cadence - send) <= STATUS_JITTER + 1]:
+            raise ValueError("%s: a cadence error lies near the status send at edge %d" % (self.name, send))
+        status[CADENCE] = min(len([cadence for cadence in errors if cadence < send]), 255)
+        running = [epoch for epoch in self.epochs if release < epoch["a0"] <= send < epoch["stop"] - 1]
+        if not running:
+            raise ValueError("%s: no epoch runs at the status send at edge %d" % (self.name, send))
+        epoch = running[-1]
+        done = [epoch["a0"] + STATUS_PERIOD * frame + FLAGS_DONE for frame in range(epoch["count"] // 128)]
+        if [finish for finish in done if abs(finish - send) <= STATUS_JITTER]:
+            raise ValueError("%s: a frame completes near the status send at edge %d" % (self.name, send))
+        complete = [frame for frame, finish in enumerate(done) if finish < send]
+        if not complete:
+            raise ValueError("%s: no frame is complete at the status send at edge %d" % (self.name, send))
+        counts = set(tuple(int(value) for value in result.flag_counts[complete[-1]]) for result in epoch["results"])
+        if len(counts) != 1:
+            raise ValueError("%s: the variants disagree on the flag counts at edge %d" % (self.name, send))
+        flags = counts.pop()
+        for bank in range(4):
+            status[4 + 3 * bank] = flags[bank]
         return status
 
     # Status just before a reset falls, unknown if another reset is near
@@ -1372,10 +1429,156 @@ LOUD_BURSTS = [
 ]
 
 
+# Exact threshold epoch. Noise-free tones at subband centres of bank 0 grow
+# by THRESHOLD_RAMP units of log power a frame, so that a window holds
+# distinct powers and its median is the power of the frame half a window back.
+# Each tone then steps up by about the offset less that lag, settles within
+# seven frames and stops eighteen frames after its step. The step is tuned
+# until the excess over median plus offset stays within a few units of zero,
+# so that a power, a median or a stored power one or two units off decides
+# flags the other way.
+THRESHOLD_FRAMES = 76
+THRESHOLD_RAMP = 16.0
+THRESHOLD_BASE = 40.0
+THRESHOLD_STEPS = [30 + 2 * index for index in range(14)]
+THRESHOLD_SETTLE = 7
+THRESHOLD_HOLD = 18
+THRESHOLD_TARGET = 0.0
+THRESHOLD_SEEDS = 24
+
+
+def smooth_step(index, at, width):
+    position = np.clip((index - at) / width, 0.0, 1.0)
+    return 0.5 - 0.5 * np.cos(np.pi * position)
+
+
+def threshold_signal(count, tones):
+    index = np.arange(count, dtype=np.float64)
+    growth = 2.0 ** (index * THRESHOLD_RAMP / (2048.0 * fm.HOP))
+    signal = np.zeros(count, dtype=complex)
+    for subband, step_frame, ratio, phase in tones:
+        start = fm.HOP * step_frame
+        amplitude = THRESHOLD_BASE * growth * (1.0 + (ratio - 1.0) * smooth_step(index, start, 2.0 * fm.HOP))
+        amplitude = amplitude * (1.0 - smooth_step(index, start + THRESHOLD_HOLD * fm.HOP, 2.0 * fm.HOP))
+        signal = signal + amplitude * np.exp(1j * (2.0 * np.pi * subband * index / fm.SUBBANDS + phase))
+    return signal
+
+
+def emission_index(point):
+    return int(np.nonzero(fm.bitrev6(np.arange(fm.POINTS)) == point)[0][0])
+
+
+def tune_threshold(count, seed):
+    # Move each step until the mean excess in its settled frames is near zero
+    lag = WINDOW // 2
+    phases = np.random.default_rng(seed).uniform(0.0, 2.0 * np.pi, len(THRESHOLD_STEPS))
+    ratio = 2.0 ** ((fm.DEFAULT_OFFSET - lag * THRESHOLD_RAMP) / 2048.0)
+    tones = [(4.0 * (5 + 4 * index), step, ratio, phases[index]) for index, step in enumerate(THRESHOLD_STEPS)]
+    for attempt in range(4):
+        adc_i, adc_q = fm.to_adc(threshold_signal(count, tones))
+        trace = fm.run_epoch(adc_i, adc_q, window=WINDOW, trace=True).traces
+        excess = trace["logpow"] - trace["median"] - fm.DEFAULT_OFFSET
+        tuned = []
+        for subband, step, ratio, phase in tones:
+            settled = excess[step + THRESHOLD_SETTLE:step + lag, 0, emission_index(int(subband) // 4)]
+            tuned.append((subband, step, ratio * 2.0 ** (-(settled.mean() - THRESHOLD_TARGET) / 2048.0), phase))
+        tones = tuned
+    return tones
+
+
+def history_windows(logpow):
+    # Window of every frame in slot order, as the history holds it
+    windows = []
+    history = np.zeros(logpow.shape[1:] + (WINDOW,), dtype=np.int64)
+    for frame in range(len(logpow)):
+        history[..., frame % WINDOW] = logpow[frame]
+        windows.append(history.copy())
+    return np.array(windows)
+
+
+def threshold_faults(trace, outputs, needed):
+    # Outputs changed by faults of bank 0's decision: a power or a median with
+    # one of its low bits inverted, and one bit of the powers that one half of
+    # one history macro holds stuck, as a stuck write mask bit would leave it
+    logpow = trace["logpow"]
+    median = trace["median"]
+    frames = len(logpow)
+    offsets = np.full((frames, 4), fm.DEFAULT_OFFSET, dtype=np.int64)
+    reference = outputs[:needed]
+    right = [fm.detect(logpow[frame], median[frame], frame, WINDOW, offsets[frame]) for frame in range(frames)]
+
+    def changed(power, middle):
+        flags = []
+        for frame in range(frames):
+            bank_power = logpow[frame].copy()
+            bank_middle = median[frame].copy()
+            bank_power[0] = power[frame][0]
+            bank_middle[0] = middle[frame][0]
+            flags.append(fm.detect(bank_power, bank_middle, frame, WINDOW, offsets[frame]))
+        if all(np.array_equal(flags[frame], right[frame]) for frame in range(frames)):
+            return 0
+        subbands = [fm.to_subbands(flag) for flag in flags]
+        empty = np.zeros(fm.SUBBANDS, dtype=np.int64)
+        masks = [fm.mask(subbands[frame - 1] if frame > 0 else empty, subbands[frame], subbands[frame + 1], 1)
+                 for frame in range(frames - 1)]
+        wrong = outputs_with_masks(trace, masks)[:needed]
+        return int(np.any(wrong != reference, axis=1).sum())
+
+    found = {}
+    for bit in range(3):
+        found["power bit %d inverted" % bit] = changed(logpow ^ (1 << bit), median)
+        found["median bit %d inverted" % bit] = changed(logpow, median ^ (1 << bit))
+    windows = history_windows(logpow)
+    rank = fm.NETWORK_INPUTS // 2 - 1
+    for macro in range(WINDOW // 8):
+        for half in range(2):
+            slots = [8 * macro + 2 * word + half for word in range(4)]
+            for bit in range(2):
+                for stuck in (1, 0):
+                    held = windows.copy()
+                    for slot in slots:
+                        if stuck:
+                            held[..., slot] |= 1 << bit
+                        else:
+                            held[..., slot] &= ~(1 << bit)
+                    # The current frame's power reaches the network from the transform
+                    for frame in range(frames):
+                        held[frame, ..., frame % WINDOW] = windows[frame, ..., frame % WINDOW]
+                    middle = fm.sort_network(fm.pad_window(held))[..., rank]
+                    name = "macro %d %s slots bit %d stuck at %d" % (macro, ("even", "odd")[half], bit, stuck)
+                    found[name] = changed(logpow, middle)
+    return found
+
+
+def threshold_missing(found):
+    # Every power and median bit, and bit 1 of every macro half stuck at 1,
+    # which is how the SRAM models start, must reach the outputs
+    return [name for name, count in found.items() if count == 0
+            and (not name.startswith("macro") or name.endswith("bit 1 stuck at 1"))]
+
+
+def exact_reads(case, epoch, restore, count):
+    # Read the counts where bank 0's count changes a few edges after a send,
+    # so that a count taken late would show the next frame's
+    result = case.epochs[epoch]["results"][0]
+    placed = 0
+    for frame in range(FIRST_FLAG + 2, len(result.flag_counts)):
+        if placed == count:
+            break
+        if result.flag_counts[frame][0] == result.flag_counts[frame - 1][0]:
+            continue
+        finish = case.epochs[epoch]["a0"] + STATUS_PERIOD * frame + FLAGS_DONE
+        case.read(finish + 50, restore, strict="exact")
+        placed += 1
+    if placed < count:
+        raise ValueError("%s: %d exact status reads placed, %d wanted" % (case.name, placed, count))
+
+
 def case_overload():
     case = Case("overload")
-    case.end(13800)
-    case.stream(1, 13800 // 2)
+    first_end = 13800
+    case.end(first_end)
+    case.stream(1, first_end // 2)
     case.phase(300, "full scale")
     case.plan()
     count = len(case.sample_edges)
@@ -1387,8 +1590,37 @@ def case_overload():
         for number, subband in enumerate(subbands):
             tone = amplitude * np.exp(1j * (2.0 * np.pi * subband * index / fm.SUBBANDS + phase + step * number))
             signal = signal + gated(tone, start, start + int(frames * 128), ramp=64)
-    case.signal(signal)
-    case.expect()
+
+    # Pause, then start the threshold epoch where every frame completes four
+    # edges after a status send
+    if WINDOW != 32:
+        raise ValueError("overload: the threshold epoch is laid out for window 32")
+    case.write(400, RESET_CONFIG)
+    release = case.core_releases[0]
+    start_edge = case.sample_edges[-1] + 2 + SWEEP
+    start_edge += (release + STATUS_PHASE + 4 - FLAGS_DONE - start_edge) % STATUS_PERIOD
+    case.end(start_edge + STATUS_PERIOD * THRESHOLD_FRAMES + fm.FRAME_TO_OUTPUT + 10)
+    case.stream(start_edge, (case.end_cycle - start_edge) // 2 + 1)
+    case.plan()
+    if len(case.epochs) != 2 or case.epochs[1]["a0"] != start_edge:
+        raise ValueError("overload: the threshold epoch does not start at edge %d" % start_edge)
+    case.phase(start_edge - 20, "exact threshold")
+    threshold_count = len(case.sample_edges) - count
+    for seed in range(THRESHOLD_SEEDS):
+        tones = tune_threshold(threshold_count, seed)
+        threshold = threshold_signal(threshold_count, tones)
+        case.signal(np.concatenate([signal, threshold]))
+        case.expect()
+        epoch = case.epochs[1]
+        found = threshold_faults(fm.run_epoch(case.adc_i[epoch["n0"]:], case.adc_q[epoch["n0"]:], window=WINDOW,
+                                              trace=True).traces, epoch["results"][0].outputs, epoch["needed"])
+        missing = threshold_missing(found)
+        if not missing:
+            break
+    if missing:
+        raise ValueError("overload: no threshold layout reaches the outputs with %s" % ", ".join(missing))
+    print("cases: overload threshold layout %d, %d of %d faults reach the outputs"
+          % (seed, len([name for name in found if found[name]]), len(found)))
 
     # Check that the stream still reaches every rail
     start = case.epochs[0]["n0"]
@@ -1400,6 +1632,9 @@ def case_overload():
     outputs = case.epochs[0]["results"][0].outputs[:case.epochs[0]["needed"]]
     if outputs.max() != 2047 or outputs.min() != -2048:
         raise ValueError("overload: the output stays inside 12 bits")
+
+    case.phase(start_edge + STATUS_PERIOD * (FIRST_FLAG + 2), "exact counts")
+    exact_reads(case, 1, RESET_CONFIG, 3)
     return case
 
 
@@ -1422,7 +1657,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Latchkey-FDE test cases")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="output folder")
     parser.add_argument("--only", action="append", default=[], help="one case by name")
+    parser.add_argument("--window", type=int, default=None,
+                        help="median window, by default the one in rtl/bank/fde_bank_config.vh")
     args = parser.parse_args(argv)
+    if args.window is not None:
+        use_window(args.window)
+    unknown = [name for name in args.only if "case_" + name not in [builder.__name__ for builder in CASES]]
+    if unknown:
+        raise SystemExit("gen_cases: no case named %s" % ", ".join(unknown))
 
     command_line = "tests/gen_cases.py from model/fde_model.py, window %d" % WINDOW
     for builder in CASES:

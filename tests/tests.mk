@@ -86,3 +86,60 @@ bench-coverage:
 bench-mutants:
 	signoff run signoff/fde_bank.toml --only mutants --out $(TB_SIGNOFF)/fde_bank-mutants
 	signoff run signoff/fde_top.toml --only mutants --out $(TB_SIGNOFF)/fde_top-mutants
+
+# Sustained workload at every accepted window. The committed vectors and the
+# bench above serve window 32. Each other window gets its own vectors and a
+# bench built with a copy of the configuration include, which is found ahead
+# of rtl/bank because its folder comes first on the include path.
+SUSTAINED := $(TB_BUILD)/sustained
+SUSTAINED_WINDOWS := 8 16 24
+
+.PRECIOUS: $(SUSTAINED)/w%/include/fde_bank_config.vh $(SUSTAINED)/w%/cases/workload_cmd.hex $(SUSTAINED)/w%/obj/Vfde_tb
+
+$(SUSTAINED)/w%/include/fde_bank_config.vh: rtl/bank/fde_bank_config.vh
+	@mkdir -p $(@D)
+	sed 's/^`define FDE_WINDOW .*/`define FDE_WINDOW $*/' $< > $@
+	@grep -qx '`define FDE_WINDOW $*' $@ || { echo "sustained: no window $* in $@"; exit 1; }
+
+$(SUSTAINED)/w%/cases/workload_cmd.hex: tests/gen_cases.py model/fde_model.py
+	@rm -rf $(@D)
+	$(TB_PYTHON) tests/gen_cases.py --window $* --only workload --out $(@D)
+
+$(SUSTAINED)/w%/obj/Vfde_tb: $(SUSTAINED)/w%/include/fde_bank_config.vh design.json $(TB_RTL) $(TB_FILES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
+		--top-module fde_tb --timescale 1ns/1ps -Mdir $(@D) -j $(TB_THREADS) \
+		-I$(SUSTAINED)/w$*/include -Irtl/bank \
+		$(TB_MODELS) $(TB_RTL) $(TB_FILES) > $(SUSTAINED)/w$*/verilate.log 2>&1 \
+		|| { grep '%Error' $(SUSTAINED)/w$*/verilate.log | head -20; exit 1; }
+	@grep -q 'w$*/include/fde_bank_config.vh' $(@D)/Vfde_tb__ver.d \
+		|| { echo "sustained: window $* was built without its own configuration include"; exit 1; }
+	@echo "sustained: built $@"
+
+.PHONY: sustained
+sustained: $(TB_BUILD)/obj/Vfde_tb $(foreach window,$(SUSTAINED_WINDOWS),$(SUSTAINED)/w$(window)/obj/Vfde_tb $(SUSTAINED)/w$(window)/cases/workload_cmd.hex)
+	@mkdir -p $(SUSTAINED)
+	@failed=0; latencies=""; \
+	for window in $(SUSTAINED_WINDOWS) 32; do \
+		if [ $$window = 32 ]; then \
+			binary=$(TB_BUILD)/obj/Vfde_tb; cases=tests/cases; \
+		else \
+			binary=$(SUSTAINED)/w$$window/obj/Vfde_tb; cases=$(SUSTAINED)/w$$window/cases; \
+		fi; \
+		log=$(SUSTAINED)/workload_w$$window.log; \
+		timeout 300 $$binary +test=workload +cases=$$cases +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		rate=$$(awk '$$1 == "FIGURE" && $$2 == "cycles_per_sample" { print $$3; exit }' $$log); \
+		latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_cycles" { print $$3; exit }' $$log); \
+		verdict=PASS; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then verdict="FAIL (run)"; \
+		elif [ -z "$$rate" ] || [ -z "$$latency" ]; then verdict="FAIL (figure missing)"; \
+		elif ! awk "BEGIN { exit !($$rate == 2.0) }"; then verdict="FAIL (rate)"; fi; \
+		[ "$$verdict" = PASS ] || failed=1; \
+		latencies="$$latencies $$latency"; \
+		printf 'sustained: window %2d  cycles_per_sample %s  latency_cycles %s  %s\n' \
+			$$window "$${rate:-missing}" "$${latency:-missing}" "$$verdict"; \
+	done; \
+	distinct=$$(echo $$latencies | tr ' ' '\n' | sort -u | wc -l); \
+	if [ $$distinct -ne 1 ]; then echo "sustained: the latency differs between windows:$$latencies"; failed=1; fi; \
+	if [ $$failed -eq 0 ]; then echo "sustained: every window passed"; else echo "sustained: failed"; exit 1; fi
