@@ -212,10 +212,10 @@ area-table:
 .PHONY: outline outline-write
 OUTLINE_HOLDS ?= 7.0
 outline:
-	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --holds $(OUTLINE_HOLDS)
+	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --plain-flops --holds $(OUTLINE_HOLDS)
 
 outline-write:
-	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --write
+	python3 scripts/derive_outline.py --reports $(FLOW_OUT) --plain-flops --write
 
 # The kit's extra DRC rules on the top's final layout, which sign-off leaves
 # out at this size; over an hour on one core

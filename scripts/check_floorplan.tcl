@@ -112,9 +112,9 @@ foreach inst [$block getInsts] {
 result orientation [expr {[llength $wrong] == 0 && $seen == $macros}] "$seen of $macros macros named, [llength $wrong] turned wrong [join $wrong {, }]"
 
 # Keep-outs
-# No cell overlaps a macro or its halo, and only buffers and inverters stand
-# in a blockage.
-set halo [expr {round($::macro_halo * $unit) - 1}]
+# No cell overlaps a macro or its side halo, and only buffers and inverters
+# stand in a blockage (the pin-edge strips and the channels).
+set halo [expr {round($::macro_side_halo * $unit) - 1}]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -330,9 +330,12 @@ foreach {match kind layer} [regexp -all -inline {(ROUTED|FIXED|COVER|NEW) (\S+)}
 result signal_layers [expr {[llength $high] == 0}] "$segments segments read, [llength $high] above [dict get $target max_layer]"
 
 # Scan flops and chains
-# Every flop is a scan flop, on one chain from scan_in to scan_out, with its
-# enable on scan_en, and a lockup latch stands wherever a chain passes from
-# one clock to the other.
+# Every flop is on one chain from scan_in to scan_out, and a lockup latch
+# stands wherever a chain passes from one clock to the other. A scan flop is
+# entered at SCD and has its enable on scan_en. A plain flop has no scan
+# input and is entered at D from the Q of the flop before it on the chain,
+# through buffers, delay cells or an even number of inverters, and on the
+# same clock net as that flop.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -361,92 +364,149 @@ proc clock_root {net} {
     }
     return "none"
 }
-# Repair leaves buffers and pairs of inverters on long nets
+proc is_scan_flop {inst} {
+    string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+proc is_plain_flop {inst} {
+    string match sg13g2_df* [[$inst getMaster] getName]
+}
+# The output pin of a repeater, or "" for any other cell
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate4sd* $master]} {
+        return X
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return Y
+    }
+    return ""
+}
+# The clock net of a flop as the floorplan had it: back through the tree's
+# repeaters to the net that a gate, a mux or a port drives, with the number
+# of inversions on the way
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set invert 0
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        set output [repeater_output $cell]
+        if {$output eq "" || [[$driver getMTerm] getName] ne $output} {
+            break
+        }
+        set invert [expr {$invert ^ ($output eq "Y")}]
+        set net [[$cell findITerm A] getNet]
+    }
+    if {$net eq "NULL"} {
+        return "none"
+    }
+    return "[$net getName] $invert"
+}
+# Loads of a net past repeaters, each with its number of inversions
+# Repair leaves buffers and pairs of inverters on long nets, and hold repair
+# delay cells.
 proc through_buffers {net} {
     set ends {}
-    set pending [list $net]
+    set pending [list [list $net 0]]
+    set visited {}
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net invert
         set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $visited $net]} {
+            continue
+        }
+        dict set visited $net 1
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match {sg13g2_buf*} $master] || [string match {sg13g2_dlygate*} $master]} {
-                lappend pending [[$inst findITerm X] getNet]
-            } elseif {[string match {sg13g2_inv*} $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
+            set output [repeater_output $inst]
+            if {$output ne ""} {
+                lappend pending [list [[$inst findITerm $output] getNet] [expr {$invert ^ ($output eq "Y")}]]
             } else {
-                lappend ends $iterm
+                lappend ends [list $iterm $invert]
             }
         }
         foreach term [$net getBTerms] {
             if {[$term getIoType] eq "OUTPUT"} {
-                lappend ends $term
+                lappend ends [list $term $invert]
             }
         }
     }
     return $ends
 }
 
-set plain 0
 set flops {}
+set plain {}
 foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $name]} {
+    if {[is_scan_flop $inst]} {
         dict set flops [$inst getName] 0
-    } elseif {[string match sg13g2_df* $name]} {
-        incr plain
+    } elseif {[is_plain_flop $inst]} {
+        dict set plain [$inst getName] 0
     }
 }
 set enable_loads 0
 set enable_net [[$block findBTerm scan_en] getNet]
 foreach end [through_buffers $enable_net] {
+    set end [lindex $end 0]
     if {[string match *ITerm* $end] && [[$end getMTerm] getName] eq "SCE"} {
         incr enable_loads
     }
 }
-result scan_flops [expr {$plain == 0 && $enable_loads >= [dict size $flops]}] \
-    "[dict size $flops] scan flops, $plain plain, $enable_loads enables on scan_en"
+result scan_flops [expr {[dict size $flops] > 0 && $enable_loads >= [dict size $flops]}] \
+    "[dict size $flops] scan flops, [dict size $plain] plain, $enable_loads enables on scan_en"
 
 set chain_lengths {}
 set chain_faults {}
+set plain_faults {}
 for {set index 0} {$index < [dict get $target chains]} {incr index} {
     set net [[$block findBTerm scan_in\[$index\]] getNet]
     set length 0
+    set plain_length 0
     set last_clock ""
+    set last_kind port
+    set last_inst ""
     set finished 0
     for {set step 0} {$step < 200000 && !$finished} {incr step} {
-        set next ""
-        foreach end [through_buffers $net] {
-            if {[string match *BTerm* $end]} {
-                if {[$end getName] eq "scan_out\[$index\]"} {
-                    set finished 1
+        set next {}
+        if {$net ne "NULL"} {
+            foreach end [through_buffers $net] {
+                lassign $end object invert
+                if {[string match *BTerm* $object]} {
+                    if {[$object getName] eq "scan_out\[$index\]"} {
+                        set finished 1
+                    }
+                    continue
                 }
-                continue
-            }
-            set inst [$end getInst]
-            set pin [[$end getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
-                set next [list flop $inst]
-            } elseif {$pin eq "D" && [string match sg13g2_dllrq* $master]} {
-                set next [list latch $inst]
-            } elseif {[string match scan_in* $pin] && $master eq "fde_bank"} {
-                set next [list bank $inst $pin]
+                set inst [$object getInst]
+                set pin [[$object getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SCD" && [is_scan_flop $inst]} {
+                    lappend next [list flop $inst $invert]
+                } elseif {$pin eq "D" && [is_plain_flop $inst]} {
+                    lappend next [list plain $inst $invert]
+                } elseif {$pin eq "D" && [string match sg13g2_dllrq* $master]} {
+                    lappend next [list latch $inst $invert]
+                } elseif {[string match scan_in* $pin] && $master eq "fde_bank"} {
+                    lappend next [list bank $inst $invert $pin]
+                }
             }
         }
         if {$finished} {
             break
         }
-        if {$next eq ""} {
-            lappend chain_faults "chain $index ends after $length flops"
+        if {[llength $next] != 1} {
+            lappend chain_faults "chain $index has [llength $next] next links after $length flops"
             break
         }
-        set kind [lindex $next 0]
-        set inst [lindex $next 1]
+        lassign [lindex $next 0] kind inst invert pin
         switch $kind {
             flop {
                 set name [$inst getName]
@@ -463,18 +523,43 @@ for {set index 0} {$index < [dict get $target chains]} {incr index} {
                 set last_clock $clock
                 set net [[$inst findITerm Q] getNet]
             }
+            plain {
+                set name [$inst getName]
+                if {[dict get $plain $name]} {
+                    lappend chain_faults "chain $index passes $name twice"
+                    break
+                }
+                dict set plain $name 1
+                incr length
+                incr plain_length
+                if {$last_kind ni {flop plain}} {
+                    lappend plain_faults "$name is entered from a $last_kind, not from a flop"
+                } else {
+                    if {$invert} {
+                        lappend plain_faults "$name takes the inverted Q of [$last_inst getName]"
+                    }
+                    set own [clock_source $inst]
+                    set leader [clock_source $last_inst]
+                    if {$own ne $leader} {
+                        lappend plain_faults "$name is clocked from [lindex $own 0], [$last_inst getName] from [lindex $leader 0]"
+                    }
+                }
+                set net [[$inst findITerm Q] getNet]
+            }
             latch {
                 set last_clock ""
                 set net [[$inst findITerm Q] getNet]
             }
             bank {
-                set port [string map {scan_in scan_out} [lindex $next 2]]
+                set port [string map {scan_in scan_out} $pin]
                 set last_clock ring_clk
                 set net [[$inst findITerm $port] getNet]
             }
         }
+        set last_kind $kind
+        set last_inst $inst
     }
-    lappend chain_lengths $length
+    lappend chain_lengths "$length ($plain_length plain)"
 }
 set unchained 0
 dict for {name used} $flops {
@@ -482,8 +567,36 @@ dict for {name used} $flops {
         incr unchained
     }
 }
+set unreached {}
+dict for {name used} $plain {
+    if {!$used} {
+        lappend unreached $name
+    }
+}
+
+# Name the driver of the first plain flops that no chain reached
+set unreached_notes {}
+foreach name [lrange $unreached 0 2] {
+    set net [[[$block findInst $name] findITerm D] getNet]
+    set driver nothing
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        set iterm [driver_of $net]
+        if {$iterm eq "NULL"} {
+            break
+        }
+        set cell [$iterm getInst]
+        set driver "[$cell getName]/[[$iterm getMTerm] getName]"
+        if {[repeater_output $cell] eq ""} {
+            break
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    lappend unreached_notes "$name with D from $driver"
+}
 result chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
-    "lengths [join $chain_lengths { }], $unchained flops off every chain [lrange $chain_faults 0 2]"
+    "lengths [join $chain_lengths {, }], $unchained scan flops off every chain [lrange $chain_faults 0 2]"
+result plain_links [expr {[llength $plain_faults] == 0 && [llength $unreached] == 0}] \
+    [string trimright "[dict size $plain] plain flops, [llength $plain_faults] entered wrongly, [llength $unreached] off every chain [join [concat [lrange $plain_faults 0 2] $unreached_notes] {, }]"]
 
 if {$failures} {
     puts "check: $level: $failures failed"

@@ -13,14 +13,14 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: checks checks-faults clock-trees clock-skew clock-slew clock-skew-fault clock-slew-fault \
     bank-latency bank-latency-fault tm2-spacing tm2-spacing-fault current-density current-density-fault \
-    pin-grid pin-grid-fault flow-check-final flow-check-fault CHECKS_FORCE
+    pin-grid pin-grid-fault flow-check-final flow-check-fault flow-check-chain-fault CHECKS_FORCE
 
 CHECKS_FORCE:
 
 # Every check of the final layouts, and each check on its bad input
 checks: clock-skew clock-slew bank-latency tm2-spacing current-density pin-grid flow-check-final
 checks-faults: clock-skew-fault clock-slew-fault bank-latency-fault tm2-spacing-fault current-density-fault \
-    pin-grid-fault flow-check-fault
+    pin-grid-fault flow-check-fault flow-check-chain-fault
 
 # Inputs
 # The flow may replace a layout while a check reads it, so every check reads
@@ -252,3 +252,20 @@ flow-check-fault: $(CHECK_LAYOUT)/fde_bank/6_final.def
 	    CHECK_LEFS="$(CHECK_LEFS_fde_bank)" openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
 	    | grep "^check:" | tee $(FAULT_OUT)/floorplan/check.log; \
 	$(call expect_failure,flow-check-fault,$(FAULT_OUT)/floorplan/check.log,signal_layers: FAIL)
+
+# A bank layout with one plain flop's D moved onto the Q net of a flop that
+# is not its leader, and one with its clock pin moved onto another clock net
+flow-check-chain-fault: $(CHECK_LAYOUT)/fde_bank/6_final.def
+	@mkdir -p $(FAULT_OUT)/chain
+	@python3 tests/cases/checks/chain/plant.py --def $(CHECK_LAYOUT)/fde_bank/6_final.def --fault data \
+	    --out $(FAULT_OUT)/chain/data.def
+	@CHECK_LEVEL=fde_bank CHECK_DEF=$(FAULT_OUT)/chain/data.def CHECK_SETUP=flow/fde_bank/setup.tcl \
+	    CHECK_LEFS="$(CHECK_LEFS_fde_bank)" openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
+	    | grep -E "^check: (chains|plain_links|fde_bank)" | tee $(FAULT_OUT)/chain/data.log; \
+	$(call expect_failure,flow-check-chain-fault,$(FAULT_OUT)/chain/data.log,plain_links: FAIL.* [1-9][0-9]* off every chain)
+	@python3 tests/cases/checks/chain/plant.py --def $(CHECK_LAYOUT)/fde_bank/6_final.def --fault clock \
+	    --out $(FAULT_OUT)/chain/clock.def
+	@CHECK_LEVEL=fde_bank CHECK_DEF=$(FAULT_OUT)/chain/clock.def CHECK_SETUP=flow/fde_bank/setup.tcl \
+	    CHECK_LEFS="$(CHECK_LEFS_fde_bank)" openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
+	    | grep -E "^check: (chains|plain_links|fde_bank)" | tee $(FAULT_OUT)/chain/clock.log; \
+	$(call expect_failure,flow-check-chain-fault,$(FAULT_OUT)/chain/clock.log,plain_links: FAIL.* is clocked from)

@@ -2,6 +2,7 @@
 # Outline derivation
 
 import argparse
+import hashlib
 import math
 import os
 import re
@@ -92,6 +93,35 @@ def scan_twins(path):
 
 # Synthesis reports
 
+def read_plain(folder, twins):
+    """Flops that the floorplan of this netlist left plain, by cell"""
+    path = os.path.join(folder, "reports", "scan_plain.rpt")
+    record = {}
+    plain = {}
+    for number, line in enumerate(read_text(path, "plain flop record").splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("netlist", "swapped") and len(words) == 2 and words[0] not in record:
+            record[words[0]] = words[1]
+        elif words[0] == "plain" and len(words) == 3 and words[1] in twins and words[1] not in plain and words[2].isdigit():
+            plain[words[1]] = int(words[2])
+        else:
+            raise OutlineError("%s line %d not understood: %s" % (path, number, line))
+    if "netlist" not in record or not record.get("swapped", "").isdigit():
+        raise OutlineError("%s has no netlist checksum or swapped count" % path)
+
+    # The record must belong to the synthesis that the reports describe
+    netlist = os.path.join(folder, "synth.v")
+    if not os.path.isfile(netlist):
+        raise OutlineError("netlist %s is missing" % netlist)
+    with open(netlist, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    if digest != record["netlist"]:
+        raise OutlineError("%s was written for another netlist than %s" % (path, netlist))
+    return int(record["swapped"]), plain
+
+
 def read_results(path):
     figures = {}
     for line in read_text(path, "synthesis report").splitlines():
@@ -147,7 +177,7 @@ def read_cells(path, level):
     return rows, total
 
 
-def cell_area(level, folder, twins, liberty):
+def cell_area(level, folder, twins, liberty, plain_flops=False):
     results_path = os.path.join(folder, "synth_results.rpt")
     cells_path = os.path.join(folder, "synth_cells.rpt")
     say("reading %s and %s" % (os.path.relpath(results_path, ROOT), os.path.relpath(cells_path, ROOT)))
@@ -177,15 +207,31 @@ def cell_area(level, folder, twins, liberty):
         raise OutlineError("%s: %d registers, but %d flops with a scan twin in %s"
                            % (results_path, results["registers"], flop_count, cells_path))
 
-    # Count every flop as its scan twin
+    # Count every flop as its scan twin, or as itself where the floorplan
+    # left it plain
+    kept = {}
+    if plain_flops:
+        swap_count, kept = read_plain(folder, twins)
+        counts = {name: count for name, count, _ in flops}
+        for name, count in kept.items():
+            if count > counts.get(name, 0):
+                raise OutlineError("%s: %d %s left plain, but synthesis has %d" % (level, count, name, counts.get(name, 0)))
+        if swap_count + sum(kept.values()) != flop_count:
+            raise OutlineError("%s: %d flops swapped and %d left plain, but synthesis has %d"
+                               % (level, swap_count, sum(kept.values()), flop_count))
     areas = liberty_areas(liberty, [name for name, _, _ in flops] + [twins[name] for name, _, _ in flops])
     swapped = 0.0
     for name, count, area in flops:
         if abs(area / count - areas[name]) > 0.001:
             raise OutlineError("%s: %s is %.4f um2 a cell, the Liberty says %.4f" % (cells_path, name, area / count, areas[name]))
-        swapped += count * areas[twins[name]]
+        left = kept.get(name, 0)
+        swapped += (count - left) * areas[twins[name]] + left * areas[name]
     plain = logic + sum(area for _, _, area in flops)
-    say("%s: %d flops, cell area %.0f um2, %.0f um2 with scan flops" % (level, flop_count, plain, logic + swapped))
+    if plain_flops:
+        say("%s: %d flops, %d of them left plain by the floorplan, cell area %.0f um2, %.0f um2 after the scan swap"
+            % (level, flop_count, sum(kept.values()), plain, logic + swapped))
+    else:
+        say("%s: %d flops, cell area %.0f um2, %.0f um2 with scan flops" % (level, flop_count, plain, logic + swapped))
     return logic + swapped
 
 
@@ -377,6 +423,9 @@ def main():
     parser.add_argument("--bank-setup", default=os.path.join(ROOT, "flow", "fde_bank", "setup.tcl"))
     parser.add_argument("--top-setup", default=os.path.join(ROOT, "flow", "fde_top", "setup.tcl"))
     parser.add_argument("--write", action="store_true", help="rewrite the outline lines of both setup files")
+    parser.add_argument("--plain-flops", action="store_true",
+                        help="count the flops that the floorplan of the same netlist left plain at their own area, "
+                             "from each level's reports/scan_plain.rpt")
     parser.add_argument("--holds", type=float, metavar="MM2",
                         help="also give the cell area that a die of this many mm2 holds")
     args = parser.parse_args()
@@ -403,12 +452,14 @@ def main():
         areas = {}
         for level, given in (("fde_bank", args.bank_area), ("fde_top", args.top_area)):
             if given is not None:
+                if args.plain_flops:
+                    raise OutlineError("--plain-flops reads the reports, so it takes no --bank-area or --top-area")
                 if given <= 0:
                     raise OutlineError("%s area %.0f um2 is not positive" % (level, given))
                 say("%s: cell area with scan flops %.0f um2, given on the command line" % (level, given))
                 areas[level] = given
             else:
-                areas[level] = cell_area(level, os.path.join(args.reports, level), twins, liberty)
+                areas[level] = cell_area(level, os.path.join(args.reports, level), twins, liberty, args.plain_flops)
 
         bank, die = die_outline(areas["fde_bank"], areas["fde_top"], bank_setup, top_setup, two_port, one_port)
         print()

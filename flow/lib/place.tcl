@@ -124,7 +124,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI -separation 1
 # Share ties between the reset pins of nearby registers
 # One tie for each register without a reset took over 4% of the bank's
 # placeable area. Up to eight register pins within a 20 um square share one
-# tie, while SRAM and other pins keep their own.
+# tie, scan and plain flops alike, while SRAM and other pins keep their own.
 set shared {}
 set merged 0
 foreach tie [$block getInsts] {
@@ -141,7 +141,7 @@ foreach tie [$block getInsts] {
         continue
     }
     set load [lindex $loads 0]
-    if {![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]] && ![string match sg13g2_dfrbp* [[[$load getInst] getMaster] getName]]} {
         continue
     }
     lassign [$tie getLocation] x y

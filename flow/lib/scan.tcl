@@ -21,19 +21,89 @@ proc scan_port_net {name} {
     return $net
 }
 
-# Replace every flop by its scan twin, with the enable on scan_en
+# The flop whose Q drives this flop's D and nothing else, on the same clock
+# net, or "" when there is none
+proc scan_leader {inst} {
+    set net [[$inst findITerm D] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || $clock eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {[llength $drivers] != 1 || $loads != 1 || [[[lindex $drivers 0] getMTerm] getName] ne "Q"} {
+        return ""
+    }
+    set leader [[lindex $drivers 0] getInst]
+    if {$leader eq $inst || ![dict exists $::scan_twins [[$leader getMaster] getName]]} {
+        return ""
+    }
+    if {[[$leader findITerm CLK] getNet] ne $clock} {
+        return ""
+    }
+    return $leader
+}
+
+# Flops that stay plain, each with the name of its leader
+# In shift mode every clock gate passes scan_clk, so such a flop already
+# shifts its leader's value and needs no scan multiplexer. A ring made only
+# of followers would have no way in, so the first name of such a ring keeps
+# its twin.
+proc scan_plain_followers {} {
+    set followers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::scan_twins [[$inst getMaster] getName]]} {
+            continue
+        }
+        set leader [scan_leader $inst]
+        if {$leader ne ""} {
+            dict set followers [$inst getName] [$leader getName]
+        }
+    }
+    foreach name [lsort [dict keys $followers]] {
+        if {![dict exists $followers $name]} {
+            continue
+        }
+        set ring [list $name]
+        set next [dict get $followers $name]
+        while {[dict exists $followers $next] && $next ni $ring} {
+            lappend ring $next
+            set next [dict get $followers $next]
+        }
+        if {$next eq $name} {
+            dict unset followers [lindex [lsort $ring] 0]
+        }
+    }
+    return $followers
+}
+
+# Replace every flop by its scan twin, with the enable on scan_en, except
+# the plain followers
 proc scan_swap {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
+    set followers [scan_plain_followers]
     set enable [scan_port_net scan_en]
     set count 0
+    set kept {}
     foreach inst [$block getInsts] {
         set plain [[$inst getMaster] getName]
         if {![dict exists $::scan_twins $plain]} {
             continue
         }
-        set master [$db findMaster [dict get $::scan_twins $plain]]
         set name [$inst getName]
+        if {[dict exists $followers $name]} {
+            dict incr kept $plain
+            continue
+        }
+        set master [$db findMaster [dict get $::scan_twins $plain]]
         set nets {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -49,12 +119,30 @@ proc scan_swap {} {
         [$twin findITerm SCE] connect $enable
         incr count
     }
-    flow_step "scan: $count flops swapped"
+    set plain_count [dict size $followers]
+    flow_step "scan: $count flops swapped, $plain_count left plain as followers"
+
+    # Record the plain flops for the outline derivation
+    # The count belongs to one netlist, so the record carries its checksum.
+    file mkdir $::out/reports
+    set record [open $::out/reports/scan_plain.rpt w]
+    puts $record "# Written by scan_swap in flow/lib/scan.tcl at the floorplan of $::level"
+    puts $record "netlist [lindex [exec sha256sum $::out/synth.v] 0]"
+    puts $record "swapped $count"
+    foreach plain [lsort [dict keys $kept]] {
+        puts $record "plain $plain [dict get $kept $plain]"
+    }
+    close $record
     return $count
 }
 
 proc scan_is_flop {inst} {
     string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+# A flop left without a scan multiplexer
+proc scan_is_plain {inst} {
+    dict exists $::scan_twins [[$inst getMaster] getName]
 }
 
 proc scan_driver {net} {
@@ -99,7 +187,8 @@ proc scan_q_net {inst} {
     return $net
 }
 
-# The flop that alone reads this flop's Q at its D pin, in the same domain
+# The flop, scan or plain, that alone reads this flop's Q at its D pin, in
+# the same domain
 proc scan_follower {inst domains} {
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -116,7 +205,7 @@ proc scan_follower {inst domains} {
     }
     set load [lindex $loads 0]
     set next [$load getInst]
-    if {[[$load getMTerm] getName] ne "D" || ![scan_is_flop $next]} {
+    if {[[$load getMTerm] getName] ne "D" || !([scan_is_flop $next] || [scan_is_plain $next])} {
         return ""
     }
     set name [$next getName]
@@ -127,6 +216,8 @@ proc scan_follower {inst domains} {
 }
 
 # Groups of flops that shift into each other, so a synchronizer stays whole
+# and a plain flop comes right after its leader. A group never starts on a
+# plain flop, which has no scan input.
 proc scan_groups {flops domains} {
     set follower {}
     set led {}
@@ -145,7 +236,7 @@ proc scan_groups {flops domains} {
             if {[dict exists $seen $name]} {
                 continue
             }
-            if {$pass eq "heads" && [dict exists $led $name]} {
+            if {[scan_is_plain $inst] || ($pass eq "heads" && [dict exists $led $name])} {
                 continue
             }
             set group {}
@@ -155,6 +246,11 @@ proc scan_groups {flops domains} {
                 set inst [expr {[dict exists $follower [$inst getName]] ? [dict get $follower [$inst getName]] : ""}]
             }
             lappend groups $group
+        }
+    }
+    foreach inst $flops {
+        if {![dict exists $seen [$inst getName]]} {
+            error "scan: plain flop [$inst getName] follows no flop of its domain"
         }
     }
     return $groups
@@ -220,19 +316,30 @@ proc scan_lockup {name clock_net location} {
     return $latch
 }
 
-# Stitch one chain: links are {kind object}, kind flop, latch or pin
+# Stitch one chain: links are {kind object}, kind flop, plain, latch or pin
+# A plain flop is entered through its D pin, which must already be the Q net
+# of the link before it, on the same clock net.
 proc scan_stitch_chain {index links} {
     set block [ord::get_db_block]
     set source [scan_port_net scan_in\[$index\]]
+    set clock NULL
     foreach {kind object} $links {
         switch $kind {
             flop {
                 [$object findITerm SCD] connect $source
                 set source [scan_q_net $object]
+                set clock [[$object findITerm CLK] getNet]
+            }
+            plain {
+                if {[[$object findITerm D] getNet] ne $source || [[$object findITerm CLK] getNet] ne $clock} {
+                    error "scan: plain flop [$object getName] does not follow the link before it on chain $index"
+                }
+                set source [scan_q_net $object]
             }
             latch {
                 [$object findITerm D] connect $source
                 set source [scan_q_net $object]
+                set clock NULL
             }
             pin {
                 lassign $object inst pin_in pin_out
@@ -242,6 +349,7 @@ proc scan_stitch_chain {index links} {
                     set source [odb::dbNet_create $block "[$inst getName]_$pin_out"]
                     [$inst findITerm $pin_out] connect $source
                 }
+                set clock NULL
             }
         }
     }
@@ -295,6 +403,15 @@ proc scan_remove_unread_tie {net} {
     return 0
 }
 
+# Chain links of a part, plain flops marked as such
+proc scan_flop_links {flops} {
+    set links {}
+    foreach inst $flops {
+        lappend links [expr {[scan_is_plain $inst] ? "plain" : "flop"}] $inst
+    }
+    return $links
+}
+
 # Stitch count chains in the order clk flops, lockup latch, ring_clk flops.
 # At the top, blocks gives {instance port} for each chain, and the chain
 # passes through that block between the two parts.
@@ -303,7 +420,7 @@ proc scan_stitch {count {blocks {}}} {
     set flops {}
     set domains {}
     foreach inst [$block getInsts] {
-        if {[scan_is_flop $inst]} {
+        if {[scan_is_flop $inst] || [scan_is_plain $inst]} {
             lappend flops $inst
             dict set domains [$inst getName] [scan_clock_root [[$inst findITerm CLK] getNet]]
         }
@@ -319,12 +436,17 @@ proc scan_stitch {count {blocks {}}} {
     set core_parts [scan_split [scan_order [scan_groups [dict get $by_domain clk] $domains]] $count]
     set ring_parts [scan_split [scan_order [scan_groups [dict get $by_domain ring_clk] $domains]] $count]
 
-    set lengths {}
-    for {set index 0} {$index < $count} {incr index} {
-        set links {}
-        foreach inst [lindex $core_parts $index] {
-            lappend links flop $inst
+    # Enter each part on a scan flop
+    foreach part [concat $core_parts $ring_parts] {
+        if {[llength $part] && [scan_is_plain [lindex $part 0]]} {
+            error "scan: a chain part starts on plain flop [[lindex $part 0] getName]"
         }
+    }
+
+    set lengths {}
+    set plain_counts {}
+    for {set index 0} {$index < $count} {incr index} {
+        set links [scan_flop_links [lindex $core_parts $index]]
         set launch_clock ""
         set location {0 0}
         if {[llength $links]} {
@@ -343,11 +465,10 @@ proc scan_stitch {count {blocks {}}} {
         if {[llength $ring_part] && $launch_clock ne "" && [scan_clock_root $launch_clock] ne "ring_clk"} {
             lappend links latch [scan_lockup scan_lockup_$index $launch_clock $location]
         }
-        foreach inst $ring_part {
-            lappend links flop $inst
-        }
+        lappend links {*}[scan_flop_links $ring_part]
         scan_stitch_chain $index $links
         lappend lengths [expr {[llength [lindex $core_parts $index]] + [llength $ring_part]}]
+        lappend plain_counts [llength [lsearch -all -exact $links plain]]
     }
-    flow_step "scan: $count chains of [join $lengths { }] flops"
+    flow_step "scan: $count chains of [join $lengths { }] flops, of which [join $plain_counts { }] plain"
 }

@@ -47,6 +47,8 @@ proc chain_links {net} {
                 lappend pending [list [[$inst findITerm Y] getNet] [expr {!$invert}]]
             } elseif {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
                 lappend links [list flop $inst $invert]
+            } elseif {$pin eq "D" && [string match sg13g2_df* $master]} {
+                lappend links [list plain $inst $invert]
             } elseif {$pin eq "D" && [string match sg13g2_dllrq* $master]} {
                 lappend links [list latch $inst $invert]
             } elseif {[string match scan_in* $pin] && $master eq "fde_bank"} {
@@ -57,11 +59,18 @@ proc chain_links {net} {
     return $links
 }
 
-# Count every scan flop once
+# Count every flop once
+# A plain flop has no scan input. The chain enters it at D from the Q of the
+# flop before it, which the flush then checks.
 set flops {}
+set plain_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
         dict set flops [$inst getName] 0
+    } elseif {[string match sg13g2_df* $master]} {
+        dict set flops [$inst getName] 0
+        incr plain_flops
     }
 }
 
@@ -78,9 +87,11 @@ puts $report "# Written by tests/scan/chains.tcl from $::env(SCAN_DEF)"
 for {set index 0} {$index < $count} {incr index} {
     set net [[$block findBTerm scan_in\[$index\]] getNet]
     set length 0
+    set plain 0
     set latches 0
     set own_latches 0
     set invert 0
+    set previous [list port scan_in\[$index\]]
     set ended ""
     while {$ended eq ""} {
         set links [chain_links $net]
@@ -98,21 +109,28 @@ for {set index 0} {$index < $count} {incr index} {
                     set ended done
                 }
             }
-            flop {
+            flop - plain {
                 set name [$object getName]
                 if {[dict get $flops $name]} {
                     set ended "passes $name twice"
                     break
                 }
+                if {$kind eq "plain" && [lindex $previous 0] ni {flop plain}} {
+                    set ended "enters plain flop $name from [lindex $previous 0] [lindex $previous 1]"
+                    break
+                }
                 dict set flops $name 1
-                lappend order($index) $name
+                lappend order($index) [list $name $kind]
                 incr length
+                if {$kind eq "plain"} {
+                    incr plain
+                }
                 set net [[$object findITerm Q] getNet]
             }
             latch {
                 incr latches
                 incr own_latches
-                lappend order($index) [$object getName]
+                lappend order($index) [list [$object getName] latch]
                 set net [[$object findITerm Q] getNet]
             }
             bank {
@@ -129,6 +147,7 @@ for {set index 0} {$index < $count} {incr index} {
                 set net [[$object findITerm scan_out$port] getNet]
             }
         }
+        set previous [list $kind [expr {$kind eq "port" ? $object : [$object getName]}]]
         if {$net eq "NULL"} {
             set ended "open after $length flops"
         }
@@ -137,8 +156,8 @@ for {set index 0} {$index < $count} {incr index} {
         puts "scan: chain $index FAULT, $ended"
         incr faults
     }
-    puts $report "chain $index length $length latches $latches invert $invert own_latches $own_latches"
-    puts "scan: chain $index has $length flops, $latches lockup latches ($own_latches at this level), inverted $invert"
+    puts $report "chain $index length $length latches $latches invert $invert own_latches $own_latches plain $plain"
+    puts "scan: chain $index has $length flops ($plain plain at this level), $latches lockup latches ($own_latches at this level), inverted $invert"
 }
 
 # Name any net that takes a port's name without being its net
@@ -157,7 +176,7 @@ dict for {name used} $flops {
         incr unchained
     }
 }
-puts "scan: [dict size $flops] scan flops, $unchained on no chain"
+puts "scan: [dict size $flops] flops ([expr {[dict size $flops] - $plain_flops}] scan, $plain_flops plain), $unchained on no chain"
 if {$unchained} {
     incr faults
 }
@@ -166,8 +185,8 @@ close $report
 # List the links of each chain in shift order
 set file [open $::env(SCAN_CHAINS).order w]
 foreach index [lsort -integer [array names order]] {
-    foreach name $order($index) {
-        puts $file "$index $name"
+    foreach link $order($index) {
+        puts $file "$index [join $link { }]"
     }
 }
 close $file

@@ -48,13 +48,31 @@ test $status -eq 0 -a -f "$out/chains.txt" || fail "chain trace failed, see $out
 echo "scan: $level: netlist and chains in $(elapsed $start) s"
 
 # Cut one link in a copy for the fault run
+# --cut-scan takes the first scan flop from the 100th link of the last chain,
+# --cut-plain the first plain flop behind another plain flop from the 100th
+# link of the first chain, so that the cut lies inside a run of plain flops.
 netlist="$out/placed.v"
 if [ -n "$cut" ]; then
     netlist="$out/broken.v"
-    # Take the 100th link of the last chain unless a flop is named
-    if [ "$cut" = --cut-default ]; then
-        last=$(awk '/^chain/ { index_ = $2 } END { print index_ }' "$out/chains.txt")
-        cut=$(awk -v chain="$last" '$1 == chain' "$out/chains.txt.order" | sed -n '100p' | cut -d' ' -f2- | sed 's/\\//g')
+    case "$cut" in
+        --cut-scan)
+            chain=$(awk '/^chain/ { index_ = $2 } END { print index_ }' "$out/chains.txt")
+            kind=flop
+            ;;
+        --cut-plain)
+            chain=0
+            kind=plain
+            ;;
+        *)
+            chain=""
+            ;;
+    esac
+    if [ -n "$chain" ]; then
+        cut=$(awk -v chain="$chain" -v kind="$kind" '$1 != chain { next }
+            { count++ }
+            count >= 100 && $3 == kind && (kind == "flop" || before == "plain") { print $2; exit }
+            { before = $3 }' "$out/chains.txt.order" | sed 's/\\//g')
+        test -n "$cut" || fail "no $kind link from the 100th of chain $chain to cut"
     fi
     python3 "$here/break_chain.py" "$out/placed.v" "$netlist" --flop "$cut" || fail "no broken netlist"
 fi

@@ -37,30 +37,40 @@ scan-top:
 	    "$(SCAN_LEFS) $(SCAN_FLOW)/fde_bank/fde_bank.lef" $(SCAN_OUT)/fde_bank | tee $(SCAN_OUT)/fde_top.txt; \
 	exit $${PIPESTATUS[0]}
 
-# Cut one link of the last bank chain in a copy of the netlist. The copy must
-# fail that chain in both runs and keep the intact bank's verdict on the rest.
+# Cut one link of the bank in a copy of its netlist, once a scan flop's scan
+# input on the last chain and once a plain flop's data input on the first.
+# Each copy must fail the cut chain in both runs and keep the intact bank's
+# verdict on the rest. SCAN_FAULT_FLOP names one flop to cut in place of both.
 SCAN_FAULT_FLOP ?=
+SCAN_FAULT_CASES = $(if $(SCAN_FAULT_FLOP),named,scan plain)
 scan_failing = $$(grep -ohE "$(1): chain [0-9]+ FAIL" $(2) | grep -oE '[0-9]+' | sort -un | tr '\n' ' ')
 scan-fault:
 	@mkdir -p $(SCAN_OUT)/fault
 	@test -f $(SCAN_OUT)/fde_bank.txt || { echo "scan-fault: run make scan-bank first"; echo "scan-fault: 0 passed, 1 failed"; exit 1; }
-	@$(SCAN_RUN) fde_bank $(SCAN_OUT)/fault $(SCAN_FLOW)/fde_bank/$(SCAN_STAGE).def "$(SCAN_LEFS)" "" \
-	    $(if $(SCAN_FAULT_FLOP),$(SCAN_FAULT_FLOP),--cut-default) > $(SCAN_OUT)/fault/run.txt 2>&1; \
-	status=$$?; \
-	grep -E '^(break|scan: fde_bank: (two|four)-state: chain|scan: fde_bank: [0-9]+ passed)' $(SCAN_OUT)/fault/run.txt; \
-	flop=$$(sed -nE 's/^break: cut the scan input of \\?(.*)$$/\1/p' $(SCAN_OUT)/fault/run.txt); \
-	chain=$$(sed 's/\\//g' $(SCAN_OUT)/fault/chains.txt.order | awk -v name="$$flop" '$$2 == name { print $$1 }'); \
-	ok=1; \
-	for run in two-state four-state; do \
-	    intact=$(call scan_failing,$$run,$(SCAN_OUT)/fde_bank.txt); \
-	    broken=$(call scan_failing,$$run,$(SCAN_OUT)/fault/run.txt); \
-	    expected=$$(echo $$intact $$chain | tr ' ' '\n' | grep -v '^$$' | sort -un | tr '\n' ' '); \
-	    echo "scan-fault: $$run fails chains $$broken(intact bank: $$intact)"; \
-	    [ "$$broken" = "$$expected" ] || ok=0; \
+	@passed=0; failed=0; \
+	for case in $(SCAN_FAULT_CASES); do \
+	    out=$(SCAN_OUT)/fault/$$case; mkdir -p $$out; \
+	    cut=--cut-$$case; test $$case = named && cut="$(SCAN_FAULT_FLOP)"; \
+	    echo "scan-fault: $$case case"; \
+	    $(SCAN_RUN) fde_bank $$out $(SCAN_FLOW)/fde_bank/$(SCAN_STAGE).def "$(SCAN_LEFS)" "" "$$cut" > $$out/run.txt 2>&1; \
+	    status=$$?; \
+	    grep -E '^(break|scan: fde_bank: (two|four)-state: chain|scan: fde_bank: [0-9]+ passed)' $$out/run.txt; \
+	    flop=$$(sed -nE 's/^break: cut the (scan|data) input of \\?([^ ,]+).*$$/\2/p' $$out/run.txt); \
+	    chain=$$(sed 's/\\//g' $$out/chains.txt.order 2>/dev/null | awk -v name="$$flop" '$$2 == name { print $$1 }'); \
+	    ok=1; \
+	    for run in two-state four-state; do \
+	        intact=$(call scan_failing,$$run,$(SCAN_OUT)/fde_bank.txt); \
+	        broken=$(call scan_failing,$$run,$$out/run.txt); \
+	        expected=$$(echo $$intact $$chain | tr ' ' '\n' | grep -v '^$$' | sort -un | tr '\n' ' '); \
+	        echo "scan-fault: $$case: $$run fails chains $$broken(intact bank: $$intact)"; \
+	        [ "$$broken" = "$$expected" ] || ok=0; \
+	    done; \
+	    echo "scan-fault: $$case: cut $$flop on chain $$chain"; \
+	    if [ $$status -ne 0 ] && [ -n "$$flop" ] && [ -n "$$chain" ] && [ $$ok -eq 1 ]; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        echo "scan-fault: $$case: the flush did not fail the cut chain alone"; failed=$$((failed + 1)); \
+	    fi; \
 	done; \
-	echo "scan-fault: cut $$flop on chain $$chain"; \
-	if [ $$status -ne 0 ] && [ -n "$$chain" ] && [ $$ok -eq 1 ]; then \
-	    echo "scan-fault: 1 passed, 0 failed"; \
-	else \
-	    echo "scan-fault: 0 passed, 1 failed"; exit 1; \
-	fi
+	echo "scan-fault: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
