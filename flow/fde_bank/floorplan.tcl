@@ -37,10 +37,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set core_width [expr {$core_right - $::core_margin_x}]
-set free_height [expr {$core_top - $::core_margin_y - 2 * $ram_height - 4 * $::macro_halo}]
+set free_height [expr {$core_top - $::core_margin_y - 2 * $ram_height - 2 * $::macro_halo - $::macro_side_halo}]
 set median_share [expr {$median_area / ($median_area + $port_area)}]
 set port_height [expr {$free_height * (1.0 - $median_share) + $store_height * $store_width / $core_width}]
-set row_b [expr {$::core_margin_y + round(($port_height + $::macro_halo) / 3.78) * 3.78}]
+set row_b [expr {$::core_margin_y + round(($port_height + $::macro_side_halo) / 3.78) * 3.78}]
 flow_step "register area median band [format %.0f $median_area] um2, port band [format %.0f $port_area] um2"
 
 # History SRAMs
@@ -62,7 +62,12 @@ set store_x [expr {round(($core_width - $store_width) / 2 / 0.48) * 0.48 + $::co
 flow_place_macro $binstore $store_x $::core_margin_y MX
 
 # Rows around the macros
-cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
+# Only the pin edge of each macro keeps the full halo, which leaves the
+# router room to reach the pins. The other edges face plain rows.
+cut_rows -halo_width_x $::macro_side_halo -halo_width_y $::macro_side_halo
+foreach macro [concat $history [list $binstore]] {
+    flow_block_pin_edges $macro $::macro_halo
+}
 
 # Pins
 # Every port lies within reach of the south-east corner. Stream ports take the

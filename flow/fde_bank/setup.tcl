@@ -4,8 +4,8 @@
 # The outline is derived in the floorplan document. The width is a multiple
 # of the 0.48 um column and the height of the 3.78 um row, so the mirrored
 # copies keep their pins on the top's tracks.
-set ::die_width 1708.32
-set ::die_height 933.66
+set ::die_width 1666.08
+set ::die_height 910.98
 set ::core_margin_x 4.80
 set ::core_margin_y 3.78
 set ::macro_halo 8.0
@@ -22,8 +22,10 @@ set ::scan_chains 2
 set ::scan_blocks {}
 
 # Clock tree
-# Hold into the SRAMs needs margin at the fast corner.
-set ::hold_margin 0.1
+# The plain flops of the delay lines have about 60 ps less hold margin at D
+# than scan flops, and a 0.1 ns margin here padded nearly every one of them.
+# The routed stages repair hold again on extracted wires, SRAM inputs too.
+set ::hold_margin 0.05
 
 # Routing
 set ::min_layer Metal2
@@ -38,9 +40,10 @@ set ::route_min_slack -0.6
 # Routed ECO
 # The repair rounds extract nominal capacitance, which the final stage and
 # sign-off scale by 1.12 at the slow corner. The margin covers that scale:
-# the worst path read 0.058 ns better at nominal than scaled, plus 0.04 ns.
+# the worst slack at nominal read 0.193 ns above the worst slack scaled, on
+# different paths (run route-6), plus 0.04 ns.
 set ::eco_rounds 3
-set ::eco_setup_margin 0.10
+set ::eco_setup_margin 0.23
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -46,8 +46,8 @@ proc overlap_macro {index} {
 lassign [flow_macro_size [delay_macro 0]] ram_width ram_height
 set north_row [expr {$spine_top - $ram_height}]
 set south_row $spine_bottom
-set inner_west [expr {$core_left + $ram_width + $::macro_halo * 2}]
-set inner_east [expr {$core_right - 2 * $ram_width - $::macro_halo * 2}]
+set inner_west [expr {$core_left + $ram_width + $::macro_side_halo * 2}]
+set inner_east [expr {$core_right - 2 * $ram_width - $::macro_side_halo * 2}]
 set outer_east [expr {$core_right - $ram_width}]
 flow_place_macro [delay_macro 0] $core_left $north_row R0
 flow_place_macro [delay_macro 1] $inner_west $north_row R0
@@ -67,7 +67,14 @@ flow_place_macro [flow_macro {^u_radix4_fwd\..*u_reorder\.}] [expr {$crossbar_we
 flow_place_macro [flow_macro {^u_radix4_inv\..*u_reorder\.}] $crossbar_east $middle_row R0
 
 # Rows around the macros and banks
-cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
+# Only the edges that hold pins keep the full halo: one long edge of each
+# SRAM and the two inner edges of each bank near its port corner.
+cut_rows -halo_width_x $::macro_side_halo -halo_width_y $::macro_side_halo
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        flow_block_pin_edges $inst $::macro_halo
+    }
+}
 
 # Clock muxes
 # Each mux stands where its functional clock enters the spine: the core mux

@@ -4,12 +4,12 @@
 # The outline is derived in the floorplan document. The die is 1.4 times as
 # wide as it is high, and the bank rows meet the die edges with only the core
 # margin between.
-set ::die_width 3466.08
-set ::die_height 2475.90
+set ::die_width 3381.60
+set ::die_height 2415.42
 set ::core_margin_x 4.80
 set ::core_margin_y 3.78
 set ::bank_channel 39.84
-set ::bank_halo 10.0
+set ::bank_halo 2.0
 set ::macro_halo 8.0
 set ::macro_side_halo 2.0
 set ::crossbar_width 302.4
@@ -27,8 +27,10 @@ set ::scan_chains 8
 set ::scan_blocks {{u_bank0 0} {u_bank0 1} {u_bank1 0} {u_bank1 1} {u_bank2 0} {u_bank2 1} {u_bank3 0} {u_bank3 1}}
 
 # Clock tree
-# Hold into the SRAMs needs margin at the fast corner.
-set ::hold_margin 0.1
+# The plain flops of the delay lines have about 60 ps less hold margin at D
+# than scan flops, and a 0.1 ns margin here padded nearly every one of them.
+# The routed stages repair hold again on extracted wires, SRAM inputs too.
+set ::hold_margin 0.05
 
 # Routing
 # TopMetal2 carries power only.
@@ -44,9 +46,10 @@ set ::route_min_slack -0.6
 # Routed ECO
 # The repair rounds extract nominal capacitance, which the final stage and
 # sign-off scale by 1.12 at the slow corner. The margin covers that scale:
-# the worst path read 0.125 ns better at nominal than scaled, plus 0.04 ns.
+# the worst slack at nominal read 0.179 ns above the worst slack scaled, on
+# different paths (run route-6), plus 0.04 ns.
 set ::eco_rounds 3
-set ::eco_setup_margin 0.165
+set ::eco_setup_margin 0.22
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
