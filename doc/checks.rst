@@ -181,6 +181,16 @@ them through the flow's stage rules. The routed layers are read from the
 DEF's ``NETS`` section, and a segment on a layer that the technology does
 not hold stops the check.
 
+The chain walk follows each chain from its ``scan_in`` through scan flops
+(``SCD``), lockup latches, the banks' scan pins and plain flops. A plain
+flop is entered at its D pin from the previous link's Q, directly or through
+buffers, delay cells and an even number of inverters, and must sit on the
+same clock as that link, traced back through the tree's repeaters to the
+gate, mux or port that drives it. The check fails where a link has other
+than one next link, a plain flop follows a port, a latch or a bank or takes
+an inverted Q, its clock differs from its predecessor's, or any flop is left
+off the chains.
+
 Results on the current layouts
 ------------------------------
 
@@ -280,6 +290,10 @@ fails on it with the expected miss.
    * - ``flow-check-fault``
      - the bank's DEF with its first routed segment moved onto TopMetal1
      - ``signal_layers`` fails
+   * - ``flow-check-chain-fault``
+     - the bank's DEF with the first plain flop's D moved onto another flop's
+       Q net, then with its clock pin moved onto another clock net
+     - ``plain_links`` fails on each
 
 What is not checked
 -------------------
@@ -289,8 +303,6 @@ What is not checked
 - Skew and insertion delay against a limit, since no document gives one.
 - Clock slew against a clock path limit, since the SDCs set none. The Liberty
   limits of the cells are far above what the trees reach.
-- Corner-specific parasitics. The flow extracts one SPEF, which the clock
-  checks use at every corner.
 - The via limits if the kit means its cut-layer values per cut rather than
   per um2. Read per cut, the margins would be larger.
 - The ``flag_valid``, ``bwd_valid`` and ``bwd_start`` paths of banks 1 to 3,

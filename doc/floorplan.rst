@@ -4,14 +4,17 @@ Floorplan
 Outline derivation
 ------------------
 
-Both outlines follow from the cell area of synthesis with every flop counted
-as its scan twin, because the scan swap is part of the floorplan stage.
+Both outlines follow from the cell area of synthesis, with every flop that
+the scan swap replaces counted as its scan twin and the flops that it leaves
+plain (the copy registers that their predecessor reaches on the scan chain)
+at their own area, because the scan swap is part of the floorplan stage.
 Utilization is that cell area over the placeable area, which is the row area
-that ``cut_rows`` leaves around the macros and banks with an 8 um halo, less
-the soft blockages in the channels between banks (Latchkey-FDE design review,
-DR-3 and DR-6). The target is 62% at both levels. ``make utilization``
-measures it on both floorplans and fails more than 1.5 points away from the
-target.
+that ``cut_rows`` leaves around the macros and banks with a 2 um side halo,
+less the hard blockages that keep 8 um clear beside every macro edge that
+holds pins and the blockages in the channels between banks (Latchkey-FDE
+design review, DR-3 and DR-6). The target is 62% at both levels.
+``make utilization`` measures it on both floorplans and fails more than 1.5
+points away from the target.
 
 Every outline dimension is a whole number of 0.48 um columns and 3.78 um
 rows, and each core is inset by one column group of 4.80 um and one row of
@@ -23,7 +26,12 @@ with ``make outline``. It reads ``synth_results.rpt`` and ``synth_cells.rpt``
 of each level under ``build/flow``, leaves out the SRAMs and banks, and
 counts every flop at the slow-corner Liberty area of the scan twin that the
 floorplan stage swaps in (``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``, and so
-on). The margins, halos and utilization target are read from each level's
+on). With ``--plain-flops``, which ``make outline`` gives, it takes the count
+of plain flops from each floorplan's ``reports/scan_plain.rpt`` and counts
+those at their own area. The record names the checksum of the netlist that it
+was written from, and the script refuses a record of another netlist.
+``--holds 7`` also works backwards from a 7 mm2 die to the cell area that
+it holds. The margins, halos and utilization target are read from each level's
 ``setup.tcl`` and the macro sizes from the SRAM LEFs of the PDK. The script
 prints the figures below and the ``setup.tcl`` lines that hold the outline
 (``die_width`` and ``die_height`` of both levels, and ``bank_channel`` of the
@@ -35,7 +43,8 @@ own totals, the register count differs from the number of flops in the table,
 or the macros differ from those that the floorplans place. Instead of the
 reports, you can give the cell areas with scan flops on the command line, in
 um2. The worked example in this section uses the areas of the first
-full-size synthesis (run synth-1)::
+full-size synthesis (run synth-1) and the 8 um halos on every edge and the
+10 um bank gap of that time::
 
     python3 scripts/derive_outline.py --bank-area 768141 --top-area 568136
 
@@ -136,36 +145,50 @@ and around the SRAMs.
 Area
 ~~~~
 
-The die is 9.20 mm2, 31% over the 7 mm2 that the requirements allow. Cells
-would have to shrink to about 63% of their present area for the die to fit
-at 62%. The area plan of the architecture (Latchkey-FDE architecture,
-section Size) was worked through in order:
+The area plan of the architecture (Latchkey-FDE architecture, section Size)
+was worked through in order. No unneeded register is kept, the sorting
+network is timed at the window rate, and the forward transform's first
+delay line lies in the bin store. At the frozen RTL (commit 511c35b) the 62%
+outline was 8.58 mm2. Run area-1 then measured the cell area of every unit,
+and three attempts took on the largest consumers that it shows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 30 40 15 15
 
-   * - Step
-     - Before
-     - After
-   * - 1, no unneeded registers (RTL)
-     - 6,489 flops a bank, die 9.20 mm2
-     - 6,419 flops a bank at run place-2, die 9.06 mm2 when derived again
-   * - 2, window-rate sorting network
-     - already in the RTL, with 542 network flops
-     - with its multicycle path constrained (run mcp-1), 732,034 um2 a bank and a die of 8.95 mm2
-   * - 3, denser placement
-     - 62%, die 9.20 mm2
-     - 66% gives 8.84 mm2, 70% gives 8.51 mm2 and 75% gives 8.17 mm2
+   * - Run
+     - Attempt
+     - Die alone (mm2)
+     - Taken
+   * - attempt-1
+     - copy registers (the delay lines) as plain flops on the scan chains
+     - 8.505 to 8.246
+     - yes
+   * - attempt-2
+     - twiddle multipliers with three multiplications
+     - 8.582 to 8.529
+     - no
+   * - attempt-3
+     - the full halo only on macro edges with pins, 2 um bank gap
+     - 8.582 to 8.452
+     - yes
 
-The RTL has moved since run synth-1, and on run place-2 the bank floorplan
-holds 60.7% and the top 62.0%. The outline is derived again with
-``make outline-write`` once the RTL is frozen.
+Attempt 2 gave up more timing margin than its 0.6% of die was worth (run
+attempt-2). With attempts 1 and 3 the outline is 3,381.60 x 2,415.42 um,
+8.17 mm2, and the bank 1,666.08 x 910.98 um.
 
-The third step waits for a routed layout, since placement alone cannot show
-whether a denser core routes. None of the three steps reaches 7 mm2. The
-outline is therefore kept at 62% and 9.20 mm2, and the miss stands with this
-figure until the RTL gives up area.
+The die still misses 7 mm2 by 17%. A 7 mm2 die at 1.4:1 and 62% holds
+about 2.39 mm2 of cells with the present halos, against 3.10 mm2 derived
+(490,112 um2 a bank and 434,311 um2 at the top if both shrink alike), so
+the cells would have to shrink to 77% of their area. No 7 mm2 die holds the
+bank as it is, however small the top. What limits it is the median network,
+31% of the bank, whose compare-and-swap logic must settle within the four
+cycles between medians that the fixed latency leaves it, and the 30 SRAMs,
+whose macro rows with their pin halos take 2.92 mm2 of the die. A
+bit-serial selection of the median would take a fraction of the network's
+area, but by estimate (15 steps of a 32-input count at about 3.8 ns each at
+the slow corner) needs over twice the four-cycle window, and so a longer
+latency through every later unit of the bank and the top.
 
 Utilization after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

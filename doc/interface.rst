@@ -95,6 +95,9 @@ each bank's ``scan_in`` is then driven from the end of the top's own segment
 of that chain. In shift mode ``clk`` and ``ring_clk`` are not used and are
 held low, ``rst_n`` and ``ring_rst_n`` are held high, and each chain's length
 and order are set by placement, so a testbench reads them from the netlist.
+A register that only copies the register before it on the same clock (the
+bits of a delay line, a synchronizer's second stage) is a plain flop, and
+its chain enters it at D from that register, in the line's shift order.
 With ``test_mode`` high and ``scan_en`` low, every register runs on
 ``scan_clk`` as in functional use.
 

@@ -390,7 +390,8 @@ Memories
 
 All 30 SRAMs are 256 x 32 and sit behind the wrappers ``fde_sram_2p`` (read on
 port A, write on port B) and ``fde_sram_1p``. Every input comes from a register
-and every output goes into a register.
+and every output goes into a register placed within 50 um of its pin, with
+no logic between.
 
 .. list-table::
    :header-rows: 1
