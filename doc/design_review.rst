@@ -155,3 +155,79 @@ Second review
      - ``ring_rst_n`` clears the written flag, so a later core reset gives
        the reset values until the next update.
      - ``+test=sweep_reset`` (its last sequence)
+
+Review of the area changes
+--------------------------
+
+The three area attempts were reviewed before they ran, by a reviewer who had
+only the requirements, the plan and the specification, and who worked the
+cases below through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - An outline derived on the plain flops' full saving (37,507 um2 a
+       bank) keeps only a part of it once placed, and the placed level
+       reads over the floorplan check's 68%.
+     - high
+     - The ties and hold buffers that took the rest are fixed (AR-2,
+       AR-3) and the outline counts plain flops at their own area. The
+       routed levels still read 68.9% and 69.1%, which stays listed.
+     - runs attempt-1 and route-6, ``make flow-check-final`` (open, listed
+       in ``signoff/pending``)
+   * - AR-2
+     - Reset ties were shared only between scan flops, so each of the 2,575
+       tied plain flops kept its own tie, about 12,400 um2 a bank.
+     - medium
+     - Placement shares ties between plain and scan flops alike.
+     - run route-6 (tie count in ``logs/3_place.log``)
+   * - AR-3
+     - A plain flop needs about 60 ps more hold at D than a scan flop, and
+       the clock tree stage's 0.1 ns hold margin padded 2,464 of the 2,560
+       plain delay-line flops.
+     - medium
+     - The clock tree stage repairs hold with 0.05 ns, and the routed stages
+       repair again on extracted wires.
+     - run route-6 (hold in both modes at both corners), sign-off hold at
+       fast, flat timing in shift mode
+   * - AR-4
+     - A later repair can put a buffer between a synchronizer's first and
+       second stage, so the single-load rule no longer holds after the
+       floorplan.
+     - low
+     - The decision is taken once at the floorplan and recorded; the
+       stitcher, the chain check and the scan flush walk buffers, delay
+       cells and inverter pairs between a flop and its plain follower.
+     - ``make flow-check-final``, ``make scan`` and
+       ``make flow-check-chain-fault`` on the final layouts
+   * - AR-5
+     - The three-multiplication form saves about a tenth of what the
+       multipliers' 17% share suggests.
+     - low
+     - Measured at 0.053 mm2 of die, and not taken.
+     - run attempt-2
+   * - AR-6
+     - The pre-adders lengthen the product cycle by about 0.22 ns.
+     - low
+     - Measured (0.039 ns less routed slack in the bank), and not taken.
+     - run attempt-2
+   * - AR-7
+     - The outline derivation counted side halos while the floorplans still
+       cut 8 um on every edge.
+     - low
+     - The floorplans cut the side halo and block the pin edges in the same
+       change.
+     - run attempt-3, ``make utilization``
+   * - AR-8
+     - A channel under about 20 um leaves fewer vertical tracks than the 80
+       nets that cross the north channel.
+     - low
+     - The channel stays at 39.84 um.
+     - run attempt-3
