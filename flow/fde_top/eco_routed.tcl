@@ -23,6 +23,16 @@ proc bank_pin_gap {} {
     expr {$total / [llength $banks]}
 }
 
+# Place, route and extract the cells that a round changed
+proc ring_reroute {} {
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 0
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+}
+
 # Each round adds or removes the cells that the last measured step calls for
 set step 0.2
 set gap [bank_pin_gap]
@@ -61,16 +71,32 @@ for {set round 0} {$round < 3 && abs($gap) > 0.12} {incr round} {
             set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $ring_input -buffer_name scan_clk_ring_delay]
         }
     }
-    detailed_placement
-    global_route -end_incremental
-    filler_placement $::fill_cells
-    global_connect
-    detailed_route -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 0
-    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    ring_reroute
     set last $gap
     set gap [bank_pin_gap]
     if {abs($last - $gap) > 0.02} {
         set step [expr {abs(($last - $gap) / $change)}]
+    }
+}
+
+# Trim the rest with plain buffers, which are finer steps than delay cells
+# A ring pin that leads the core pin takes hold from every ring-to-core
+# path of the bank in shift mode, where the scan flops' D checks stay.
+set step 0.04
+for {set round 0} {$round < 3 && $gap > 0.03} {incr round} {
+    set change [expr {max(1, round($gap / $step))}]
+    flow_step "bank ring_clk pins [format %.3f $gap] ns ahead of clk, adding $change buffers"
+    remove_fillers
+    global_route -start_incremental
+    set ring_input [get_pins u_ring_clk_mux.u_cell/A1]
+    for {set index 0} {$index < $change} {incr index} {
+        set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $ring_input -buffer_name scan_clk_ring_trim]
+    }
+    ring_reroute
+    set last $gap
+    set gap [bank_pin_gap]
+    if {$last - $gap > 0.01} {
+        set step [expr {($last - $gap) / $change}]
     }
 }
 flow_step "bank ring_clk pins [format %.3f $gap] ns ahead of clk"

@@ -20,6 +20,38 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::extraction_rules
 flow_report_timing 5_eco_before
 
+# Split off clock pins whose edge arrives too slow
+# The repair's routing can reach one or two sinks of a leaf net over a long
+# detour. Those pins get a buffer of their own beside them, and the repair
+# runs once more to see the new arrivals. 0.17 ns at the slow corner is
+# about the 150 ps that sign-off allows at typical.
+proc split_slow_clock_pins {} {
+    set slow_pins {}
+    foreach pin [get_pins -filter "is_clock == 1 && direction == input" -hierarchical *] {
+        if {[get_property $pin slew_max] > 0.17} {
+            dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    if {[dict size $slow_pins] == 0} {
+        return 0
+    }
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    dict for {net pins} $slow_pins {
+        flow_step "[llength $pins] pins of $net over 0.17 ns of slew, given their own buffer"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_branch_$index -net_name clock_branch_$index
+        incr index
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 0
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    return $index
+}
+
 # Edits of the level's own
 if {[file exists flow/$::level/eco_routed.tcl]} {
     source flow/$::level/eco_routed.tcl
@@ -43,6 +75,12 @@ repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -ho
     -extract_args "-ext_model_file $::extraction_rules" \
     -repair_args {-skip_pin_swap} -design_args {-slew_margin 15 -cap_margin 15} \
     -route_args "-bottom_routing_layer $::min_layer -top_routing_layer $::max_layer"
+if {[split_slow_clock_pins]} {
+    repair_routed_timing -rounds 1 -setup_margin $::eco_setup_margin -hold_margin $::route_hold_margin \
+        -extract_args "-ext_model_file $::extraction_rules" \
+        -repair_args {-skip_pin_swap} -design_args {-slew_margin 15 -cap_margin 15} \
+        -route_args "-bottom_routing_layer $::min_layer -top_routing_layer $::max_layer"
+}
 foreach mode $::flow_modes {
     set_mode $mode
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
