@@ -149,9 +149,21 @@ if {[llength $missing] || $partial} {
 
 # Read the mode's constraints on the extracted wires
 # The top's SDC places port budgets at the mean clock arrival of the
-# registers, which it measures only once the trees are marked as built.
+# registers, which it measures only once the trees are marked as built. The
+# flat view counts the top's registers alone (flow/lib/flat_reference.tcl).
 set ::clock_tree_built 1
-read_sdc [flat_input FLAT_SDC]
+set constraints [flat_input FLAT_SDC]
+if {$::env(FLAT_VIEW) eq "flat"} {
+    set handle [open $constraints]
+    set text [read $handle]
+    close $handle
+    set copy [file rootname $report].sdc
+    set handle [open $copy w]
+    puts -nonewline $handle [regsub -line {^source /opt/signoff/sdc.tcl$} $text "&\nsource flow/lib/flat_reference.tcl"]
+    close $handle
+    set constraints $copy
+}
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Apply the bank's own exceptions to each instance
@@ -220,8 +232,8 @@ foreach bank $banks {
 set bank_pins [concat {*}[dict values $bank_inputs] {*}[dict values $bank_outputs]]
 
 # Worst path of each kind
-# Port paths count from the mean clock arrival of every register that the
-# session sees, so they are listed apart from the paths between registers.
+# Port paths count from the mean clock arrival of the top's own registers,
+# as in the top's sign-off, and are listed apart from the register paths.
 set registers [all_registers]
 set kinds [list \
     "register to register" [list -from $registers -to $registers] \
