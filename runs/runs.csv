@@ -30,3 +30,17 @@ flat-2,fde_top,flat timing,511c35b,,,,,0.278,0.000,0.082,,,both levels expanded;
 signoff-2,fde_bank,sign-off,511c35b,48082,5437,730006,67.8,0.244,0.000,0.096,0,0,on route-5; SIGNOFF PASS
 signoff-2,fde_top,sign-off,511c35b,49632,3330,642970,68.5,0.204,0.000,0.086,0,0,on route-5; SIGNOFF OPEN on the die area alone
 checks-2,both,layout checks,511c35b,,,,,,,,,,all checks pass but the top utilization 68.5% against 68.0%
+area-1,fde_bank,synthesis by unit,511c35b,44737,5437,705682,,,,,,,modules kept; scan-twin area; delay lines 27% and median network 31% of the bank
+area-1,fde_top,synthesis by unit,511c35b,39679,3330,558316,,,,,,,modules kept; scan-twin area; twiddle multipliers 22% of the top
+attempt-1,fde_bank,place,511c35b,,5437,682996,63.4,0.156,0.000,-0.591,,0,2584 copy flops plain on the chains; die derived 8.505 to 8.246 mm2
+attempt-1,fde_top,place,511c35b,,3330,618531,65.9,0.189,0.000,-0.669,,0,950 copy flops plain on the chains
+attempt-2,fde_bank,place,2ba91d8,41816,5379,,,0.080,0.000,-0.449,,0,three-multiplication twiddle product; die derived 8.582 to 8.529 mm2; not taken
+attempt-2,fde_top,place,2ba91d8,39647,3272,,,0.162,0.000,-0.673,,0,three-multiplication twiddle product; not taken
+attempt-3,fde_bank,place,511c35b,42000,5437,673353,62.3,0.164,0.000,-0.541,,0,full halo only on pin edges; die derived 8.582 to 8.452 mm2
+attempt-3,fde_top,place,511c35b,41308,3330,576531,61.9,0.186,0.000,-0.663,,0,full halo only on pin edges; bank gap 2 um
+route-6,fde_bank,final,511c35b,48841,5437,,68.9,0.050,0.000,0.064,0,0,attempts 1 and 3; outline 1666.08 x 910.98 um; extraction as sign-off's; slow clock sinks split
+route-6,fde_top,final,511c35b,49755,3330,,69.3,0.039,0.000,0.065,0,0,attempts 1 and 3; die 3381.60 x 2415.42 um (8.17 mm2); ring clock trimmed with buffers
+route-6,total,final,511c35b,245119,25078,,,,,,,,four banks and the top; 30 SRAMs
+flat-3,fde_top,flat timing,511c35b,,,,,0.039,0.000,0.001,,,both levels expanded; slow, typical and fast; func and shift
+signoff-3,fde_bank,sign-off,511c35b,48841,5437,699243,68.9,0.120,0.000,0.064,0,0,on route-6; SIGNOFF PASS
+signoff-3,fde_top,sign-off,511c35b,49755,3330,630790,69.3,0.124,0.000,0.040,0,0,on route-6; SIGNOFF OPEN on the die area alone
