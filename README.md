@@ -8,45 +8,47 @@ same rate and a fixed latency. It is built in IHP SG13G2 at 153.45 MHz as one
 top level, `fde_top`, with four copies of the hardened partition `fde_bank`
 and 30 SRAMs.
 
-![fde_top routed, run route-5](runs/route-5-fde_top.png)
+![fde_top routed, run route-6](runs/route-6-fde_top.png)
 
-*`fde_top` after routing, run route-5: four banks around the spine that
+*`fde_top` after routing, run route-6: four banks around the spine that
 holds the filter bank, the crossbar and the mask unit.*
 
-**Status.** Both levels are routed to GDS in both modes (run route-5) and
-have a full sign-off run on their GDS (run signoff-2): the bank is signed off
-(SIGNOFF PASS), and the top ends in SIGNOFF OPEN, with the die area of
-8.58 mm2 against 7 mm2 as its one open item.
-Every open item stands in `signoff/pending` with its figure.
+**Status.** Both levels are routed to GDS in both modes (run route-6) and
+have a full sign-off run on their GDS (run signoff-3): the bank is signed
+off (SIGNOFF PASS). The top is **not signed off**: it ends in SIGNOFF OPEN,
+with the die area of 8.17 mm2 against 7 mm2 as its one open item, after
+three attempts at the outline (runs attempt-1 to attempt-3). Every open item
+stands in `signoff/pending` with its figure.
 
-**RTL freeze.** The RTL is frozen at commit 511c35b. After the freeze, an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+**RTL freeze.** The RTL is frozen at commit 511c35b, and the design is built
+from it unchanged. An RTL change after the freeze needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | setup +0.244 ns (bank), +0.204 ns (top), both modes | signoff-2 |
-| Hold | met at every corner and mode | +0.096 ns (bank), +0.086 ns (top) | signoff-2 |
-| Flat timing | both levels together, slow and fast, both modes | setup +0.278 ns, hold +0.082 ns (slow, shift) | flat-2 |
-| Throughput | one sample in 2 cycles | 2.000 cycles per output sample | bench, `+test=workload` |
-| Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and every `WINDOW` | bench, `+test=workload`; `make model-test` |
-| Die area | at most 7 mm2 | 8.58 mm2 (3,466.08 x 2,475.90 um), **missed** | place-3, route-5 |
-| Aspect | 1.4:1 | 1.400 | place-3 |
-| Utilization | 62% at the floorplan | 62.5% (bank), 61.4% (top); 67.8% and 68.5% routed (the top over its 68.0% allowance) | place-3, route-5 |
-| Size | about 128,000 cells, 30 SRAMs | 209,342 cells after synthesis, 241,960 routed without fill, 30 SRAMs | place-3, route-5 |
-| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | checks-2 |
+| Core clock | 6.516 ns (153.45 MHz) | setup +0.120 ns (bank), +0.124 ns (top), both modes, every corner | signoff-3 |
+| Hold | met at every corner and mode | +0.064 ns (bank), +0.040 ns (top) | signoff-3 |
+| Flat timing | both levels together, every corner and mode | setup +0.039 ns, hold +0.001 ns (fast, shift), at slow, typical and fast | flat-3 |
+| Throughput | one sample in 2 cycles | 2.000 cycles per output sample at every `WINDOW` | bench, `make sustained` |
+| Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and at `WINDOW` 8, 16, 24 and 32 | bench, `make sustained` |
+| Die area | at most 7 mm2 | 8.17 mm2 (3,381.60 x 2,415.42 um), **missed** | route-6, signoff-3 |
+| Bank outline | at most 1.595 mm2 | 1.518 mm2 (1,666.08 x 910.98 um) | signoff-3 |
+| Aspect | 1.4:1 | 1.400 | signoff-3 |
+| Utilization | 62% at the floorplan | 62.6% (bank), 61.8% (top); 68.9% and 69.3% routed, over the project's 68.0% allowance | route-6 |
+| Size | about 128,000 cells, 30 SRAMs | 209,328 cells after synthesis, 245,119 routed without fill, 30 SRAMs | route-6 |
+| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | signoff-3 checks |
 | Excision | | a pulsed 1,500 LSB tone suppressed by 63 to 71 dB | `make model-test` |
 | Pass-through | | 45 dB SNR at 200 LSB rms | `make model-test` |
-| Static IR drop | 1.5% in all | 0.048% (bank) and 0.068% (top), 0.116% together | signoff-2 |
-| Power | | 60.0 mW a bank, 359 mW in all (workload, typical corner) | signoff-2 |
-| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | signoff-2 |
-| Mutants | the sign-off bars | 90% and 80% (bank), 86.7% and 85% (top), all draw and control draw | signoff-2 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, top SIGNOFF OPEN (die area) | signoff-2 |
+| Static IR drop | 1.5% at each level | 0.058% (bank) and 0.057% (top) at worst | signoff-3 |
+| Power | | 60.7 mW a bank, 363 mW in all (workload, typical corner) | signoff-3 |
+| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | signoff-3 |
+| Mutants | the sign-off bars | 96.7% and 90% (bank), 86.7% and 85% (top), all draw and control draw | signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, top SIGNOFF OPEN (die area) | signoff-3 |
 
-The area miss is recorded in [doc/floorplan.rst](doc/floorplan.rst) with
-the area plan that was worked through.
+The area miss, the three attempts and what limits the die are recorded in
+[doc/floorplan.rst](doc/floorplan.rst), section Area, and in run area-1.
 
 ## Using the repository
 
@@ -55,13 +57,14 @@ The test command, which CI runs:
     make ci
 
 It checks the tools, runs the model's tests, compares the test vectors with
-their generator, runs the top-level testbench
-with coverage and mutants through `signoff run --only` at both levels,
+their generator, runs the four-state reset check and its faults, runs the
+top-level testbench with coverage and mutants through `signoff run --only` at both levels,
 builds both levels to GDS with their views, and runs the floorplan and
 utilization checks, the early sign-off, the equivalence proofs with their
 fault case, the scan flush with its broken-chain case, the project's layout
-checks and the flat timing. The full sign-off (`make signoff`) takes about an
-hour and runs outside CI, as do the unit benches (`make unit-tests`).
+checks and the flat timing at three corners. The full sign-off
+(`make signoff`) takes over an hour and runs outside CI, as do the unit
+benches (`make unit-tests`) and `make sustained`.
 
 | Target | What it does |
 | --- | --- |
@@ -71,15 +74,19 @@ hour and runs outside CI, as do the unit benches (`make unit-tests`).
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow's stages for both levels, into `build/flow/` |
 | `make views` | the bank's LEF and its Liberty at three corners, each corner in a session of its own |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
-| `make signoff` | `signoff run` on both levels, then the layout checks, utilization and flat timing |
+| `make signoff` | `signoff run` on both levels (`SIGNOFF_FLAGS=--record` or `--release`), then the four-state check, scan flush, equivalence, layout checks, utilization and flat timing |
+| `make drc-extra` | the top's DRC with the IHP extra rules, over an hour on one core |
+| `make xcheck`, `make xcheck-fault` | four-state simulation from an unknown start, and three dropped resets seen to fail |
+| `make sustained` | the sustained workload at every accepted `WINDOW` |
+| `make area-table` | cells, flops and area of every unit, from a synthesis that keeps the modules |
 | `make flow-check`, `make utilization` | floorplan and scan targets, utilization over the placeable area |
 | `make flow-early` | `signoff run --early` on both placed levels |
 | `make equiv`, `make equiv-fault` | placed netlists proved equal to the RTL, and a broken gate seen to fail |
 | `make scan`, `make scan-fault` | gate-level flush of all ten chains, and a cut chain seen to fail |
 | `make checks`, `make checks-faults` | the project's layout checks ([doc/checks.rst](doc/checks.rst)) and their bad inputs |
-| `make flat-timing` | both levels timed together with their parasitics |
+| `make flat-timing` | both levels timed together with their parasitics, at three corners in both modes |
 | `make pin-order` | writes [doc/pin_order.rst](doc/pin_order.rst) from the top's final layout |
-| `make outline` | the outline derived from the synthesized area |
+| `make outline` | the outline derived from the synthesized area, and what a 7 mm2 die would hold |
 
 `build/` is a link to a folder outside the repository, which you make once
 (for example `ln -s /var/cache/latchkey-build build`). Each stage reruns
@@ -97,22 +104,25 @@ Python 3 with NumPy for the reference model.
 
 ## Open items
 
-- The die is 8.58 mm2 against the 7 mm2 limit. The area plan of the
-  architecture was worked through, and the cells would have to shrink to
-  63% of their area to fit.
+- The die is 8.17 mm2 against the 7 mm2 limit, so the top is not signed
+  off. Three attempts took it from 8.58 mm2: copy registers as plain flops
+  on the scan chains and the full halo only on macro edges with pins were
+  taken, and the three-multiplication twiddle product was measured and not
+  taken. A 7 mm2 die holds about 2.39 mm2 of cells against 3.10 mm2; the
+  median network and the SRAMs' macro rows limit it.
+- The routed levels reach 68.9% (bank) and 69.3% (top) of their placeable
+  area, over the 68.0% that the project's floorplan check allows.
 - In shift mode the top's constraints hold the 35 ADC and ring inputs by
   case analysis, so their paths to the scan flops' `D` pins and the clock
   gates' `GATE` pins are not timed in that mode. No register samples them
-  while `scan_en` is high, but the kit's cells put no condition on those
-  checks, and padding the inputs at the pin for 3.7 ns of test clock
-  insertion would break their functional budget. The scan flush drives these
-  inputs with noise while it shifts.
-- The top reaches 68.5% of its placeable area after routing, over the
-  68.0% that the project's floorplan check allows (run checks-2).
-- The top's DRC runs without the IHP extra rules, as at a release, because
-  they run on one core over the whole 8.6 mm2 die. The bank runs with them.
-- Not checked: the typical corner in the flow and in flat timing, crosstalk,
-  and the top's Liberty views in shift mode.
+  while `scan_en` is high. The scan flush drives these inputs with noise
+  while it shifts.
+- Bank mutant 95 survives; the other survivors cannot change the top's
+  ports, for the reasons in [doc/verification.rst](doc/verification.rst).
+- The top's DRC in sign-off runs without the IHP extra rules, as at a
+  release; `make drc-extra` runs them (run drc-extra-1).
+- Not checked: crosstalk, metal density, and the top's Liberty views in
+  shift mode (they cover functional mode).
 
 ## Documents
 
@@ -125,6 +135,8 @@ Python 3 with NumPy for the reference model.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration and
   the timing exceptions
 - [doc/checks.rst](doc/checks.rst): the project's own layout checks
+- [doc/verification.rst](doc/verification.rst): benches, scripts, mutants
+  that no input can reach, unreachable lines
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan
   and the tests that cover them
 - [doc/model.rst](doc/model.rst): the reference model
