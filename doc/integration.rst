@@ -9,10 +9,9 @@ chip around the macro must provide and how the two levels fit together. The
 ports and registers are specified in :doc:`interface` and the pin positions
 are listed in :doc:`pin_order`.
 
-The figures below come from the final layouts of run route-5. In that run
-the parasitics of each corner were the flow's own extraction with the
-corner's capacitance unit, in place of the extraction with sign-off's rule
-deck. The generated tables say which run they were written from. After a
+The figures below come from the final layouts of run route-6, with the
+parasitics of each corner extracted as sign-off extracts them. The
+generated tables say which run they were written from. After a
 new layout, run ``make flat-timing`` and then
 ``make integration-tables INTEGRATION_RUN=NAME`` to write them again.
 
@@ -56,9 +55,9 @@ budgets count it. The bank latency runs from a bank's clock pins to the mean
 of its registers.
 
 .. begin generated: clocks
-.. Written by make integration-tables from the flat timing summary of run route-5.
+.. Written by make integration-tables from the flat timing summary of run route-6.
 
-.. list-table:: Clock arrival in the flat timing of run route-5, in ns
+.. list-table:: Clock arrival in the flat timing of run route-6, in ns
    :header-rows: 1
    :widths: 12 8 8 22 22 14 14
 
@@ -72,73 +71,73 @@ of its registers.
    * - ``clk``
      - func
      - slow
-     - 2.821 (2.746 to 2.983)
-     - 2.619 (2.488 to 2.790)
-     - 1.025
-     - 1.594
+     - 3.101 (2.965 to 3.322)
+     - 2.721 (2.638 to 2.930)
+     - 1.038
+     - 1.683
    * - ``clk``
      - func
      - typ
-     - 1.756 (1.702 to 1.840)
-     - 1.661 (1.569 to 1.762)
-     - 0.647
-     - 1.014
+     - 1.987 (1.885 to 2.150)
+     - 1.751 (1.686 to 1.894)
+     - 0.673
+     - 1.078
    * - ``clk``
      - func
      - fast
-     - 1.153 (1.115 to 1.202)
-     - 1.113 (1.052 to 1.175)
-     - 0.436
-     - 0.677
+     - 1.361 (1.275 to 1.486)
+     - 1.201 (1.152 to 1.319)
+     - 0.466
+     - 0.735
    * - ``ring_clk``
      - func
      - slow
-     - 2.878 (2.877 to 2.879)
-     - 2.866 (2.852 to 2.875)
-     - 1.048
-     - 1.818
+     - 3.197 (3.196 to 3.200)
+     - 3.118 (3.104 to 3.132)
+     - 1.301
+     - 1.817
    * - ``ring_clk``
      - func
      - typ
-     - 1.782 (1.782 to 1.783)
-     - 1.752 (1.741 to 1.760)
-     - 0.643
-     - 1.109
+     - 1.971 (1.969 to 1.973)
+     - 1.910 (1.901 to 1.917)
+     - 0.792
+     - 1.118
    * - ``ring_clk``
      - func
      - fast
-     - 1.182 (1.182 to 1.183)
-     - 1.127 (1.119 to 1.133)
-     - 0.413
-     - 0.714
+     - 1.293 (1.291 to 1.295)
+     - 1.231 (1.225 to 1.235)
+     - 0.501
+     - 0.730
    * - ``scan_clk``
      - shift
      - slow
-     - 3.534 (3.459 to 3.696)
-     - 3.334 (3.201 to 3.503)
-     - 1.694
-     - 1.640
+     - 3.783 (3.596 to 4.007)
+     - 3.407 (3.323 to 3.615)
+     - 1.712
+     - 1.695
    * - ``scan_clk``
      - shift
      - typ
-     - 2.190 (2.137 to 2.275)
-     - 2.096 (2.004 to 2.197)
-     - 1.044
-     - 1.052
+     - 2.408 (2.204 to 2.574)
+     - 2.175 (2.110 to 2.318)
+     - 1.062
+     - 1.113
    * - ``scan_clk``
      - shift
      - fast
-     - 1.429 (1.390 to 1.477)
-     - 1.388 (1.327 to 1.450)
-     - 0.679
-     - 0.709
+     - 1.634 (1.441 to 1.763)
+     - 1.476 (1.375 to 1.595)
+     - 0.696
+     - 0.780
 
 .. end generated: clocks
 
-The bank's own timing views of run route-5 give a latency of 1.505 ns at the
-slow corner. They were written with the typical capacitance unit at every
-corner and an ideal edge at the clock pins, where the flat timing has the
-slow corner's unit and the slew of the top's tree.
+The bank's own timing views of run route-6 give a latency of 1.652 ns at the
+slow corner, 1.062 ns at typical and 0.727 ns at fast. They were written
+with an ideal edge at the clock pins, where the flat timing has the slew of
+the top's tree.
 
 
 Resets and start-up
@@ -233,9 +232,9 @@ top. The lengths and latch positions are read from the final DEFs by the
 scan flush's chain tracer.
 
 .. begin generated: chains
-.. Written by make integration-tables from the final layouts of run route-5.
+.. Written by make integration-tables from the final layouts of run route-6.
 
-.. list-table:: Scan chains of fde_top in the final layout of run route-5
+.. list-table:: Scan chains of fde_top in the final layout of run route-6
    :header-rows: 1
    :widths: 24 12 22 12 10 20
 
@@ -247,54 +246,54 @@ scan flush's chain tracer.
      - Lockup latches
    * - ``scan_in[0]``, ``scan_out[0]``
      - 411
-     - ``u_bank0`` chain 0, 2,722
-     - 7
-     - 3,140
+     - ``u_bank0`` chain 0, 2,719
+     - 8
+     - 3,138
      - 0 at the top, 1 in the bank
    * - ``scan_in[1]``, ``scan_out[1]``
      - 410
-     - ``u_bank0`` chain 1, 2,715
-     - 6
-     - 3,131
+     - ``u_bank0`` chain 1, 2,718
+     - 5
+     - 3,133
      - 0 at the top, 1 in the bank
    * - ``scan_in[2]``, ``scan_out[2]``
      - 410
-     - ``u_bank1`` chain 0, 2,722
-     - 7
-     - 3,139
+     - ``u_bank1`` chain 0, 2,719
+     - 6
+     - 3,135
      - 0 at the top, 1 in the bank
    * - ``scan_in[3]``, ``scan_out[3]``
      - 410
-     - ``u_bank1`` chain 1, 2,715
-     - 5
-     - 3,130
+     - ``u_bank1`` chain 1, 2,718
+     - 6
+     - 3,134
      - 0 at the top, 1 in the bank
    * - ``scan_in[4]``, ``scan_out[4]``
      - 410
-     - ``u_bank2`` chain 0, 2,722
+     - ``u_bank2`` chain 0, 2,719
      - 6
-     - 3,138
+     - 3,135
      - 0 at the top, 1 in the bank
    * - ``scan_in[5]``, ``scan_out[5]``
-     - 410
-     - ``u_bank2`` chain 1, 2,715
+     - 417
+     - ``u_bank2`` chain 1, 2,718
      - 6
-     - 3,131
+     - 3,141
      - 0 at the top, 1 in the bank
    * - ``scan_in[6]``, ``scan_out[6]``
-     - 416
-     - ``u_bank3`` chain 0, 2,722
+     - 403
+     - ``u_bank3`` chain 0, 2,719
      - 6
-     - 3,144
+     - 3,128
      - 0 at the top, 1 in the bank
    * - ``scan_in[7]``, ``scan_out[7]``
-     - 404
-     - ``u_bank3`` chain 1, 2,715
+     - 410
+     - ``u_bank3`` chain 1, 2,718
      - 6
-     - 3,125
+     - 3,134
      - 0 at the top, 1 in the bank
 
-.. list-table:: Scan chains of fde_bank in the final layout of run route-5
+.. list-table:: Scan chains of fde_bank in the final layout of run route-6
    :header-rows: 1
    :widths: 10 36 14 16 24
 
@@ -305,17 +304,17 @@ scan flush's chain tracer.
      - Latch position
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 2,722
+     - 2,719
      - 1
-     - after flop 2,683
+     - after flop 2,680
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 2,715
+     - 2,718
      - 1
-     - after flop 2,677
+     - after flop 2,680
 
-The longest chain holds 3,144 flops, so a full load or unload takes 3,144
-shift cycles, 62.88 us at 50 MHz.
+The longest chain holds 3,141 flops, so a full load or unload takes 3,141
+shift cycles, 62.82 us at 50 MHz.
 
 .. end generated: chains
 
@@ -344,23 +343,23 @@ one of the two in the flat design.
 The budgets hold in the assembled design only if the top's registers and the
 bank's registers see the edge together. The top's tree therefore drives each
 bank's clock pins earlier than its own registers by the bank's clock
-latency. In run route-5 at the slow corner, in functional mode, a bank's
-``clk`` pins get the edge at 1.025 ns and its registers at 2.619 ns (latency
-1.594 ns), while the top's registers get it at 2.821 ns. The top's registers
-are therefore 0.20 ns late. The ring trees differ by 0.01 ns, and in shift
-mode the top's registers are again 0.20 ns late.
+latency. In run route-6 at the slow corner, in functional mode, a bank's
+``clk`` pins get the edge at 1.038 ns and its registers at 2.721 ns (latency
+1.683 ns), while the top's registers get it at 3.101 ns. The top's registers
+are therefore 0.38 ns late. The ring trees differ by 0.08 ns, and in shift
+mode the top's registers are again 0.38 ns late.
 
 For a core input (``fwd_*``, ``mask*``), the 3.0 ns input delay is the time
 from the bank's edge to the data at the pin. The top's register spends 0.41
-ns of it on its clock-to-output (0.39 ns and the 5% derate) and 0.20 ns on
-its late clock, which leaves 2.39 ns for the wire across the channel and its
+ns of it on its clock-to-output (0.39 ns and the 5% derate) and 0.38 ns on
+its late clock, which leaves 2.21 ns for the wire across the channel and its
 repeaters. The bank keeps 6.516 - 3.0 = 3.516 ns for the path from the pin
 to its input register, its setup and the uncertainty.
 
 For a core output (``flag*``, ``bwd_*``), the bank has 3.516 ns from its
 edge to the pin, clock-to-output included. The top's share of 3.0 ns pays
 the setup of its register (0.34 ns) and the uncertainty (0.2 ns), and gains
-its 0.20 ns late clock, which leaves 2.66 ns for the wire. The same sums
+its 0.38 ns late clock, which leaves 2.84 ns for the wire. The same sums
 give the ring and shift figures in the table. The 0.39 ns clock-to-output and
 0.34 ns setup of ``sg13g2_sdfrbpq_1`` at the slow corner are those of
 Latchkey-FDE architecture, section Timing plan.
@@ -384,7 +383,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 3.0 / 0.0
      - 3.0
      - 3.516
-     - 2.39
+     - 2.21
    * - ``flag*``, ``bwd_*``
      - out
      - func
@@ -392,7 +391,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 3.0 / 0.0
      - 3.0
      - 3.516
-     - 2.66
+     - 2.84
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - in
      - func
@@ -400,7 +399,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 10.0 / 0.0
      - 10.0
      - 15.0
-     - 9.58
+     - 9.51
    * - ``ring_out``
      - out
      - func
@@ -408,7 +407,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 10.0 / 0.0
      - 10.0
      - 15.0
-     - 9.47
+     - 9.54
    * - ``scan_in``
      - in
      - func
@@ -416,7 +415,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 3.0 / 0.0
      - 3.0
      - 3.516
-     - 2.39
+     - 2.21
    * - ``scan_out``
      - out
      - func
@@ -424,7 +423,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 10.0 / 0.0
      - 10.0
      - 15.0
-     - 9.47
+     - 9.54
    * - every input but the resets, ``scan_en`` and ``test_mode``
      - in
      - shift
@@ -432,7 +431,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 5.0 / 0.0
      - 5.0
      - 15.0
-     - 4.39
+     - 4.21
    * - every output
      - out
      - shift
@@ -440,7 +439,7 @@ Latchkey-FDE architecture, section Timing plan.
      - 5.0 / 0.0
      - 5.0
      - 15.0
-     - 4.66
+     - 4.84
    * - ``rst_n``, ``ring_rst_n``
      - in
      - func
@@ -480,9 +479,9 @@ parasitics of the corner. A positive figure means that the budget holds in
 the assembled design. Hold is checked at every corner.
 
 .. begin generated: port slack
-.. Written by make integration-tables from the flat timing summary of run route-5.
+.. Written by make integration-tables from the flat timing summary of run route-6.
 
-.. list-table:: Worst slack of each bank port group in the flat timing of run route-5, in ns
+.. list-table:: Worst slack of each bank port group in the flat timing of run route-6, in ns
    :header-rows: 1
    :widths: 22 8 7 9 9 9 9 9 9
 
@@ -498,147 +497,147 @@ the assembled design. Hold is checked at every corner.
    * - ``fwd_*``
      - input
      - func
-     - 2.591
-     - 1.178
-     - 4.161
-     - 0.667
-     - 5.057
-     - 0.383
+     - 2.083
+     - 1.155
+     - 3.78
+     - 0.663
+     - 4.735
+     - 0.396
    * - ``fwd_*``
      - input
      - shift
-     - 16.075
-     - 1.178
-     - 17.645
-     - 0.667
-     - 18.541
-     - 0.383
+     - 15.567
+     - 1.155
+     - 17.264
+     - 0.663
+     - 18.219
+     - 0.396
    * - ``mask*``
      - input
      - func
-     - 2.322
-     - 1.875
-     - 4.014
-     - 1.027
-     - 4.964
-     - 0.585
+     - 2.979
+     - 1.592
+     - 4.368
+     - 0.878
+     - 5.135
+     - 0.51
    * - ``mask*``
      - input
      - shift
-     - 15.806
-     - 1.875
-     - 17.498
-     - 1.027
-     - 18.448
-     - 0.585
+     - 16.463
+     - 1.592
+     - 17.852
+     - 0.878
+     - 18.619
+     - 0.51
    * - ``flag*``
      - output
      - func
-     - 4.193 (5 of 8)
-     - 0.741 (5 of 8)
-     - 5.072 (5 of 8)
-     - 0.433 (5 of 8)
-     - 5.556 (5 of 8)
-     - 0.264 (5 of 8)
+     - 4.294 (5 of 8)
+     - 0.804 (5 of 8)
+     - 5.123 (5 of 8)
+     - 0.454 (5 of 8)
+     - 5.565 (5 of 8)
+     - 0.268 (5 of 8)
    * - ``flag*``
      - output
      - shift
-     - 17.676 (5 of 8)
-     - 0.741 (5 of 8)
-     - 18.556 (5 of 8)
-     - 0.433 (5 of 8)
-     - 19.04 (5 of 8)
-     - 0.264 (5 of 8)
+     - 17.778 (5 of 8)
+     - 0.804 (5 of 8)
+     - 18.607 (5 of 8)
+     - 0.454 (5 of 8)
+     - 19.049 (5 of 8)
+     - 0.268 (5 of 8)
    * - ``bwd_*``
      - output
      - func
-     - 4.529 (130 of 136)
-     - 0.577 (130 of 136)
-     - 5.231 (130 of 136)
-     - 0.347 (130 of 136)
-     - 5.612 (130 of 136)
-     - 0.213 (130 of 136)
+     - 3.986 (130 of 136)
+     - 0.779 (130 of 136)
+     - 4.956 (130 of 136)
+     - 0.422 (130 of 136)
+     - 5.464 (130 of 136)
+     - 0.226 (130 of 136)
    * - ``bwd_*``
      - output
      - shift
-     - 18.013 (130 of 136)
-     - 0.577 (130 of 136)
-     - 18.715 (130 of 136)
-     - 0.347 (130 of 136)
-     - 19.096 (130 of 136)
-     - 0.213 (130 of 136)
+     - 17.47 (130 of 136)
+     - 0.779 (130 of 136)
+     - 18.44 (130 of 136)
+     - 0.422 (130 of 136)
+     - 18.948 (130 of 136)
+     - 0.226 (130 of 136)
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - func
-     - 20.449
-     - 1.166
-     - 22.207
-     - 0.687
-     - 23.154
-     - 0.443
+     - 20.558
+     - 1.206
+     - 22.275
+     - 0.706
+     - 23.222
+     - 0.445
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - shift
-     - 15.449
-     - 1.166
-     - 17.207
-     - 0.687
-     - 18.154
-     - 0.443
+     - 15.558
+     - 1.206
+     - 17.275
+     - 0.706
+     - 18.222
+     - 0.445
    * - ``ring_out``
      - output
      - func
-     - 9.47
-     - 1.729
-     - 11.6
-     - 0.979
-     - 12.8
-     - 0.582
+     - 9.505
+     - 1.558
+     - 11.589
+     - 0.887
+     - 12.76
+     - 0.529
    * - ``ring_out``
      - output
      - shift
-     - 8.837
-     - 1.729
-     - 11.218
-     - 0.979
-     - 12.555
-     - 0.582
+     - 9.085
+     - 1.558
+     - 11.343
+     - 0.887
+     - 12.603
+     - 0.529
    * - ``scan_in``
      - input
      - func
-     - 2.291
-     - 1.556
-     - 4.043
-     - 0.86
-     - 4.978
-     - 0.497
+     - 1.471
+     - 1.77
+     - 3.402
+     - 1.049
+     - 4.501
+     - 0.659
    * - ``scan_in``
      - input
      - shift
-     - 15.776
-     - 1.556
-     - 17.527
-     - 0.86
-     - 18.462
-     - 0.497
+     - 14.955
+     - 1.77
+     - 16.886
+     - 1.049
+     - 17.985
+     - 0.659
    * - ``scan_out``
      - output
      - func
-     - 21.761
-     - 1.094
-     - 23.05
-     - 0.587
-     - 23.795
-     - 0.303
+     - 22.33
+     - 1.033
+     - 23.37
+     - 0.559
+     - 23.957
+     - 0.297
    * - ``scan_out``
      - output
      - shift
-     - 16.761
-     - 1.094
-     - 18.05
-     - 0.586
-     - 18.795
-     - 0.303
+     - 17.33
+     - 1.033
+     - 18.37
+     - 0.559
+     - 18.957
+     - 0.297
    * - ``scan_en``
      - input
      - func
@@ -678,11 +677,11 @@ the assembled design. Hold is checked at every corner.
    * - ``rst_n``
      - input
      - func
-     - 2.503
+     - 2.73
      - none
-     - 4.104
+     - 4.28
      - none
-     - 4.993
+     - 5.139
      - none
    * - ``rst_n``
      - input
@@ -696,11 +695,11 @@ the assembled design. Hold is checked at every corner.
    * - ``ring_rst_n``
      - input
      - func
-     - 4.324
+     - 4.351
      - none
-     - 5.197
+     - 5.223
      - none
-     - 5.682
+     - 5.709
      - none
    * - ``ring_rst_n``
      - input
@@ -800,9 +799,9 @@ the top's grid and 1.5% for a bank's, and the drop of the chip's own grid
 comes on top of it.
 
 .. begin generated: supply
-.. Written by make integration-tables from the final layouts of run route-5.
+.. Written by make integration-tables from the final layouts of run route-6.
 
-.. list-table:: Supply straps of fde_top in the final layout of run route-5
+.. list-table:: Supply straps of fde_top in the final layout of run route-6
    :header-rows: 1
    :widths: 10 14 10 12 12 42
 
@@ -814,16 +813,16 @@ comes on top of it.
      - Centres above the south edge (um)
    * - ``VDD``
      - TopMetal2
-     - 61
+     - 60
      - 4.00
      - 40.00
-     - 33.78 to 2433.78
+     - 33.78 to 2393.78
    * - ``VSS``
      - TopMetal2
-     - 62
+     - 60
      - 4.00
      - 40.00
-     - 13.78 to 2453.78
+     - 13.78 to 2373.78
 
 .. end generated: supply
 
