@@ -44,3 +44,5 @@ route-6,total,final,511c35b,245119,25078,,,,,,,,four banks and the top; 30 SRAMs
 flat-3,fde_top,flat timing,511c35b,,,,,0.039,0.000,0.001,,,both levels expanded; slow, typical and fast; func and shift
 signoff-3,fde_bank,sign-off,511c35b,48841,5437,699243,68.9,0.120,0.000,0.064,0,0,on route-6; SIGNOFF PASS
 signoff-3,fde_top,sign-off,511c35b,49755,3330,630790,69.3,0.124,0.000,0.040,0,0,on route-6; SIGNOFF OPEN on the die area alone
+release-1,fde_bank,release,255a244,48841,5437,699243,68.9,0.120,0.000,0.064,0,0,clean checkout; signoff --release SIGNOFF PASS
+release-1,fde_top,release,255a244,49755,3330,630790,69.3,0.124,0.000,0.040,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal

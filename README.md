@@ -14,8 +14,8 @@ and 30 SRAMs.
 holds the filter bank, the crossbar and the mask unit.*
 
 **Status.** Both levels are routed to GDS in both modes (run route-6) and
-have a full sign-off run on their GDS (run signoff-3): the bank is signed
-off (SIGNOFF PASS). The top is **not signed off**: it ends in SIGNOFF OPEN,
+have a full sign-off run on their GDS (runs signoff-3 and release-1): the
+bank is signed off (SIGNOFF PASS). The top is **not signed off**: it ends in SIGNOFF OPEN,
 with the die area of 8.17 mm2 against 7 mm2 as its one open item, after
 three attempts at the outline (runs attempt-1 to attempt-3). Every open item
 stands in `signoff/pending` with its figure.
@@ -123,6 +123,17 @@ Python 3 with NumPy for the reference model.
   release; `make drc-extra` runs them (run drc-extra-1).
 - Not checked: crosstalk, metal density, and the top's Liberty views in
   shift mode (they cover functional mode).
+
+## Release
+
+Release 1.0 is commit 255a244. From a clean checkout with an empty
+`build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both
+levels, ran `signoff run --release` on both and the project's scripts, in
+44 minutes (run release-1): the bank passes its release bars, and the top
+fails them on the die area alone, as `signoff/pending` lists. `make handoff`
+wrote the hand-off views from that build, with the top's GDS equal to the
+file that sign-off checked. The later commits change documents and run
+records only.
 
 ## Documents
 
