@@ -120,7 +120,9 @@ Python 3 with NumPy for the reference model.
 - Bank mutant 95 survives; the other survivors cannot change the top's
   ports, for the reasons in [doc/verification.rst](doc/verification.rst).
 - The top's DRC in sign-off runs without the IHP extra rules, as at a
-  release; `make drc-extra` runs them (run drc-extra-1).
+  release. `make drc-extra` runs them: in run drc-extra-1 one extra deck
+  was killed after about two hours, and the back-end deck reported 2,048
+  Metal1 pin off-grid markers inside the mirrored banks, not yet traced.
 - Not checked: crosstalk, metal density, and the top's Liberty views in
   shift mode (they cover functional mode).
 
