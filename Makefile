@@ -11,6 +11,7 @@ include model/model.mk
 include tests/tests.mk
 include tests/xcheck/xcheck.mk
 include tests/cmul/cmul.mk
+include tests/median/median.mk
 include flow/flow.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -28,6 +29,7 @@ unit-tests:
 	tests/top_front/run.sh
 	tests/top_back/run.sh
 	tests/cmul/run.sh
+	tests/median/run.sh
 
 # Continuous integration
 # The full sign-off runs, which take about an hour with their layout checks,

@@ -21,6 +21,9 @@
     "rtl/bank/fde_ifft64_stage.v",
     "rtl/bank/fde_logpow.v",
     "rtl/bank/fde_median.v",
+    "rtl/bank/fde_median_sort.v",
+    "rtl/bank/fde_median_merge.v",
+    "rtl/bank/fde_median_select.v",
     "rtl/top/fde_adc_if.v",
     "rtl/top/fde_analysis.v",
     "rtl/top/fde_crossbar.v",

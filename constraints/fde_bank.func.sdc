@@ -68,10 +68,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Median network
-# The network's registers advance once in four cycles, and assertions in
-# fde_median check in every bench run that stage_one holds for four cycles
-# around each capture of stage_two, so these paths get four cycles.
-set_multicycle_path -setup 4 -from [get_cells {u_median.stage_one*}] -to [get_cells {u_median.stage_two*}]
-# Hold is checked at the launching edge, as for a single-cycle path.
-set_multicycle_path -hold 3 -from [get_cells {u_median.stage_one*}] -to [get_cells {u_median.stage_two*}]

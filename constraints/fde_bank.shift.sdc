@@ -31,10 +31,3 @@ set_input_delay {*}$shift_reference -min 0.0 $test_inputs
 set_output_delay {*}$shift_reference -max 5.0 [all_outputs]
 set_output_delay {*}$shift_reference -min 0.0 [all_outputs]
 
-# Median network
-# Every register takes its scan input while scan_en is high, so the network's
-# functional paths carry nothing in this mode. They keep the four cycles of
-# functional mode, where assertions in fde_median check them.
-set_multicycle_path -setup 4 -from [get_cells {u_median.stage_one*}] -to [get_cells {u_median.stage_two*}]
-# Hold is checked at the launching edge, as for a single-cycle path.
-set_multicycle_path -hold 3 -from [get_cells {u_median.stage_one*}] -to [get_cells {u_median.stage_two*}]

@@ -19,7 +19,10 @@
     "rtl/bank/fde_ifft64.v",
     "rtl/bank/fde_ifft64_stage.v",
     "rtl/bank/fde_logpow.v",
-    "rtl/bank/fde_median.v"
+    "rtl/bank/fde_median.v",
+    "rtl/bank/fde_median_sort.v",
+    "rtl/bank/fde_median_merge.v",
+    "rtl/bank/fde_median_select.v"
   ],
   "inc": [
     "rtl/bank"

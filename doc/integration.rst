@@ -766,12 +766,6 @@ test or a rule of the interface.
      - The toggle handshake holds each word until the far side acknowledges
        it, and the request needs two core edges, so one core period bounds
        every crossing. The clocks are asynchronous, so hold has no meaning.
-   * - bank, both
-     - four-cycle setup and three-cycle hold from ``u_median.stage_one`` to
-       ``u_median.stage_two``
-     - The second stage loads once in four cycles, at the cycle its inputs
-       were last loaded plus four. Assertions in ``fde_median`` check both
-       conditions in every bench run.
 
 The flat timing applies the bank's exceptions between its own cells to each
 of the four instances. Exceptions on bank ports and clocks are left out,
@@ -861,8 +855,8 @@ that it is the very file that sign-off judged, and fails if not.
        netlists with the banks expanded and both levels' parasitics of the
        corner.
      - shift mode and power. Exceptions given with ``-to`` are left out,
-       which can only make an arc tighter (the median network's multicycle
-       paths, and the setup false path from ``scan_in`` to ``SCD``).
+       which can only make an arc tighter (the setup false path from
+       ``scan_in`` to ``SCD``).
    * - ``fde_top.v``, ``fde_bank.v``
      - the final netlists. The top's netlist places ``fde_bank`` as a cell.
      - supply connections

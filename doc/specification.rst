@@ -214,10 +214,44 @@ slots after that write, so it holds the power of frame f and the N - 1 frames
 before it. After the clearing sweep every slot holds 0.
 
 The median M is the value of rank N/2 - 1 (counting from 0) of the window
-sorted in ascending order, the lower median. The sorting network always has
-32 inputs. For N below 32 the spare inputs carry (32 - N)/2 copies of 0 and
-(32 - N)/2 copies of 32767, which leaves the lower median in place and gives
-every N the same pipeline depth.
+sorted in ascending order, the lower median.
+
+The sorting network is folded onto the window's arrival. The history SRAMs
+deliver the stored window in four groups of N/4 values, one group a cycle,
+one subband ahead of the new power. Each group is sorted as it arrives, the
+groups are merged in pairs into two sorted halves, and a bitonic half-cleaner
+of the two halves gives the window's lower half, whose two largest values are
+kept. The stored value that the new power replaces enters the network as
+32767, so it sorts to the top, and M is the median of the new power and those
+two values. The network has N/4 lanes a group and the same pipeline depth
+for every N, so the latency does not depend on N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Comparators at N = 32
+     - Cycles a median
+   * - sorter of one group (Batcher, six layers)
+     - 19
+     - 4 uses
+   * - merger of two sorted groups (four layers)
+     - 25
+     - 2 uses
+   * - half-cleaner of the two halves
+     - 16 (minimum only)
+     - 1 use
+   * - two largest of the lower half (three halvings)
+     - 14 (maximum only)
+     - 1 use
+   * - median of the new power and the two values
+     - 3
+     - 1 use
+
+Every stage holds at most two comparator layers and every path is
+single-cycle. The unit takes the slot of the next frame from the schedule at
+frame cycle 252, before the frame's first group arrives.
 
 The flag of bin (q, f) is
 

@@ -62,8 +62,8 @@ module fde_bank (
     wire [31:0] line_entry;
     wire [31:0] line_word;
     wire [14:0] power;
-    wire [479:0] window_values;
-    wire [4:0]  history_slot;
+    wire [119:0] window_group;
+    wire [4:0]  next_slot;
     wire [14:0] median;
     wire [14:0] median_power;
     wire [6:0]  flag_count;
@@ -137,6 +137,7 @@ module fde_bank (
         .epoch_clear   (epoch_clear),
         .sweep         (sweep),
         .sweep_address (sweep_address),
+        .next_slot     (next_slot),
         .frame_valid   (frame_valid),
         .frame_slot    (frame_slot),
         .frame_third   (frame_third),
@@ -172,7 +173,6 @@ module fde_bank (
     ) u_history (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
         .frame_cycle   (frame_cycle),
         .epoch_clear   (epoch_clear),
         .sweep         (sweep),
@@ -180,20 +180,18 @@ module fde_bank (
         .frame_valid   (frame_valid),
         .frame_slot    (frame_slot),
         .power         (power),
-        .window_values (window_values),
-        .slot          (history_slot)
+        .window_group  (window_group)
     );
 
     fde_median #(
         .WINDOW (WINDOW)
     ) u_median (
         .clk           (clk),
-        .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .frame_cycle   (frame_cycle),
-        .window_values (window_values),
+        .window_group  (window_group),
+        .next_slot     (next_slot),
         .power         (power),
-        .slot          (history_slot),
         .median        (median),
         .median_power  (median_power)
     );

@@ -13,6 +13,7 @@ module fde_bank_schedule #(
     output wire        epoch_clear,
     output reg         sweep,
     output reg  [7:0]  sweep_address,
+    output reg  [4:0]  next_slot,
     output reg         frame_valid,
     output reg  [4:0]  frame_slot,
     output reg  [1:0]  frame_third,
@@ -35,7 +36,6 @@ module fde_bank_schedule #(
     reg  [1:0]  third_count;
     reg  [5:0]  warm_count;
     reg         next_valid;
-    reg  [4:0]  next_slot;
     reg  [1:0]  next_third;
     reg         next_warm;
     reg  [15:0] next_offset;

@@ -5,7 +5,6 @@ module fde_history #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          scan_en,
     input  wire [7:0]    frame_cycle,
     input  wire          epoch_clear,
     input  wire          sweep,
@@ -13,12 +12,12 @@ module fde_history #(
     input  wire          frame_valid,
     input  wire [4:0]    frame_slot,
     input  wire [14:0]   power,
-    output wire [479:0]  window_values,
-    output reg  [4:0]    slot
+    output wire [119:0]  window_group
 );
 
     localparam MACROS = WINDOW / 8;
 
+    reg  [4:0]   slot;
     reg          slot_valid;
     reg          read_enable;
     reg  [7:0]   read_address;
@@ -29,13 +28,11 @@ module fde_history #(
 
     wire [7:0]   read_step;
     wire [5:0]   write_point;
-    wire [3:0]   word_clk;
     wire [31:0]  read_data [0:3];
     wire [31:0]  write_data;
     wire [31:0]  write_mask;
 
     genvar macro;
-    genvar word;
 
     // Take the frame's slot before its first power arrives
     always @(posedge clk or negedge rst_n) begin
@@ -53,8 +50,10 @@ module fde_history #(
             slot <= frame_slot;
     end
 
-    // Read word w of subband q from every macro at cycle 4i + w - 2, q = bitrev6(i)
-    assign read_step = frame_cycle + 8'd2;
+    // Read word w of subband q from every macro at cycle 4i + w - 6, q = bitrev6(i)
+    // The reads run one subband ahead of the new power, so that the median
+    // network has sorted the stored window by the time the power arrives.
+    assign read_step = frame_cycle + 8'd6;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -143,30 +142,20 @@ module fde_history #(
         .wr_mask (write_mask)
     );
 
-    // Capture word w at the edge that ends a cycle of phase w. Bits 31 and
-    // 15 of a word are always written 0, because a log power fits 15 bits.
+    // Capture each macro's word in the cycle after its read
+    // Bits 31 and 15 of a word are always written 0, because a log power
+    // fits 15 bits.
     generate
-        for (word = 0; word < 4; word = word + 1) begin : g_word
-            fde_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (frame_cycle[1:0] == word),
-                .scan_en   (scan_en),
-                .gated_clk (word_clk[word])
-            );
-        end
-
         for (macro = 0; macro < 4; macro = macro + 1) begin : g_macro
-            for (word = 0; word < 4; word = word + 1) begin : g_word
-                if (macro < MACROS) begin : g_used
-                    reg [29:0] captured;
+            if (macro < MACROS) begin : g_used
+                reg [29:0] captured;
 
-                    always @(posedge word_clk[word])
-                        captured <= {read_data[macro][30:16], read_data[macro][14:0]};
+                always @(posedge clk)
+                    captured <= {read_data[macro][30:16], read_data[macro][14:0]};
 
-                    assign window_values[(8*macro+2*word)*15 +: 30] = captured;
-                end else begin : g_spare
-                    assign window_values[(8*macro+2*word)*15 +: 30] = 30'd0;
-                end
+                assign window_group[macro*30 +: 30] = captured;
+            end else begin : g_spare
+                assign window_group[macro*30 +: 30] = 30'd0;
             end
         end
     endgenerate

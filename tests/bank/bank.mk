@@ -6,7 +6,8 @@ BANK_PYTHON := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1 python
 BANK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BANK_RTL := rtl/bank/fde_bank.v rtl/bank/fde_bank_schedule.v rtl/bank/fde_fft64.v \
 	rtl/bank/fde_fft64_stage.v rtl/bank/fde_logpow.v rtl/bank/fde_history.v \
-	rtl/bank/fde_median.v rtl/bank/fde_detect.v rtl/bank/fde_binstore.v \
+	rtl/bank/fde_median.v rtl/bank/fde_median_sort.v rtl/bank/fde_median_merge.v rtl/bank/fde_median_select.v \
+	rtl/bank/fde_detect.v rtl/bank/fde_binstore.v \
 	rtl/bank/fde_ifft64.v rtl/bank/fde_ifft64_stage.v rtl/bank/fde_bank_ring.v \
 	rtl/common/fde_cmul.v rtl/common/fde_twiddle_rom.v rtl/common/fde_sram_1p.v \
 	rtl/common/fde_sram_2p.v rtl/common/fde_sync.v rtl/common/fde_reset_sync.v \
