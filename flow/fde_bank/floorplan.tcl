@@ -19,29 +19,44 @@ lassign [flow_macro_size $binstore] store_width store_height
 
 # Share the height between the median band and the port band
 # The median band holds the history, median and detect logic, the port band
-# everything else. Synthesis keeps module names on registers only, so their
-# area sets the share.
-set median_area 0.0
-set port_area 0.0
+# everything else. Synthesis keeps module names on registers only, so the
+# band's logic is found as the fan-in of its registers, up to the registers
+# of other units.
+set band_registers {}
+set band_area 0.0
+set total_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    set name [$inst getName]
-    if {[$master isBlock] || ![$master isSequential]} {
+    if {[$master isBlock]} {
         continue
     }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[string match {u_median*} $name] || [string match {u_history*} $name] || [string match {u_detect*} $name]} {
-        set median_area [expr {$median_area + $area}]
-    } else {
-        set port_area [expr {$port_area + $area}]
+    set total_area [expr {$total_area + $area}]
+    set name [$inst getName]
+    if {[$master isSequential] && [regexp {^u_(median|history|detect)\.} $name]} {
+        lappend band_registers $name
+        set band_area [expr {$band_area + $area}]
     }
+}
+set band_inputs [get_pins -of_objects [get_cells $band_registers] -filter "direction == input"]
+foreach cell [get_fanin -to $band_inputs -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        continue
+    }
+    set band_area [expr {$band_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 set core_width [expr {$core_right - $::core_margin_x}]
 set free_height [expr {$core_top - $::core_margin_y - 2 * $ram_height - 2 * $::macro_halo - $::macro_side_halo}]
-set median_share [expr {$median_area / ($median_area + $port_area)}]
-set port_height [expr {$free_height * (1.0 - $median_share) + $store_height * $store_width / $core_width}]
+set median_share [expr {$band_area / $total_area}]
+set store_rows [expr {$store_height * $store_width / $core_width}]
+set port_height [expr {($free_height - $store_rows) * (1.0 - $median_share) + $store_rows}]
 set row_b [expr {$::core_margin_y + round(($port_height + $::macro_side_halo) / 3.78) * 3.78}]
-flow_step "register area median band [format %.0f $median_area] um2, port band [format %.0f $port_area] um2"
+flow_step "cell area median band [format %.0f $band_area] um2 of [format %.0f $total_area] um2"
 
 # History SRAMs
 # Two lie along the north edge with their pins facing down into the median

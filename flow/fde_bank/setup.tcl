@@ -4,8 +4,8 @@
 # The outline is derived in the floorplan document. The width is a multiple
 # of the 0.48 um column and the height of the 3.78 um row, so the mirrored
 # copies keep their pins on the top's tracks.
-set ::die_width 1666.08
-set ::die_height 910.98
+set ::die_width 1618.56
+set ::die_height 869.40
 set ::core_margin_x 4.80
 set ::core_margin_y 3.78
 set ::macro_halo 8.0

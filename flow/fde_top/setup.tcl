@@ -4,8 +4,8 @@
 # The outline is derived in the floorplan document. The die is 1.4 times as
 # wide as it is high, and the bank rows meet the die edges with only the core
 # margin between.
-set ::die_width 3381.60
-set ::die_height 2415.42
+set ::die_width 3286.56
+set ::die_height 2347.38
 set ::core_margin_x 4.80
 set ::core_margin_y 3.78
 set ::bank_channel 39.84
