@@ -67,4 +67,3 @@ set_max_delay 6.516 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-

@@ -30,4 +30,3 @@ set_input_delay {*}$shift_reference -max 5.0 $test_inputs
 set_input_delay {*}$shift_reference -min 0.0 $test_inputs
 set_output_delay {*}$shift_reference -max 5.0 [all_outputs]
 set_output_delay {*}$shift_reference -min 0.0 [all_outputs]
-

@@ -52,8 +52,11 @@ First review
      - Three compare-and-swap layers per stage need 6.62 ns against
        6.516 ns at the slow corner before any wire.
      - medium
-     - The network is registered after layers 2 and 14. Its registers advance once in four cycles, the 12 layers between them are timed as a four-cycle multicycle path, and assertions in ``fde_median`` check the conditions in every run.
-     - runs mcp-1 and place-3 (bank placed at +0.122 ns), the assertions in ``fde_median``
+     - The network is folded onto the window's arrival and registered every
+       two layers, with every path single-cycle (see `Review of the folded
+       median network`_). Release 1.0 registered it after layers 2 and 14 and
+       timed the 12 layers between as a four-cycle multicycle path.
+     - run attempt-4 (stage slacks at the slow corner), sign-off slack
    * - DR-5
      - Scan chains that pass between the ``clk`` and ``ring_clk`` trees have
        about 0.2 ns of unbalanced skew in shift mode, against 0.22 ns of hold
@@ -231,3 +234,75 @@ cases below through them.
      - low
      - The channel stays at 39.84 um.
      - run attempt-3
+
+Review of the folded median network
+-----------------------------------
+
+The folded network (run attempt-4) was reviewed by one reviewer who had the
+requirements, the plan, the specification and the change. The reviewer
+checked the comparators of all three networks on every zero-one input at
+every window, compared 160,000 random windows with a plain sort, and ran the
+bank bench with a probe of the median at every decision. No case gave a
+wrong median. The findings below are about tests, margins and documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - The bank bench compares only flags and inverse words. A slot taken
+       one cycle early or late, a wrong branch of the median of three, or
+       the halves of a history word swapped gave hundreds of wrong medians
+       and no wrong flag at ``WINDOW`` 32, and the median unit bench leaves
+       the history out.
+     - medium
+     - The bank bench checks the median and its power against the model at
+       every decision, and has cases at ``WINDOW`` 16 and 24.
+     - ``make bank-unit``
+   * - MR-2
+     - The frame's slot is kept twice, by the history from frame cycle 2
+       and by the median unit from cycle 252, and only cycle 252 works.
+     - medium
+     - The bank bench checks that both copies agree from frame cycle 3 to
+       252 while the history writes.
+     - ``make bank-unit``
+   * - MR-3
+     - Every median stage is now a single-cycle path near the bank's worst.
+     - medium
+     - Two layers a stage, from placed timing.
+     - run attempt-4, sign-off slack of run signoff-4
+   * - MR-4
+     - The design review, the interface document and ``signoff/pending``
+       still described the old network.
+     - low
+     - The documents describe the folded network.
+     - this document, the interface document (history row)
+   * - MR-5
+     - A stored 32767 ties the marker.
+     - low
+     - The tie leaves the median unchanged, and the specification says so.
+     - ``make median-unit`` (windows of 32767)
+   * - MR-6
+     - The new pipeline registers take back part of the comparators' saving
+       (about 1,520 flops in the unit and its capture register against
+       about 1,070).
+     - low
+     - Measured: 0.45 mm2 of die over the four banks.
+     - run attempt-4
+   * - MR-7
+     - About 1,100 flops of the unit are clocked every cycle, against about
+       270 before, which raises the power and the static drop.
+     - low
+     - Measured by sign-off at the new layout: 71.9 mW a bank against
+       60.7 mW.
+     - run signoff-4 (power and IR)
+   * - MR-8
+     - A comment of the merger was garbled.
+     - low
+     - Corrected.
+     - none

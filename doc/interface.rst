@@ -397,9 +397,10 @@ Requests on one resource
      - Each accumulator is read and rewritten once per frame and tap, and
        the write lands before the next read of that word.
    * - history
-     - The sorting network takes the new power in place of the oldest value,
-       and the new power is written into that slot after the window has been
-       read.
+     - The window is read one subband ahead of the new power. The sorting
+       network takes 32767 in place of the oldest value and places the new
+       power by rank at its end, and the new power is written into that slot
+       after the window has been read.
    * - bin store
      - In every four cycles the SRAM takes one mask read at edge M + 2 + 4i,
        one bin write, and one read and one write of the forward transform's

@@ -223,7 +223,7 @@ groups are merged in pairs into two sorted halves, and a bitonic half-cleaner
 of the two halves gives the window's lower half, whose two largest values are
 kept. The stored value that the new power replaces enters the network as
 32767, so it sorts to the top, and M is the median of the new power and those
-two values. The network has N/4 lanes a group and the same pipeline depth
+two values. A stored 32767 ties the marker and leaves M unchanged. The network has N/4 lanes a group and the same pipeline depth
 for every N, so the latency does not depend on N.
 
 .. list-table::
@@ -232,22 +232,22 @@ for every N, so the latency does not depend on N.
 
    * - Stage
      - Comparators at N = 32
-     - Cycles a median
+     - Uses a median
    * - sorter of one group (Batcher, six layers)
      - 19
-     - 4 uses
+     - 4
    * - merger of two sorted groups (four layers)
      - 25
-     - 2 uses
+     - 2
    * - half-cleaner of the two halves
      - 16 (minimum only)
-     - 1 use
+     - 1
    * - two largest of the lower half (three halvings)
      - 14 (maximum only)
-     - 1 use
+     - 1
    * - median of the new power and the two values
      - 3
-     - 1 use
+     - 1
 
 Every stage holds at most two comparator layers and every path is
 single-cycle. The unit takes the slot of the next frame from the schedule at

@@ -25,8 +25,20 @@ Benches and scripts
        each with vectors from the model at that window; it fails unless
        every run gives 2.0 cycles a sample and one latency for all four
    * - ``make unit-tests``
-     - the unit benches of the bank, of the top's front and back halves and
-       of the twiddle multiplier (``make cmul-unit``)
+     - the unit benches of the bank, of the top's front and back halves, of
+       the twiddle multiplier (``make cmul-unit``) and of the median unit
+       (``make median-unit``)
+   * - ``make median-unit``
+     - the median unit against a plain sort at every ``WINDOW``, four-state
+       and from a random start, over random windows, ties, all-equal
+       windows, 0 and 32767, the new power at every rank and the slot at
+       every lane; two runs on a copy with one maximum of the selector
+       turned into a minimum must fail
+   * - ``make -f tests/bank/bank.mk bank-unit``
+     - the bank against the model's traces at windows 8 to 32, comparing
+       flags, inverse words, and the median and its power at every
+       decision, and checking that the median unit and the history hold the
+       same slot from frame cycle 3 to 252
    * - ``make xcheck``
      - a four-state simulation of the top with its four banks from an
        unknown start, in which no control output, SRAM enable or valid
@@ -40,6 +52,12 @@ Benches and scripts
 
 The sustained figures of the current RTL are 2.000 cycles a sample and a
 latency of 3,456 cycles at each of the four windows.
+
+The bank bench's median check was seen to fail on a copy that takes the
+slot at frame cycle 253 (8 wrong medians, no wrong flag), and its slot check
+on a copy that feeds the median unit the current frame's slot (the slots
+disagree from frame cycle 3). The top-level bench was not run on either
+copy.
 
 Mutants that the testbench cannot reach
 ---------------------------------------

@@ -86,7 +86,7 @@ module fde_median_merge #(
         end
     endfunction
 
-    // Register updated the second and the fourth layer
+    // Register after the second and the fourth layer
     generate
         for (layer = 0; layer <= LAYERS; layer = layer + 1) begin : g_layer
             localparam [31:0] STATE = states(layer);

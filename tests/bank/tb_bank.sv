@@ -147,6 +147,48 @@ module tb_bank;
         @(posedge ring_clk);
     endtask
 
+    // Check the median and its power at every decision against the model
+    reg  [15:0] median_words [0:MAX_WORDS-1];
+    reg  [15:0] power_words [0:MAX_WORDS-1];
+    integer     medians_seen = 0;
+    integer     medians_checked = 0;
+    integer     median_errors = 0;
+    integer     slot_errors = 0;
+    integer     flag_errors = 0;
+    integer     word_errors = 0;
+
+    // Check that the median unit marks the slot that the history writes
+    // The unit takes its copy of the slot at frame cycle 252, the history at
+    // cycle 2, and both must agree while the history writes the frame.
+    always @(posedge clk) begin
+        if (u_dut.core_rst_n && u_dut.u_history.slot_valid && u_dut.frame_cycle >= 8'd3 && u_dut.frame_cycle <= 8'd252
+                && u_dut.u_median.window_slot !== u_dut.u_history.slot) begin
+            if (slot_errors < 20)
+                $display("tb_bank: error: median slot %0d, history slot %0d at frame cycle %0d", u_dut.u_median.window_slot, u_dut.u_history.slot, u_dut.frame_cycle);
+            slot_errors = slot_errors + 1;
+        end
+    end
+
+    // Load the model's medians and powers
+    initial begin
+        #1;
+        wait (trace.len() > 0);
+        $readmemh($sformatf("%s/bank%0d_median.hex", trace, bank), median_words);
+        $readmemh($sformatf("%s/bank%0d_logpow.hex", trace, bank), power_words);
+    end
+
+    always @(posedge clk) begin
+        if (u_dut.u_detect.decide && u_dut.u_detect.active && u_dut.core_rst_n) begin
+            if (u_dut.u_median.median !== median_words[medians_seen][14:0] || u_dut.u_median.median_power !== power_words[medians_seen][14:0]) begin
+                if (median_errors < 20)
+                    $display("tb_bank: error: median of epoch %0d index %0d median %h power %h, model %h %h", epoch, medians_seen, u_dut.u_median.median, u_dut.u_median.median_power, median_words[medians_seen], power_words[medians_seen]);
+                median_errors = median_errors + 1;
+            end
+            medians_seen = medians_seen + 1;
+            medians_checked = medians_checked + 1;
+        end
+    end
+
     // Drive words and masks, and check what comes back
     always @(posedge clk) begin
         integer frame;
@@ -209,6 +251,7 @@ module tb_bank;
                 errors = errors + 1;
             end
             if (flag !== flag_bits[flags_seen][0]) begin
+                flag_errors = flag_errors + 1;
                 if (errors < 20)
                     $display("tb_bank: error: epoch %0d frame %0d bin %0d flag %b, model %b", epoch, frame, point, flag, flag_bits[flags_seen][0]);
                 errors = errors + 1;
@@ -238,6 +281,7 @@ module tb_bank;
                 errors = errors + 1;
             end
             if ({bwd_re, bwd_im} !== bwd_words[words_seen]) begin
+                word_errors = word_errors + 1;
                 if (errors < 20)
                     $display("tb_bank: error: epoch %0d frame %0d word %0d %h, model %h", epoch, frame, point, {bwd_re, bwd_im}, bwd_words[words_seen]);
                 errors = errors + 1;
@@ -264,6 +308,7 @@ module tb_bank;
         @(posedge clk);
         flags_seen = 0;
         words_seen = 0;
+        medians_seen = 0;
         sent_frames = count;
         epoch_start = cycle + 1;
         sending = 1'b1;
@@ -400,6 +445,8 @@ module tb_bank;
             $display("tb_bank: ring status %0d flags in the last frame", ring_out);
         end
 
+        $display("tb_bank: %0d medians checked, %0d wrong, %0d slot disagreements; flag mismatches %0d, word mismatches %0d, other errors %0d", medians_checked, median_errors, slot_errors, flag_errors, word_errors, errors);
+        errors = errors + median_errors + slot_errors;
         $display("tb_bank: %0d flags (%0d raised) and %0d inverse words checked, D_flag %0d, D_bwd %0d", flags_checked, raised, words_checked, D_FLAG, D_BWD);
         if (raised == 0) begin
             $display("tb_bank: error: the trace raised no flag");
