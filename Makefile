@@ -18,6 +18,7 @@ include flow/handoff.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
+include flow/ir.mk
 
 .PHONY: all
 all: cases synth place
