@@ -45,5 +45,10 @@ set ::route_min_slack -0.6
 set ::eco_rounds 3
 set ::eco_setup_margin 0.23
 
+# Skew that the top may give the clk and ring_clk pins in shift mode, with
+# the derates of its own trees, at any corner (0.143 ns at fast and 0.195 ns
+# at slow in run flat-3)
+set ::shift_pin_skew 0.2
+
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

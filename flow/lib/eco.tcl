@@ -57,6 +57,38 @@ if {[file exists flow/$::level/eco_routed.tcl]} {
     source flow/$::level/eco_routed.tcl
 }
 
+# Hold the paths between the two clock trees to the parent's skew
+# In shift mode the parent drives the clk and ring_clk pins from trees of its
+# own, whose skew and derates this level's timing does not see. Flat timing
+# read a ring-to-core hold of 0.144 ns here as 0.001 ns (run flat-3), with
+# ring_clk 0.085 ns ahead of clk at the fast corner. While the repairs run,
+# the registers that take paths from the other tree get that skew on top of
+# the 0.05 ns hold uncertainty of the shift constraints.
+if {[info exists ::shift_pin_skew]} {
+    set_mode shift
+    set ring_registers {}
+    foreach cell [get_fanout -from [get_ports ring_clk] -only_cells -trace_arcs all] {
+        if {[get_property $cell is_sequential]} {
+            dict set ring_registers [get_full_name $cell] 1
+        }
+    }
+    set ring_cells [get_cells [dict keys $ring_registers]]
+    set crossing {}
+    foreach path [concat \
+        [find_timing_paths -path_delay min -scene shift_fast -from $ring_cells -group_path_count 2000 -endpoint_path_count 1 -slack_max 1.0] \
+        [find_timing_paths -path_delay min -scene shift_fast -to $ring_cells -group_path_count 2000 -endpoint_path_count 1 -slack_max 1.0]] {
+        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+        set end [get_cells -of_objects [$path pin]]
+        if {$start ne "" && [dict exists $ring_registers [get_full_name $start]] != [dict exists $ring_registers [get_full_name $end]]} {
+            dict set crossing [get_full_name $end] 1
+        }
+    }
+    set crossing_pins [get_pins -of_objects [get_cells [dict keys $crossing]] -filter "is_register_clock == 1"]
+    set_clock_uncertainty -hold [expr {0.05 + $::shift_pin_skew}] $crossing_pins
+    set_mode func
+    flow_step "[llength $crossing_pins] registers take paths between the clock trees"
+}
+
 # Repair the last misses on extracted wires
 # Each round sizes and buffers, routes the touched nets again and extracts
 # them, and a round that loses is taken back.
