@@ -173,22 +173,45 @@ and three attempts took on the largest consumers that it shows:
      - 8.582 to 8.452
      - yes
 
-Attempt 2 gave up more timing margin than its 0.6% of die was worth (run
-attempt-2). With attempts 1 and 3 the outline is 3,381.60 x 2,415.42 um,
-8.17 mm2, and the bank 1,666.08 x 910.98 um.
+   * - attempt-4
+     - the median network folded onto the window's arrival, no gather
+       register
+     - 8.168 to 7.715
+     - yes
 
-The die still misses 7 mm2 by 17%. A 7 mm2 die at 1.4:1 and 62% holds
-about 2.39 mm2 of cells with the present halos, against 3.10 mm2 derived
-(490,112 um2 a bank and 434,311 um2 at the top if both shrink alike), so
-the cells would have to shrink to 77% of their area. No 7 mm2 die holds the
-bank as it is, however small the top. What limits it is the median network,
-31% of the bank, whose compare-and-swap logic must settle within the four
-cycles between medians that the fixed latency leaves it, and the 30 SRAMs,
-whose macro rows with their pin halos take 2.92 mm2 of the die. A
-bit-serial selection of the median would take a fraction of the network's
-area, but by estimate (15 steps of a 32-input count at about 3.8 ns each at
-the slow corner) needs over twice the four-cycle window, and so a longer
-latency through every later unit of the bank and the top.
+Attempt 2 gave up more timing margin than its 0.6% of die was worth (run
+attempt-2). Attempt 4 replaced the 157-comparator network, evaluated once
+in four cycles from a 480-bit gather register, by 77 comparators that sort,
+merge and select as the window's groups arrive (run attempt-4). The bank's
+cell area by unit fell from 705,682 to 622,543 um2 (``u_median`` 216,784 to
+156,500 um2 and ``u_history`` 34,513 to 11,430 um2). With attempts 1, 3 and 4
+the outline is 3,286.56 x 2,347.38 um, 7.715 mm2, and the bank 1,618.56 x
+869.40 um.
+
+The die still misses 7 mm2 by 10%. A 7 mm2 die at 1.4:1 and 62% holds about
+2.39 mm2 of cells with the present halos, against 2.83 mm2 derived (479,360
+um2 a bank and 476,885 um2 at the top if both shrink alike), so the cells
+would have to shrink to 85% of their area. The largest consumers left are
+the transforms' delay lines (3,008 flops a bank, already plain flops), the
+twiddle multipliers (attempt 2 returned 0.6% of die for a loss of margin),
+the median network's 1,400 pipeline flops, which two compare layers a stage
+need at the slow corner, and the 30 SRAMs, whose macro rows with their pin
+halos take 2.92 mm2 of the die. None of them shrinks by the 0.44 mm2 that
+is missing without a longer latency or more SRAMs than the requirements
+place.
+
+Median band
+~~~~~~~~~~~
+
+The bank's history SRAMs enclose the median band, so a cell of the median
+logic that the placer puts south of ``u_ram2`` or ``u_ram3`` reaches its
+neighbours only around the macros. The band's share of the free height is
+therefore the cell area of its logic, found as the registers of
+``u_median``, ``u_history`` and ``u_detect`` with their fan-in up to the
+registers of other units, over the bank's cell area. The bin store's rows
+come out of the port band only. With the band sized by register area, as
+before attempt 4, one sorter path of run attempt-4 detoured about 700 um
+around ``u_ram2`` and missed by 0.84 ns at global route.
 
 Utilization after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
