@@ -51,6 +51,7 @@ ci: tools-check
 	$(MAKE) flow-check utilization
 	$(MAKE) flow-early
 	$(MAKE) gds views
+	$(MAKE) gds-grid-fault
 	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)

@@ -117,11 +117,13 @@ $(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/stamps/final
 $(FLOW_OUT)/$(1)/6_final.def $(FLOW_OUT)/$(1)/6_final.v $(FLOW_OUT)/$(1)/6_final.spef: $(FLOW_OUT)/$(1)/6_final.odb ;
 $(foreach corner,slow typ fast,$(FLOW_OUT)/$(1)/6_final_$(corner).spef): $(FLOW_OUT)/$(1)/6_final.odb ;
 
-$(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_final.def flow/lib/gds.py $$($(1)_GDS)
+$(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_final.def flow/lib/gds.py scripts/gds_grid.py $$($(1)_GDS)
 	@echo "flow: GDS of $(1)"
 	GDS_LEFS="$$($(1)_LEFS)" GDS_CELLS="$$($(1)_GDS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	    python3 flow/lib/gds.py $$< $$@ $(FLOW_PLATFORM)/sg13g2.lyt > $(FLOW_OUT)/$(1)/logs/6_gds.log 2>&1 \
 	    || { cat $(FLOW_OUT)/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
+	python3 scripts/gds_grid.py $$@ --cell $(1) >> $(FLOW_OUT)/$(1)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
 endef
 
 $(eval $(call level_rules,fde_bank))
@@ -242,3 +244,16 @@ signoff: gds views
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
 	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \
 	exit $$status
+
+# The grid check of the GDS stage on a layout with one box 1 nm off the
+# 5 nm grid, written by tests/cases/checks/gds_grid/offgrid.py, which must fail
+GRID_FAULT_OUT = $(BUILD)/checks/gds_grid
+.PHONY: gds-grid-fault
+gds-grid-fault:
+	@mkdir -p $(GRID_FAULT_OUT)
+	python3 tests/cases/checks/gds_grid/offgrid.py $(GRID_FAULT_OUT)/offgrid.gds
+	@if python3 scripts/gds_grid.py $(GRID_FAULT_OUT)/offgrid.gds; then \
+	    echo "gds-grid-fault: FAIL, the off-grid box passed"; exit 1; \
+	else \
+	    echo "gds-grid-fault: PASS, the off-grid box was caught"; \
+	fi
