@@ -115,3 +115,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk tree to the ring_clk tree"
+
+# Median status run
+# The bench has its twelve runs, whose vectors are fixed, so the run that
+# reads every frame's flag count at offset 0 stands as a bench of its own.
+# It kills the median network's mutants that no workload shows, and sign-off
+# counts it in coverage and mutants outside a release.
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=median_status"]

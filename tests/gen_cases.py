@@ -1649,8 +1649,232 @@ def case_test_mode():
     return case
 
 
+# Median status epoch. With every offset at 0 about half the bins flag, and a
+# median one value off moves a bank's flag count. Frames 8k to 8k + 3 fill
+# the slots of the first merged half of the window. The noise is 20 dB louder
+# in three frames of every eight, first with those frames quiet, then with
+# them loud, and in the last part it is steady. Every comparator of the
+# merger and the selector then reaches some bank's count. Each part is given
+# as its end frame and the shift of its loud frames in samples, which allows
+# for the analysis window's centre lying three frames before a frame's last
+# sample.
+MEDIAN_CONFIG = Config(1, (0, 0, 0, 0))
+MEDIAN_FRAMES = 160
+MEDIAN_PARTS = [(90, 544), (125, 1056), (MEDIAN_FRAMES + 1, None)]
+MEDIAN_QUIET = 60.0
+MEDIAN_LOUD = 600.0
+MEDIAN_STEADY = 200.0
+MEDIAN_SEED = 42
+MEDIAN_SEEDS = 12
+
+
+def stepped_noise(count, seed, shift):
+    index = np.arange(count)
+    loud = ((index - shift) // fm.HOP) % 8 >= 5
+    return fm.noise(count, 1.0, seed) * np.where(loud, MEDIAN_LOUD, MEDIAN_QUIET)
+
+
+def median_signal(count, seed):
+    index = np.arange(count)
+    signal = fm.noise(count, MEDIAN_STEADY, seed)
+    start = 0
+    for part, (stop, shift) in enumerate(MEDIAN_PARTS):
+        if shift is not None:
+            inside = (index >= start * fm.HOP) & (index < stop * fm.HOP)
+            signal = np.where(inside, stepped_noise(count, 100 * seed + part, shift), signal)
+        start = stop
+    return signal
+
+
+def merge_layers():
+    # Compare-and-swap pairs of the four merger layers, as in fde_median_merge.v
+    layers = []
+    for layer in range(1, 5):
+        distance = 16 >> layer
+        pairs = []
+        for base in range(distance % 8, 16 - distance, 2 * distance):
+            for index in range(distance):
+                if base + index + distance < 16:
+                    pairs.append((base + index, base + index + distance))
+        layers.append(pairs)
+    return layers
+
+
+MERGE_LAYERS = merge_layers()
+
+
+def median_faults():
+    # A comparator whose condition is stuck at 0 or 1, in each lane of the
+    # merger, the half-cleaner and the three halvings of the selector
+    faults = []
+    for layer, pairs in enumerate(MERGE_LAYERS):
+        for low, high in pairs:
+            faults += [("merge", layer, lane, stuck) for lane in (low, high) for stuck in (0, 1)]
+    faults += [("lower", 0, lane, stuck) for lane in range(16) for stuck in (0, 1)]
+    for stage, size in enumerate((8, 4, 2)):
+        faults += [("select", stage, lane, stuck) for lane in range(size) for stuck in (0, 1)]
+    return faults
+
+
+def compare(own, other, minimum, fault, place):
+    if fault is not None and fault[:3] == place:
+        if fault[3] == 0:
+            return other if minimum else own
+        return own if minimum else other
+    return np.minimum(own, other) if minimum else np.maximum(own, other)
+
+
+def fold_merge(low, high, fault):
+    values = np.concatenate([low, high], axis=-1)
+    for layer, pairs in enumerate(MERGE_LAYERS):
+        result = values.copy()
+        for first, second in pairs:
+            result[..., first] = compare(values[..., first], values[..., second], True, fault, ("merge", layer, first))
+            result[..., second] = compare(values[..., second], values[..., first], False, fault, ("merge", layer, second))
+        values = result
+    return values
+
+
+def fold_groups(logpow):
+    # The four sorted groups of every frame's stored window, with the slot
+    # that the new power replaces marked 32767
+    frames = len(logpow)
+    history = np.zeros(logpow.shape[1:] + (WINDOW,), dtype=np.int64)
+    stored = []
+    for frame in range(frames):
+        window = history.copy()
+        window[..., frame % WINDOW] = 32767
+        stored.append(window)
+        history[..., frame % WINDOW] = logpow[frame]
+    stored = np.array(stored)
+    groups = []
+    for word in range(4):
+        lanes = [8 * macro + 2 * word + half for macro in range(WINDOW // 8) for half in range(2)]
+        groups.append(np.sort(stored[..., lanes], axis=-1))
+    return groups
+
+
+def fold_median(groups, power, fault=None, halves=None):
+    # The folded network of fde_median.v for window 32, one comparator faulty
+    if halves is None or (fault is not None and fault[0] == "merge"):
+        halves = (fold_merge(groups[0], groups[1], fault), fold_merge(groups[2], groups[3], fault))
+    first, second = halves
+    lower = np.minimum(first, second[..., ::-1])
+    for lane in range(16):
+        if fault == ("lower", 0, lane, 0):
+            lower[..., lane] = second[..., 15 - lane]
+        elif fault == ("lower", 0, lane, 1):
+            lower[..., lane] = first[..., lane]
+    for stage in range(3):
+        size = lower.shape[-1] // 2
+        kept = lower[..., :size].copy()
+        for lane in range(size):
+            kept[..., lane] = compare(lower[..., lane], lower[..., lane + size], False, fault, ("select", stage, lane))
+        lower = kept
+    top_first = lower[..., 0]
+    top_second = lower[..., 1]
+    return np.where(top_second < top_first,
+                    np.where(power < top_second, top_second, np.where(power < top_first, power, top_first)),
+                    np.where(power < top_first, top_first, np.where(power < top_second, power, top_second)))
+
+
+def median_reach(trace, offsets, frames):
+    # Read frames in which each bank's flag count differs under each fault
+    logpow = trace["logpow"]
+    decided = (np.arange(len(logpow)) >= FIRST_FLAG).reshape(-1, 1, 1)
+
+    def counts(median):
+        return ((logpow > median + offsets.reshape(-1, 4, 1)) & decided).sum(axis=-1)[frames]
+
+    right = counts(trace["median"])
+    groups = fold_groups(logpow)
+    halves = (fold_merge(groups[0], groups[1], None), fold_merge(groups[2], groups[3], None))
+    if not np.array_equal(fold_median(groups, logpow, halves=halves), trace["median"]):
+        raise ValueError("median_status: the folded network differs from the model's median")
+    reach = {}
+    for fault in median_faults():
+        reach[fault] = (counts(fold_median(groups, logpow, fault, halves)) != right).sum(axis=0)
+    for bit in range(3):
+        reach[("median bit", bit, "cleared")] = (counts(trace["median"] & ~(1 << bit)) != right).sum(axis=0)
+    return right, reach
+
+
+def median_missing(reach):
+    # Every fault must move some bank's count, and the selector's halvings,
+    # the merger's last layer and the median bits must move every bank's
+    missing = []
+    for fault, frames in reach.items():
+        every = fault[0] in ("select", "median bit") or (fault[0] == "merge" and fault[1] == len(MERGE_LAYERS) - 1)
+        if frames.max() == 0 or (every and frames.min() == 0):
+            missing.append(fault)
+    return missing
+
+
+def frame_reads(case, epoch, restore, first, last):
+    # Read each frame's counts exactly, 30 edges after the send that carries them
+    a0 = case.epochs[epoch]["a0"]
+    release = case.core_releases[-1]
+    for frame in range(first, last):
+        finish = a0 + STATUS_PERIOD * frame + FLAGS_DONE
+        send = release + STATUS_PHASE + STATUS_PERIOD * ((finish + STATUS_JITTER - release - STATUS_PHASE) // STATUS_PERIOD + 1)
+        case.read(send + 30, restore, strict="exact")
+
+
+def case_median_status():
+    case = Case("median_status")
+    if WINDOW != 32:
+        raise ValueError("median_status: the folded network is laid out for window 32")
+    case.end(44000)
+    case.stream(1, 44000 // 2)
+    case.phase(300, "write config")
+    case.write(400, MEDIAN_CONFIG)
+    case.plan()
+    a0 = case.epochs[0]["a0"]
+    reads_end = a0 + STATUS_PERIOD * MEDIAN_FRAMES + FLAGS_DONE + 2 * STATUS_PERIOD
+    case.end(reads_end + 10)
+    restream(case)
+    frames = case.end_cycle // 256 + 2
+    schedule = frame_timeline(case, 0, RESET_CONFIG, [(update_times(case)[400], MEDIAN_CONFIG)], frames)
+    case.configs = {0: [schedule]}
+
+    # Place the pattern by epoch frame, since the slots follow the epoch, and
+    # take the first noise seed that reaches every fault
+    base = case.epochs[0]["n0"]
+    epoch = case.epochs[0]
+    read_frames = np.arange(FIRST_FLAG, MEDIAN_FRAMES)
+    for seed in range(MEDIAN_SEED, MEDIAN_SEED + MEDIAN_SEEDS):
+        signal = fm.noise(len(case.sample_edges), MEDIAN_QUIET, seed)
+        signal[base:] = median_signal(len(signal) - base, seed)
+        case.signal(signal)
+        trace = fm.run_epoch(case.adc_i[base:base + epoch["count"]], case.adc_q[base:base + epoch["count"]],
+                             window=WINDOW, trace=True).traces
+        offsets = config_arrays(schedule, len(trace["logpow"]))[1]
+        counts, reach = median_reach(trace, offsets, read_frames)
+        missing = median_missing(reach)
+        if not missing:
+            break
+    if missing:
+        raise ValueError("median_status: no read count shows %s" % ", ".join(str(fault) for fault in missing))
+    case.expect()
+    case.discriminate(0, [RESET_CONFIG, ZERO_CONFIG])
+
+    # Check that the counts follow the model and move from frame to frame
+    if not np.array_equal(counts, epoch["results"][0].flag_counts[read_frames]):
+        raise ValueError("median_status: the counts differ from the model's")
+    moving = (np.diff(counts, axis=0) != 0).sum(axis=0)
+    if moving.min() < len(read_frames) // 2:
+        raise ValueError("median_status: the counts change in only %s of %d frames" % (moving.tolist(), len(read_frames)))
+    print("cases: median_status seed %d, each of %d faults moves a read count, counts change in %s of %d frames"
+          % (seed, len(reach), moving.tolist(), len(read_frames)))
+
+    case.phase(frame_start(case, 0, FIRST_FLAG), "flag counts")
+    frame_reads(case, 0, MEDIAN_CONFIG, FIRST_FLAG, MEDIAN_FRAMES)
+    return case
+
+
 CASES = [case_workload, case_ring, case_reset_core, case_reset_ring, case_sweep_ring, case_sweep_reset,
-         case_sweep_status, case_update, case_cadence, case_restart, case_overload, case_test_mode]
+         case_sweep_status, case_update, case_cadence, case_restart, case_overload, case_test_mode,
+         case_median_status]
 
 
 def main(argv=None):
