@@ -9,7 +9,7 @@ chip around the macro must provide and how the two levels fit together. The
 ports and registers are specified in :doc:`interface` and the pin positions
 are listed in :doc:`pin_order`.
 
-The figures below come from the final layouts of run route-6, with the
+The figures below come from the final layouts of run route-8, with the
 parasitics of each corner extracted as sign-off extracts them. The
 generated tables say which run they were written from. After a
 new layout, run ``make flat-timing`` and then
@@ -55,9 +55,9 @@ budgets count it. The bank latency runs from a bank's clock pins to the mean
 of its registers.
 
 .. begin generated: clocks
-.. Written by make integration-tables from the flat timing summary of run route-6.
+.. Written by make integration-tables from the flat timing summary of run route-8.
 
-.. list-table:: Clock arrival in the flat timing of run route-6, in ns
+.. list-table:: Clock arrival in the flat timing of run route-8, in ns
    :header-rows: 1
    :widths: 12 8 8 22 22 14 14
 
@@ -71,71 +71,71 @@ of its registers.
    * - ``clk``
      - func
      - slow
-     - 3.101 (2.965 to 3.322)
-     - 2.721 (2.638 to 2.930)
-     - 1.038
-     - 1.683
+     - 3.296 (3.079 to 3.610)
+     - 2.650 (2.493 to 3.007)
+     - 1.061
+     - 1.589
    * - ``clk``
      - func
      - typ
-     - 1.987 (1.885 to 2.150)
-     - 1.751 (1.686 to 1.894)
-     - 0.673
-     - 1.078
+     - 2.082 (1.945 to 2.274)
+     - 1.705 (1.603 to 1.945)
+     - 0.689
+     - 1.016
    * - ``clk``
      - func
      - fast
-     - 1.361 (1.275 to 1.486)
-     - 1.201 (1.152 to 1.319)
-     - 0.466
-     - 0.735
+     - 1.392 (1.299 to 1.512)
+     - 1.163 (1.095 to 1.352)
+     - 0.476
+     - 0.687
    * - ``ring_clk``
      - func
      - slow
-     - 3.197 (3.196 to 3.200)
-     - 3.118 (3.104 to 3.132)
-     - 1.301
-     - 1.817
+     - 3.218 (3.216 to 3.224)
+     - 3.138 (3.111 to 3.168)
+     - 1.525
+     - 1.613
    * - ``ring_clk``
      - func
      - typ
-     - 1.971 (1.969 to 1.973)
-     - 1.910 (1.901 to 1.917)
-     - 0.792
-     - 1.118
+     - 1.988 (1.987 to 1.992)
+     - 1.963 (1.937 to 1.992)
+     - 0.935
+     - 1.028
    * - ``ring_clk``
      - func
      - fast
-     - 1.293 (1.291 to 1.295)
-     - 1.231 (1.225 to 1.235)
-     - 0.501
-     - 0.730
-   * - ``scan_clk``
-     - shift
-     - slow
-     - 3.783 (3.596 to 4.007)
-     - 3.407 (3.323 to 3.615)
-     - 1.712
-     - 1.695
-   * - ``scan_clk``
-     - shift
-     - typ
-     - 2.408 (2.204 to 2.574)
-     - 2.175 (2.110 to 2.318)
-     - 1.062
-     - 1.113
-   * - ``scan_clk``
-     - shift
-     - fast
-     - 1.634 (1.441 to 1.763)
-     - 1.476 (1.375 to 1.595)
+     - 1.306 (1.305 to 1.309)
+     - 1.296 (1.268 to 1.326)
+     - 0.600
      - 0.696
-     - 0.780
+   * - ``scan_clk``
+     - shift
+     - slow
+     - 4.094 (3.571 to 4.415)
+     - 3.456 (3.299 to 3.813)
+     - 1.873
+     - 1.583
+   * - ``scan_clk``
+     - shift
+     - typ
+     - 2.571 (2.206 to 2.768)
+     - 2.199 (2.097 to 2.439)
+     - 1.169
+     - 1.030
+   * - ``scan_clk``
+     - shift
+     - fast
+     - 1.708 (1.455 to 1.831)
+     - 1.483 (1.415 to 1.671)
+     - 0.773
+     - 0.710
 
 .. end generated: clocks
 
-The bank's own timing views of run route-6 give a latency of 1.652 ns at the
-slow corner, 1.062 ns at typical and 0.727 ns at fast. They were written
+The bank's own timing views of run route-8 give a latency of 1.543 ns at the
+slow corner, 0.993 ns at typical and 0.677 ns at fast. They were written
 with an ideal edge at the clock pins, where the flat timing has the slew of
 the top's tree.
 
@@ -232,9 +232,9 @@ top. The lengths and latch positions are read from the final DEFs by the
 scan flush's chain tracer.
 
 .. begin generated: chains
-.. Written by make integration-tables from the final layouts of run route-6.
+.. Written by make integration-tables from the final layouts of run route-8.
 
-.. list-table:: Scan chains of fde_top in the final layout of run route-6
+.. list-table:: Scan chains of fde_top in the final layout of run route-8
    :header-rows: 1
    :widths: 24 12 22 12 10 20
 
@@ -246,54 +246,54 @@ scan flush's chain tracer.
      - Lockup latches
    * - ``scan_in[0]``, ``scan_out[0]``
      - 411
-     - ``u_bank0`` chain 0, 2,719
-     - 8
-     - 3,138
+     - ``u_bank0`` chain 0, 2,968
+     - 7
+     - 3,386
      - 0 at the top, 1 in the bank
    * - ``scan_in[1]``, ``scan_out[1]``
      - 410
-     - ``u_bank0`` chain 1, 2,718
-     - 5
-     - 3,133
+     - ``u_bank0`` chain 1, 2,967
+     - 6
+     - 3,383
      - 0 at the top, 1 in the bank
    * - ``scan_in[2]``, ``scan_out[2]``
-     - 410
-     - ``u_bank1`` chain 0, 2,719
-     - 6
-     - 3,135
+     - 446
+     - ``u_bank1`` chain 0, 2,968
+     - 7
+     - 3,421
      - 0 at the top, 1 in the bank
    * - ``scan_in[3]``, ``scan_out[3]``
-     - 410
-     - ``u_bank1`` chain 1, 2,718
-     - 6
-     - 3,134
+     - 374
+     - ``u_bank1`` chain 1, 2,967
+     - 5
+     - 3,346
      - 0 at the top, 1 in the bank
    * - ``scan_in[4]``, ``scan_out[4]``
-     - 410
-     - ``u_bank2`` chain 0, 2,719
+     - 411
+     - ``u_bank2`` chain 0, 2,968
      - 6
-     - 3,135
+     - 3,385
      - 0 at the top, 1 in the bank
    * - ``scan_in[5]``, ``scan_out[5]``
-     - 417
-     - ``u_bank2`` chain 1, 2,718
+     - 409
+     - ``u_bank2`` chain 1, 2,967
      - 6
-     - 3,141
+     - 3,382
      - 0 at the top, 1 in the bank
    * - ``scan_in[6]``, ``scan_out[6]``
-     - 403
-     - ``u_bank3`` chain 0, 2,719
+     - 410
+     - ``u_bank3`` chain 0, 2,968
      - 6
-     - 3,128
+     - 3,384
      - 0 at the top, 1 in the bank
    * - ``scan_in[7]``, ``scan_out[7]``
      - 410
-     - ``u_bank3`` chain 1, 2,718
+     - ``u_bank3`` chain 1, 2,967
      - 6
-     - 3,134
+     - 3,383
      - 0 at the top, 1 in the bank
 
-.. list-table:: Scan chains of fde_bank in the final layout of run route-6
+.. list-table:: Scan chains of fde_bank in the final layout of run route-8
    :header-rows: 1
    :widths: 10 36 14 16 24
 
@@ -304,17 +304,17 @@ scan flush's chain tracer.
      - Latch position
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 2,719
+     - 2,968
      - 1
-     - after flop 2,680
+     - after flop 2,929
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 2,718
+     - 2,967
      - 1
-     - after flop 2,680
+     - after flop 2,929
 
-The longest chain holds 3,141 flops, so a full load or unload takes 3,141
-shift cycles, 62.82 us at 50 MHz.
+The longest chain holds 3,421 flops, so a full load or unload takes 3,421
+shift cycles, 68.42 us at 50 MHz.
 
 .. end generated: chains
 
@@ -343,11 +343,11 @@ one of the two in the flat design.
 The budgets hold in the assembled design only if the top's registers and the
 bank's registers see the edge together. The top's tree therefore drives each
 bank's clock pins earlier than its own registers by the bank's clock
-latency. In run route-6 at the slow corner, in functional mode, a bank's
-``clk`` pins get the edge at 1.038 ns and its registers at 2.721 ns (latency
-1.683 ns), while the top's registers get it at 3.101 ns. The top's registers
-are therefore 0.38 ns late. The ring trees differ by 0.08 ns, and in shift
-mode the top's registers are again 0.38 ns late.
+latency. In run route-8 at the slow corner, in functional mode, a bank's
+``clk`` pins get the edge at 1.061 ns and its registers at 2.650 ns (latency
+1.589 ns), while the top's registers get it at 3.296 ns. The top's registers
+are therefore 0.65 ns late. The ring trees differ by 0.08 ns, and in shift
+mode the top's registers are again 0.64 ns late.
 
 For a core input (``fwd_*``, ``mask*``), the 3.0 ns input delay is the time
 from the bank's edge to the data at the pin. The top's register spends 0.41
@@ -479,9 +479,9 @@ parasitics of the corner. A positive figure means that the budget holds in
 the assembled design. Hold is checked at every corner.
 
 .. begin generated: port slack
-.. Written by make integration-tables from the flat timing summary of run route-6.
+.. Written by make integration-tables from the flat timing summary of run route-8.
 
-.. list-table:: Worst slack of each bank port group in the flat timing of run route-6, in ns
+.. list-table:: Worst slack of each bank port group in the flat timing of run route-8, in ns
    :header-rows: 1
    :widths: 22 8 7 9 9 9 9 9 9
 
@@ -497,147 +497,147 @@ the assembled design. Hold is checked at every corner.
    * - ``fwd_*``
      - input
      - func
-     - 2.083
-     - 1.155
-     - 3.78
-     - 0.663
-     - 4.735
-     - 0.396
+     - 2.064
+     - 1.466
+     - 3.824
+     - 0.847
+     - 4.8
+     - 0.506
    * - ``fwd_*``
      - input
      - shift
-     - 15.567
-     - 1.155
-     - 17.264
-     - 0.663
-     - 18.219
-     - 0.396
+     - 15.548
+     - 1.466
+     - 17.308
+     - 0.847
+     - 18.284
+     - 0.506
    * - ``mask*``
      - input
      - func
-     - 2.979
-     - 1.592
-     - 4.368
-     - 0.878
-     - 5.135
-     - 0.51
+     - 1.841
+     - 2.474
+     - 3.707
+     - 1.384
+     - 4.759
+     - 0.809
    * - ``mask*``
      - input
      - shift
-     - 16.463
-     - 1.592
-     - 17.852
-     - 0.878
-     - 18.619
-     - 0.51
+     - 15.325
+     - 2.474
+     - 17.191
+     - 1.384
+     - 18.243
+     - 0.809
    * - ``flag*``
      - output
      - func
-     - 4.294 (5 of 8)
-     - 0.804 (5 of 8)
-     - 5.123 (5 of 8)
-     - 0.454 (5 of 8)
-     - 5.565 (5 of 8)
-     - 0.268 (5 of 8)
+     - 3.936 (5 of 8)
+     - 0.909 (5 of 8)
+     - 4.907 (5 of 8)
+     - 0.485 (5 of 8)
+     - 5.469 (5 of 8)
+     - 0.266 (5 of 8)
    * - ``flag*``
      - output
      - shift
-     - 17.778 (5 of 8)
-     - 0.804 (5 of 8)
-     - 18.607 (5 of 8)
-     - 0.454 (5 of 8)
-     - 19.049 (5 of 8)
-     - 0.268 (5 of 8)
+     - 17.42 (5 of 8)
+     - 0.909 (5 of 8)
+     - 18.391 (5 of 8)
+     - 0.485 (5 of 8)
+     - 18.953 (5 of 8)
+     - 0.266 (5 of 8)
    * - ``bwd_*``
      - output
      - func
-     - 3.986 (130 of 136)
-     - 0.779 (130 of 136)
-     - 4.956 (130 of 136)
-     - 0.422 (130 of 136)
-     - 5.464 (130 of 136)
-     - 0.226 (130 of 136)
+     - 4.071 (130 of 136)
+     - 0.313 (130 of 136)
+     - 4.946 (130 of 136)
+     - 0.184 (130 of 136)
+     - 5.417 (130 of 136)
+     - 0.113 (130 of 136)
    * - ``bwd_*``
      - output
      - shift
-     - 17.47 (130 of 136)
-     - 0.779 (130 of 136)
-     - 18.44 (130 of 136)
-     - 0.422 (130 of 136)
-     - 18.948 (130 of 136)
-     - 0.226 (130 of 136)
+     - 17.555 (130 of 136)
+     - 0.314 (130 of 136)
+     - 18.43 (130 of 136)
+     - 0.184 (130 of 136)
+     - 18.901 (130 of 136)
+     - 0.113 (130 of 136)
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - func
-     - 20.558
-     - 1.206
-     - 22.275
-     - 0.706
-     - 23.222
-     - 0.445
+     - 19.529
+     - 1.682
+     - 21.708
+     - 0.954
+     - 22.918
+     - 0.571
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - shift
-     - 15.558
-     - 1.206
-     - 17.275
-     - 0.706
-     - 18.222
-     - 0.445
+     - 14.529
+     - 1.681
+     - 16.708
+     - 0.954
+     - 17.918
+     - 0.571
    * - ``ring_out``
      - output
      - func
-     - 9.505
-     - 1.558
-     - 11.589
-     - 0.887
-     - 12.76
-     - 0.529
+     - 8.278
+     - 2.555
+     - 10.825
+     - 1.469
+     - 12.262
+     - 0.899
    * - ``ring_out``
      - output
      - shift
-     - 9.085
-     - 1.558
-     - 11.343
-     - 0.887
-     - 12.603
-     - 0.529
+     - 7.906
+     - 2.555
+     - 10.595
+     - 1.469
+     - 12.104
+     - 0.899
    * - ``scan_in``
      - input
      - func
-     - 1.471
-     - 1.77
-     - 3.402
-     - 1.049
-     - 4.501
-     - 0.659
+     - 1.62
+     - 2.405
+     - 3.561
+     - 1.374
+     - 4.638
+     - 0.835
    * - ``scan_in``
      - input
      - shift
-     - 14.955
-     - 1.77
-     - 16.886
-     - 1.049
-     - 17.985
-     - 0.659
+     - 15.104
+     - 2.405
+     - 17.045
+     - 1.374
+     - 18.122
+     - 0.835
    * - ``scan_out``
      - output
      - func
-     - 22.33
-     - 1.033
-     - 23.37
-     - 0.559
-     - 23.957
-     - 0.297
+     - 21.168
+     - 1.259
+     - 22.666
+     - 0.743
+     - 23.503
+     - 0.456
    * - ``scan_out``
      - output
      - shift
-     - 17.33
-     - 1.033
-     - 18.37
-     - 0.559
-     - 18.957
-     - 0.297
+     - 16.168
+     - 1.259
+     - 17.666
+     - 0.743
+     - 18.503
+     - 0.456
    * - ``scan_en``
      - input
      - func
@@ -677,11 +677,11 @@ the assembled design. Hold is checked at every corner.
    * - ``rst_n``
      - input
      - func
-     - 2.73
+     - 3.366
      - none
-     - 4.28
+     - 4.615
      - none
-     - 5.139
+     - 5.305
      - none
    * - ``rst_n``
      - input
@@ -695,11 +695,11 @@ the assembled design. Hold is checked at every corner.
    * - ``ring_rst_n``
      - input
      - func
-     - 4.351
+     - 4.035
      - none
-     - 5.223
+     - 4.99
      - none
-     - 5.709
+     - 5.523
      - none
    * - ``ring_rst_n``
      - input
@@ -775,7 +775,7 @@ because the top's constraints cover the same paths from outside.
 Physical integration
 --------------------
 
-``fde_top`` is 3,466.08 um wide and 2,475.90 um high. Signal pins are on
+``fde_top`` is 3,286.56 um wide and 2,347.38 um high. Signal pins are on
 Metal2 to Metal4 along the west, east and north edges, flush with the
 outline (see :doc:`pin_order`). The macro routes its signals on Metal2 to
 TopMetal1 and its banks on Metal2 to Metal5, and its abstract blocks every
@@ -793,9 +793,9 @@ the top's grid and 1.5% for a bank's, and the drop of the chip's own grid
 comes on top of it.
 
 .. begin generated: supply
-.. Written by make integration-tables from the final layouts of run route-6.
+.. Written by make integration-tables from the final layouts of run route-8.
 
-.. list-table:: Supply straps of fde_top in the final layout of run route-6
+.. list-table:: Supply straps of fde_top in the final layout of run route-8
    :header-rows: 1
    :widths: 10 14 10 12 12 42
 
@@ -807,18 +807,105 @@ comes on top of it.
      - Centres above the south edge (um)
    * - ``VDD``
      - TopMetal2
-     - 60
+     - 58
      - 4.00
      - 40.00
-     - 33.78 to 2393.78
+     - 33.78 to 2313.78
    * - ``VSS``
      - TopMetal2
-     - 60
+     - 59
      - 4.00
      - 40.00
-     - 13.78 to 2373.78
+     - 13.78 to 2333.78
 
 .. end generated: supply
+
+Supply feed
+~~~~~~~~~~~
+
+Join every ``VDD`` and ``VSS`` strap of the macro at both of its ends, on the
+west edge and on the east edge. The straps are the TopMetal2 lines of the
+table above, 58 of ``VDD`` and 59 of ``VSS``, 4 um wide and alternating between the nets
+every 20 um, so each edge holds a strap end of each net every 40 um. Because
+the abstract blocks every layer over the whole outline, the strap ends are
+the only places where your grid can reach the macro. The north and south
+edges each meet one strap along its side and no strap end, so a ring there
+feeds nothing.
+
+One way to join them is a TopMetal1 ring line for each net outside the west
+and east edges. Carry every strap on over both lines on TopMetal2 and drop
+it by TopVia2 onto the line of its own net. A TopMetal2 line of the chip that
+is wider than 5 um must keep 5 um from any strap that it runs beside for more
+than 50 um (TM2.bR).
+
+Run ir-1 measured the static drop of the top's grid on the final layout of
+run route-8 with this feed, in place of ideal supplies along the whole
+length of every strap. ``make ir-feed`` writes a feed point at both ends of
+every strap from the final layout and runs the sign-off power and IR checks
+on them (``signoff/fde_top-ir.toml``). ``make ir-feed-west`` does the same
+with the west ends alone. Both runs take the workload's power of 407.0 mW at
+the typical corner (1.2 V).
+
+.. list-table:: Static drop of the top's grid in run ir-1 (limit 1.5%)
+   :header-rows: 1
+   :widths: 30 12 18 18 22
+
+   * - Feed
+     - Points per net
+     - ``VDD``
+     - ``VSS``
+     - Worst place
+   * - both ends of every strap
+     - 116 and 118
+     - 0.44% (5.31 mV)
+     - 0.49% (5.83 mV)
+     - spine, about 145 um east of the die centre
+   * - west ends alone
+     - 58 and 59
+     - 1.63% (19.6 mV)
+     - 1.84% (22.1 mV)
+     - east edge of the spine
+
+Never feed the macro from one edge alone. A strap fed at one end carries its
+whole load along the full 3,287 um width, which gives about four times the
+drop of a strap fed at both ends, and the second row misses the limit.
+Leave no strap unjoined either, since no sparser feed was measured.
+
+In the solver each bank is an abstract whose current is drawn through its
+TopMetal1 pins, without the resistance of its own grid, so the figures are
+estimates. A hand estimate gives a more pessimistic figure. With every load
+spread evenly along the straps and carried on TopMetal2 alone, the spine's
+14 ``VDD`` straps carry the top's own 99.7 mA, 7.1 mA each. Over a strap
+resistance of 11.91 ohm (0.0145 ohm per square, 3,286.6 um by 4 um), a strap
+fed at both ends drops 7.1 mA x 11.91 ohm / 8 = 10.6 mV, which is 0.88%.
+
+.. list-table:: Static drop budget of each rail
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Share
+     - Limit
+     - Measured
+   * - top's grid, fed at both ends of every strap
+     - 1.5%
+     - 0.49% in run ir-1, 0.88% by hand
+   * - bank's grid, fed at its TopMetal1 pins
+     - 1.5%
+     - 0.075% in run signoff-4
+   * - macro
+     - 3%
+     - 0.57%, 0.96% by hand
+
+The drop of your own grid, from the pads to the strap ends, is not in these
+figures and comes on top of them.
+
+Current density was checked on the currents of the feed at both ends. The
+TopMetal2 straps carry at most 1.15 mA/um, 7.2% of their DC limit. Two
+``VSS`` via stacks from Metal1 to TopMetal1 in the channel between the banks
+(x = 1,634.12 um, at y = 880.74 um and y = 1,470.42 um) carry 0.245 mA and
+0.251 mA, about 174% of the Via1 to Via4 limit. With ideal supplies
+along the straps the same stacks carry 0.019 mA and 0.006 mA. This miss is
+open.
 
 
 Hand-off views
@@ -841,7 +928,10 @@ that it is the very file that sign-off judged, and fails if not.
    * - ``fde_top.gds``, ``fde_bank.gds``
      - the flow's GDS stage, which streams the final layout and replaces
        every abstract by its layout, so the top holds the four banks, the
-       SRAMs and the cells
+       SRAMs and the cells. The stage snaps the kit's one off-grid pin box,
+       the ``VDD!`` pin of ``RM_IHPSG13_1P_BLDRV``, 1 nm onto the 5 nm grid
+       (run drc-extra-2), so do not merge the kit's SRAM GDS over the macro
+       again.
      - metal fill. Unused cells of the cell library stand beside each
        level's cell as top cells of their own.
    * - ``fde_top.lef``, ``fde_bank.lef``

@@ -65,7 +65,21 @@ Mutants that the testbench cannot reach
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level. The survivors below change nothing that the top's ports can show,
 for the reason given. They are counted as survivors, and the design is not
-changed to remove them.
+changed to remove them. The numbers are those of the draw on the folded
+median network (run signoff-4).
+
+The bench's twelve runs are fixed, and sign-off takes no more than twelve,
+so the median status run (``+test=median_status``, vectors from
+``tests/gen_cases.py``) stands as an extra bench in both sign-off
+configurations. It sets every offset to 0, so that about half of the bins
+lie on either side of their median, and reads every frame's flag count from
+the ring. It kills top mutants 0, 17 and 22 (a maximum of the selector, a
+minimum of the merger's last layer and bit 2 of the median) and bank mutant
+7, which no workload shows because every workload keeps its bins far from
+the threshold. Each failed the run on a copy with the mutant applied, and
+the RTL passes. A release run counts no extra bench, so there the three top
+mutants count as survivors and the top's all-module draw reads 24 of 30
+(80%), under its 85% bar.
 
 .. list-table::
    :header-rows: 1
@@ -74,48 +88,46 @@ changed to remove them.
    * - Level, number
      - Mutant
      - Reason it cannot be seen
-   * - top 5
+   * - top 7
      - ``frame_start`` in ``fde_bank_schedule.v`` ignores ``sweep``
      - The top sends no ``fwd_start`` while a bank sweeps, because the
        first frame starts at least 264 cycles after a reset or restart
        (Resets and restarts in :doc:`specification`).
-   * - top 14
+   * - top 15
      - bit 6 of the analysis delay line's clearing address increment
        inverted
      - x to (x + 1) xor 64 is still one cycle of 256 steps, so every word is
        cleared once, in another order, and nothing reads the delay line
        during the sweep.
-   * - top 22, top 102
+   * - top 25, top 102
      - the bin store's read enable held high, or idle edges made reads
      - The SRAM model only adds write-through on writes, and the read data
        is captured only at the edge after a real read, before any later
        access can change it.
-   * - top 31
-     - ``frame_valid`` loaded one cycle early
-     - The value differs only in cycle 255, and its readers sample in
-       cycles 2 and 8 and at phase 2.
    * - top 98
      - bit 1 of the status timer inverted
      - The count still reaches 255 exactly once every 256 cycles, and 255
        is the only value compared.
-   * - top 110
+   * - top 109
      - ``out_running`` of ``u_radix4_fwd`` set without ``reading``
      - It acts only after a restart that stops the read count at low byte
        9, and then raises ``fwd_valid`` outside any frame, which the banks
        ignore.
-   * - bank 27
+   * - bank 30
      - a mask read displaces the line write in phase 0
      - With the top's mask delay every mask read falls in phase 2 (Requests
        on one resource in :doc:`interface`), so the path is used only with
        other mask delays. Only the bank's unit bench (``tests/bank``) can
        drive those, and sign-off's mutant runs use the top-level bench.
-   * - bank 106
+   * - bank 105
      - bit 2 of the sweep address increment inverted
      - The sweep ends four cycles early and skips four words, each of which
        is written by the first frame before it is read.
 
-Bank mutant 95 (the held ring registers follow the staging register while a
-transfer is pending) is a real survivor. It shows only when an update lands
+Bank mutant 109 (bit 0 of the status timer held at 1, so that a status
+snapshot is taken every 128 cycles in place of 256) survives and was not
+analysed further. Bank mutant 95 (the held ring registers follow the
+staging register while a transfer is pending) is a real survivor. It shows only when an update lands
 on the ring edge where a pending transfer starts and the core's capture
 then falls after the next ring edge, and no case reaches that window yet.
 

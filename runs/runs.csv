@@ -46,3 +46,12 @@ signoff-3,fde_bank,sign-off,511c35b,48841,5437,699243,68.9,0.120,0.000,0.064,0,0
 signoff-3,fde_top,sign-off,511c35b,49755,3330,630790,69.3,0.124,0.000,0.040,0,0,on route-6; SIGNOFF OPEN on the die area alone
 release-1,fde_bank,release,255a244,48841,5437,699243,68.9,0.120,0.000,0.064,0,0,clean checkout; signoff --release SIGNOFF PASS
 release-1,fde_top,release,255a244,49755,3330,630790,69.3,0.124,0.000,0.040,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal
+attempt-4,fde_bank,synthesis,d133548,30687,5935,622543,,,,,,,area table by unit; folded median network; u_median 156500 um2 u_history 11430 um2
+route-7,fde_bank,final,d133548,,5935,,69.6,0.082,0.000,0.065,0,0,first layout of the folded network on the derived outline 1618.56 x 869.40 um
+route-7,fde_top,final,d133548,,3330,,69.6,0.028,0.000,0.063,0,0,die 3286.56 x 2347.38 um (7.715 mm2)
+route-8,fde_bank,final,187761c,37829,5935,,69.9,0.078,0.000,0.065,0,0,route-7 with the crossing hold of the routed ECO and the snapped SRAM pin
+route-8,fde_top,final,187761c,50226,3330,,70.6,0.055,0.000,0.064,0,0,die 3286.56 x 2347.38 um (7.715 mm2)
+flat-4,fde_top,flat timing,45c0383,,,,,0.055,0.000,0.022,,,both levels expanded; slow, typical and fast; func and shift
+signoff-4,fde_bank,sign-off,45c0383,37829,5935,632774,69.9,0.156,0.000,0.064,0,0,on route-8; SIGNOFF PASS
+signoff-4,fde_top,sign-off,45c0383,50226,3330,638809,70.6,0.135,0.000,0.029,0,0,on route-8; SIGNOFF OPEN on the die area alone
+ir-1,fde_top,ir drop,45c0383,,,,,,,,,,0.44% VDD and 0.49% VSS fed at both strap ends; two VSS via stacks at 174% of the DC limit

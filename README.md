@@ -8,47 +8,53 @@ same rate and a fixed latency. It is built in IHP SG13G2 at 153.45 MHz as one
 top level, `fde_top`, with four copies of the hardened partition `fde_bank`
 and 30 SRAMs.
 
-![fde_top routed, run route-6](runs/route-6-fde_top.png)
+![fde_top routed, run route-8](runs/route-8-fde_top.png)
 
-*`fde_top` after routing, run route-6: four banks around the spine that
+*`fde_top` after routing, run route-8: four banks around the spine that
 holds the filter bank, the crossbar and the mask unit.*
 
-**Status.** Both levels are routed to GDS in both modes (run route-6) and
-have a full sign-off run on their GDS (runs signoff-3 and release-1): the
-bank is signed off (SIGNOFF PASS). The top is **not signed off**: it ends in SIGNOFF OPEN,
-with the die area of 8.17 mm2 against 7 mm2 as its one open item, after
-three attempts at the outline (runs attempt-1 to attempt-3). Every open item
-stands in `signoff/pending` with its figure.
+**Status.** Release 1.1 folds the bank's median network onto the window's
+arrival, which takes the die from 8.17 to 7.71 mm2. Both levels are routed
+to GDS in both modes (run route-8) and have a full sign-off run on their GDS
+(runs signoff-4 and release-2): the bank is signed off (SIGNOFF PASS). The
+top is **not signed off**: it ends in SIGNOFF OPEN with the die area of
+7.71 mm2 against 7 mm2 as its one open item, after four attempts at the
+area (runs attempt-1 to attempt-4), and at a release it also misses the
+mutant bar, because the run that kills three median mutants can stand only
+as an extra bench. Every open item stands in `signoff/pending` with its
+figure.
 
-**RTL freeze.** The RTL is frozen at commit 511c35b, and the design is built
-from it unchanged. An RTL change after the freeze needs a reason from a
-report, a review or a failing test, named in its commit.
+**RTL freeze.** The RTL was frozen at commit 511c35b for release 1.0. For
+release 1.1 the freeze was lifted for the median network and its history
+reads alone (commit d133548), for the open die area; every other unit is
+unchanged.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | setup +0.120 ns (bank), +0.124 ns (top), both modes, every corner | signoff-3 |
-| Hold | met at every corner and mode | +0.064 ns (bank), +0.040 ns (top) | signoff-3 |
-| Flat timing | both levels together, every corner and mode | setup +0.039 ns, hold +0.001 ns (fast, shift), at slow, typical and fast | flat-3 |
+| Core clock | 6.516 ns (153.45 MHz) | setup +0.156 ns (bank), +0.135 ns (top), both modes, every corner | signoff-4 |
+| Hold | met at every corner and mode | +0.064 ns (bank), +0.029 ns (top) | signoff-4 |
+| Flat timing | both levels together, every corner and mode | setup +0.055 ns, hold +0.022 ns (fast, func, the `adc_valid` input), at slow, typical and fast | flat-4 |
 | Throughput | one sample in 2 cycles | 2.000 cycles per output sample at every `WINDOW` | bench, `make sustained` |
 | Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and at `WINDOW` 8, 16, 24 and 32 | bench, `make sustained` |
-| Die area | at most 7 mm2 | 8.17 mm2 (3,381.60 x 2,415.42 um), **missed** | route-6, signoff-3 |
-| Bank outline | at most 1.595 mm2 | 1.518 mm2 (1,666.08 x 910.98 um) | signoff-3 |
-| Aspect | 1.4:1 | 1.400 | signoff-3 |
-| Utilization | 62% at the floorplan | 62.6% (bank), 61.8% (top); 68.9% and 69.3% routed, over the project's 68.0% allowance | route-6 |
-| Size | about 128,000 cells, 30 SRAMs | 209,328 cells after synthesis, 245,119 routed without fill, 30 SRAMs | route-6 |
-| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | signoff-3 checks |
+| Die area | at most 7 mm2 | 7.71 mm2 (3,286.56 x 2,347.38 um), **missed** | route-8, signoff-4 |
+| Bank outline | at most 1.595 mm2 | 1.407 mm2 (1,618.56 x 869.40 um) | signoff-4 |
+| Aspect | 1.4:1 | 1.400 | signoff-4 |
+| Utilization | 62% at the floorplan | 62.5% (bank), 62.2% (top); 69.9% and 70.6% routed, over the project's 68.0% allowance | route-8 |
+| Size | about 128,000 cells, 30 SRAMs | 164,036 cells after synthesis, 201,542 placed without fill, 30 SRAMs | route-8, signoff-4 |
+| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | signoff-4 checks |
 | Excision | | a pulsed 1,500 LSB tone suppressed by 63 to 71 dB | `make model-test` |
 | Pass-through | | 45 dB SNR at 200 LSB rms | `make model-test` |
-| Static IR drop | 1.5% at each level | 0.058% (bank) and 0.057% (top) at worst | signoff-3 |
-| Power | | 60.7 mW a bank, 363 mW in all (workload, typical corner) | signoff-3 |
-| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | signoff-3 |
-| Mutants | the sign-off bars | 96.7% and 90% (bank), 86.7% and 85% (top), all draw and control draw | signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, top SIGNOFF OPEN (die area) | signoff-3 |
+| Static IR drop | 1.5% at each level | 0.075% (bank), 0.059% (top) fed at every strap; 0.49% at the top fed at the strap ends as the chip must join them | signoff-4, ir-1 |
+| Power | | 71.9 mW a bank, 407 mW in all (workload, typical corner) | signoff-4 |
+| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | signoff-4 |
+| Mutants | the sign-off bars | 96.7% and 85% (bank), 90% and 85% (top) with the extra bench; the top's all draw 80% without it, as a release counts | signoff-4 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, top SIGNOFF OPEN (die area) | signoff-4, release-2 |
 
-The area miss, the three attempts and what limits the die are recorded in
-[doc/floorplan.rst](doc/floorplan.rst), section Area, and in run area-1.
+The area miss, the four attempts and what limits the die are recorded in
+[doc/floorplan.rst](doc/floorplan.rst), section Area, and in runs area-1
+and attempt-4.
 
 ## Using the repository
 
@@ -75,7 +81,10 @@ benches (`make unit-tests`) and `make sustained`.
 | `make views` | the bank's LEF and its Liberty at three corners, each corner in a session of its own |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make signoff` | `signoff run` on both levels (`SIGNOFF_FLAGS=--record` or `--release`), then the four-state check, scan flush, equivalence, layout checks, utilization and flat timing |
-| `make drc-extra` | the top's DRC with the IHP extra rules, over an hour on one core |
+| `make drc-extra` | the top's DRC with the IHP extra rules, two to three hours and about 35 GB, alone on the machine |
+| `make ir-feed`, `make ir-feed-west` | the top's static drop fed at both ends of every TopMetal2 strap, with the current density check, and fed at the west ends alone, which must miss |
+| `make gds-grid-fault` | the GDS grid check seen to fail on a layout with one pin box off the 5 nm grid |
+| `make median-unit` | the median unit against a plain sort at every `WINDOW`, with a broken comparator seen to fail |
 | `make xcheck`, `make xcheck-fault` | four-state simulation from an unknown start, and three dropped resets seen to fail |
 | `make sustained` | the sustained workload at every accepted `WINDOW` |
 | `make area-table` | cells, flops and area of every unit, from a synthesis that keeps the modules |
@@ -104,38 +113,68 @@ Python 3 with NumPy for the reference model.
 
 ## Open items
 
-- The die is 8.17 mm2 against the 7 mm2 limit, so the top is not signed
-  off. Three attempts took it from 8.58 mm2: copy registers as plain flops
-  on the scan chains and the full halo only on macro edges with pins were
-  taken, and the three-multiplication twiddle product was measured and not
-  taken. A 7 mm2 die holds about 2.39 mm2 of cells against 3.10 mm2; the
-  median network and the SRAMs' macro rows limit it.
-- The routed levels reach 68.9% (bank) and 69.3% (top) of their placeable
+- The die is 7.71 mm2 against the 7 mm2 limit, so the top is not signed
+  off. Four attempts took it from 8.58 mm2: copy registers as plain flops on
+  the scan chains, the full halo only on macro edges with pins and the
+  folded median network were taken, and the three-multiplication twiddle
+  product was measured and not taken. A 7 mm2 die holds about 2.39 mm2 of
+  cells against 2.83 mm2; the transforms' delay lines, the twiddle
+  multipliers, the median network's pipeline flops and the SRAMs' macro
+  rows limit it.
+- At a release the top's all-module mutant draw reads 80% against its 85%
+  bar. The median status run that kills mutants 0, 17 and 22 is an extra
+  bench, because the bench's twelve runs, whose vectors are fixed, are
+  sign-off's limit, and a release counts no extra bench.
+- The routed levels reach 69.9% (bank) and 70.6% (top) of their placeable
   area, over the 68.0% that the project's floorplan check allows.
+  Placement (reset ties and timing repair) and the clock tree stage add
+  most of it, not the routed ECO (run route-8).
+- The top's DRC with the IHP extra rules has not run alone on the 1.1
+  layout (run drc-extra-2). The 2,048 off-grid Metal1 pin markers of run
+  drc-extra-1 were one pin box of the kit's single-port SRAM, which the GDS
+  merge now snaps onto the grid, and the GDS stage checks every stream for
+  off-grid shapes.
+- With the chip's feed at both ends of every strap, two `VSS` via stacks in
+  the channel between the banks carry about 174% of their DC limit (run
+  ir-1); the cause is not traced.
 - In shift mode the top's constraints hold the 35 ADC and ring inputs by
   case analysis, so their paths to the scan flops' `D` pins and the clock
   gates' `GATE` pins are not timed in that mode. No register samples them
   while `scan_en` is high. The scan flush drives these inputs with noise
   while it shifts.
-- Bank mutant 95 survives; the other survivors cannot change the top's
-  ports, for the reasons in [doc/verification.rst](doc/verification.rst).
-- The top's DRC in sign-off runs without the IHP extra rules, as at a
-  release. `make drc-extra` runs them: in run drc-extra-1 one extra deck
-  was killed after about two hours, and the back-end deck reported 2,048
-  Metal1 pin off-grid markers inside the mirrored banks, not yet traced.
+- Bank mutants 95 and 109 survive; the other survivors cannot change the
+  top's ports, for the reasons in [doc/verification.rst](doc/verification.rst).
+- The thinnest hold is the `adc_valid` input at fast, 0.029 ns in sign-off
+  and 0.022 ns in flat timing, against its port budget.
 - Not checked: crosstalk, metal density, and the top's Liberty views in
   shift mode (they cover functional mode).
 
 ## Release
 
-Release 1.0 is commit 255a244. From a clean checkout with an empty
-`build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt both
-levels, ran `signoff run --release` on both and the project's scripts, in
-44 minutes (run release-1): the bank passes its release bars, and the top
-fails them on the die area alone, as `signoff/pending` lists. `make handoff`
-wrote the hand-off views from that build, with the top's GDS equal to the
-file that sign-off checked. The later commits change documents and run
-records only.
+Release 1.0 is commit 255a244 (run release-1), and it stays buildable from
+that commit. Release 1.1 is the commit that run release-2 names. From a clean checkout
+with an empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+rebuilt both levels, ran `signoff run --release` on both and the project's
+scripts (run release-2): the bank passes its release bars, and the top fails
+them on the die area and on the all-module mutant draw, as
+`signoff/pending` lists. `make handoff` wrote the hand-off views, with the
+top's GDS equal to the file that sign-off checked.
+
+Between 1.0 and 1.1 the bank's median network was folded onto the window's
+arrival (sort each group as it arrives, merge in pairs, a half-cleaner and
+the two largest values of the lower half, and the new power placed between
+them), the history reads one subband earlier without its gather register,
+the median band is sized by its logic, the routed ECO holds the bank's
+paths between its clock trees to the top's skew, and the GDS merge snaps the
+kit SRAM's off-grid pin. The cell area by unit (runs area-1 and attempt-4):
+
+| Bank unit | 1.0 (um2) | 1.1 (um2) |
+| --- | --- | --- |
+| `u_median` | 216,784 | 156,500 |
+| `u_history` | 34,513 | 11,430 |
+| bank in all | 705,682 | 622,543 |
+| top, without banks | 558,316 | 558,316 |
+| die | 8.168 mm2 | 7.715 mm2 |
 
 ## Documents
 
