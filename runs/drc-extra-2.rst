@@ -69,11 +69,11 @@ read in full, at about 4.2 GB, on one core whatever the thread count. The
 top flattens to 75.1 M shapes against 17.1 M, so the deck needs an estimated
 2 to 2.6 hours and 14 to 20 GB, and the whole extra-rule run about 35 GB.
 
-``make drc-extra`` was started on the route-8 GDS with two cores beside the
-project's own checks. With two cores sign-off ran the maximal deck as one
-part (18.5 GB) next to the tiled deck (13.0 GB), and when the candidate's
-sign-off started beside it the machine's 47 GB would not hold both, so the
-run was stopped after 35 minutes without a verdict. It was not run alone on
-the candidate in this session: alone it needs the machine for two to three
-hours, which the release run and its records left no room for. The item
-stays open in ``signoff/pending``.
+``make drc-extra`` was first started on the route-8 GDS with two cores beside
+the project's own checks. With two cores sign-off ran the maximal deck as
+one part (18.5 GB) next to the tiled deck (13.0 GB), and the candidate's
+sign-off beside it would not have fitted the machine's 47 GB, so that run
+was stopped after 35 minutes without a verdict. After the release run
+(release-2) it was started again from the release checkout, alone on the
+machine with every core, on the same GDS. The item stays open in
+``signoff/pending`` until that run gives its verdict.

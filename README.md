@@ -152,13 +152,15 @@ Python 3 with NumPy for the reference model.
 ## Release
 
 Release 1.0 is commit 255a244 (run release-1), and it stays buildable from
-that commit. Release 1.1 is the commit that run release-2 names. From a clean checkout
+that commit. Release 1.1 is commit c7dfb14. From a clean checkout
 with an empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 rebuilt both levels, ran `signoff run --release` on both and the project's
 scripts (run release-2): the bank passes its release bars, and the top fails
 them on the die area and on the all-module mutant draw, as
-`signoff/pending` lists. `make handoff` wrote the hand-off views, with the
-top's GDS equal to the file that sign-off checked.
+`signoff/pending` lists. It took 33 minutes, and the layouts equal those of
+run route-8 byte for byte. `make handoff` wrote the hand-off views, with the
+top's GDS equal to the file that sign-off checked. The later commits change
+documents and run records only.
 
 Between 1.0 and 1.1 the bank's median network was folded onto the window's
 arrival (sort each group as it arrives, merge in pairs, a half-cleaner and
