@@ -39,9 +39,19 @@ The current density check fails on two ``VSS`` via stacks (Via1 to Via4, 10
 cuts each) in the channel between the banks, at (1634.1, 880.7) and
 (1634.1, 1470.4) um, next to the spine's first rows beside the banks' port
 corners. They carry 0.245 and 0.251 mA, about 174% of the Via1 limit of
-0.4 mA/um2, against 0.019 mA or less with the grid fed at every strap. The
-cause was not traced: the solver reads each bank as an abstract drawing its
-current at its TopMetal1 pins, and its currents do not balance at the Metal1
-node of the worse stack on route-6. The item stays open in
-``signoff/pending``. The hand estimate of the integration notes gives a
-drop of 0.91% with both ends fed, so the measured figure may be optimistic.
+0.4 mA/um2, against 0.019 mA or less with the grid fed at every strap.
+
+The solver's currents show the path at (1634.1, 880.7): 0.245 mA comes up
+the channel on the TopMetal1 strap at x = 1,634.12 um from the south banks'
+edge at y = 873.18 um, drops through the stack, and leaves along the Metal1
+rails of the spine's first rows (0.20 and 0.11 mA on the two sides), where
+the crossbar's port registers and their antenna cells stand packed at the
+channel's mouth. With the grid fed at every strap those rails draw from
+other stacks as well. Whether more stacks there, or a second TopMetal1 strap
+at the channel's mouth, bring the stack under its limit was not tried, and
+on route-6 the solver's currents did not balance at the Metal1 node of the
+worse stack, so the figure may also come from the solver's abstract banks.
+The item stays open in ``signoff/pending``.
+
+The hand estimate of the integration notes gives a drop of 0.88% with both
+ends fed, so the measured figure may be optimistic.
