@@ -73,7 +73,25 @@ top flattens to 75.1 M shapes against 17.1 M, so the deck needs an estimated
 the project's own checks. With two cores sign-off ran the maximal deck as
 one part (18.5 GB) next to the tiled deck (13.0 GB), and the candidate's
 sign-off beside it would not have fitted the machine's 47 GB, so that run
-was stopped after 35 minutes without a verdict. After the release run
-(release-2) it was started again from the release checkout, alone on the
-machine with every core, on the same GDS. The item stays open in
-``signoff/pending`` until that run gives its verdict.
+was stopped after 35 minutes without a verdict.
+
+After the release run (release-2) it ran again alone on the machine with
+every core, on the same GDS (sha256 b5dbb472fba3125a...), first from the
+release checkout and then from the project with the pending row removed.
+Every deck finished, the extra decks in 16 minutes, and none wrote a
+marker::
+
+    PASS  drc          3 of 3 items passed, 1264 s
+          note: black boxes, not checked inside: fde_bank (passed in .../signoff/fde_bank/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The first of the two runs failed only because ``signoff/pending`` still
+listed the item (nothing failed under it), and the row was removed. Sign-off
+reads each bank as a black box here, since the bank's own sign-off with the
+extra rules passed, and it leaves the kit's SRAMs out, so the SRAMs' inside
+was judged by the kit's off-grid rules on the flattened top above and by
+the GDS stage's grid check, not by the whole extra deck. Density was not
+checked. With every core the run took about 20 minutes and stayed well
+inside the machine's memory, against the two to three hours that one core
+a deck had suggested.

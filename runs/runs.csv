@@ -57,3 +57,4 @@ signoff-4,fde_top,sign-off,45c0383,50226,3330,638809,70.6,0.135,0.000,0.029,0,0,
 ir-1,fde_top,ir drop,45c0383,,,,,,,,,,0.44% VDD and 0.49% VSS fed at both strap ends; two VSS via stacks at 174% of the DC limit
 release-2,fde_bank,release,c7dfb14,37829,5935,632774,69.9,0.156,0.000,0.064,0,0,clean checkout; signoff --release SIGNOFF PASS
 release-2,fde_top,release,c7dfb14,50226,3330,638809,70.6,0.135,0.000,0.029,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal and the all-module mutant draw
+drc-extra-2,fde_top,drc extra rules,264e055,,,,,,,,,0,release GDS; every deck passed; banks and kit SRAMs as black boxes

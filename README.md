@@ -81,7 +81,7 @@ benches (`make unit-tests`) and `make sustained`.
 | `make views` | the bank's LEF and its Liberty at three corners, each corner in a session of its own |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make signoff` | `signoff run` on both levels (`SIGNOFF_FLAGS=--record` or `--release`), then the four-state check, scan flush, equivalence, layout checks, utilization and flat timing |
-| `make drc-extra` | the top's DRC with the IHP extra rules, two to three hours and about 35 GB, alone on the machine |
+| `make drc-extra` | the top's DRC with the IHP extra rules, about 20 minutes alone on the machine with every core |
 | `make ir-feed`, `make ir-feed-west` | the top's static drop fed at both ends of every TopMetal2 strap, with the current density check, and fed at the west ends alone, which must miss |
 | `make gds-grid-fault` | the GDS grid check seen to fail on a layout with one pin box off the 5 nm grid |
 | `make median-unit` | the median unit against a plain sort at every `WINDOW`, with a broken comparator seen to fail |
@@ -129,11 +129,6 @@ Python 3 with NumPy for the reference model.
   area, over the 68.0% that the project's floorplan check allows.
   Placement (reset ties and timing repair) and the clock tree stage add
   most of it, not the routed ECO (run route-8).
-- The top's DRC with the IHP extra rules has not run alone on the 1.1
-  layout (run drc-extra-2). The 2,048 off-grid Metal1 pin markers of run
-  drc-extra-1 were one pin box of the kit's single-port SRAM, which the GDS
-  merge now snaps onto the grid, and the GDS stage checks every stream for
-  off-grid shapes.
 - With the chip's feed at both ends of every strap, two `VSS` via stacks in
   the channel between the banks carry about 174% of their DC limit (run
   ir-1); the cause is not traced.
@@ -155,7 +150,8 @@ Release 1.0 is commit 255a244 (run release-1), and it stays buildable from
 that commit. Release 1.1 is commit c7dfb14. From a clean checkout
 with an empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 rebuilt both levels, ran `signoff run --release` on both and the project's
-scripts (run release-2): the bank passes its release bars, and the top fails
+scripts (run release-2), and `make drc-extra` found no marker of the IHP
+extra rules on the same GDS (run drc-extra-2): the bank passes its release bars, and the top fails
 them on the die area and on the all-module mutant draw, as
 `signoff/pending` lists. It took 33 minutes, and the layouts equal those of
 run route-8 byte for byte. `make handoff` wrote the hand-off views, with the
