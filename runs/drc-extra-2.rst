@@ -78,7 +78,7 @@ was stopped after 35 minutes without a verdict.
 After the release run (release-2) it ran again alone on the machine with
 every core, on the same GDS (sha256 b5dbb472fba3125a...), first from the
 release checkout and then from the project with the pending row removed.
-Every deck finished, the extra decks in 16 minutes, and none wrote a
+Every deck finished, the extra decks in about 18 minutes, and none wrote a
 marker::
 
     PASS  drc          3 of 3 items passed, 1264 s
