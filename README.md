@@ -152,9 +152,8 @@ with an empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 rebuilt both levels, ran `signoff run --release` on both and the project's
 scripts (run release-2), and `make drc-extra` found no marker of the IHP
 extra rules on the same GDS (run drc-extra-2). The bank passes its release
-bars, and the top fails
-them on the die area and on the all-module mutant draw, as
-`signoff/pending` lists. It took 33 minutes, and the layouts equal those of
+bars, and the top fails them on the die area and on the all-module mutant
+draw, as `signoff/pending` lists. The release run took 33 minutes, and the layouts equal those of
 run route-8 byte for byte. `make handoff` wrote the hand-off views, with the
 top's GDS equal to the file that sign-off checked. The later commits change
 documents and run records only.
