@@ -19,6 +19,7 @@ include tools/equiv.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
 include flow/ir.mk
+include scripts/layout_compare.mk
 
 .PHONY: all
 all: cases synth place
@@ -51,7 +52,7 @@ ci: tools-check
 	$(MAKE) flow-check utilization
 	$(MAKE) flow-early
 	$(MAKE) gds views
-	$(MAKE) gds-grid-fault
+	$(MAKE) gds-grid-fault layout-compare-fault
 	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)
