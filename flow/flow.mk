@@ -3,7 +3,7 @@
 FLOW_OUT := $(BUILD)/flow
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: synth floorplan place cts route eco final gds views signoff flow-check utilization flow-early flow-pictures FORCE
+.PHONY: synth floorplan place cts route eco metal final gds views signoff flow-check utilization flow-early flow-pictures FORCE
 
 synth: $(FLOW_OUT)/fde_bank/synth.v $(FLOW_OUT)/fde_top/synth.v
 floorplan: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
@@ -11,6 +11,7 @@ place: $(FLOW_OUT)/fde_bank/3_place.odb $(FLOW_OUT)/fde_top/3_place.odb
 cts: $(FLOW_OUT)/fde_bank/4_cts.odb $(FLOW_OUT)/fde_top/4_cts.odb
 route: $(FLOW_OUT)/fde_bank/5_route.odb $(FLOW_OUT)/fde_top/5_route.odb
 eco: $(FLOW_OUT)/fde_bank/5_eco.odb $(FLOW_OUT)/fde_top/5_eco.odb
+metal: $(FLOW_OUT)/fde_top/5_metal.odb
 final: $(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_top/6_final.odb
 gds: $(FLOW_OUT)/fde_bank/6_final.gds $(FLOW_OUT)/fde_top/6_final.gds
 
@@ -33,6 +34,11 @@ fde_bank_SOURCES = $(BANK_SOURCES)
 fde_top_SOURCES = $(TOP_SOURCES)
 fde_bank_VIEWS =
 fde_top_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(FLOW_OUT)/fde_bank/fde_bank_slow.lib
+
+# The database that the final stage reads: the top has a metal-only ECO of
+# its own after the routed ECO
+fde_bank_ROUTED = 5_eco
+fde_top_ROUTED = 5_metal
 
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) FLOW_THREADS=$(THREADS) \
     FLOW_SDC=constraints/$(1).func.sdc FLOW_SHIFT_SDC=constraints/$(1).shift.sdc \
@@ -106,12 +112,20 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
 	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/eco.tcl,$(FLOW_OUT)/$(1)/logs/5_eco.log)
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_eco.log | grep -E "eco|wrote"
 
-$(FLOW_OUT)/$(1)/stamps/final: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+$(FLOW_OUT)/$(1)/stamps/metal: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/metal.tcl $(wildcard flow/$(1)/eco_metal.tcl) flow/$(1)/setup.tcl)
+
+$(FLOW_OUT)/$(1)/5_metal.odb: $(FLOW_OUT)/$(1)/stamps/metal
+	@echo "flow: metal-only ECO of $(1)"
+	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/metal.tcl,$(FLOW_OUT)/$(1)/logs/5_metal.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_metal.log | grep -E "strap|wrote"
+
+$(FLOW_OUT)/$(1)/stamps/final: FORCE $(FLOW_OUT)/$(1)/$$($(1)_ROUTED).odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/$$($(1)_ROUTED).odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/6_final.odb: $(FLOW_OUT)/$(1)/stamps/final
 	@echo "flow: final database of $(1)"
-	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/finish.tcl,$(FLOW_OUT)/$(1)/logs/6_final.log)
+	FLOW_ROUTED=$$($(1)_ROUTED) $(call flow_env,$(1)) $$(call pnr_run,flow/lib/finish.tcl,$(FLOW_OUT)/$(1)/logs/6_final.log)
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/6_final.log | tail -1
 
 $(FLOW_OUT)/$(1)/6_final.def $(FLOW_OUT)/$(1)/6_final.v $(FLOW_OUT)/$(1)/6_final.spef: $(FLOW_OUT)/$(1)/6_final.odb ;
@@ -235,6 +249,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	@status=0; \
 	echo "signoff: fde_bank"; signoff run signoff/fde_bank.toml --out $(SIGNOFF_OUT)/fde_bank $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: feed points of fde_top"; make --no-print-directory ir-sources || status=1; \
 	echo "signoff: fde_top"; signoff run signoff/fde_top.toml --out $(SIGNOFF_OUT)/fde_top $(SIGNOFF_FLAGS) || status=1; \
 	echo "signoff: four-state reset check"; make --no-print-directory xcheck || status=1; \
 	echo "signoff: scan flush"; make --no-print-directory scan || status=1; \
@@ -242,6 +257,7 @@ signoff: gds views
 	echo "signoff: layout checks of the project"; make --no-print-directory checks || status=1; \
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
+	echo "signoff: drop and currents with the banks' grids"; make --no-print-directory ir-flat || status=1; \
 	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \
 	exit $$status
 

@@ -231,6 +231,8 @@ def main():
     parser.add_argument('--lefs', nargs='*', default=[], help='macro LEFs, for their supply pins')
     parser.add_argument('--currents', nargs='+', required=True, help='NET.current.csv files of sign-off')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--table', nargs=2, metavar=('FRACTION', 'FILE'),
+                        help='list every segment above this fraction of its limit in a file')
     arguments = parser.parse_args()
 
     def say(text):
@@ -258,6 +260,8 @@ def main():
 
     failures = 0
     rows = []
+    listed = []
+    table_fraction = float(arguments.table[0]) if arguments.table else None
     for path, net in zip(arguments.currents, nets):
         grid = shapes[net]
         via_grid = collections.defaultdict(list)
@@ -342,6 +346,8 @@ def main():
                     ratio = density / limit
                     if key not in worst or ratio > worst[key][0]:
                         worst[key] = (ratio, density, limit, where, unit_name, milliamps)
+                    if table_fraction is not None and ratio > table_fraction:
+                        listed.append((ratio, net, where, milliamps, density, limit, unit_name))
                     if ratio > 1.0:
                         failures += 1
                         if failures <= 20:
@@ -363,6 +369,12 @@ def main():
                 "and are held to the layer's minimum width or one cut")
     with open(arguments.report, 'w') as handle:
         handle.write('\n'.join(rows) + '\n')
+    if arguments.table:
+        with open(arguments.table[1], 'w') as handle:
+            handle.write("net\tsegment\tmA\tdensity\tlimit\tunit\tpercent\n")
+            for ratio, net, where, milliamps, density, limit, unit_name in sorted(listed, reverse=True):
+                handle.write(f"{net}\t{where}\t{milliamps:.4f}\t{density:.4f}\t{limit}\t{unit_name}\t{100 * ratio:.1f}\n")
+        say(f"{len(listed)} segments above {100 * table_fraction:.0f}% of their limit listed in {arguments.table[1]}")
     if failures:
         say(f"FAIL {failures} segments over the LEF's DC current density")
         return 1

@@ -181,7 +181,8 @@ tm2-spacing-fault: $(CHECK_LAYOUT)/fde_top/6_final.gds
 	$(call expect_failure,tm2-spacing-fault,$(FAULT_OUT)/tm2/check.log,FAIL [0-9]+ places closer)
 
 # DC current density of the grid, from sign-off's current files
-# Sign-off writes its own copy of each layout, and the currents belong to
+# The top's sign-off run feeds its grid at the chip's feed points, so these
+# are the currents under the chip's feed. Sign-off writes its own copy of each layout, and the currents belong to
 # that copy, so the check copies the two together and only from a finished
 # power grid step.
 CURRENT_OUT := $(CHECKS_OUT)/current
@@ -208,7 +209,7 @@ current-density:
 	    lefs="$(CURRENT_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(CHECK_LAYOUT)/fde_bank/fde_bank.lef"; \
 	    python3 scripts/check_current_density.py --def $(CHECK_RUNS)/$$level/layout/final.def --tech-lef $(CHECK_TECH_LEF) \
 	        --lefs $$lefs --currents $(CHECK_RUNS)/$$level/ir/VDD.current.csv $(CHECK_RUNS)/$$level/ir/VSS.current.csv \
-	        --report $(CURRENT_OUT)/$$level.rpt || status=1; \
+	        --report $(CURRENT_OUT)/$$level.rpt --table 0.5 $(CURRENT_OUT)/$$level.table || status=1; \
 	done; \
 	test $$status -eq 0 && echo "current-density: PASS at every level" || { echo "current-density: FAIL"; exit 1; }
 

@@ -3,10 +3,10 @@
 source flow/lib/common.tcl
 source flow/$::level/setup.tcl
 
-flow_step "read routed ECO"
+flow_step "read $::env(FLOW_ROUTED)"
 flow_read_lefs
 flow_read_corners
-read_db $::out/5_eco.odb
+read_db $::out/$::env(FLOW_ROUTED).odb
 set ::clock_tree_built 1
 flow_read_constraints
 flow_read_shift_constraints
