@@ -85,12 +85,12 @@
       "+test=reset_ring",
       "+test=sweep_ring",
       "+test=sweep_reset",
-      "+test=sweep_status",
+      "+test=sweep_status,status_period",
       "+test=update",
       "+test=cadence",
       "+test=restart",
       "+test=overload",
-      "+test=test_mode"
+      "+test=test_mode,median_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -262,7 +262,8 @@ acts on them at the next edge.
      - 4 + 3r
      - status
      - 0x00
-     - flags raised by bank r in its last complete frame, 0 to 64
+     - flags raised by bank r in the last frame that it completed before the
+       status that the ring last received was sent, 0 to 64
 
 The offset is in units of the log power, 1,024 to a factor of two, so the
 reset value of 0x1000 blanks bins more than 12 dB above their median.
@@ -304,9 +305,9 @@ edge.
 Status transfer
 ~~~~~~~~~~~~~~~
 
-Each level's core sends its status every 256 cycles, counted from the release
-of its core reset, by its own toggle handshake, when no status transfer is in
-flight. After either reset the status reaches the ring within 256 cycles of
+Each level's core sends its status exactly once every 256 cycles, counted
+from the release of its core reset, and at no other time, by its own toggle
+handshake, when no status transfer is in flight. After either reset the status reaches the ring within 256 cycles of
 both resets being released. The ring keeps the last
 status received, and an update loads it into the status nodes.
 

@@ -59,27 +59,177 @@ on a copy that feeds the median unit the current frame's slot (the slots
 disagree from frame cycle 3). The top-level bench was not run on either
 copy.
 
+Bench runs
+----------
+
+A run of the bench plays one case or several in turn. You name them in the
+plusarg ``+test``, separated by commas (``+test=test_mode,median_status``),
+and ``+cases`` gives another folder for their files. Before each case after the
+first the bench stops both functional clocks, lets their generators finish
+their periods and starts them again at the phase of a new run. It then drops
+both resets 1 ns later, as at the start of a run, and gives the case its own
+watchdog. Each case is checked exactly as in a run of its own. Played after
+the cadence case (cadence itself after overload), every case gives the same
+log from its first line as alone. A run passes when every case passes, and
+it stops with ``BENCH FAIL`` at the first case that fails. A case list that
+cannot be read, a missing case file, a wrong expected output and a watchdog
+that expires in the second case were each seen to fail a run.
+
+Sign-off takes at most twelve runs and 40 seconds of simulation at each
+level. The times below were measured with ``make bench`` on the RTL, and
+sign-off gave 5.1 s of RTL simulation at the top and 3.7 s at the bank for
+the same twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15
+
+   * - Run
+     - Seconds
+   * - ``+test=workload``
+     - 0.2
+   * - ``+test=ring``
+     - 0.2
+   * - ``+test=reset_core``
+     - 0.2
+   * - ``+test=reset_ring``
+     - 0.2
+   * - ``+test=sweep_ring``
+     - 0.2
+   * - ``+test=sweep_reset``
+     - 0.2
+   * - ``+test=sweep_status,status_period``
+     - 0.3
+   * - ``+test=update``
+     - 0.3
+   * - ``+test=cadence``
+     - 1.1
+   * - ``+test=restart``
+     - 0.4
+   * - ``+test=overload``
+     - 0.4
+   * - ``+test=test_mode,median_status``
+     - 0.6
+   * - all twelve
+     - 4.4
+
+Cases
+-----
+
+Every case is written by ``tests/gen_cases.py`` into three files in
+``tests/cases`` (``NAME_cmd.hex``, ``NAME_in.hex``, ``NAME_out.hex``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - What it plays
+   * - ``workload``
+     - the sustained stream with interferers in subbands 0, 1 and 255 across
+       frame boundaries, which prints the rate and the latency
+   * - ``ring``
+     - a configuration written and read back, the mask enable cleared for two
+       frames and set again, and a settled flag count
+   * - ``reset_core``
+     - a core reset alone in mid-traffic, the configuration sent again and
+       the cleared counts
+   * - ``reset_ring``
+     - a ring reset alone in mid-traffic, the first ring access after it, the
+       cleared ring and the status sent again
+   * - ``sweep_ring``
+     - 40 ring resets at positions across a configuration transfer, and a
+       ring reset during a write
+   * - ``sweep_reset``
+     - 48 core resets and resets of both domains across a transfer, then a
+       ring reset followed by a core reset
+   * - ``sweep_status``
+     - 20 ring resets at positions across the status period, each followed by
+       a status read
+   * - ``update``
+     - updates inside a core reset, right after its release, and two with a
+       shift between them
+   * - ``cadence``
+     - a late sample, an early one and a pause, then the cadence count taken
+       to 255
+   * - ``restart``
+     - a cadence error with flags in flight, then a core reset after an even
+       number of updates
+   * - ``overload``
+     - a full-scale stream that reaches every rail, then an epoch at the exact
+       threshold with exact status reads
+   * - ``test_mode``
+     - a ring reset and the ring shifted in and out on ``scan_clk``
+   * - ``median_status``
+     - every offset at 0 and every frame's flag count read exactly, so that a
+       median one value off moves a count
+   * - ``status_period``
+     - every offset at 0, every frame completing 40 edges after a status send
+       and each count read about 158 edges after that send, where the ring
+       must still hold the frame before
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each
+level. Since the median status case plays inside the twelve runs, a release
+counts the same catches as the figures below. They were measured with
+``signoff run signoff/fde_bank.toml --only bench,coverage,mutants`` and the
+same for ``signoff/fde_top.toml``, on the current RTL. A release runs every
+check and cannot be limited to these three, so no release run was made for
+these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - Level
+     - Draw
+     - Caught
+     - Bar
+   * - ``fde_bank``
+     - all modules
+     - 29 of 30 (96.7%)
+     - 85%
+   * - ``fde_bank``
+     - control
+     - 18 of 20 (90%)
+     - 70%
+   * - ``fde_top``
+     - all modules
+     - 27 of 30 (90%)
+     - 85%
+   * - ``fde_top``
+     - control
+     - 17 of 20 (85%)
+     - 70%
+
+The same runs cover 100% of the bank's lines and 99.8% of its branches, and
+99.8% of the top's lines and 99.3% of its branches.
+
+With every offset at 0, about half of the bins lie on either side of their
+median. The median status case kills top mutants 0 and 17 (a maximum of the
+selector and a minimum of the merger's last layer) and bank mutant 7, and
+the status period case kills top mutant 22 (bit 2 of the median). No
+workload shows these, because every workload keeps its bins far from the
+threshold.
+
+Bank mutant 109 holds bit 0 of the bank's status timer at 1, so the timer
+reaches 255 every 128 cycles and the core sends its status twice a period.
+The extra send, half a period after the one before it, carries a frame that
+completed in between, which the ring must not show until the next send
+(Status transfer in :doc:`interface`). The status period case reads the ring
+in that half period, and each of its four reads fails on a copy of the RTL
+with the mutant in ``u_bank0`` alone (``B0_FLAGS`` shows the new count),
+while every other case passes on that copy. Sign-off's mutant run catches it
+in ``+test=sweep_status,status_period``.
+
 Mutants that the testbench cannot reach
 ---------------------------------------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each
-level. The survivors below change nothing that the top's ports can show,
-for the reason given. They are counted as survivors, and the design is not
-changed to remove them. The numbers are those of the draw on the folded
-median network (run signoff-4).
-
-The bench's twelve runs are fixed, and sign-off takes no more than twelve,
-so the median status run (``+test=median_status``, vectors from
-``tests/gen_cases.py``) stands as an extra bench in both sign-off
-configurations. It sets every offset to 0, so that about half of the bins
-lie on either side of their median, and reads every frame's flag count from
-the ring. It kills top mutants 0, 17 and 22 (a maximum of the selector, a
-minimum of the merger's last layer and bit 2 of the median) and bank mutant
-7, which no workload shows because every workload keeps its bins far from
-the threshold. Each failed the run on a copy with the mutant applied, and
-the RTL passes. A release run counts no extra bench, so there the three top
-mutants count as survivors and the top's all-module draw reads 24 of 30
-(80%), under its 85% bar.
+The survivors below change nothing that the top's ports can show, for the
+reason given. They are counted as survivors, and the design is not changed
+to remove them.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +256,9 @@ mutants count as survivors and the top's all-module draw reads 24 of 30
        access can change it.
    * - top 98
      - bit 1 of the status timer inverted
-     - The count still reaches 255 exactly once every 256 cycles, and 255
-       is the only value compared.
+     - The timer then runs 2, 1, 0, 3, 6 and on, and reaches 255 at the same
+       edges as the RTL, once every 256 cycles. 255 is the only value
+       compared.
    * - top 109
      - ``out_running`` of ``u_radix4_fwd`` set without ``reading``
      - It acts only after a restart that stops the read count at low byte
@@ -119,17 +270,20 @@ mutants count as survivors and the top's all-module draw reads 24 of 30
        on one resource in :doc:`interface`), so the path is used only with
        other mask delays. Only the bank's unit bench (``tests/bank``) can
        drive those, and sign-off's mutant runs use the top-level bench.
+   * - bank 95
+     - the held ring registers follow the staging registers while a
+       transfer is pending
+     - It shows only when an update with new bytes lands on the ring edge
+       where a pending transfer starts, the core's capture falls after the
+       next ring edge, and a frame takes its offset before the second
+       transfer lands, about 15 cycles later. The specification bounds a
+       transfer's length from above only, so no case can require the first
+       configuration in that frame. This reason comes from reading
+       ``fde_bank_ring.v``, and no case was tried.
    * - bank 105
      - bit 2 of the sweep address increment inverted
      - The sweep ends four cycles early and skips four words, each of which
        is written by the first frame before it is read.
-
-Bank mutant 109 (bit 0 of the status timer held at 1, so that a status
-snapshot is taken every 128 cycles in place of 256) survives and was not
-analysed further. Bank mutant 95 (the held ring registers follow the
-staging register while a transfer is pending) is a real survivor. It shows only when an update lands
-on the ring edge where a pending transfer starts and the core's capture
-then falls after the next ring edge, and no case reaches that window yet.
 
 Unreachable lines
 -----------------

@@ -115,17 +115,3 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk tree to the ring_clk tree"
-
-# Median status run
-# The bench has its twelve runs, whose vectors are fixed, so the run that
-# reads every frame's flag count at offset 0 stands as a bench of its own.
-# It kills the median network's mutants that no workload shows, and sign-off
-# counts it in coverage and mutants outside a release.
-[[extra_bench]]
-top = "fde_tb"
-files = ["rtl/common/fde_clock_mux.v", "rtl/top/fde_adc_if.v", "rtl/top/fde_analysis.v", "rtl/top/fde_crossbar.v",
-    "rtl/top/fde_mask.v", "rtl/top/fde_radix4_fwd.v", "rtl/top/fde_radix4_inv.v", "rtl/top/fde_synthesis.v",
-    "rtl/top/fde_top.v", "rtl/top/fde_top_ring.v", "rtl/top/fde_window_rom.v", "tb/fde_tb.sv"]
-inc = ["rtl/bank"]
-timescale = "1ns/1ps"
-plusargs = ["+test=median_status"]

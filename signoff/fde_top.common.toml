@@ -80,15 +80,3 @@ hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement, so each bank's chain inputs come from the top's chain registers in place of the scan_in ports; the bank ignores them while scan_en is low, as its own equivalence proof shows"
-
-
-# Median status run
-# The bench has its twelve runs, whose vectors are fixed, so the run that
-# reads every frame's flag count at offset 0 stands as a bench of its own.
-# It kills the median network's mutants that no workload shows, and sign-off
-# counts it in coverage and mutants outside a release.
-[[extra_bench]]
-top = "fde_tb"
-files = ["tb/fde_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=median_status"]

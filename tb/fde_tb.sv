@@ -14,6 +14,7 @@ module fde_tb;
     localparam integer QUEUE = 4096;
     localparam integer PRINT_LIMIT = 12;
     localparam integer ERROR_LIMIT = 200;
+    localparam integer MAX_CASES = 4;
     localparam real RING_PERIOD = 25.0;
     localparam real RING_PHASE = 7.0;
     localparam real SCAN_PERIOD = 20.0;
@@ -83,8 +84,13 @@ module fde_tb;
     reg [24:0] out_mem [0:MAX_OUT-1];
     reg [127:0] cmd_mem [0:MAX_CMD-1];
 
+    string test_list;
     string test_name;
     string case_folder;
+    string case_names [0:MAX_CASES-1];
+    integer case_total;
+    integer case_index;
+    integer case_serial = 0;
     real period_ns;
     integer in_count;
     integer out_count;
@@ -141,6 +147,7 @@ module fde_tb;
     reg latency_seen = 1'b0;
 
     real update_act_time = 0.0;
+    reg clocks_on = 1'b0;
     reg functional_clocks = 1'b1;
     reg scan_running = 1'b0;
 
@@ -160,13 +167,17 @@ module fde_tb;
             finish_run("too many faults");
     endtask
 
-    // Close the run with its verdict
+    // Close the case, and the run after its last case or a fault
     task automatic finish_run(input string reason);
         if (stopped)
             return;
         stopped = 1'b1;
         $display("bench: %s at cycle %0d, %0d epochs, %0d cadence errors, %0d outputs, %0d faults",
                  reason, cycle, epochs_started, cadence_breaks, valid_total, errors);
+        if (errors == 0 && case_index + 1 < case_total) begin
+            $display("bench: case %s passed, case %0d of %0d", test_name, case_index + 1, case_total);
+            return;
+        end
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -260,25 +271,19 @@ module fde_tb;
                  test_name, in_count, out_count, epoch_total, image_total, end_cycle);
     endtask
 
-    // Clocks
-    initial begin
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
-        if (!$value$plusargs("cases=%s", case_folder))
-            case_folder = "tests/cases";
-        if (!$value$plusargs("period_ns=%f", period_ns))
-            period_ns = 6.516;
-        load_cases();
-        loaded = 1'b1;
-        forever begin
+    // Clocks, started from the same phase for every case
+    always begin
+        wait (clocks_on);
+        while (clocks_on) begin
             #(period_ns / 2.0) clk = functional_clocks;
             #(period_ns / 2.0) clk = 1'b0;
         end
     end
 
-    initial begin
+    always begin
+        wait (clocks_on);
         #(RING_PHASE);
-        forever begin
+        while (clocks_on) begin
             ring_clk = functional_clocks;
             #(RING_PERIOD / 2.0) ring_clk = 1'b0;
             #(RING_PERIOD / 2.0);
@@ -294,13 +299,14 @@ module fde_tb;
         end
     end
 
-    // Watchdog
-    initial begin
-        wait (loaded);
-        #((end_cycle + 2000) * period_ns);
-        fault("watchdog expired before the end command");
-        finish_run("watchdog");
-    end
+    // Watchdog of one case
+    task automatic watchdog(input integer serial, input real limit_ns);
+        #(limit_ns);
+        if (serial == case_serial && !stopped) begin
+            fault("watchdog expired before the end command");
+            finish_run("watchdog");
+        end
+    endtask
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -475,12 +481,6 @@ module fde_tb;
         adc_valid = drive_valid;
     endtask
 
-    initial begin
-        wait (loaded);
-        if (in_count > 0)
-            next_edge = in_mem[0][39:24];
-    end
-
     always @(negedge clk) begin
         if (loaded && !stopped && cycle >= 0) begin
             track_edge(cycle);
@@ -638,8 +638,106 @@ module fde_tb;
         return text;
     endfunction
 
-    // Run the command list
+    // Split the test plusarg into its cases, played in turn
+    task automatic read_case_list();
+        integer position;
+        integer start;
+        case_total = 0;
+        start = 0;
+        for (position = 0; position <= test_list.len(); position = position + 1) begin
+            if (position == test_list.len() || test_list.getc(position) == ",") begin
+                if (position == start || case_total == MAX_CASES)
+                    case_error({"cannot read the case list ", test_list});
+                case_names[case_total] = test_list.substr(start, position - 1);
+                case_total = case_total + 1;
+                start = position + 1;
+            end
+        end
+    endtask
+
+    // Put the ports and the run state back to their start values
+    task automatic clear_run_state();
+        rst_n = 1'b1;
+        adc_valid = 1'b0;
+        adc_i = 12'd0;
+        adc_q = 12'd0;
+        ring_rst_n = 1'b1;
+        ring_shift = 1'b0;
+        ring_update = 1'b0;
+        ring_in = 8'd0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = 8'd0;
+
+        errors = 0;
+        printed = 0;
+        cycle = -1;
+        rst_at_edge = 1'b0;
+        drive_valid = 1'b0;
+        drive_index = -1;
+        next_index = 0;
+        next_edge = 0;
+        stream_done = 1'b0;
+        in_reset = 1'b1;
+        in_epoch = 1'b0;
+        ready_edge = -1;
+        release_edge = -1;
+        last_accept = 0;
+        epochs_started = 0;
+        current_epoch = -1;
+        samples_in_epoch = 0;
+        cadence_breaks = 0;
+        queue_head = 0;
+        queue_fill = 0;
+        valid_total = 0;
+        valid_first = -1;
+        valid_last = -1;
+        latency_min = 0;
+        latency_max = 0;
+        latency_seen = 1'b0;
+        update_act_time = 0.0;
+        functional_clocks = 1'b1;
+        scan_running = 1'b0;
+        checked_edge = -1;
+        stopped = 1'b0;
+    endtask
+
+    // Run the cases of this run, each from time zero of its own clocks
     initial begin : script
+        if (!$value$plusargs("test=%s", test_list))
+            test_list = "workload";
+        if (!$value$plusargs("cases=%s", case_folder))
+            case_folder = "tests/cases";
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 6.516;
+        read_case_list();
+
+        for (case_index = 0; case_index < case_total; case_index = case_index + 1) begin
+            // Stop the clocks and let each generator finish its period
+            if (case_index > 0) begin
+                loaded = 1'b0;
+                clocks_on = 1'b0;
+                #(2.0 * (RING_PHASE + RING_PERIOD + period_ns));
+            end
+
+            // Load the case and start its clocks and watchdog
+            test_name = case_names[case_index];
+            clear_run_state();
+            load_cases();
+            if (in_count > 0)
+                next_edge = in_mem[0][39:24];
+            case_serial = case_serial + 1;
+            fork
+                watchdog(case_serial, (end_cycle + 2000) * period_ns);
+            join_none
+            loaded = 1'b1;
+            clocks_on = 1'b1;
+            play_case();
+        end
+    end
+
+    // Run the command list of one case
+    task automatic play_case();
         integer index;
         integer which;
         integer target;
@@ -650,11 +748,10 @@ module fde_tb;
         real start_time;
         reg [7:0] seen;
         integer step;
+        reg ended;
 
-        wait (loaded);
-
-        // Drop both resets at 1 ns, so that a falling edge reaches every
-        // asynchronous reset from any start state, and hold them to 200 ns
+        // Drop both resets 1 ns into the case, so that a falling edge reaches
+        // every asynchronous reset from any start state, and hold them to 200 ns
         scan_en = 1'b0;
         test_mode = 1'b0;
         scan_in = 8'd0;
@@ -665,7 +762,8 @@ module fde_tb;
         rst_n = 1'b1;
         ring_rst_n = 1'b1;
 
-        for (index = 1; index < cmd_count; index = index + 1) begin
+        ended = 1'b0;
+        for (index = 1; index < cmd_count && !ended; index = index + 1) begin
             command = cmd_mem[index];
             op = command[127:120];
             target = command[119:96];
@@ -746,13 +844,15 @@ module fde_tb;
                     wait_cycle(target, index);
                     wait (checked_edge >= target);
                     final_checks();
+                    ended = 1'b1;
                 end
                 default:
                     case_error($sformatf("unknown command 0x%02x at line %0d", op, index));
             endcase
         end
-        case_error("command list ended without an end command");
-    end
+        if (!ended)
+            case_error("command list ended without an end command");
+    endtask
 
     task automatic final_checks();
         integer epoch;

@@ -1872,9 +1872,75 @@ def case_median_status():
     return case
 
 
+# Status period epoch. Every frame completes STATUS_LEAD edges after a
+# status send, and each read loads the ring about half a period after that
+# send, where the ring still holds the counts of the frame before. A core that
+# sent its status more often than every 256 cycles would show the new counts.
+STATUS_LEAD = 40
+STATUS_READS = 4
+STATUS_SEED = 77
+
+
+def midway_reads(case, epoch, restore, frames):
+    # Read each frame's counts midway between the send before it completes and the next
+    result = case.epochs[epoch]["results"][0]
+    a0 = case.epochs[epoch]["a0"]
+    release = case.core_releases[-1]
+    differ = [0] * 4
+    for frame in frames:
+        finish = a0 + STATUS_PERIOD * frame + FLAGS_DONE
+        send = finish - STATUS_LEAD
+        if (send - release - STATUS_PHASE) % STATUS_PERIOD:
+            raise ValueError("%s: frame %d does not complete %d edges after a send" % (case.name, frame, STATUS_LEAD))
+        midway = send + STATUS_PERIOD // 2
+        cycle = midway + CAPTURE_EDGES + 2 * STATUS_JITTER
+        edge = edge_before(ring_negedge_after(command_time(cycle)) + 1.5 * RING_PERIOD)
+        if edge <= midway + CAPTURE_EDGES + STATUS_JITTER or edge >= send + STATUS_PERIOD - STATUS_JITTER:
+            raise ValueError("%s: the read of frame %d loads at edge %d, outside the second half" % (case.name, frame, edge))
+        case.read(cycle, restore, strict="exact")
+        for bank in range(4):
+            if result.flag_counts[frame][bank] != result.flag_counts[frame - 1][bank]:
+                differ[bank] += 1
+    if min(differ) == 0:
+        raise ValueError("%s: a status sent midway would not show in every bank (%s)" % (case.name, differ))
+    return differ
+
+
+def case_status_period():
+    case = Case("status_period")
+    case.phase(300, "write config")
+    case.write(400, MEDIAN_CONFIG)
+    case.end(1000)
+    case.plan()
+
+    # Start the epoch so that every frame completes STATUS_LEAD edges after a send
+    release = case.core_releases[0]
+    start_edge = release + SWEEP
+    start_edge += (release + STATUS_PHASE + STATUS_LEAD - FLAGS_DONE - start_edge) % STATUS_PERIOD
+    frames = range(FIRST_FLAG, FIRST_FLAG + STATUS_READS)
+    case.end(start_edge + STATUS_PERIOD * frames[-1] + FLAGS_DONE + STATUS_PERIOD + 10)
+    case.stream(start_edge, (case.end_cycle - start_edge) // 2)
+    case.plan()
+    if len(case.epochs) != 1 or case.epochs[0]["a0"] != start_edge:
+        raise ValueError("status_period: the epoch does not start at edge %d" % start_edge)
+    schedule = frame_timeline(case, 0, RESET_CONFIG, [(update_times(case)[400], MEDIAN_CONFIG)],
+                              case.end_cycle // 256 + 2)
+    case.configs = {0: [schedule]}
+
+    # Steady noise with every offset at 0 moves every bank's count from frame to frame
+    case.signal(fm.noise(len(case.sample_edges), MEDIAN_STEADY, STATUS_SEED))
+    case.expect()
+    case.discriminate(0, [RESET_CONFIG, ZERO_CONFIG])
+
+    case.phase(frame_start(case, 0, FIRST_FLAG), "midway counts")
+    differ = midway_reads(case, 0, MEDIAN_CONFIG, frames)
+    print("cases: status_period, %d reads, a midway send shows in %s of them by bank" % (len(frames), differ))
+    return case
+
+
 CASES = [case_workload, case_ring, case_reset_core, case_reset_ring, case_sweep_ring, case_sweep_reset,
          case_sweep_status, case_update, case_cadence, case_restart, case_overload, case_test_mode,
-         case_median_status]
+         case_median_status, case_status_period]
 
 
 def main(argv=None):
