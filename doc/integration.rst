@@ -913,10 +913,11 @@ Hand-off views
 
 ``make handoff`` copies and writes the views below from the final layouts
 into ``build/handoff/``. It checks that the top was built against this
-bank's views, labels every timing view with the mode it covers, and writes
-``manifest.txt`` with the checksum and size of every file. It then checks
-that each level's GDS holds its layout, the top's with its four banks, and
-that it is the very file that sign-off judged, and fails if not.
+bank's views, labels every timing view with the mode it covers and the
+ports that the mode holds, checks every shift view at the chip boundary,
+and writes ``manifest.txt`` with the checksum and size of every file. It
+then checks that each level's GDS holds its layout, the top's with its four
+banks, and that it is the very file that sign-off judged, and fails if not.
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +947,14 @@ that it is the very file that sign-off judged, and fails if not.
        corner.
      - shift mode and power. Exceptions given with ``-to`` are left out,
        which can only make an arc tighter (the setup false path from
-       ``scan_in`` to ``SCD``).
+       ``scan_in`` to ``SCD``). The clock-to-output arcs are then derated by
+       0.95 early and 1.05 late, as the constraints set.
+   * - ``fde_top_<corner>.shift.lib``, for slow, typ and fast
+     - one timing session for each corner, as for the functional view, from
+       the shift constraints without their driving cells. The
+       clock-to-output arcs are then derated by 0.95 early and 1.05 late, as
+       the constraints set.
+     - functional mode and power
    * - ``fde_top.v``, ``fde_bank.v``
      - the final netlists. The top's netlist places ``fde_bank`` as a cell.
      - supply connections
@@ -961,9 +969,106 @@ that it is the very file that sign-off judged, and fails if not.
      - the committed constraints
      - They source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
        places the port budgets at the mean register clock arrival. Without
-       it, give each port delay ``-clock`` and the reference pin that the
-       helper chooses.
+       it, give each port delay ``-clock`` and the reference pin that
+       ``at_mean_arrival`` chooses.
 
-The timing views cover functional mode only, as the header of each file
-says. Shift mode is timed flat by ``make flat-timing`` and at each level by
-sign-off, and its port budgets are given above.
+Each timing view covers one mode at one corner. Its first lines name the
+mode and the ports that the mode holds by case analysis, so read the view of
+the mode that you time and hold the same ports. The library of a shift view
+carries the mode in its name (``fde_top_slow_shift``), so that one session
+can read both views of a corner.
+
+.. list-table:: Timing views
+   :header-rows: 1
+   :widths: 22 8 14 28 28
+
+   * - View
+     - Mode
+     - Clocks
+     - Arcs
+     - Held ports
+   * - ``fde_top_<corner>.lib``
+     - func
+     - ``clk``, ``ring_clk``
+     - setup and hold of the ADC, ring and chain inputs, setup of the
+       resets, clock-to-output of every output
+     - ``test_mode`` and ``scan_en`` at 0
+   * - ``fde_top_<corner>.shift.lib``
+     - shift
+     - ``scan_clk``
+     - setup and hold of ``scan_in``, clock-to-output of ``scan_out``,
+       ``cor_*`` and ``ring_out``
+     - ``test_mode``, ``scan_en``, ``rst_n``, ``ring_rst_n`` and
+       ``adc_valid`` at 1, ``adc_i``, ``adc_q``, ``ring_in``,
+       ``ring_shift`` and ``ring_update`` at 0
+   * - ``fde_bank_<corner>.lib``
+     - func
+     - ``clk``, ``ring_clk``
+     - setup and hold of every input, clock-to-output of every output
+     - ``test_mode`` and ``scan_en`` at 0
+
+In a shift view, ``clk``, ``ring_clk`` and the held ports carry no arc. The
+arcs count from the macro's ``scan_clk`` pin and contain the clock trees of
+both levels and the 5% OCV derates, but no uncertainty, so add your own
+uncertainty and do not derate the macro again. Time the macro with a
+propagated clock. With an ideal clock, OpenSTA takes the macro's clock tree
+arcs (its insertion delay, given without derates) off every check and
+clock-to-output arc, which makes hold optimistic by about 4.2 ns at the
+slow corner.
+
+The model writer derates the setup and hold arcs but leaves every
+clock-to-output arc nominal. At the slow corner this made a shift view 0.25
+to 0.31 ns optimistic on its outputs, until the hand-off derated the tables.
+Every delay of such a path carries the same derate, so the scaled tables
+give the flat session's worst slack to within 8 ps. The top's functional
+views are derated the same way, which moves ``cor_*`` by 0.16 ns at the slow
+corner. The bank's views (``fde_bank_<corner>.lib``) are the flow's own and
+keep nominal clock-to-output arcs, so derate their outputs by 5% yourself
+where you time the bank alone.
+
+``make handoff`` reads every shift view back in OpenSTA and times it inside
+a chip netlist (``tests/cases/checks/shift_view/chip.v``) against a 50 MHz
+``scan_clk``, with the chain ports driven and sampled 5 ns from the edge at
+the pin as in `Test`_. It fails if a held port or a functional clock has an
+arc, if a chain port or an output has no setup or hold path on
+``scan_clk``, or if the worst slack of a port group is more than 2 ps better
+or 15 ps worse than in the flat session that wrote the view. ``make
+handoff-view-fault`` shows the check failing on a view whose ``scan_out[5]``
+arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
+
+.. list-table:: Chain ports in the shift views of run route-8 (ns, zero input slew, 0.020 pF load, 50 MHz)
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Corner
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+     - ``scan_out`` clock-to-output, late
+     - ``scan_out`` clock-to-output, early
+     - Worst setup slack, ``scan_in`` / ``scan_out``
+     - Worst hold slack, ``scan_in`` / ``scan_out``
+   * - slow
+     - 3.465 to 3.745
+     - -2.400 to -2.139
+     - 4.525 to 5.236
+     - 4.014 to 4.617
+     - 11.055 / 9.564
+     - 2.089 / 3.964
+   * - typ
+     - 2.070 to 2.277
+     - -1.414 to -1.288
+     - 2.803 to 3.223
+     - 2.475 to 2.830
+     - 12.523 / 11.577
+     - 1.238 / 2.425
+   * - fast
+     - 1.342 to 1.512
+     - -0.967 to -0.859
+     - 1.841 to 2.098
+     - 1.639 to 1.858
+     - 13.288 / 12.702
+     - 0.809 / 1.589
+
+A negative hold time means that ``scan_in`` may change that long before the
+edge at the pin. Shift mode is also timed flat by ``make flat-timing`` and
+at each level by sign-off, and its port budgets are given above.

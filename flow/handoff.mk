@@ -32,6 +32,33 @@ define copy_views
 	done
 endef
 
+# top_views(mode, suffix of the file names, labelling options)
+define top_views
+	@grep -v '^set_driving_cell' constraints/fde_top.$(1).sdc > $(HANDOFF_VIEWS)/fde_top$(2).views.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $(1) timing view of fde_top at the $$corner corner"; \
+	    FLOW_LEVEL=flat FLOW_OUT=$(HANDOFF_VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$(1) FLAT_VIEW=flat FLAT_BANKS="$(FLAT_BANKS)" \
+	    FLAT_TOP_NETLIST=$(HANDOFF_OUT)/fde_top/fde_top.v FLAT_TOP_SPEF=$(HANDOFF_OUT)/fde_top/fde_top_$$corner.spef \
+	    FLAT_BANK_NETLIST=$(HANDOFF_OUT)/fde_bank/fde_bank.v FLAT_BANK_SPEF=$(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.spef \
+	    FLAT_SDC=$(HANDOFF_VIEWS)/fde_top$(2).views.sdc FLAT_BANK_SDC=$(HANDOFF_OUT)/fde_bank/fde_bank.$(1).sdc \
+	    FLAT_REPORT=$(HANDOFF_VIEWS)/fde_top_$$corner$(2).rpt FLAT_PIN_TABLE=$(HANDOFF_VIEWS)/fde_top_$$corner$(2).pins \
+	    FLAT_MODEL=$(HANDOFF_VIEWS)/fde_top_$$corner$(2).lib \
+	    $(call pnr_run,flow/lib/flat.tcl,$(HANDOFF_VIEWS)/fde_top_$$corner$(2).log) || exit 1; \
+	    python3 scripts/handoff_views.py liberty $(HANDOFF_VIEWS)/fde_top_$$corner$(2).lib \
+	        $(HANDOFF_OUT)/fde_top/fde_top_$$corner$(2).lib --sdc $(HANDOFF_VIEWS)/fde_top$(2).views.sdc \
+	        --level fde_top --corner $$corner $(3) || exit 1; \
+	done
+endef
+
+# Shift view check at the chip boundary
+# shift_view_check(view, pin table of its session, report)
+SHIFT_VIEW_CHIP := tests/cases/checks/shift_view/chip.v
+shift_view_check = SHIFT_VIEW=$(1) SHIFT_PINS=$(2) SHIFT_REPORT=$(3) SHIFT_NETLIST=$(SHIFT_VIEW_CHIP) \
+    sta -no_init -no_splash -threads 1 -exit scripts/check_shift_view.tcl > $(3).log 2>&1; \
+    status=$$?; grep -E "^(shift-view:|Error)" $(3).log; \
+    test $$status -eq 0 || { grep -q "^shift-view: FAIL" $(3).log || echo "shift-view: FAIL the check stopped with status $$status"; false; }
+
 .PHONY: handoff
 handoff: THREADS = $(HANDOFF_THREADS)
 handoff:
@@ -66,22 +93,18 @@ handoff:
 
 # The timing views come from the flat netlist, so they hold the banks' own
 # paths to the ring and scan ports, and from an SDC without the driving
-# cells, which would count the slow buffer into every arc. Each corner is a
-# session of its own with both levels' parasitics of that corner.
-	@grep -v '^set_driving_cell' constraints/fde_top.func.sdc > $(HANDOFF_VIEWS)/fde_top.views.sdc
+# cells, which would count the slow buffer into every arc. Each corner and
+# mode is a session of its own with both levels' parasitics of that corner.
+# Both modes' views get the derates on their clock-to-output arcs, which the
+# model writer leaves out.
+	$(call top_views,func,,--derate-clock-to-output)
+	$(call top_views,shift,.shift,--derate-clock-to-output)
+
+# Read each shift view back and time its chain ports at the chip boundary
 	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: timing view of fde_top at the $$corner corner"; \
-	    FLOW_LEVEL=flat FLOW_OUT=$(HANDOFF_VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) \
-	    FLAT_CORNER=$$corner FLAT_MODE=func FLAT_VIEW=flat FLAT_BANKS="$(FLAT_BANKS)" \
-	    FLAT_TOP_NETLIST=$(HANDOFF_OUT)/fde_top/fde_top.v FLAT_TOP_SPEF=$(HANDOFF_OUT)/fde_top/fde_top_$$corner.spef \
-	    FLAT_BANK_NETLIST=$(HANDOFF_OUT)/fde_bank/fde_bank.v FLAT_BANK_SPEF=$(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.spef \
-	    FLAT_SDC=$(HANDOFF_VIEWS)/fde_top.views.sdc FLAT_BANK_SDC=$(HANDOFF_OUT)/fde_bank/fde_bank.func.sdc \
-	    FLAT_REPORT=$(HANDOFF_VIEWS)/fde_top_$$corner.rpt FLAT_PIN_TABLE=$(HANDOFF_VIEWS)/fde_top_$$corner.pins \
-	    FLAT_MODEL=$(HANDOFF_VIEWS)/fde_top_$$corner.lib \
-	    $(call pnr_run,flow/lib/flat.tcl,$(HANDOFF_VIEWS)/fde_top_$$corner.log) || exit 1; \
-	    python3 scripts/handoff_views.py liberty $(HANDOFF_VIEWS)/fde_top_$$corner.lib \
-	        $(HANDOFF_OUT)/fde_top/fde_top_$$corner.lib --sdc $(HANDOFF_VIEWS)/fde_top.views.sdc \
-	        --level fde_top --corner $$corner || exit 1; \
+	    echo "handoff: check the shift view of fde_top at the $$corner corner"; \
+	    $(call shift_view_check,$(HANDOFF_OUT)/fde_top/fde_top_$$corner.shift.lib,$(HANDOFF_VIEWS)/fde_top_$$corner.shift.pins,$(HANDOFF_VIEWS)/fde_top_$$corner.shift.check) \
+	        || exit 1; \
 	done
 
 # List every view with its checksum, then check that each level's GDS holds
@@ -94,9 +117,15 @@ handoff:
 	        echo "$$(sha256sum < $$file | cut -c1-64) $$(stat -c %s $$file) $$file"; \
 	    done; \
 	} > manifest.txt
+# The count is of the copied files, the bank's views, the top's functional
+# and shift views of every corner and the top's abstract.
 	@count=$$(grep -vc '^#' $(HANDOFF_OUT)/manifest.txt); \
-	expected=$$(( $(words $(handoff_fde_bank) $(handoff_fde_top)) + 2 * $(words $(HANDOFF_CORNERS)) + 1 )); \
+	expected=$$(( $(words $(handoff_fde_bank) $(handoff_fde_top)) + 3 * $(words $(HANDOFF_CORNERS)) + 1 )); \
 	test $$count -eq $$expected || { echo "handoff: the manifest lists $$count files, not $$expected"; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    grep -q " fde_top/fde_top_$$corner.shift.lib$$" $(HANDOFF_OUT)/manifest.txt \
+	        || { echo "handoff: the manifest lists no shift view of the $$corner corner"; exit 1; }; \
+	done; \
 	echo "handoff: $$count views listed in $(HANDOFF_OUT)/manifest.txt"
 	@status=0; rm -f $(HANDOFF_OUT)/signoff_gds.txt; \
 	for level in fde_bank fde_top; do \
@@ -109,6 +138,35 @@ handoff:
 	done; \
 	sed 's/^/# /' $(HANDOFF_OUT)/signoff_gds.txt >> $(HANDOFF_OUT)/manifest.txt; \
 	test $$status -eq 0 && echo "handoff: PASS" || { echo "handoff: FAIL, see $(HANDOFF_OUT)/manifest.txt"; exit 1; }
+
+# Two bad shift views, made from the slow view of the last hand-off: one
+# whose scan_out[5] arcs hang on clk, and the session's own view without the
+# derates on its clock-to-output arcs. The check must fail on each and name
+# the miss.
+HANDOFF_FAULT_OUT := $(HANDOFF_VIEWS)/faults
+
+.PHONY: handoff-view-fault
+handoff-view-fault:
+	@test -s $(HANDOFF_OUT)/fde_top/fde_top_slow.shift.lib || { echo "handoff-view-fault: no shift view, run make handoff"; exit 1; }
+	@mkdir -p $(HANDOFF_FAULT_OUT)
+	@sed -f tests/cases/checks/shift_view/broken_arc.sed $(HANDOFF_OUT)/fde_top/fde_top_slow.shift.lib \
+	    > $(HANDOFF_FAULT_OUT)/fde_top_slow.shift.lib
+	@changed=$$(diff $(HANDOFF_OUT)/fde_top/fde_top_slow.shift.lib $(HANDOFF_FAULT_OUT)/fde_top_slow.shift.lib | grep -c '^>'); \
+	test $$changed -gt 0 || { echo "handoff-view-fault: FAIL the fault was not planted"; exit 1; }; \
+	echo "handoff-view-fault: $$changed arcs of scan_out[5] moved to clk"
+	@$(call shift_view_check,$(HANDOFF_FAULT_OUT)/fde_top_slow.shift.lib,$(HANDOFF_VIEWS)/fde_top_slow.shift.pins,$(HANDOFF_FAULT_OUT)/check) \
+	    && { echo "handoff-view-fault: FAIL the check passed on the broken view"; exit 1; }; \
+	grep -q "miss scan_out\[5\] has no setup path" $(HANDOFF_FAULT_OUT)/check.log \
+	    || { echo "handoff-view-fault: FAIL the check stopped without naming scan_out[5]"; exit 1; }; \
+	echo "handoff-view-fault: PASS the check failed on the broken arc, as it must"
+	@mkdir -p $(HANDOFF_FAULT_OUT)/nominal
+	@python3 scripts/handoff_views.py liberty $(HANDOFF_VIEWS)/fde_top_slow.shift.lib $(HANDOFF_FAULT_OUT)/nominal/fde_top_slow.shift.lib \
+	    --sdc $(HANDOFF_VIEWS)/fde_top.shift.views.sdc --level fde_top --corner slow
+	@$(call shift_view_check,$(HANDOFF_FAULT_OUT)/nominal/fde_top_slow.shift.lib,$(HANDOFF_VIEWS)/fde_top_slow.shift.pins,$(HANDOFF_FAULT_OUT)/nominal/check) \
+	    && { echo "handoff-view-fault: FAIL the check passed on the nominal view"; exit 1; }; \
+	grep -q "miss scan_out\* setup: worst slack" $(HANDOFF_FAULT_OUT)/nominal/check.log \
+	    || { echo "handoff-view-fault: FAIL the check stopped without the optimistic scan_out figure"; exit 1; }; \
+	echo "handoff-view-fault: PASS the check failed on the nominal clock-to-output arcs, as it must"
 
 # Pin order document from the top's final DEF, for the run named
 PIN_ORDER_DEF ?= $(FLOW_OUT)/fde_top/6_final.def

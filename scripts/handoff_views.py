@@ -10,6 +10,14 @@ import sys
 
 MODE_CLOCKS = {("clk", "ring_clk"): "func", ("scan_clk",): "shift"}
 HEADER = re.compile(r"^/\* modes covered: (\S+?)\. ")
+HELD = re.compile(r"^/\* held by the mode: .*\*/$")
+CASE = re.compile(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))\]\s*$")
+DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$")
+EARLY_NOTE = "/* Early times stand in the groups with an sdf_cond. */"
+CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising", "recovery_falling",
+               "removal_rising", "removal_falling", "min_pulse_width", "minimum_period"}
+TREE_TYPES = {"min_clock_tree_path", "max_clock_tree_path"}
+EDGE_TYPES = {"rising_edge", "falling_edge"}
 
 
 def fail(text):
@@ -34,13 +42,100 @@ def sdc_mode(path):
     return MODE_CLOCKS[clocks]
 
 
+def sdc_held(path):
+    """The ports that an SDC holds by case analysis, as pattern and value"""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    held = []
+    for line in text.splitlines():
+        if not re.match(r"^\s*set_case_analysis\b", line):
+            continue
+        match = CASE.match(line)
+        if not match:
+            fail(f"{path}: set_case_analysis not understood: {line.strip()}")
+        value, braced, single = match.groups()
+        held.extend((pattern, value) for pattern in (braced or single).split())
+    return held
+
+
+def sdc_derates(path):
+    """The early and late derates of an SDC, each on every delay"""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    derates = {}
+    for line in text.splitlines():
+        if not re.match(r"^\s*set_timing_derate\b", line):
+            continue
+        match = DERATE.match(line)
+        if not match:
+            fail(f"{path}: set_timing_derate not understood: {line.strip()}")
+        derates[match.group(1)] = float(match.group(2))
+    if sorted(derates) != ["early", "late"]:
+        fail(f"{path} sets derates {derates}, not an early and a late one")
+    return derates
+
+
+def derate_edges(lines, derates, source):
+    """Derate the clock-to-output tables, which the model writer leaves nominal"""
+    if not any(line.strip() == EARLY_NOTE for line in lines[:12]):
+        fail(f"{source} does not say which groups hold the early times")
+    group = None
+    table = False
+    counts = {"early": 0, "late": 0}
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if stripped == "timing() {":
+            group = {"type": None, "side": "late"}
+            continue
+        if group is None:
+            continue
+        match = re.match(r"^timing_type : (\S+);$", stripped)
+        if match:
+            group["type"] = match.group(1)
+            if group["type"] not in CHECK_TYPES | TREE_TYPES | EDGE_TYPES:
+                fail(f"{source} line {index + 1}: arc type {group['type']} is not understood")
+            continue
+        if stripped.startswith("sdf_cond :"):
+            group["side"] = "early"
+            continue
+        if re.match(r"^cell_(rise|fall)\(", stripped):
+            if group["type"] is None:
+                fail(f"{source} line {index + 1}: delay table ahead of its arc type")
+            table = group["type"] in EDGE_TYPES
+            if table and stripped.startswith("cell_rise"):
+                counts[group["side"]] += 1
+            continue
+        if table and stripped.startswith(("values(", '"')):
+            factor = derates[group["side"]]
+            lines[index] = re.sub(r"-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?",
+                                  lambda number: format(float(number.group(0)) * factor, ".6g"), line)
+            continue
+        if stripped == "}":
+            table = False
+    if counts["early"] != counts["late"] or not counts["late"]:
+        fail(f"{source} has {counts['late']} late and {counts['early']} early clock-to-output groups")
+    return counts["late"]
+
+
 def liberty(arguments):
     """Copy a timing view with a header that names the modes it covers"""
     mode = sdc_mode(arguments.sdc)
     with open(arguments.source) as handle:
         lines = handle.read().split("\n")
-    if not any(line.startswith("library (") for line in lines[:5]):
+
+    # Check that the file and library names carry the mode
+    # A functional view keeps the plain name, and a view of another mode
+    # adds the mode, so that both can be read into one session.
+    suffix = "" if mode == "func" else f".{mode}"
+    expected = f"{arguments.level}_{arguments.corner}{suffix}.lib"
+    if os.path.basename(arguments.output) != expected:
+        fail(f"{arguments.output} holds a view of mode {mode}, so it must be named {expected}")
+    libraries = [re.match(r"^library \((\S+)\)", line) for line in lines[:5]]
+    libraries = [match.group(1) for match in libraries if match]
+    if not libraries:
         fail(f"{arguments.source} does not open a Liberty library")
+    if libraries[0] != expected[:-4].replace(".", "_"):
+        fail(f"{arguments.source} names its library {libraries[0]}, not {expected[:-4].replace('.', '_')}")
 
     # Keep a header that the view's own session wrote, if it agrees
     found = [HEADER.match(line) for line in lines[:3]]
@@ -51,9 +146,33 @@ def liberty(arguments):
         header = (f"/* modes covered: {mode}. {arguments.level} at the {arguments.corner} corner, "
                   f"written from the constraints of {os.path.basename(arguments.sdc)} without their driving cells. */")
         lines.insert(0, header)
+
+    # Name the ports that the mode holds, below the mode
+    held = sdc_held(arguments.sdc)
+    text = ", ".join(f"{pattern} at {value}" for pattern, value in held) or "none"
+    line = f"/* held by the mode: {text}. */"
+    present = [old for old in lines[:4] if HELD.match(old)]
+    if present and present[0] != line:
+        fail(f"{arguments.source} names other held ports than {arguments.sdc}: {present[0]}")
+    if not present:
+        lines.insert(next(index for index, old in enumerate(lines) if HEADER.match(old)) + 1, line)
+
+    # Apply the OCV derates to the clock-to-output arcs
+    # The model writer derates the setup, hold and pulse checks but leaves
+    # every clock-to-output arc nominal, so the view would be 5% optimistic
+    # there. Every delay of such a path carries the same derate, so scaling
+    # the tables gives the session's figures. The clock tree arcs stay
+    # nominal, as the insertion delay of the tree.
+    if arguments.derate_clock_to_output:
+        derates = sdc_derates(arguments.sdc)
+        groups = derate_edges(lines, derates, arguments.source)
+        note = (f"/* clock-to-output arcs derated by {derates['early']:g} early and {derates['late']:g} late "
+                f"as the constraints set, in {groups} pairs of groups. */")
+        lines.insert(next(index for index, old in enumerate(lines) if HELD.match(old)) + 1, note)
+        print(f"handoff: derated {groups} pairs of clock-to-output groups by {derates['early']:g} and {derates['late']:g}")
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"handoff: {arguments.output} covers mode {mode}")
+    print(f"handoff: {arguments.output} covers mode {mode}, holding {text}")
 
 
 def signoff_gds(path):
@@ -140,6 +259,8 @@ def main():
     command.add_argument("--sdc", required=True, help="constraints the view was written from")
     command.add_argument("--level", required=True)
     command.add_argument("--corner", required=True)
+    command.add_argument("--derate-clock-to-output", action="store_true",
+                         help="apply the constraints' derates to the clock-to-output arcs")
     command.set_defaults(run=liberty)
 
     command = commands.add_parser("gds", help=gds.__doc__)

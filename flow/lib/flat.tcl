@@ -646,9 +646,14 @@ puts "flat: $corner $mode $view $verdict setup [format %.3f $setup] hold [format
 
 # Write the top's timing view from this session when asked
 # Its header names the mode, since the view holds the arcs of that mode's
-# constraints alone.
+# constraints alone. A view of shift mode adds the mode to its library name,
+# so that a session can read it beside the functional view of its corner.
 if {[info exists ::env(FLAT_MODEL)] && $::env(FLAT_MODEL) ne ""} {
-    write_timing_model -library_name fde_top_$corner $::env(FLAT_MODEL)
+    set library fde_top_$corner
+    if {$mode ne "func"} {
+        append library _$mode
+    }
+    write_timing_model -library_name $library $::env(FLAT_MODEL)
     set channel [open $::env(FLAT_MODEL)]
     set text [read $channel]
     close $channel
