@@ -61,6 +61,14 @@ The clock checks share one timing session for each level, mode and corner
    * - ``pin-grid``
      - the bank's ``fde_bank.lef``, the top's ``6_final.def``
      - 2 s
+   * - ``ir-flat``
+     - ``6_final.def`` of both levels, ``signoff/fde_top.sources.toml``,
+       ``power/instances.tsv`` of each level's sign-off run
+     - 6 min
+   * - ``layout-compare``
+     - ``6_final.def`` and ``6_final.gds`` of the top and ``6_final.gds`` of
+       the bank, before and after a metal-only ECO
+     - 10 s
    * - ``flow-check-final``
      - ``6_final.def`` of both levels, through ``scripts/check_floorplan.tcl``
      - 35 s
@@ -158,6 +166,46 @@ format defines them. A segment that lies on no supply shape of the DEF (in a
 cell's or a macro's own pins) is held to the layer's minimum width, and a via
 segment without a via array to a single cut. The check runs only on a
 sign-off run whose current files are newer than its layout.
+
+The top's sign-off run feeds the grid at the chip's feed points, both ends of
+every TopMetal2 strap, so its currents are those of the chip's feed. The
+check also lists every segment above half its limit in
+``build/checks/current/LEVEL.table``.
+
+Drop with the banks' grids
+--------------------------
+
+The sign-off solver takes each bank as one node joined to its TopMetal1 pins
+and joins each cell to every rail node under its pin, which shorts the rails
+(see run ir-2). ``make ir-flat`` measures the top's grid at the chip's feed
+without both. ``scripts/ir_network.tcl`` writes the solver's network of each
+net from the final layouts of both levels, with the feed points as the top's
+only pins. ``scripts/ir_flat.py`` places the bank's network in each of the
+four banks' orientations and joins it to the top's vias on the bank's
+straps, joins each standard cell to its rail at one node, loads every
+instance with the power of its level's last sign-off run and solves the
+network with ngspice. It fails where the feed points do not carry the
+current that the loads draw, where a pin of the top meets no strap of the
+bank, or where the drop exceeds 1.5% at the top's cells or the banks' pins or
+3% at a bank's cells. The current density check then runs on the segments of
+the top and of every bank. ``make ir-flat-fault`` cuts one strap out of the
+bank's network and sees the analysis fail.
+
+Layout comparison
+-----------------
+
+``scripts/compare_layouts.py`` holds a metal-only ECO to its name. It
+compares two DEFs of the top for the same components with the same masters,
+placement status, locations and orientations, and the same rows and die, and
+two GDS files of the top layer by layer in every cell, leaving out only the
+routing stack (Metal1 to Metal5, Via1 to Via4, TopVia1, TopVia2, TopMetal1
+and TopMetal2, every datatype). It compares the cells' own shapes and every
+placement of a cell that holds a compared layer, so equal cells and
+placements give equal flat layers, and a cell renamed or present on one side
+fails. The bank's GDS must be equal byte for byte. ``make layout-compare
+LAYOUT_BEFORE=folder`` compares the layouts under that folder with those of
+``build/flow``, and ``make layout-compare-fault`` moves one cell by one site
+and sees the comparison fail in both the DEF and the GDS.
 
 Bank pin grid
 -------------

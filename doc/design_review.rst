@@ -39,7 +39,7 @@ First review
        synchronizer. Held configuration survives ``ring_rst_n``, the core
        receives it again after ``rst_n``, and status is resent every 256
        cycles.
-     - ``+test=sweep_ring``, ``+test=sweep_reset``, ``+test=sweep_status``, ``+test=reset_core``, ``+test=reset_ring``, the ring bench of ``tests/top_back/run.sh``
+     - ``+test=sweep_ring``, ``+test=sweep_reset``, ``+test=sweep_status,status_period``, ``+test=reset_core``, ``+test=reset_ring``, the ring bench of ``tests/top_back/run.sh``
    * - DR-3
      - A 1,480 x 780 um bank cannot hold its flops at 62%, and the 30 macros
        alone take 2.70 mm2, so the die comes to 7.1 to 8 mm2.

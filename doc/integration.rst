@@ -786,7 +786,11 @@ The supply is one pair, ``VDD`` and ``VSS``, which also feeds the SRAM
 arrays. Its pins are the TopMetal2 straps of the macro's grid, which run
 from the west edge to the east edge. The chip's grid joins them where they
 end, at the west and east edges. Each bank's grid ends on TopMetal1 straps,
-which the top's TopMetal2 straps reach by vias. No TopMetal2 line is wider
+which the top's TopMetal2 straps reach by vias. Over the spine between the bank
+rows, TopMetal1 straps of the two nets alternate every 25.08 um and reach the
+Metal1 rails by via stacks. In the channel between the bank columns one
+TopMetal1 strap of each net runs from the south edge to the north edge and
+joins every TopMetal2 strap of its net that it crosses. No TopMetal2 line is wider
 than 5 um, so the wide-line spacing rule (TM2.bR) does not apply inside the
 macro. The static drop allowed for the macro is 3% of the supply, 1.5% for
 the top's grid and 1.5% for a bank's, and the drop of the chip's own grid
@@ -838,46 +842,67 @@ it by TopVia2 onto the line of its own net. A TopMetal2 line of the chip that
 is wider than 5 um must keep 5 um from any strap that it runs beside for more
 than 50 um (TM2.bR).
 
-Run ir-1 measured the static drop of the top's grid on the final layout of
-run route-8 with this feed, in place of ideal supplies along the whole
-length of every strap. ``make ir-feed`` writes a feed point at both ends of
-every strap from the final layout and runs the sign-off power and IR checks
-on them (``signoff/fde_top-ir.toml``). ``make ir-feed-west`` does the same
-with the west ends alone. Both runs take the workload's power of 407.0 mW at
-the typical corner (1.2 V).
+Each joint carries its strap's current from that edge. With the workload's
+power of 407.0 mW at the typical corner (1.2 V), the chip feeds each net with
+339.2 mA, about 167 mA from the west edge and 172 mA from the east edge.
+With the banks' own grids in the analysis (run ir-2), a ``VDD`` joint carries
+0.70 to 4.89 mA and a ``VSS`` joint 2.01 to 4.49 mA, the most at the east ends
+of the straps beside the spine's outer SRAM rows, for example the ``VDD``
+strap at y = 913.78 um. The sign-off solver, whose banks are ideal nodes,
+puts up to 5.28 mA on one joint, so size each joint for 6 mA.
 
-.. list-table:: Static drop of the top's grid in run ir-1 (limit 1.5%)
+The top's sign-off configuration feeds the grid at these points alone
+(``signoff/fde_top.sources.toml``, written from the final layout by ``make
+ir-sources-write`` and held to it by ``make ir-sources``), so the drop and the
+currents that sign-off reports are those of this feed. ``make ir-flat``
+measures the same feed a second way, with each bank's own grid in place of
+its abstract (run ir-2). ``make ir-feed-west`` feeds the west ends alone,
+which must miss the limit.
+
+.. list-table:: Static drop of the top's grid at the chip's feed (limit 1.5%)
    :header-rows: 1
-   :widths: 30 12 18 18 22
+   :widths: 34 12 18 18 18
 
-   * - Feed
+   * - Feed and analysis
      - Points per net
      - ``VDD``
      - ``VSS``
-     - Worst place
-   * - both ends of every strap
+     - Run
+   * - both ends of every strap, sign-off
      - 116 and 118
-     - 0.44% (5.31 mV)
-     - 0.49% (5.83 mV)
-     - spine, about 145 um east of the die centre
-   * - west ends alone
+     - 0.443% (5.32 mV)
+     - 0.440% (5.29 mV)
+     - ir-2, route-9
+   * - both ends of every strap, with the banks' grids
+     - 116 and 118
+     - 0.537% (6.44 mV)
+     - 0.532% (6.38 mV)
+     - ir-2, route-9
+   * - west ends alone, sign-off
      - 58 and 59
      - 1.63% (19.6 mV)
      - 1.84% (22.1 mV)
-     - east edge of the spine
+     - ir-1, route-8
 
-Never feed the macro from one edge alone. A strap fed at one end carries its
-whole load along the full 3,287 um width, which gives about four times the
-drop of a strap fed at both ends, and the second row misses the limit.
-Leave no strap unjoined either, since no sparser feed was measured.
+The worst drop lies in the spine about 150 um east of the die centre. Never
+feed the macro from one edge alone. A strap fed at one end carries its whole
+load along the full 3,287 um width, which gives about four times the drop of
+a strap fed at both ends, and the second row misses the limit. Leave no
+strap unjoined either, since no sparser feed was measured.
 
-In the solver each bank is an abstract whose current is drawn through its
-TopMetal1 pins, without the resistance of its own grid, so the figures are
-estimates. A hand estimate gives a more pessimistic figure. With every load
-spread evenly along the straps and carried on TopMetal2 alone, the spine's
-14 ``VDD`` straps carry the top's own 99.7 mA, 7.1 mA each. Over a strap
-resistance of 11.91 ohm (0.0145 ohm per square, 3,286.6 um by 4 um), a strap
-fed at both ends drops 7.1 mA x 11.91 ohm / 8 = 10.6 mV, which is 0.88%.
+In the sign-off solver each bank is one node joined to its TopMetal1 pins,
+and each cell is joined to every rail node under its pin, which shorts the
+rails. Run ir-2 showed that this put 0.25 mA, 174% of the limit, through a
+``VSS`` via stack at each end of the channel's ``VSS`` strap on release 1.1,
+where the strap stopped at the spine's first rail. Release 1.2 joins that
+strap across the spine on TopMetal1 and drops it onto every ``VSS``
+TopMetal2 strap there, a metal-only change. With the chip's feed every
+segment of both nets is then within its DC limit in both analyses, the
+highest at 82.6% in sign-off (a TopVia1 array of the SRAM grid at the east
+edge) and 89.0% with the banks' grids. The TopMetal2 straps carry at most
+1.32 mA/um in sign-off, 8.2% of their limit. A hand estimate that spreads the spine's
+load evenly along its straps gives 0.88%, but the spine draws much of its
+current near the strap ends, so that estimate is pessimistic.
 
 .. list-table:: Static drop budget of each rail
    :header-rows: 1
@@ -888,24 +913,16 @@ fed at both ends drops 7.1 mA x 11.91 ohm / 8 = 10.6 mV, which is 0.88%.
      - Measured
    * - top's grid, fed at both ends of every strap
      - 1.5%
-     - 0.49% in run ir-1, 0.88% by hand
+     - 0.443% in sign-off, 0.537% with the banks' grids (run ir-2)
    * - bank's grid, fed at its TopMetal1 pins
      - 1.5%
      - 0.075% in run signoff-4
    * - macro
      - 3%
-     - 0.57%, 0.96% by hand
+     - 0.591% at a bank's cells with the banks' grids (run ir-2)
 
 The drop of your own grid, from the pads to the strap ends, is not in these
 figures and comes on top of them.
-
-Current density was checked on the currents of the feed at both ends. The
-TopMetal2 straps carry at most 1.15 mA/um, 7.2% of their DC limit. Two
-``VSS`` via stacks from Metal1 to TopMetal1 in the channel between the banks
-(x = 1,634.12 um, at y = 880.74 um and y = 1,470.42 um) carry 0.245 mA and
-0.251 mA, about 174% of the Via1 to Via4 limit. With ideal supplies
-along the straps the same stacks carry 0.019 mA and 0.006 mA. This miss is
-open.
 
 
 Hand-off views
