@@ -55,9 +55,9 @@ budgets count it. The bank latency runs from a bank's clock pins to the mean
 of its registers.
 
 .. begin generated: clocks
-.. Written by make integration-tables from the flat timing summary of run route-8.
+.. Written by make integration-tables from the flat timing summary of run route-9.
 
-.. list-table:: Clock arrival in the flat timing of run route-8, in ns
+.. list-table:: Clock arrival in the flat timing of run route-9, in ns
    :header-rows: 1
    :widths: 12 8 8 22 22 14 14
 
@@ -71,37 +71,37 @@ of its registers.
    * - ``clk``
      - func
      - slow
-     - 3.296 (3.079 to 3.610)
-     - 2.650 (2.493 to 3.007)
-     - 1.061
+     - 3.306 (3.088 to 3.624)
+     - 2.651 (2.494 to 3.009)
+     - 1.062
      - 1.589
    * - ``clk``
      - func
      - typ
-     - 2.082 (1.945 to 2.274)
-     - 1.705 (1.603 to 1.945)
+     - 2.088 (1.951 to 2.281)
+     - 1.706 (1.604 to 1.946)
      - 0.689
-     - 1.016
+     - 1.017
    * - ``clk``
      - func
      - fast
-     - 1.392 (1.299 to 1.512)
-     - 1.163 (1.095 to 1.352)
+     - 1.396 (1.303 to 1.515)
+     - 1.164 (1.096 to 1.352)
      - 0.476
-     - 0.687
+     - 0.688
    * - ``ring_clk``
      - func
      - slow
-     - 3.218 (3.216 to 3.224)
-     - 3.138 (3.111 to 3.168)
-     - 1.525
+     - 3.219 (3.217 to 3.225)
+     - 3.139 (3.111 to 3.168)
+     - 1.526
      - 1.613
    * - ``ring_clk``
      - func
      - typ
-     - 1.988 (1.987 to 1.992)
-     - 1.963 (1.937 to 1.992)
-     - 0.935
+     - 1.989 (1.987 to 1.993)
+     - 1.964 (1.937 to 1.992)
+     - 0.936
      - 1.028
    * - ``ring_clk``
      - func
@@ -113,24 +113,24 @@ of its registers.
    * - ``scan_clk``
      - shift
      - slow
-     - 4.094 (3.571 to 4.415)
-     - 3.456 (3.299 to 3.813)
-     - 1.873
+     - 4.104 (3.571 to 4.430)
+     - 3.457 (3.300 to 3.814)
+     - 1.874
      - 1.583
    * - ``scan_clk``
      - shift
      - typ
-     - 2.571 (2.206 to 2.768)
-     - 2.199 (2.097 to 2.439)
+     - 2.577 (2.207 to 2.775)
+     - 2.200 (2.098 to 2.440)
      - 1.169
-     - 1.030
+     - 1.031
    * - ``scan_clk``
      - shift
      - fast
-     - 1.708 (1.455 to 1.831)
-     - 1.483 (1.415 to 1.671)
-     - 0.773
-     - 0.710
+     - 1.712 (1.456 to 1.835)
+     - 1.483 (1.415 to 1.672)
+     - 0.774
+     - 0.709
 
 .. end generated: clocks
 
@@ -232,9 +232,9 @@ top. The lengths and latch positions are read from the final DEFs by the
 scan flush's chain tracer.
 
 .. begin generated: chains
-.. Written by make integration-tables from the final layouts of run route-8.
+.. Written by make integration-tables from the final layouts of run route-9.
 
-.. list-table:: Scan chains of fde_top in the final layout of run route-8
+.. list-table:: Scan chains of fde_top in the final layout of run route-9
    :header-rows: 1
    :widths: 24 12 22 12 10 20
 
@@ -293,7 +293,7 @@ scan flush's chain tracer.
      - 3,383
      - 0 at the top, 1 in the bank
 
-.. list-table:: Scan chains of fde_bank in the final layout of run route-8
+.. list-table:: Scan chains of fde_bank in the final layout of run route-9
    :header-rows: 1
    :widths: 10 36 14 16 24
 
@@ -479,9 +479,9 @@ parasitics of the corner. A positive figure means that the budget holds in
 the assembled design. Hold is checked at every corner.
 
 .. begin generated: port slack
-.. Written by make integration-tables from the flat timing summary of run route-8.
+.. Written by make integration-tables from the flat timing summary of run route-9.
 
-.. list-table:: Worst slack of each bank port group in the flat timing of run route-8, in ns
+.. list-table:: Worst slack of each bank port group in the flat timing of run route-9, in ns
    :header-rows: 1
    :widths: 22 8 7 9 9 9 9 9 9
 
@@ -497,129 +497,129 @@ the assembled design. Hold is checked at every corner.
    * - ``fwd_*``
      - input
      - func
-     - 2.064
-     - 1.466
-     - 3.824
-     - 0.847
-     - 4.8
-     - 0.506
+     - 2.055
+     - 1.472
+     - 3.818
+     - 0.851
+     - 4.796
+     - 0.508
    * - ``fwd_*``
      - input
      - shift
-     - 15.548
-     - 1.466
-     - 17.308
-     - 0.847
-     - 18.284
-     - 0.506
+     - 15.539
+     - 1.473
+     - 17.302
+     - 0.851
+     - 18.28
+     - 0.508
    * - ``mask*``
      - input
      - func
-     - 1.841
-     - 2.474
-     - 3.707
-     - 1.384
-     - 4.759
-     - 0.809
+     - 1.833
+     - 2.482
+     - 3.702
+     - 1.389
+     - 4.755
+     - 0.812
    * - ``mask*``
      - input
      - shift
-     - 15.325
-     - 2.474
-     - 17.191
-     - 1.384
-     - 18.243
-     - 0.809
+     - 15.317
+     - 2.482
+     - 17.186
+     - 1.389
+     - 18.239
+     - 0.812
    * - ``flag*``
      - output
      - func
-     - 3.936 (5 of 8)
-     - 0.909 (5 of 8)
-     - 4.907 (5 of 8)
-     - 0.485 (5 of 8)
-     - 5.469 (5 of 8)
-     - 0.266 (5 of 8)
+     - 3.943 (5 of 8)
+     - 0.892 (5 of 8)
+     - 4.912 (5 of 8)
+     - 0.474 (5 of 8)
+     - 5.472 (5 of 8)
+     - 0.258 (5 of 8)
    * - ``flag*``
      - output
      - shift
-     - 17.42 (5 of 8)
-     - 0.909 (5 of 8)
-     - 18.391 (5 of 8)
-     - 0.485 (5 of 8)
-     - 18.953 (5 of 8)
-     - 0.266 (5 of 8)
+     - 17.427 (5 of 8)
+     - 0.892 (5 of 8)
+     - 18.396 (5 of 8)
+     - 0.474 (5 of 8)
+     - 18.956 (5 of 8)
+     - 0.258 (5 of 8)
    * - ``bwd_*``
      - output
      - func
-     - 4.071 (130 of 136)
-     - 0.313 (130 of 136)
-     - 4.946 (130 of 136)
-     - 0.184 (130 of 136)
-     - 5.417 (130 of 136)
-     - 0.113 (130 of 136)
+     - 4.09 (130 of 136)
+     - 0.293 (130 of 136)
+     - 4.961 (130 of 136)
+     - 0.168 (130 of 136)
+     - 5.43 (130 of 136)
+     - 0.1 (130 of 136)
    * - ``bwd_*``
      - output
      - shift
-     - 17.555 (130 of 136)
-     - 0.314 (130 of 136)
-     - 18.43 (130 of 136)
-     - 0.184 (130 of 136)
-     - 18.901 (130 of 136)
-     - 0.113 (130 of 136)
+     - 17.574 (130 of 136)
+     - 0.293 (130 of 136)
+     - 18.445 (130 of 136)
+     - 0.168 (130 of 136)
+     - 18.914 (130 of 136)
+     - 0.1 (130 of 136)
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - func
-     - 19.529
+     - 19.494
      - 1.682
-     - 21.708
+     - 21.688
      - 0.954
-     - 22.918
+     - 22.906
      - 0.571
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - shift
-     - 14.529
-     - 1.681
-     - 16.708
+     - 14.494
+     - 1.682
+     - 16.688
      - 0.954
-     - 17.918
+     - 17.906
      - 0.571
    * - ``ring_out``
      - output
      - func
-     - 8.278
+     - 8.277
      - 2.555
-     - 10.825
+     - 10.824
      - 1.469
      - 12.262
      - 0.899
    * - ``ring_out``
      - output
      - shift
-     - 7.906
+     - 7.905
      - 2.555
-     - 10.595
+     - 10.594
      - 1.469
-     - 12.104
+     - 12.103
      - 0.899
    * - ``scan_in``
      - input
      - func
-     - 1.62
-     - 2.405
-     - 3.561
-     - 1.374
-     - 4.638
-     - 0.835
+     - 1.611
+     - 2.412
+     - 3.556
+     - 1.378
+     - 4.634
+     - 0.837
    * - ``scan_in``
      - input
      - shift
-     - 15.104
-     - 2.405
-     - 17.045
-     - 1.374
-     - 18.122
-     - 0.835
+     - 15.095
+     - 2.412
+     - 17.04
+     - 1.378
+     - 18.118
+     - 0.837
    * - ``scan_out``
      - output
      - func
@@ -797,9 +797,9 @@ the top's grid and 1.5% for a bank's, and the drop of the chip's own grid
 comes on top of it.
 
 .. begin generated: supply
-.. Written by make integration-tables from the final layouts of run route-8.
+.. Written by make integration-tables from the final layouts of run route-9.
 
-.. list-table:: Supply straps of fde_top in the final layout of run route-8
+.. list-table:: Supply straps of fde_top in the final layout of run route-9
    :header-rows: 1
    :widths: 10 14 10 12 12 42
 
@@ -1053,7 +1053,7 @@ or 15 ps worse than in the flat session that wrote the view. ``make
 handoff-view-fault`` shows the check failing on a view whose ``scan_out[5]``
 arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
 
-.. list-table:: Chain ports in the shift views of run route-8 (ns, zero input slew, 0.020 pF load, 50 MHz)
+.. list-table:: Chain ports in the shift views of run route-9 (ns, zero input slew, 0.020 pF load, 50 MHz)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -1065,26 +1065,26 @@ arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
      - Worst setup slack, ``scan_in`` / ``scan_out``
      - Worst hold slack, ``scan_in`` / ``scan_out``
    * - slow
-     - 3.465 to 3.745
-     - -2.400 to -2.139
-     - 4.525 to 5.236
-     - 4.014 to 4.617
-     - 11.055 / 9.564
-     - 2.089 / 3.964
+     - 3.458 to 3.736
+     - -2.391 to -2.130
+     - 4.526 to 5.237
+     - 4.015 to 4.617
+     - 11.064 / 9.563
+     - 2.080 / 3.965
    * - typ
-     - 2.070 to 2.277
-     - -1.414 to -1.288
-     - 2.803 to 3.223
-     - 2.475 to 2.830
-     - 12.523 / 11.577
-     - 1.238 / 2.425
+     - 2.065 to 2.271
+     - -1.408 to -1.282
+     - 2.803 to 3.224
+     - 2.476 to 2.830
+     - 12.529 / 11.576
+     - 1.232 / 2.426
    * - fast
-     - 1.342 to 1.512
-     - -0.967 to -0.859
+     - 1.340 to 1.509
+     - -0.963 to -0.856
      - 1.841 to 2.098
-     - 1.639 to 1.858
-     - 13.288 / 12.702
-     - 0.809 / 1.589
+     - 1.639 to 1.859
+     - 13.291 / 12.702
+     - 0.806 / 1.589
 
 A negative hold time means that ``scan_in`` may change that long before the
 edge at the pin. Shift mode is also timed flat by ``make flat-timing`` and

@@ -173,11 +173,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level. Since the median status case plays inside the twelve runs, a release
-counts the same catches as the figures below. They were measured with
-``signoff run signoff/fde_bank.toml --only bench,coverage,mutants`` and the
-same for ``signoff/fde_top.toml``, on the current RTL. A release runs every
-check and cannot be limited to these three, so no release run was made for
-these figures.
+counts the same catches as the figures below, which come from the full
+sign-off of run signoff-5 and the release run release-3.
 
 .. list-table::
    :header-rows: 1

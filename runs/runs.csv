@@ -60,3 +60,6 @@ release-2,fde_top,release,c7dfb14,50226,3330,638809,70.6,0.135,0.000,0.029,0,0,c
 drc-extra-2,fde_top,drc extra rules,264e055,,,,,,,,,0,release GDS; every deck passed; banks and kit SRAMs as black boxes
 route-9,fde_top,final,80c26f0,50226,3330,,70.6,0.055,0.000,0.055,0,0,route-8 with the metal-only ECO of the grid (channel VSS strap across the spine); bank unchanged
 ir-2,fde_top,ir drop,80c26f0,,,,,,,,,,route-9 at the chip feed: 0.443% VDD and 0.440% VSS in sign-off (0.537% and 0.532% with the banks' grids); no segment over its DC limit, highest 82.6%
+signoff-5,fde_bank,sign-off,78d3a2d,37829,5935,632774,69.9,0.156,0.000,0.064,0,0,on route-9; SIGNOFF PASS
+signoff-5,fde_top,sign-off,78d3a2d,50226,3330,638809,70.6,0.135,0.000,0.032,0,0,on route-9 fed at the chip feed points; SIGNOFF OPEN on the die area alone
+flat-5,fde_top,flat timing,78d3a2d,,,,,0.055,,0.022,,,route-9; slow typ fast in func and shift all pass
