@@ -881,8 +881,8 @@ which must miss the limit.
    * - west ends alone, sign-off
      - 58 and 59
      - 1.63% (19.6 mV)
-     - 1.84% (22.1 mV)
-     - ir-1, route-8
+     - 1.59% (19.0 mV)
+     - ir-2, route-9
 
 The worst drop lies in the spine about 150 um east of the die centre. Never
 feed the macro from one edge alone. A strap fed at one end carries its whole

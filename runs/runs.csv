@@ -63,3 +63,6 @@ ir-2,fde_top,ir drop,80c26f0,,,,,,,,,,route-9 at the chip feed: 0.443% VDD and 0
 signoff-5,fde_bank,sign-off,78d3a2d,37829,5935,632774,69.9,0.156,0.000,0.064,0,0,on route-9; SIGNOFF PASS
 signoff-5,fde_top,sign-off,78d3a2d,50226,3330,638809,70.6,0.135,0.000,0.032,0,0,on route-9 fed at the chip feed points; SIGNOFF OPEN on the die area alone
 flat-5,fde_top,flat timing,78d3a2d,,,,,0.055,,0.022,,,route-9; slow typ fast in func and shift all pass
+release-3,fde_bank,release,84f8136,37829,5935,632774,69.9,0.156,0.000,0.064,0,0,clean checkout; signoff --release SIGNOFF PASS
+release-3,fde_top,release,84f8136,50226,3330,638809,70.6,0.135,0.000,0.032,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal alone; layouts equal route-9
+drc-extra-3,fde_top,drc extra rules,84f8136,,,,,,,,,0,release 1.2 GDS with the metal-only ECO; every deck passed; banks and kit SRAMs as black boxes
