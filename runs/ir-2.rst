@@ -14,7 +14,7 @@ The current path in the solver
 ------------------------------
 
 The solver (OpenROAD's PSM, run by sign-off) writes its network with
-write_pg_spice, and scripts/ir_network.tcl writes it for both nets
+``write_pg_spice``, and ``scripts/ir_network.tcl`` writes it for both nets
 of both levels from the final layouts. Two features of that network decide
 the figures.
 
@@ -31,13 +31,13 @@ its rows, with the resistance of that grid.
 Each standard cell is one terminal node as well, joined at 1 mOhm to every
 rail node under its supply pin. A cell 15 um wide thus shorts 15 um of its
 rail, and abutting cells short most of every row. The current file
-(ir/VSS.current.csv) leaves these joins out: of the 433,436 resistors of
+(``ir/VSS.current.csv``) leaves these joins out: of the 433,436 resistors of
 VSS, 172,636 are joins. That is why the currents of run ir-1 did not balance
 at the Metal1 node of the stack at (1633.51, 880.74): 0.2448 mA comes up the
 via, 0.2025 mA leaves east along the rail and 0.0423 mA west, and at the next
 node, (1634.66, 880.74), the 0.2025 mA meets a rail segment that carries
 0.0002 mA. The rest leaves through the join of the crossbar flop
-u_crossbar.bank_fwd_im2[7], whose terminal is joined to six rail nodes
+``u_crossbar.bank_fwd_im2[7]``, whose terminal is joined to six rail nodes
 between x = 1631.81 and 1646.75 um.
 
 The VSS TopMetal1 strap of the channel between the bank columns stopped at
@@ -52,7 +52,7 @@ path.
 The drop and the currents with the banks' grids
 -----------------------------------------------
 
-make ir-flat takes the same networks, replaces each bank's node by the
+``make ir-flat`` takes the same networks, replaces each bank's node by the
 bank's own network placed in each of the four orientations and joined to the
 top's TopVia2 arrays on its straps, joins each standard cell to its rail at
 the one node nearest to its pin, and keeps the SRAMs' joins, since their own
@@ -63,7 +63,7 @@ net with ngspice (KLU, about 30 s), checks that the feed points carry the
 on every segment of the top and of each bank. It fails on a drop over 1.5%
 at the top's cells or the banks' pins, over 3% at a bank's cells, on a
 segment over its limit, on a pin of the top that meets no strap of the bank
-(make ir-flat-fault cuts one strap out and sees it fail), or on a feed
+(``make ir-flat-fault`` cuts one strap out and sees it fail), or on a feed
 current that does not balance.
 
 On route-8 this analysis puts 0.015 mA through the stack at (1634.12, 880.74)
@@ -116,11 +116,11 @@ of the 8.25 mV that an even load of 5.54 mA would give.
 The ECO
 -------
 
-flow/lib/metal.tcl is a stage of the top's flow between the routed ECO
-and the final stage. It reads 5_eco.odb, sources
-flow/fde_top/eco_metal.tcl, routes the signal wires that the new metal
+``flow/lib/metal.tcl`` is a stage of the top's flow between the routed ECO
+and the final stage. It reads ``5_eco.odb``, sources
+``flow/fde_top/eco_metal.tcl``, routes the signal wires that the new metal
 displaces, checks that no instance changed its master, place, orientation or
-status and that check_wiring finds no fault, and writes 5_metal.odb.
+status and that ``check_wiring`` finds no fault, and writes ``5_metal.odb``.
 The edit finds the channel between the bank columns and the spine between
 the bank rows from the banks' outlines, finds the two pieces of the channel's
 VSS TopMetal1 strap, joins them across the spine from 877.37 to 1,473.79 um
@@ -134,12 +134,16 @@ by a metal jumper and no new cell. The final stage then timed the top at the
 same setup slack at nominal capacitance (0.253 ns) and a hold slack at fast
 of 0.044 ns against 0.056 ns before.
 
-make layout-compare LAYOUT_BEFORE=<release 1.1 build>/flow compares the
+``make ir-feed-west`` still misses the limit with the west ends alone, as
+it must: 1.63% on VDD and 1.59% on VSS (1.63% and 1.84% on route-8), so the
+joined strap also takes some of the VSS drop of a one-sided feed.
+
+``make layout-compare LAYOUT_BEFORE=<release 1.1 build>/flow`` compares the
 layouts of release 1.1 (run release-2) and route-9: 85,563 components with
 the same masters, places, orientations and status, the same rows and die,
 every GDS layer outside the routing stack equal in all 194 cells that hold
 one and in all 158,005 of their placements, and the bank's GDS equal byte for
-byte. make layout-compare-fault moves one cell by one site and sees the
+byte. ``make layout-compare-fault`` moves one cell by one site and sees the
 comparison fail in both the DEF and the GDS.
 
 .. list-table:: Before and after, chip's feed, sign-off solver
@@ -170,7 +174,7 @@ Segments above half their limit
 
 The tables list every segment of both nets above 50% of its DC limit under
 the chip's feed, from the sign-off solver's currents
-(make checks writes them to build/checks/current/fde_top.table). The
+(``make checks`` writes them to ``build/checks/current/fde_top.table``). The
 four layers of a via stack are one row. Cell pin segments are Metal1 shapes
 of the cells, which the check holds to the layer's minimum width of 0.16 um.
 
@@ -350,7 +354,7 @@ of the cells, which the check holds to the layer's minimum width of 0.16 um.
    VDD, TopVia1, 4-cut array, 92.58, 1357.24, 0.495, 50.1
    VDD, TopVia1, 4-cut array, 2600.58, 1357.24, 0.495, 50.1
 
-With the banks' grids (build/ir/flat/top.current.table and one table for
+With the banks' grids (``build/ir/flat/top.current.table`` and one table for
 each bank), 65 places of the top lie above 50% on route-8 and on route-9,
 all TopVia1 and Via4 arrays of the SRAM grids and a few rail stacks, the
 highest twelve of which are these.
