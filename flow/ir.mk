@@ -15,7 +15,7 @@ IR_LEFS = $(IR_SRAM_LEFS) build/flow/fde_bank/fde_bank.lef
 IR_NETWORK_LEFS = $(IR_TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(IR_SRAM_LEFS)
 IR_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 
-.PHONY: ir-sources ir-sources-write ir-flat ir-flat-fault ir-feed-west
+.PHONY: ir-sources ir-sources-write ir-sources-fault ir-flat ir-flat-fault ir-feed-west
 
 # Feed points of the top's sign-off configuration, at both ends of every
 # TopMetal2 strap, as the chip must join them
@@ -24,6 +24,15 @@ ir-sources:
 
 ir-sources-write:
 	python3 scripts/power_sources.py write --def $(IR_DEF) --out $(IR_SOURCES)
+
+# The feed points with one point moved by one strap pitch, which must fail
+ir-sources-fault:
+	@mkdir -p $(IR_OUT)
+	sed '0,/"TopMetal2", 2.000, 33.780/s//"TopMetal2", 2.000, 73.780/' $(IR_SOURCES) > $(IR_OUT)/moved.sources.toml
+	@cmp -s $(IR_SOURCES) $(IR_OUT)/moved.sources.toml && { echo "ir-sources-fault: FAIL the point was not moved"; exit 1; } || true
+	@if python3 scripts/power_sources.py check --def $(IR_DEF) --sources $(IR_OUT)/moved.sources.toml > $(IR_OUT)/moved.log 2>&1; then \
+	    echo "ir-sources-fault: FAIL the moved point passed"; exit 1; fi; \
+	grep FAIL $(IR_OUT)/moved.log; echo "ir-sources-fault: PASS the moved point was caught"
 
 # Drop and currents with the banks' own grids in place of their abstracts,
 # and with each cell joined to its rail at one node

@@ -68,7 +68,7 @@ their generator, runs the four-state reset check and its faults, runs the
 top-level testbench with coverage and mutants through `signoff run --only` at both levels,
 builds both levels to GDS with their views, and runs the floorplan and
 utilization checks, the early sign-off, the GDS grid and layout comparison
-fault cases, the equivalence proofs with their fault case, the scan flush with its broken-chain case, the project's layout
+fault cases, the feed point check with its fault case, the equivalence proofs with their fault case, the scan flush with its broken-chain case, the project's layout
 checks and the flat timing at three corners. The full sign-off
 (`make signoff`) takes about 45 minutes and runs outside CI, as do the unit
 benches (`make unit-tests`) and `make sustained`.
@@ -83,7 +83,7 @@ benches (`make unit-tests`) and `make sustained`.
 | `make handoff`, `make handoff-view-fault` | GDS, LEF, Liberty (both modes at the top), netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/`, and a broken shift view seen to fail |
 | `make signoff` | `signoff run` on both levels (`SIGNOFF_FLAGS=--record` or `--release`), then the four-state check, scan flush, equivalence, layout checks, utilization, flat timing and the drop with the banks' grids |
 | `make drc-extra` | the top's DRC with the IHP extra rules, about 20 minutes alone on the machine with every core |
-| `make ir-sources`, `make ir-sources-write` | holds `signoff/fde_top.sources.toml`, the chip's feed points that the top's sign-off uses, to the final layout, or writes it again |
+| `make ir-sources`, `make ir-sources-write`, `make ir-sources-fault` | holds `signoff/fde_top.sources.toml`, the chip's feed points that the top's sign-off uses, to the final layout, writes it again, or sees the check fail on a moved point |
 | `make ir-flat`, `make ir-flat-fault` | the top's drop and grid currents at the chip's feed with the banks' own grids, and a cut bank strap seen to fail |
 | `make ir-feed-west` | the top fed at the west ends of its straps alone, which must miss the drop limit |
 | `make layout-compare LAYOUT_BEFORE=folder`, `make layout-compare-fault` | holds a metal-only ECO to placements, rows, every layer below the routing stack and the bank's GDS, and a moved cell seen to fail |
