@@ -18,7 +18,8 @@ unit.*
 brings every supply segment within its DC current limit under the chip's
 feed, and it counts the median status vectors inside the bench. Both levels
 are routed to GDS in both modes (run route-9) and have a full sign-off run on
-their GDS (run signoff-5): the bank is signed off (SIGNOFF PASS). The top is
+their GDS (runs signoff-5 and release-3): the bank is signed off (SIGNOFF
+PASS). The top is
 **not signed off**: it ends in SIGNOFF OPEN with the die area of 7.71 mm2
 against 7 mm2 as its one open item, after four attempts at the area (runs
 attempt-1 to attempt-4). Every open item stands in `signoff/pending` with its
@@ -33,25 +34,25 @@ unchanged. Release 1.2 changes no RTL.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | setup +0.156 ns (bank), +0.135 ns (top), both modes, every corner | signoff-5 |
-| Hold | met at every corner and mode | +0.064 ns (bank), +0.032 ns (top) | signoff-5 |
+| Core clock | 6.516 ns (153.45 MHz) | setup +0.156 ns (bank), +0.135 ns (top), both modes, every corner | release-3 |
+| Hold | met at every corner and mode | +0.064 ns (bank), +0.032 ns (top) | release-3 |
 | Flat timing | both levels together, every corner and mode | setup +0.055 ns, hold +0.022 ns (fast, func, the `adc_valid` input), at slow, typical and fast | flat-5 |
 | Throughput | one sample in 2 cycles | 2.000 cycles per output sample at every `WINDOW` | bench, `make sustained` |
 | Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and at `WINDOW` 8, 16, 24 and 32 | bench, `make sustained` |
-| Die area | at most 7 mm2 | 7.71 mm2 (3,286.56 x 2,347.38 um), **missed** | route-9, signoff-5 |
-| Bank outline | at most 1.595 mm2 | 1.407 mm2 (1,618.56 x 869.40 um) | signoff-5 |
-| Aspect | 1.4:1 | 1.400 | signoff-5 |
+| Die area | at most 7 mm2 | 7.71 mm2 (3,286.56 x 2,347.38 um), **missed** | route-9, release-3 |
+| Bank outline | at most 1.595 mm2 | 1.407 mm2 (1,618.56 x 869.40 um) | release-3 |
+| Aspect | 1.4:1 | 1.400 | release-3 |
 | Utilization | 62% at the floorplan | 62.5% (bank), 62.2% (top); 69.9% and 70.6% routed, over the project's 68.0% allowance | route-9 |
-| Size | about 128,000 cells, 30 SRAMs | 164,036 cells after synthesis, 201,542 placed without fill, 30 SRAMs | route-9, signoff-5 |
-| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | signoff-5 checks |
+| Size | about 128,000 cells, 30 SRAMs | 164,036 cells after synthesis, 201,542 placed without fill, 30 SRAMs | route-9, release-3 |
+| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | release-3 checks |
 | Excision | | a pulsed 1,500 LSB tone suppressed by 63 to 71 dB | `make model-test` |
 | Pass-through | | 45 dB SNR at 200 LSB rms | `make model-test` |
-| Static IR drop | 1.5% at each level, 3% in all | 0.443% at the top fed at both strap ends as the chip must join them, 0.075% in the bank; 0.537% at the top and 0.591% at a bank's cells with the banks' own grids | signoff-5, ir-2 |
-| Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 82.6% of its limit (89.0% with the banks' grids); 174% on release 1.1 | signoff-5, ir-2 |
-| Power | | 71.9 mW a bank, 407 mW in all (workload, typical corner) | signoff-5 |
-| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | signoff-5 |
-| Mutants | the sign-off bars | 96.7% and 90% (bank), 90% and 85% (top), all modules and control | signoff-5 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, top SIGNOFF OPEN (die area) | signoff-5 |
+| Static IR drop | 1.5% at each level, 3% in all | 0.443% at the top fed at both strap ends as the chip must join them, 0.075% in the bank; 0.537% at the top and 0.591% at a bank's cells with the banks' own grids | release-3, ir-2 |
+| Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 82.6% of its limit (89.0% with the banks' grids); 174% on release 1.1 | release-3, ir-2 |
+| Power | | 71.9 mW a bank, 407 mW in all (workload, typical corner) | release-3 |
+| Coverage | 90% of lines and branches | lines 100% and branches 99.8% (bank), 99.8% and 99.3% (top) | release-3 |
+| Mutants | the sign-off bars | 96.7% and 90% (bank), 90% and 85% (top), all modules and control | release-3 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the die area alone (run signoff-5), which a release counts as SIGNOFF FAIL | signoff-5, release-3 |
 
 The area miss, the four attempts and what limits the die are recorded in
 [doc/floorplan.rst](doc/floorplan.rst), section Area, and in runs area-1
