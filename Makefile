@@ -20,6 +20,7 @@ include tests/scan/scan.mk
 include scripts/checks.mk
 include flow/ir.mk
 include scripts/layout_compare.mk
+include flow/power.mk
 
 .PHONY: all
 all: cases synth place

@@ -66,3 +66,5 @@ flat-5,fde_top,flat timing,78d3a2d,,,,,0.055,,0.022,,,route-9; slow typ fast in 
 release-3,fde_bank,release,84f8136,37829,5935,632774,69.9,0.156,0.000,0.064,0,0,clean checkout; signoff --release SIGNOFF PASS
 release-3,fde_top,release,84f8136,50226,3330,638809,70.6,0.135,0.000,0.032,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal alone; layouts equal route-9
 drc-extra-3,fde_top,drc extra rules,84f8136,,,,,,,,,0,release 1.2 GDS with the metal-only ECO; every deck passed; banks and kit SRAMs as black boxes
+power-1,fde_bank,power,8daca50,,,,,,,,,,release 1.2 layouts (route-9): 71.856 mW on the workload at typ; registers and clock tree 35.9 mW; SRAMs 19.4 mW; idle clocking at most 7.8 mW
+power-1,fde_top,power,8daca50,,,,,,,,,,release 1.2 layouts (route-9): 407.044 mW; top own part 119.6 mW of which SRAMs 60.8 mW at their functional rate; idle clocking at most 5.4 mW
