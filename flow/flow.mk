@@ -258,6 +258,7 @@ signoff: gds views
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
 	echo "signoff: drop and currents with the banks' grids"; make --no-print-directory ir-flat || status=1; \
+	echo "signoff: power by unit, kind and register group"; make --no-print-directory power-table power-table-fault || status=1; \
 	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \
 	exit $$status
 

@@ -16,7 +16,8 @@ def main():
         if re.search(r"\bif\s*\(", line):
             condition = line
         if assignment.match(line) and condition and re.search(r"if\s*\(\s*!\s*\w*rst_n\s*\)", condition):
-            del lines[number]
+            # Leave a null statement, so that an if without begin still parses
+            lines[number] = re.match(r"^\s*", line).group(0) + ";"
             open(path, "w").write("\n".join(lines))
             print("break: dropped the reset of %s at %s line %d" % (register, path, number + 1))
             return 0

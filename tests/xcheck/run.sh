@@ -53,6 +53,7 @@ for file in $rtl; do
     echo "$root/$file" >> "$list"
 done
 echo "$here/xcheck_sram.sv" >> "$list"
+echo "$here/xcheck_gate.sv" >> "$list"
 echo "$here/xcheck_tb.sv" >> "$list"
 echo "xcheck: $(grep -c . "$list") entries in $list, RTL from $root"
 

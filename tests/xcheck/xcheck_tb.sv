@@ -73,6 +73,13 @@ module xcheck_tb;
         .write_mask    ({32{1'b1}})
     );
 
+    // Probe every clock gate
+    bind fde_clock_gate xcheck_gate u_xcheck (
+        .clk     (clk),
+        .enable  (enable),
+        .scan_en (scan_en)
+    );
+
     // Run state
     integer cycles = 20000;
     reg random_start = 1'b0;
@@ -83,6 +90,7 @@ module xcheck_tb;
     integer control_unknown = 0;
     integer data_unknown = 0;
     integer sram_unknown = 0;
+    integer gate_unknown = 0;
     integer data_idle_unknown = 0;
     integer cor_outputs = 0;
     integer first_output = -1;
@@ -104,6 +112,15 @@ module xcheck_tb;
             $display("xcheck: further unknown values are counted, not printed");
         printed = printed + 1;
         sram_unknown = sram_unknown + 1;
+    endfunction
+
+    function automatic void report_gate(input string text);
+        if (printed < PRINT_LIMIT)
+            $display("xcheck: cycle %0d: unknown gate enable: %s", cycle, text);
+        if (printed == PRINT_LIMIT)
+            $display("xcheck: further unknown values are counted, not printed");
+        printed = printed + 1;
+        gate_unknown = gate_unknown + 1;
     endfunction
 
     // Clocks. The scan clock stays low in functional mode.
@@ -165,8 +182,8 @@ module xcheck_tb;
                 dut.u_bank3.bwd_start, dut.u_bank3.bwd_re, dut.u_bank3.bwd_im,
                 dut.u_bank3.ring_out, dut.u_bank3.scan_out);
             if (cycle % PROGRESS == 0)
-                $display("xcheck: cycle %0d, %0d unknown control values, %0d unknown SRAM controls, %0d output samples",
-                    cycle, control_unknown, sram_unknown, cor_outputs);
+                $display("xcheck: cycle %0d, %0d unknown control values, %0d unknown SRAM controls, %0d unknown gate enables, %0d output samples",
+                    cycle, control_unknown, sram_unknown, gate_unknown, cor_outputs);
             if (cycle == cycles)
                 finish_run();
         end
@@ -270,12 +287,13 @@ module xcheck_tb;
         $display("xcheck: cor_i and cor_q unknown in %0d cycles with cor_valid low (allowed)", data_idle_unknown);
         if (start_mismatch != 0)
             $display("xcheck: the start state does not match the mode");
-        if (control_unknown == 0 && data_unknown == 0 && sram_unknown == 0 && never_high == 0 && start_mismatch == 0) begin
-            $display("xcheck: PASS, %0d cycles, 0 unknown control values, 0 unknown valid data, 0 unknown SRAM controls",
+        if (control_unknown == 0 && data_unknown == 0 && sram_unknown == 0 && gate_unknown == 0
+                && never_high == 0 && start_mismatch == 0) begin
+            $display("xcheck: PASS, %0d cycles, 0 unknown control values, 0 unknown valid data, 0 unknown SRAM controls, 0 unknown gate enables",
                 cycle);
         end else begin
-            $display("xcheck: FAIL, %0d cycles, %0d unknown control values, %0d unknown valid data, %0d unknown SRAM controls, %0d valid outputs never high",
-                cycle, control_unknown, data_unknown, sram_unknown, never_high);
+            $display("xcheck: FAIL, %0d cycles, %0d unknown control values, %0d unknown valid data, %0d unknown SRAM controls, %0d unknown gate enables, %0d valid outputs never high",
+                cycle, control_unknown, data_unknown, sram_unknown, gate_unknown, never_high);
             $error("xcheck: the check failed");
         end
         $finish;
