@@ -964,8 +964,9 @@ banks, and that it is the very file that sign-off judged, and fails if not.
        corner.
      - shift mode and power. Exceptions given with ``-to`` are left out,
        which can only make an arc tighter (the setup false path from
-       ``scan_in`` to ``SCD``). The clock-to-output arcs are then derated by
-       0.95 early and 1.05 late, as the constraints set.
+       ``scan_in`` to ``SCD``). The clock-to-output arcs of both levels'
+       views are then derated by 0.95 early and 1.05 late, as the
+       constraints set.
    * - ``fde_top_<corner>.shift.lib``, for slow, typ and fast
      - one timing session for each corner, as for the functional view, from
        the shift constraints without their driving cells. The
@@ -1039,9 +1040,12 @@ to 0.31 ns optimistic on its outputs, until the hand-off derated the tables.
 Every delay of such a path carries the same derate, so the scaled tables
 give the flat session's worst slack to within 8 ps. The top's functional
 views are derated the same way, which moves ``cor_*`` by 0.16 ns at the slow
-corner. The bank's views (``fde_bank_<corner>.lib``) are the flow's own and
-keep nominal clock-to-output arcs, so derate their outputs by 5% yourself
-where you time the bank alone.
+corner, and so are the bank's views (``fde_bank_<corner>.lib``). Every view
+of both levels therefore carries the 5% OCV derate on every arc, checks and
+clock-to-output alike. Count it once: where your session derates every
+cell, set the macro's own instance back to 1.0 (``set_timing_derate
+-cell_delay -early 1.0`` and ``-late 1.0`` with the instance as object),
+so that the chip-wide derate does not act on it again.
 
 ``make handoff`` reads every shift view back in OpenSTA and times it inside
 a chip netlist (``tests/cases/checks/shift_view/chip.v``) against a 50 MHz

@@ -73,14 +73,14 @@ handoff:
 	    $(foreach corner,$(HANDOFF_CORNERS),6_final_$(corner).spef:$(HANDOFF_OUT)/fde_bank/fde_bank_$(corner).spef))
 
 # Label the bank's timing views with the mode of the constraints that the
-# views stamp holds
+# views stamp holds, and derate their clock-to-output arcs as the top's
 	@grep -q "^$$(sha256sum < $(HANDOFF_VIEWS)/fde_bank.views.sdc | cut -c1-64) .*/views.sdc$$" \
 	    $(HANDOFF_SOURCE)/fde_bank/stamps/views \
 	    || { echo "handoff: the bank's views were not written from $(HANDOFF_SOURCE)/fde_bank/views.sdc"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/handoff_views.py liberty $(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.source.lib \
 	        $(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.lib --sdc $(HANDOFF_VIEWS)/fde_bank.views.sdc \
-	        --level fde_bank --corner $$corner || exit 1; \
+	        --level fde_bank --corner $$corner --derate-clock-to-output || exit 1; \
 	    rm $(HANDOFF_OUT)/fde_bank/fde_bank_$$corner.source.lib; \
 	done
 
