@@ -395,8 +395,11 @@ Requests on one resource
    * - reorder SRAMs
      - The next frame writes each word after the current frame has read it.
    * - overlap-add
-     - Each accumulator is read and rewritten once per frame and tap, and
-       the write lands before the next read of that word.
+     - Each accumulator is read and rewritten once per frame and tap, but
+       the first term of an output (t = 3) is written without a read, and
+       the last (t = 0) is not written back, since the finished sum leaves
+       through the output register. Every write lands before the next read
+       of that word.
    * - history
      - The window is read one subband ahead of the new power. The sorting
        network takes 32767 in place of the oldest value and places the new

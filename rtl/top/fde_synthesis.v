@@ -27,9 +27,9 @@ module fde_synthesis (
 
     reg  [31:0] sample;
 
-    reg         overlap_read;
+    reg  [3:0]  overlap_read;
     reg  [7:0]  overlap_read_address;
-    reg         overlap_write;
+    reg  [3:0]  overlap_write;
     reg  [7:0]  overlap_write_address;
 
     wire [7:0]  read_index;
@@ -42,6 +42,9 @@ module fde_synthesis (
     wire [1:0]  add_macro;
     wire [1:0]  output_macro;
     wire        add_fresh;
+    wire [3:0]  read_skip;
+    wire [3:0]  write_skip;
+    wire [7:0]  window_phase;
     wire [15:0] tap [0:3];
     wire [31:0] result [0:3];
     wire [31:0] overlap_data [0:3];
@@ -122,10 +125,14 @@ module fde_synthesis (
         sample <= reorder_data;
     end
 
-    // Window taps h[p + 256t] for p = k / 2 + 128 (k mod 2)
+    // Window taps h[p + 256t] for p = k / 2 + 128 (k mod 2). Hold the
+    // address while no frame is read, so that the taps and the products
+    // behind them stay still.
+    assign window_phase = running ? {stage2[0], stage2[7:1]} : 8'd0;
+
     fde_window_rom u_window (
         .clk   (clk),
-        .phase ({stage2[0], stage2[7:1]}),
+        .phase (window_phase),
         .tap0  (tap[0]),
         .tap1  (tap[1]),
         .tap2  (tap[2]),
@@ -172,16 +179,20 @@ module fde_synthesis (
             end
 
             assign result[macro] = sum;
+
+            // Check that every word added to was read
+            assert property (@(posedge clk) disable iff (!rst_n)
+                (running_delay[3] && !(add_fresh && add_macro == macro[1:0] + 2'd1)) |-> $past(overlap_read[macro], 2));
         end
     endgenerate
 
     // Overlap-add SRAMs
     fde_sram_2p u_overlap0 (
         .clk     (clk),
-        .rd_en   (overlap_read),
+        .rd_en   (overlap_read[0]),
         .rd_addr (overlap_read_address),
         .rd_data (overlap_data[0]),
-        .wr_en   (overlap_write),
+        .wr_en   (overlap_write[0]),
         .wr_addr (overlap_write_address),
         .wr_data (result[0]),
         .wr_mask (32'hffffffff)
@@ -189,10 +200,10 @@ module fde_synthesis (
 
     fde_sram_2p u_overlap1 (
         .clk     (clk),
-        .rd_en   (overlap_read),
+        .rd_en   (overlap_read[1]),
         .rd_addr (overlap_read_address),
         .rd_data (overlap_data[1]),
-        .wr_en   (overlap_write),
+        .wr_en   (overlap_write[1]),
         .wr_addr (overlap_write_address),
         .wr_data (result[1]),
         .wr_mask (32'hffffffff)
@@ -200,10 +211,10 @@ module fde_synthesis (
 
     fde_sram_2p u_overlap2 (
         .clk     (clk),
-        .rd_en   (overlap_read),
+        .rd_en   (overlap_read[2]),
         .rd_addr (overlap_read_address),
         .rd_data (overlap_data[2]),
-        .wr_en   (overlap_write),
+        .wr_en   (overlap_write[2]),
         .wr_addr (overlap_write_address),
         .wr_data (result[2]),
         .wr_mask (32'hffffffff)
@@ -211,10 +222,10 @@ module fde_synthesis (
 
     fde_sram_2p u_overlap3 (
         .clk     (clk),
-        .rd_en   (overlap_read),
+        .rd_en   (overlap_read[3]),
         .rd_addr (overlap_read_address),
         .rd_data (overlap_data[3]),
-        .wr_en   (overlap_write),
+        .wr_en   (overlap_write[3]),
         .wr_addr (overlap_write_address),
         .wr_data (result[3]),
         .wr_mask (32'hffffffff)
@@ -227,16 +238,32 @@ module fde_synthesis (
     assign read_overlap_word = overlap_word(stage1);
     assign write_overlap_word = overlap_word(stage4);
 
+    // Skip the read for the first term of an output (t = 3), which ignores
+    // the stored word, and the write of the last (t = 0). The last sum leaves
+    // through the output register, and its word is next used by a first term.
+    assign read_skip = stage1[0] ? macro_bit(macro_base(stage1) - 2'd1) : 4'd0;
+    assign write_skip = stage4[0] ? 4'd0 : macro_bit(macro_base(stage4));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            overlap_read <= 1'b0;
+            overlap_read <= 4'd0;
             overlap_read_address <= 8'd0;
-            overlap_write <= 1'b0;
+            overlap_write <= 4'd0;
             overlap_write_address <= 8'd0;
         end else begin
-            overlap_read <= running_delay[0] && !restart;
+            if (running_delay[0] && !restart)
+                overlap_read <= ~read_skip;
+            else
+                overlap_read <= 4'd0;
             overlap_read_address <= read_overlap_word;
-            overlap_write <= (running_delay[3] || sweeping) && !restart;
+            if (restart)
+                overlap_write <= 4'd0;
+            else if (sweeping)
+                overlap_write <= 4'hf;
+            else if (running_delay[3])
+                overlap_write <= ~write_skip;
+            else
+                overlap_write <= 4'd0;
             overlap_write_address <= sweeping ? count : write_overlap_word;
         end
     end
@@ -277,6 +304,13 @@ module fde_synthesis (
         begin
             half = position[10:8] + {2'b00, position[0]};
             macro_base = half[2:1];
+        end
+    endfunction
+
+    function [3:0] macro_bit;
+        input [1:0] index;
+        begin
+            macro_bit = 4'd1 << index;
         end
     endfunction
 
