@@ -27,7 +27,7 @@ POWER_SCOPE_fde_bank = fde_tb.dut.u_bank0
 POWER_SCOPE_fde_top = fde_tb.dut
 POWER_ACTIVITY := $(POWER_OUT)/activity
 
-.PHONY: power-table power-activity power-table-fault
+.PHONY: power-table power-activity power-table-fault power-gates
 
 power-activity:
 	$(POWER_PYTHON) scripts/register_activity.py --out $(POWER_ACTIVITY) --threads $(POWER_THREADS) \
@@ -67,3 +67,13 @@ power-table-fault: power-activity
 	    else echo "power-table-fault: case $$name failed as it must: $$(grep -E "$$pattern" $$case_dir/check.log | head -1 | cut -c1-160)"; fi; \
 	done < $(POWER_CASES)/cases.txt; \
 	test $$failed -eq 0 && echo "power-table-fault: PASS every bad input failed" || { echo "power-table-fault: FAIL"; exit 1; }
+
+# Each clock gate's place against its registers, and the tree behind it
+power-gates:
+	@for level in fde_bank fde_top; do \
+	    mkdir -p $(POWER_OUT)/$$level; \
+	    GATES_DB=$(FLOW_DIR)/$$level/6_final.odb GATES_REPORT=$(POWER_OUT)/$$level/gates.tsv \
+	        laypnr -no_init -exit -threads 1 scripts/clock_gates.tcl > $(POWER_OUT)/$$level/gates.log 2>&1; \
+	    grep '^clock-gates:' $(POWER_OUT)/$$level/gates.log; \
+	    grep -q '^clock-gates: [0-9]* gates' $(POWER_OUT)/$$level/gates.log || { tail -3 $(POWER_OUT)/$$level/gates.log; exit 1; }; \
+	done
