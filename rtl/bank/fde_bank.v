@@ -47,6 +47,7 @@ module fde_bank (
     wire        epoch_clear;
     wire        sweep;
     wire [7:0]  sweep_address;
+    wire        next_valid;
     wire        frame_valid;
     wire [4:0]  frame_slot;
     wire [1:0]  frame_third;
@@ -129,6 +130,7 @@ module fde_bank (
     ) u_schedule (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .word_valid    (fwd_valid_q),
         .word_start    (fwd_start_q),
         .mask_valid    (mask_valid_q),
@@ -137,6 +139,7 @@ module fde_bank (
         .epoch_clear   (epoch_clear),
         .sweep         (sweep),
         .sweep_address (sweep_address),
+        .next_valid    (next_valid),
         .next_slot     (next_slot),
         .frame_valid   (frame_valid),
         .frame_slot    (frame_slot),
@@ -151,6 +154,7 @@ module fde_bank (
 
     fde_fft64 u_fft64 (
         .clk         (clk),
+        .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .frame_cycle (frame_cycle),
         .in_re       (fwd_re_q),
@@ -162,10 +166,12 @@ module fde_bank (
     );
 
     fde_logpow u_logpow (
-        .clk    (clk),
-        .bin_re (bin_re),
-        .bin_im (bin_im),
-        .power  (power)
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .frame_cycle (frame_cycle),
+        .bin_re      (bin_re),
+        .bin_im      (bin_im),
+        .power       (power)
     );
 
     fde_history #(
@@ -173,10 +179,12 @@ module fde_bank (
     ) u_history (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .frame_cycle   (frame_cycle),
         .epoch_clear   (epoch_clear),
         .sweep         (sweep),
         .sweep_address (sweep_address),
+        .next_valid    (next_valid),
         .frame_valid   (frame_valid),
         .frame_slot    (frame_slot),
         .power         (power),
@@ -199,6 +207,7 @@ module fde_bank (
     fde_detect u_detect (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .frame_cycle  (frame_cycle),
         .epoch_clear  (epoch_clear),
         .frame_valid  (frame_valid),

@@ -5,6 +5,7 @@ module fde_bank_schedule #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        word_valid,
     input  wire        word_start,
     input  wire        mask_valid,
@@ -13,6 +14,7 @@ module fde_bank_schedule #(
     output wire        epoch_clear,
     output reg         sweep,
     output reg  [7:0]  sweep_address,
+    output reg         next_valid,
     output reg  [4:0]  next_slot,
     output reg         frame_valid,
     output reg  [4:0]  frame_slot,
@@ -35,7 +37,6 @@ module fde_bank_schedule #(
     reg  [4:0]  slot_count;
     reg  [1:0]  third_count;
     reg  [5:0]  warm_count;
-    reg         next_valid;
     reg  [1:0]  next_third;
     reg         next_warm;
     reg  [15:0] next_offset;
@@ -43,6 +44,10 @@ module fde_bank_schedule #(
     wire        frame_start;
     wire        last_slot;
     wire        first_mask;
+    wire        sweep_clk;
+    wire        tag_clk;
+    wire        handover;
+    wire        handover_clk;
 
     // Decode start and restart words
     assign frame_start = word_valid && word_start && !sweep;
@@ -59,7 +64,14 @@ module fde_bank_schedule #(
     end
 
     // Clear all SRAMs after reset and restart
-    always @(posedge clk or negedge rst_n) begin
+    fde_clock_gate u_sweep_gate (
+        .clk       (clk),
+        .enable    (sweep || epoch_clear),
+        .scan_en   (scan_en),
+        .gated_clk (sweep_clk)
+    );
+
+    always @(posedge sweep_clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep <= 1'b1;
             sweep_address <= 8'd0;
@@ -105,33 +117,45 @@ module fde_bank_schedule #(
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_start) begin
-            next_slot <= slot_count;
-            next_third <= third_count;
-            next_warm <= (warm_count == FIRST_FLAG_FRAME);
-            next_offset <= offset;
-        end
+    fde_clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (frame_start),
+        .scan_en   (scan_en),
+        .gated_clk (tag_clk)
+    );
+
+    always @(posedge tag_clk) begin
+        next_slot <= slot_count;
+        next_third <= third_count;
+        next_warm <= (warm_count == FIRST_FLAG_FRAME);
+        next_offset <= offset;
     end
 
     // Hand the tag on when the frame's bins start to leave the transform
+    assign handover = (frame_cycle == 8'd255);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;
         end else if (epoch_clear) begin
             frame_valid <= 1'b0;
-        end else if (frame_cycle == 8'd255) begin
+        end else if (handover) begin
             frame_valid <= next_valid;
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_cycle == 8'd255) begin
-            frame_slot <= next_slot;
-            frame_third <= next_third;
-            frame_warm <= next_warm;
-            frame_offset <= next_offset;
-        end
+    fde_clock_gate u_handover_gate (
+        .clk       (clk),
+        .enable    (handover),
+        .scan_en   (scan_en),
+        .gated_clk (handover_clk)
+    );
+
+    always @(posedge handover_clk) begin
+        frame_slot <= next_slot;
+        frame_third <= next_third;
+        frame_warm <= next_warm;
+        frame_offset <= next_offset;
     end
 
     // Count masks from the start of the epoch. The inverse transform runs on

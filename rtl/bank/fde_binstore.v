@@ -35,6 +35,7 @@ module fde_binstore (
     reg         write_waiting;
     reg         bin_waiting;
     reg  [1:0]  waiting_third;
+    reg         bin_capture;
     reg  [31:0] stored_bin;
     reg         blank;
 
@@ -52,6 +53,7 @@ module fde_binstore (
     wire        data_enable;
     wire        data_clk;
     wire        line_clk;
+    wire        bin_clk;
     wire [31:0] read_data;
 
     // Every four-cycle slot holds a mask read, a line read, a line write and
@@ -174,7 +176,23 @@ module fde_binstore (
     );
 
     // Capture the read straight from the macro and hold its mask beside it
-    always @(posedge clk)
+    // Only a mask read loads the bin, which stays still through the line
+    // reads until the inverse transform takes it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bin_capture <= 1'b0;
+        else
+            bin_capture <= access && !write && !line_read;
+    end
+
+    fde_clock_gate u_bin_gate (
+        .clk       (clk),
+        .enable    (bin_capture),
+        .scan_en   (scan_en),
+        .gated_clk (bin_clk)
+    );
+
+    always @(posedge bin_clk)
         stored_bin <= read_data;
 
     always @(posedge clk) begin

@@ -3,6 +3,7 @@
 module fde_detect (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [7:0]  frame_cycle,
     input  wire        epoch_clear,
     input  wire        frame_valid,
@@ -20,6 +21,7 @@ module fde_detect (
     reg  [15:0] offset;
     reg  [6:0]  running_count;
 
+    wire        frame_clk;
     wire        decide;
     wire        last_bin;
     wire        exceeds;
@@ -35,11 +37,16 @@ module fde_detect (
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_cycle == 8'd8) begin
-            warm <= frame_warm;
-            offset <= frame_offset;
-        end
+    fde_clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    (frame_cycle == 8'd8),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk)
+    );
+
+    always @(posedge frame_clk) begin
+        warm <= frame_warm;
+        offset <= frame_offset;
     end
 
     // Compare on 17 bits

@@ -2,6 +2,7 @@
 
 module fde_fft64 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire [7:0]  frame_cycle,
     input  wire [15:0] in_re,
@@ -25,10 +26,14 @@ module fde_fft64 (
     wire [15:0] product_im;
     wire [15:0] twiddle_cos;
     wire [15:0] twiddle_sin;
+    wire        multiply_due;
+    wire        multiply_clk;
+    wire        product_clk;
 
     reg  [15:0] multiplicand_re;
     reg  [15:0] multiplicand_im;
     reg  [7:0]  rotation;
+    reg  [2:0]  in_flight;
 
     genvar stage;
     genvar gate;
@@ -89,7 +94,18 @@ module fde_fft64 (
 
     // Share one multiplier between the stages of half size 32 to 4, one
     // phase each. W(k) is read as V(256 - k), which the table holds exactly.
-    always @(posedge clk) begin
+    // Only a difference of a butterfly takes its product, so the operands
+    // are held in the other phases and the multiplier stays still.
+    assign multiply_due = butterfly[{1'b0, phase}];
+
+    fde_clock_gate u_multiply_gate (
+        .clk       (clk),
+        .enable    (multiply_due),
+        .scan_en   (scan_en),
+        .gated_clk (multiply_clk)
+    );
+
+    always @(posedge multiply_clk) begin
         multiplicand_re <= diff_re[{1'b0, phase}];
         multiplicand_im <= diff_im[{1'b0, phase}];
     end
@@ -104,14 +120,29 @@ module fde_fft64 (
     end
 
     fde_twiddle_rom u_rom (
-        .clk       (clk),
+        .clk       (multiply_clk),
         .index     (rotation),
         .cos_value (twiddle_cos),
         .sin_value (twiddle_sin)
     );
 
+    // Advance the multiplier while a due product is in its three stages
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            in_flight <= 3'd0;
+        else
+            in_flight <= {in_flight[1:0], multiply_due};
+    end
+
+    fde_clock_gate u_product_gate (
+        .clk       (clk),
+        .enable    (in_flight != 3'd0),
+        .scan_en   (scan_en),
+        .gated_clk (product_clk)
+    );
+
     fde_cmul u_cmul (
-        .clk    (clk),
+        .clk    (product_clk),
         .enable (1'b1),
         .x_re   (multiplicand_re),
         .x_im   (multiplicand_im),

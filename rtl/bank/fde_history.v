@@ -5,10 +5,12 @@ module fde_history #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_en,
     input  wire [7:0]    frame_cycle,
     input  wire          epoch_clear,
     input  wire          sweep,
     input  wire [7:0]    sweep_address,
+    input  wire          next_valid,
     input  wire          frame_valid,
     input  wire [4:0]    frame_slot,
     input  wire [14:0]   power,
@@ -27,10 +29,12 @@ module fde_history #(
     reg  [14:0]  write_value;
 
     wire [7:0]   read_step;
+    wire         window_valid;
     wire [5:0]   write_point;
     wire [31:0]  read_data [0:3];
     wire [31:0]  write_data;
     wire [31:0]  write_mask;
+    wire         write_clk;
 
     genvar macro;
 
@@ -55,11 +59,15 @@ module fde_history #(
     // network has sorted the stored window by the time the power arrives.
     assign read_step = frame_cycle + 8'd6;
 
+    // Read only the windows of valid frames. The reads from cycle 250 on
+    // belong to the first subbands of the frame that the next tag carries.
+    assign window_valid = (frame_cycle >= 8'd250) ? next_valid : frame_valid;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             read_enable <= 1'b0;
         else
-            read_enable <= !sweep;
+            read_enable <= !sweep && window_valid;
     end
 
     always @(posedge clk) begin
@@ -81,7 +89,15 @@ module fde_history #(
         end
     end
 
-    always @(posedge clk) begin
+    // Load the write port only at the edges that can raise a write enable
+    fde_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (sweep || frame_cycle[1:0] == 2'd0),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (sweep) begin
             write_address <= sweep_address;
             write_half <= 2'b11;

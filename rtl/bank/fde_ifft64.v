@@ -36,6 +36,9 @@ module fde_ifft64 (
     reg         armed;
     reg         queued;
     reg         sending;
+    reg         running;
+
+    wire        multiply_clk;
 
     genvar gate;
 
@@ -56,11 +59,22 @@ module fde_ifft64 (
     assign twiddle_index[4] = point - 6'd18;
     assign twiddle_index[5] = point - 6'd35;
 
+    // Hold the transform still from the start of an epoch until its first
+    // mask, because nothing that it holds before then is ever sent.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            running <= 1'b0;
+        else if (epoch_clear)
+            running <= 1'b0;
+        else if (mask_accept && mask_index == 6'd0)
+            running <= 1'b1;
+    end
+
     generate
         for (gate = 0; gate < 4; gate = gate + 1) begin : g_gate
             fde_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (phase == gate),
+                .enable    (running && phase == gate),
                 .scan_en   (scan_en),
                 .gated_clk (phase_clk[gate])
             );
@@ -171,15 +185,22 @@ module fde_ifft64 (
         endcase
     end
 
-    fde_twiddle_rom u_rom (
+    fde_clock_gate u_multiply_gate (
         .clk       (clk),
+        .enable    (running),
+        .scan_en   (scan_en),
+        .gated_clk (multiply_clk)
+    );
+
+    fde_twiddle_rom u_rom (
+        .clk       (multiply_clk),
         .index     (rotation),
         .cos_value (twiddle_cos),
         .sin_value (twiddle_sin)
     );
 
     fde_cmul u_cmul (
-        .clk    (clk),
+        .clk    (multiply_clk),
         .enable (1'b1),
         .x_re   (multiplicand_re),
         .x_im   (multiplicand_im),

@@ -2,6 +2,8 @@
 
 module fde_logpow (
     input  wire        clk,
+    input  wire        scan_en,
+    input  wire [7:0]  frame_cycle,
     input  wire [15:0] bin_re,
     input  wire [15:0] bin_im,
     output reg  [14:0] power
@@ -13,11 +15,29 @@ module fde_logpow (
     reg  [31:0] normalized;
 
     wire [31:0] total;
+    wire        square_clk;
+    wire        power_clk;
 
     integer bit_index;
 
+    // Follow the bin, which the transform's last stage loads at the end of
+    // cycle 1 of the four
+    fde_clock_gate u_square_gate (
+        .clk       (clk),
+        .enable    (frame_cycle[1:0] == 2'd2),
+        .scan_en   (scan_en),
+        .gated_clk (square_clk)
+    );
+
+    fde_clock_gate u_power_gate (
+        .clk       (clk),
+        .enable    (frame_cycle[1:0] == 2'd3),
+        .scan_en   (scan_en),
+        .gated_clk (power_clk)
+    );
+
     // Square each part
-    always @(posedge clk) begin
+    always @(posedge square_clk) begin
         square_re <= $signed(bin_re) * $signed(bin_re);
         square_im <= $signed(bin_im) * $signed(bin_im);
     end
@@ -34,7 +54,7 @@ module fde_logpow (
         normalized = total << (5'd31 - exponent);
     end
 
-    always @(posedge clk)
+    always @(posedge power_clk)
         power <= {exponent, normalized[30:21]};
 
 endmodule

@@ -29,6 +29,9 @@ module fde_median #(
     wire [14:0]         top_first;
     wire [14:0]         top_second;
     wire                even_clk;
+    wire                odd_clk;
+    wire                eight_clk;
+    wire                two_clk;
     wire                power_clk;
     wire                median_clk;
     wire                power_below_first;
@@ -81,10 +84,18 @@ module fde_median #(
     always @(posedge even_clk)
         even_group <= sorted_group;
 
+    // Load the first merge layers only when a pair is complete, in odd cycles
+    fde_clock_gate u_odd_gate (
+        .clk       (clk),
+        .enable    (frame_cycle[0]),
+        .scan_en   (scan_en),
+        .gated_clk (odd_clk)
+    );
+
     fde_median_merge #(
         .LANES (LANES)
     ) u_merge (
-        .clk         (clk),
+        .early_clk   (odd_clk),
         .late_clk    (even_clk),
         .low_values  (even_group),
         .high_values (sorted_group),
@@ -105,10 +116,27 @@ module fde_median #(
     end
 
     // Find the two largest values of the window's lower half
+    // Both halves are complete in cycle 1 of the four, and the median takes
+    // the two values in cycle 3.
+    fde_clock_gate u_eight_gate (
+        .clk       (clk),
+        .enable    (frame_cycle[1:0] == 2'd1),
+        .scan_en   (scan_en),
+        .gated_clk (eight_clk)
+    );
+
+    fde_clock_gate u_two_gate (
+        .clk       (clk),
+        .enable    (frame_cycle[1:0] == 2'd2),
+        .scan_en   (scan_en),
+        .gated_clk (two_clk)
+    );
+
     fde_median_select #(
         .HALF (HALF)
     ) u_select (
-        .clk       (clk),
+        .eight_clk (eight_clk),
+        .two_clk   (two_clk),
         .low_half  (first_half),
         .high_half (merged),
         .first     (top_first),

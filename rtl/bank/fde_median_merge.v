@@ -3,7 +3,7 @@
 module fde_median_merge #(
     parameter LANES = 8
 ) (
-    input  wire                  clk,
+    input  wire                  early_clk,
     input  wire                  late_clk,
     input  wire [LANES*15-1:0]   low_values,
     input  wire [LANES*15-1:0]   high_values,
@@ -147,7 +147,7 @@ module fde_median_merge #(
                     if (layer == 2) begin : g_early
                         reg [14:0] stage;
 
-                        always @(posedge clk)
+                        always @(posedge early_clk)
                             stage <= result[lane*15 +: 15];
 
                         assign values_out[lane*15 +: 15] = stage;

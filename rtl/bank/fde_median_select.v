@@ -3,7 +3,8 @@
 module fde_median_select #(
     parameter HALF = 16
 ) (
-    input  wire               clk,
+    input  wire               eight_clk,
+    input  wire               two_clk,
     input  wire [HALF*15-1:0] low_half,
     input  wire [HALF*15-1:0] high_half,
     output reg  [14:0]        first,
@@ -54,7 +55,7 @@ module fde_median_select #(
         end
     endgenerate
 
-    always @(posedge clk)
+    always @(posedge eight_clk)
         eight <= eight_result;
 
     // Keep the larger four, then the larger two
@@ -86,7 +87,7 @@ module fde_median_select #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge two_clk) begin
         first <= two[0];
         second <= two[1];
     end
