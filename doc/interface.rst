@@ -204,7 +204,8 @@ Inverse words
 
 A frame is 64 words with ``bwd_valid`` high, exactly 4 cycles apart, with
 ``bwd_start`` high on the first. The first word is in the output register at
-M + D_bwd.
+M + D_bwd. While ``bwd_valid`` is low, ``bwd_re`` and ``bwd_im`` carry no
+defined value.
 
 .. list-table::
    :header-rows: 1

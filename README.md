@@ -28,7 +28,9 @@ figure.
 **RTL freeze.** The RTL was frozen at commit 511c35b for release 1.0. For
 release 1.1 the freeze was lifted for the median network and its history
 reads alone (commit d133548), for the open die area; every other unit is
-unchanged. Release 1.2 changes no RTL.
+unchanged. Release 1.2 changes no RTL. For release 1.3 the freeze is lifted
+for power alone, with the power record of run power-1 as its reason: units
+gain clock gates, enables and held operands, and no unit gains a function.
 
 ## Targets and results
 
