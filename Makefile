@@ -53,7 +53,7 @@ ci: tools-check
 	$(MAKE) flow-check utilization
 	$(MAKE) flow-early
 	$(MAKE) gds views
-	$(MAKE) gds-grid-fault layout-compare-fault ir-sources ir-sources-fault
+	$(MAKE) gds-grid-fault layout-compare-fault frame-compare-fault ir-sources ir-sources-fault
 	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)

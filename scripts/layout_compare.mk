@@ -62,3 +62,32 @@ layout-compare-fault:
 	grep -q "^layout-compare: bank gds: PASS" $(LAYOUT_FAULT_OUT)/check.log || missing="$$missing, an equal bank"; \
 	if [ -n "$$missing" ]; then echo "layout-compare-fault: FAIL the comparison stopped without $${missing#, }"; exit 1; fi; \
 	echo "layout-compare-fault: PASS the comparison failed on $$name ($$master) in the DEF and the GDS, as it must"
+
+# Frames of both levels across a logic change: die, rows, macros, pins and
+# the supply nets' wiring of each final DEF against those of LAYOUT_BEFORE
+.PHONY: frame-compare frame-compare-fault
+FRAME_COMPARE_OUT = $(BUILD)/checks/frame_compare
+
+frame-compare:
+	@test -n "$(LAYOUT_BEFORE)" || { echo "frame-compare: FAIL give the reference layouts as LAYOUT_BEFORE=folder"; exit 1; }
+	@status=0; \
+	for level in fde_bank fde_top; do \
+	    python3 scripts/compare_frame.py --before $(LAYOUT_BEFORE)/$$level/6_final.def \
+	        --after $(LAYOUT_AFTER)/$$level/6_final.def || status=1; \
+	done; \
+	exit $$status
+
+# One SRAM of the bank moved by one row, which must fail on the macros alone
+frame-compare-fault:
+	@scripts/copy_input.sh $(LAYOUT_FAULT_SOURCE)/fde_bank/6_final.def $(FRAME_COMPARE_OUT)/fault/before.def
+	@python3 tests/cases/checks/frame_compare/move_macro.py --def $(FRAME_COMPARE_OUT)/fault/before.def \
+	    --out $(FRAME_COMPARE_OUT)/fault/after.def --record $(FRAME_COMPARE_OUT)/fault/moved.txt
+	@python3 scripts/compare_frame.py --before $(FRAME_COMPARE_OUT)/fault/before.def \
+	    --after $(FRAME_COMPARE_OUT)/fault/after.def > $(FRAME_COMPARE_OUT)/fault/check.log; \
+	status=$$?; cat $(FRAME_COMPARE_OUT)/fault/check.log; \
+	name=$$(cat $(FRAME_COMPARE_OUT)/fault/moved.txt); \
+	if [ $$status -eq 0 ]; then echo "frame-compare-fault: FAIL the comparison passed the moved macro"; exit 1; fi; \
+	grep -q "^frame-compare: FAIL macros$$" $(FRAME_COMPARE_OUT)/fault/check.log \
+	    && grep -qF "frame-compare:   $$name: after" $(FRAME_COMPARE_OUT)/fault/check.log \
+	    || { echo "frame-compare-fault: FAIL the comparison did not name $$name alone"; exit 1; }; \
+	echo "frame-compare-fault: PASS the comparison failed on $$name, as it must"

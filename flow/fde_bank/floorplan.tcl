@@ -52,11 +52,16 @@ foreach cell [get_fanin -to $band_inputs -flat -only_cells] {
 }
 set core_width [expr {$core_right - $::core_margin_x}]
 set free_height [expr {$core_top - $::core_margin_y - 2 * $ram_height - 2 * $::macro_halo - $::macro_side_halo}]
-set median_share [expr {$band_area / $total_area}]
 set store_rows [expr {$store_height * $store_width / $core_width}]
+flow_step "cell area median band [format %.0f $band_area] um2 of [format %.0f $total_area] um2"
+
+# Keep the share of release 1.2
+# Its synthesis gave the band 148,351 of 518,022 um2. The frame of macros,
+# pins and grid stays that of release 1.2 while later logic changes move the
+# measured share, so the split uses that figure.
+set median_share [expr {148351.0 / 518022.0}]
 set port_height [expr {($free_height - $store_rows) * (1.0 - $median_share) + $store_rows}]
 set row_b [expr {$::core_margin_y + round(($port_height + $::macro_side_halo) / 3.78) * 3.78}]
-flow_step "cell area median band [format %.0f $band_area] um2 of [format %.0f $total_area] um2"
 
 # History SRAMs
 # Two lie along the north edge with their pins facing down into the median

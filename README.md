@@ -90,6 +90,7 @@ benches (`make unit-tests`) and `make sustained`.
 | `make ir-flat`, `make ir-flat-fault` | the top's drop and grid currents at the chip's feed with the banks' own grids, and a cut bank strap seen to fail |
 | `make ir-feed-west` | the top fed at the west ends of its straps alone, which must miss the drop limit |
 | `make layout-compare LAYOUT_BEFORE=folder`, `make layout-compare-fault` | holds a metal-only ECO to placements, rows, every layer below the routing stack and the bank's GDS, and a moved cell seen to fail |
+| `make frame-compare LAYOUT_BEFORE=folder`, `make frame-compare-fault` | holds both levels' die, rows, macros, pins and supply wiring to an earlier build across a logic change, and an SRAM moved by one row seen to fail |
 | `make gds-grid-fault` | the GDS grid check seen to fail on a layout with one pin box off the 5 nm grid |
 | `make median-unit` | the median unit against a plain sort at every `WINDOW`, with a broken comparator seen to fail |
 | `make xcheck`, `make xcheck-fault` | four-state simulation from an unknown start, and three dropped resets seen to fail |
@@ -101,6 +102,7 @@ benches (`make unit-tests`) and `make sustained`.
 | `make scan`, `make scan-fault` | gate-level flush of all ten chains, and a cut chain seen to fail |
 | `make checks`, `make checks-faults` | the project's layout checks ([doc/checks.rst](doc/checks.rst)) and their bad inputs |
 | `make flat-timing` | both levels timed together with their parasitics, at three corners in both modes |
+| `make power-table`, `make power-table-fault`, `make power-gates` | power by unit, kind, register group and SRAM access from sign-off's power check, its bad inputs, and each clock gate's place against its registers |
 | `make pin-order` | writes [doc/pin_order.rst](doc/pin_order.rst) from the top's final layout |
 | `make outline` | the outline derived from the synthesized area, and what a 7 mm2 die would hold |
 
