@@ -80,7 +80,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring,merge_lane",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=sweep_ring",
@@ -88,7 +88,7 @@
       "+test=sweep_status,status_period",
       "+test=update",
       "+test=cadence",
-      "+test=restart",
+      "+test=restart,restart_phase",
       "+test=overload",
       "+test=test_mode,median_status"
     ]

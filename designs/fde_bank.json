@@ -78,7 +78,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring,merge_lane",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=sweep_ring",
@@ -86,7 +86,7 @@
       "+test=sweep_status,status_period",
       "+test=update",
       "+test=cadence",
-      "+test=restart",
+      "+test=restart,restart_phase",
       "+test=overload",
       "+test=test_mode,median_status"
     ]

@@ -1717,6 +1717,8 @@ def median_faults():
 
 
 def compare(own, other, minimum, fault, place):
+    if fault is not None and fault[0] == "merge bit" and ("merge",) + fault[1:3] == place:
+        return np.where(own < other, own & ~(1 << fault[3]), other) if minimum else np.maximum(own, other)
     if fault is not None and fault[:3] == place:
         if fault[3] == 0:
             return other if minimum else own
@@ -1756,7 +1758,7 @@ def fold_groups(logpow):
 
 def fold_median(groups, power, fault=None, halves=None):
     # The folded network of fde_median.v for window 32, one comparator faulty
-    if halves is None or (fault is not None and fault[0] == "merge"):
+    if halves is None or (fault is not None and fault[0] in ("merge", "merge bit")):
         halves = (fold_merge(groups[0], groups[1], fault), fold_merge(groups[2], groups[3], fault))
     first, second = halves
     lower = np.minimum(first, second[..., ::-1])
@@ -1938,9 +1940,152 @@ def case_status_period():
     return case
 
 
+# Merge lane epoch. A flag at offset 0 depends only on the larger of the two
+# values that the selector keeps, so a merger fault shows only where it moves
+# the 16th smallest stored power and the new power lies just below it. Each
+# tone of bank 0 follows one pattern of 32 frames. The analysis weights the
+# hops 4 and 3 frames before a frame nearly equally and the others little, so
+# each hop's level is given at the slot of the frame whose earlier hop it is.
+# The slots of the first merged group hold seven quiet frames and one middle
+# frame, which is then the 16th smallest, and the near frame comes slightly
+# below it. Each tone's middle level and gap are trimmed from the model, so
+# that bit 3 of the middle power is set and the near power lies a few units
+# below it.
+LANE_CONFIG = MEDIAN_CONFIG
+LANE_LOUD_SLOTS = (3, 5, 7, 11, 13, 15, 19, 20)
+LANE_MIDDLE_SLOT = 16
+LANE_NEAR_SLOT = 21
+LANE_LOUD = 60.0
+LANE_MIDDLE = 30.0
+LANE_SPREAD = 0.004
+LANE_FRAMES = 4 * WINDOW
+LANE_SEED = 5
+LANE_TRIMS = 4
+LANE_TARGET = 3
+
+# Log power units for a relative change of a tone's amplitude
+LANE_SLOPE = 2048.0 / math.log(2.0)
+
+# Bit 3 lost where lane 7 of the merger's first layer keeps its own value
+LANE_FAULT = ("merge bit", 0, 7, 3)
+
+
+def lane_signal(count, middles, gaps, seed):
+    index = np.arange(count)
+    hop_slot = (index // fm.HOP + 4) % 32
+    phases = np.random.default_rng(seed).uniform(0.0, 2.0 * np.pi, 64)
+    signal = np.zeros(count, dtype=complex)
+    for q in range(64):
+        levels = np.zeros(32)
+        levels[list(LANE_LOUD_SLOTS)] = LANE_LOUD
+        levels[LANE_MIDDLE_SLOT] = middles[q]
+        levels[LANE_NEAR_SLOT] = middles[q] * (1.0 - gaps[q])
+        signal += levels[hop_slot] * np.exp(1j * (2.0 * np.pi * 4 * q * index / fm.SUBBANDS + phases[q]))
+    return signal
+
+
+def lane_reach(logpow, frames):
+    groups = fold_groups(logpow)
+    right = fold_median(groups, logpow)
+    wrong = fold_median(groups, logpow, LANE_FAULT)
+    decided = (np.arange(len(logpow)) >= FIRST_FLAG).reshape(-1, 1, 1)
+
+    def counts(median):
+        return ((logpow > median) & decided).sum(axis=-1)[frames]
+
+    return counts(right), counts(wrong)
+
+
+def case_merge_lane():
+    case = Case("merge_lane")
+    if WINDOW != 32:
+        raise ValueError("merge_lane: the folded network is laid out for window 32")
+    case.end(300 + 256 * LANE_FRAMES)
+    case.stream(1, case.end_cycle // 2)
+    case.phase(300, "write config")
+    case.write(400, LANE_CONFIG)
+    case.plan()
+    a0 = case.epochs[0]["a0"]
+    case.end(a0 + STATUS_PERIOD * LANE_FRAMES + FLAGS_DONE + 2 * STATUS_PERIOD + 10)
+    restream(case)
+    frames = case.end_cycle // 256 + 2
+    schedule = frame_timeline(case, 0, RESET_CONFIG, [(update_times(case)[400], LANE_CONFIG)], frames)
+    case.configs = {0: [schedule]}
+
+    # Trim each tone's middle level for bit 3 of its middle power and its gap
+    # for a near power a few units below, from the model's powers
+    base = case.epochs[0]["n0"]
+    epoch = case.epochs[0]
+    near_frames = np.array([frame for frame in range(FIRST_FLAG, LANE_FRAMES) if frame % 32 == LANE_NEAR_SLOT])
+    order = np.argsort([fm.bitrev6(point) for point in range(64)])
+    middles = LANE_MIDDLE * (1.0 + LANE_SPREAD * np.arange(64))
+    gaps = np.zeros(64)
+    for trim in range(LANE_TRIMS + 1):
+        signal = np.zeros(len(case.sample_edges), dtype=complex)
+        signal[base:] = lane_signal(len(signal) - base, middles, gaps, LANE_SEED)
+        case.signal(signal)
+        trace = fm.run_epoch(case.adc_i[base:base + epoch["count"]], case.adc_q[base:base + epoch["count"]],
+                             window=WINDOW, trace=True).traces
+        logpow = np.array(trace["logpow"])
+        right, wrong = lane_reach(logpow, near_frames)
+        if trim == LANE_TRIMS:
+            break
+        middle = logpow[near_frames[0] - LANE_NEAR_SLOT + LANE_MIDDLE_SLOT, 0][order]
+        near = logpow[near_frames[0], 0][order]
+        middles *= np.where(middle & 8, 1.0, 1.0 + 8.0 / LANE_SLOPE)
+        gaps -= (middle - near - LANE_TARGET) / LANE_SLOPE
+    moved = (right != wrong).sum(axis=0)
+    if moved[0] == 0:
+        raise ValueError("merge_lane: no read count of bank 0 shows %s" % str(LANE_FAULT))
+    case.expect()
+    case.discriminate(0, [RESET_CONFIG, ZERO_CONFIG])
+    if not np.array_equal(right, epoch["results"][0].flag_counts[near_frames]):
+        raise ValueError("merge_lane: the counts differ from the model's")
+    print("cases: merge_lane, %s moves bank 0's count in %d of %d reads by %s"
+          % (str(LANE_FAULT), moved[0], len(near_frames), (wrong - right)[:, 0].tolist()))
+
+    case.phase(frame_start(case, 0, FIRST_FLAG), "near counts")
+    release = case.core_releases[-1]
+    for frame in near_frames:
+        finish = a0 + STATUS_PERIOD * int(frame) + FLAGS_DONE
+        send = release + STATUS_PHASE + STATUS_PERIOD * ((finish + STATUS_JITTER - release - STATUS_PHASE) // STATUS_PERIOD + 1)
+        case.read(send + 30, LANE_CONFIG, strict="exact")
+    return case
+
+
+# Restart phase epoch. A cadence error stops the forward stage's read count
+# where it stands. This pause leaves the count's low byte at 9, the value at
+# which the stage starts to send, and the next epoch is checked from its
+# first output.
+PHASE_ERROR_EDGE = 204 + 256 * 3
+PHASE_SEED = 61
+
+
+def case_restart_phase():
+    case = Case("restart_phase")
+    case.end(12000)
+    case.stream(1, 12000 // 2)
+    case.plan()
+    pause = case.epochs[0]["n0"] + PHASE_ERROR_EDGE // 2
+    breaks = {pause: 4}
+    restream(case, breaks=breaks)
+    case.end(output_end(case, 1, 12) + 10)
+    restream(case, breaks=breaks)
+    if len(case.epochs) != 2 or case.epochs[0]["cause"] != "cadence":
+        raise ValueError("restart_phase: the epochs are not the planned two")
+    error_edge = case.sample_edges[pause - 1] + 2
+    if error_edge - case.epochs[0]["a0"] != PHASE_ERROR_EDGE:
+        raise ValueError("restart_phase: the cadence error falls at edge %d of the epoch" % (error_edge - case.epochs[0]["a0"]))
+    case.phase(error_edge - 20, "pause")
+    signal = burst_signal(case, PHASE_SEED, 300.0, {1: WARMUP_BURSTS})
+    case.signal(signal)
+    case.expect()
+    return case
+
+
 CASES = [case_workload, case_ring, case_reset_core, case_reset_ring, case_sweep_ring, case_sweep_reset,
          case_sweep_status, case_update, case_cadence, case_restart, case_overload, case_test_mode,
-         case_median_status, case_status_period]
+         case_median_status, case_status_period, case_merge_lane, case_restart_phase]
 
 
 def main(argv=None):
