@@ -306,3 +306,75 @@ wrong median. The findings below are about tests, margins and documents.
      - low
      - Corrected.
      - none
+
+Review of the power changes
+---------------------------
+
+The power changes of release 1.3 (runs power-1 and power-2) add clock gates,
+enables and held operands, so they were reviewed as the clock structure is.
+Each reviewer had only the specification and the change, worked the cases
+of the table through it cycle by cycle, read the layouts' clock-gating
+checks, and ran release 1.2's RTL and the new RTL side by side on the same
+inputs: 400,000 cycles a run with resets and restarts at random frame
+phases, at every ``WINDOW``, comparing every bank output while it is valid
+and every output sample. No run differed. The reviewers found no fault of
+high or medium severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - From each reset or restart until the epoch's first mask, the held
+       inverse transform gives the bank's ``bwd_re`` and ``bwd_im`` other
+       values than release 1.2 did, always with ``bwd_valid`` low. The
+       top's crossbar loads the words only with ``bwd_valid``, so no port of
+       ``fde_top`` changes.
+     - low
+     - The interface document states that the words carry no defined value
+       while ``bwd_valid`` is low, and the release's claim of unchanged
+       outcomes is that of ``fde_top``'s ports and the bank's valid words.
+     - every run of ``make bench``, the interface document (Inverse words)
+   * - PR-2
+     - The history's read enable in frame cycles 250 to 255 follows the next
+       frame's valid bit, which matters only in an epoch's frame 0, and a
+       frame 0 can never flag. A boundary moved from 250 to 252 changed no
+       output in 400,000 cycles.
+     - low
+     - None: the enable is exact, and a mutant of it is listed as one that
+       no port can see.
+     - the mutant draw, ``doc/verification.rst``
+   * - PR-3
+     - The top's worst setup path is now the overlap-add read-skip decode,
+       from ``u_synthesis.count`` to ``overlap_read``, with 0.120 ns at the
+       slow corner (release 1.2: 0.135 ns elsewhere).
+     - low
+     - None: it closes. Registering the skip mask a stage earlier is the
+       fix if a later change tightens it.
+     - sign-off slack of run signoff-6
+   * - PR-4
+     - The forward multiplier's product gate counts three stages in flight
+       by hand, which ties it to ``fde_cmul``'s three-stage latency. A
+       deeper multiplier would starve its last stage.
+     - low
+     - None in this release: ``fde_cmul`` is unchanged. The dependency is
+       named beside the counter.
+     - ``make bench`` (a starved product changes every output)
+   * - PR-5
+     - The clearing sweep's registers keep their hold branch although their
+       gate is closed in exactly that case, so the enable is decoded twice.
+     - low
+     - None: the branch is exact, and the layout without it drew no less.
+     - run power-2
+   * - PR-6
+     - The schedule's handover gate has the thinnest gating check, 13 cells
+       from ``fwd_valid_q`` through ``frame_cycle`` to ``== 255``, with
+       0.761 ns at the slow corner.
+     - low
+     - None: it closes with margin.
+     - sign-off gating checks of run signoff-6
