@@ -70,6 +70,8 @@ module fde_fft64 (
                 .HALF (32 >> stage)
             ) u_stage (
                 .stage_clk  (phase_clk[stage % 4]),
+                .rst_n      (rst_n),
+                .scan_en    (scan_en),
                 .butterfly  (butterfly[stage]),
                 .rotate     (late_point[0]),
                 .in_re      (stage_re[stage]),

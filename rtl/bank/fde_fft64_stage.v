@@ -4,6 +4,8 @@ module fde_fft64_stage #(
     parameter HALF = 32
 ) (
     input  wire        stage_clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        butterfly,
     input  wire        rotate,
     input  wire [15:0] in_re,
@@ -17,6 +19,11 @@ module fde_fft64_stage #(
     output reg  [15:0] out_im
 );
 
+    // Sub-lines of the tail behind the first two entries and their length
+    localparam WAYS = (HALF >= 8 && HALF < 32) ? 2 : 1;
+    localparam HEAD = (WAYS > 1) ? 2 : HALF;
+    localparam DEPTH = (HALF - HEAD) / WAYS;
+
     wire [31:0] oldest;
     wire signed [15:0] a_re;
     wire signed [15:0] a_im;
@@ -26,6 +33,8 @@ module fde_fft64_stage #(
     wire signed [16:0] difference_im;
     wire [31:0] difference;
     wire [31:0] turned;
+
+    genvar way;
 
     // Butterfly on the oldest entry and the new point
     assign a_re = oldest[31:16];
@@ -52,13 +61,11 @@ module fde_fft64_stage #(
         if (HALF == 32) begin : g_sram_line
             assign oldest = line_word;
         end else begin : g_flop_line
-            reg  [31:0] delay [0:HALF-1];
+            reg  [31:0] delay [0:HEAD-1];
             wire [31:0] first_entry;
             wire [31:0] second_entry;
 
             integer index;
-
-            assign oldest = delay[HALF-1];
 
             // Stages of half size 1 and 2 twiddle in place, larger ones take
             // the shared product one tick later into the second entry.
@@ -83,11 +90,53 @@ module fde_fft64_stage #(
 
             always @(posedge stage_clk) begin
                 delay[0] <= first_entry;
-                for (index = 1; index < HALF; index = index + 1) begin
+                for (index = 1; index < HEAD; index = index + 1) begin
                     if (index == 1)
                         delay[index] <= second_entry;
                     else
                         delay[index] <= delay[index-1];
+                end
+            end
+
+            if (WAYS == 1) begin : g_single
+                assign oldest = delay[HALF-1];
+            end else begin : g_interleaved
+                // Sub-line turn alone shifts at each step and returns its
+                // last word, so the tail delays every word by exactly
+                // HALF - 2 steps from any count. The count is reset only so
+                // that it is never unknown.
+                reg  turn;
+                wire [31:0] last [0:WAYS-1];
+
+                always @(posedge stage_clk or negedge rst_n) begin
+                    if (!rst_n)
+                        turn <= 1'b0;
+                    else
+                        turn <= turn + 1'b1;
+                end
+
+                assign oldest = last[turn];
+
+                for (way = 0; way < WAYS; way = way + 1) begin : g_way
+                    reg  [31:0] line [0:DEPTH-1];
+                    wire        line_clk;
+
+                    integer position;
+
+                    fde_clock_gate u_gate (
+                        .clk       (stage_clk),
+                        .enable    (turn == way),
+                        .scan_en   (scan_en),
+                        .gated_clk (line_clk)
+                    );
+
+                    always @(posedge line_clk) begin
+                        line[0] <= delay[1];
+                        for (position = 1; position < DEPTH; position = position + 1)
+                            line[position] <= line[position-1];
+                    end
+
+                    assign last[way] = line[DEPTH-1];
                 end
             end
         end

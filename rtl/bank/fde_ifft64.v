@@ -88,6 +88,8 @@ module fde_ifft64 (
         .HALF (1)
     ) u_stage0 (
         .stage_clk (phase_clk[3]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .butterfly (index[0][0]),
         .rotate    (1'b0),
         .in_re     (in_re),
@@ -100,6 +102,8 @@ module fde_ifft64 (
         .HALF (2)
     ) u_stage1 (
         .stage_clk (phase_clk[0]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .butterfly (index[1][1]),
         .rotate    (index[1][0]),
         .in_re     (stage_re[1]),
@@ -112,6 +116,8 @@ module fde_ifft64 (
         .HALF (4)
     ) u_stage2 (
         .stage_clk (phase_clk[0]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .butterfly (index[2][2]),
         .rotate    (1'b0),
         .in_re     (product_re),
@@ -124,6 +130,8 @@ module fde_ifft64 (
         .HALF (8)
     ) u_stage3 (
         .stage_clk (phase_clk[1]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .butterfly (index[3][3]),
         .rotate    (1'b0),
         .in_re     (product_re),
@@ -136,6 +144,8 @@ module fde_ifft64 (
         .HALF (16)
     ) u_stage4 (
         .stage_clk (phase_clk[2]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .butterfly (index[4][4]),
         .rotate    (1'b0),
         .in_re     (product_re),
@@ -148,6 +158,8 @@ module fde_ifft64 (
         .HALF (32)
     ) u_stage5 (
         .stage_clk (phase_clk[3]),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .butterfly (index[5][5]),
         .rotate    (1'b0),
         .in_re     (product_re),

@@ -4,6 +4,8 @@ module fde_ifft64_stage #(
     parameter HALF = 32
 ) (
     input  wire        stage_clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        butterfly,
     input  wire        rotate,
     input  wire [15:0] in_re,
@@ -12,7 +14,12 @@ module fde_ifft64_stage #(
     output reg  [15:0] out_im
 );
 
-    reg  [31:0] delay [0:HALF-1];
+    // Sub-lines of the delay line and their length
+    localparam WAYS = (HALF >= 8) ? 4 : 1;
+    localparam DEPTH = HALF / WAYS;
+
+    wire [31:0] oldest;
+    wire [31:0] entry;
 
     wire signed [15:0] a_re;
     wire signed [15:0] a_im;
@@ -23,7 +30,7 @@ module fde_ifft64_stage #(
     wire [15:0] difference_re;
     wire [15:0] difference_im;
 
-    integer index;
+    genvar way;
 
     // Multiply by j in the stage of half size 2, saturating the negated part
     generate
@@ -37,20 +44,79 @@ module fde_ifft64_stage #(
     endgenerate
 
     // Saturating butterfly on the oldest entry and the new point
-    assign a_re = delay[HALF-1][31:16];
-    assign a_im = delay[HALF-1][15:0];
+    assign a_re = oldest[31:16];
+    assign a_im = oldest[15:0];
     assign sum_re = saturate(a_re + y_re);
     assign sum_im = saturate(a_im + y_im);
     assign difference_re = saturate(a_re - y_re);
     assign difference_im = saturate(a_im - y_im);
+    assign entry = butterfly ? {difference_re, difference_im} : {y_re, y_im};
 
     always @(posedge stage_clk) begin
         out_re <= butterfly ? sum_re : a_re;
         out_im <= butterfly ? sum_im : a_im;
-        delay[0] <= butterfly ? {difference_re, difference_im} : {y_re, y_im};
-        for (index = 1; index < HALF; index = index + 1)
-            delay[index] <= delay[index-1];
     end
+
+    generate
+        if (WAYS == 1) begin : g_single
+            reg [31:0] delay [0:HALF-1];
+
+            integer index;
+
+            assign oldest = delay[HALF-1];
+
+            always @(posedge stage_clk) begin
+                delay[0] <= entry;
+                for (index = 1; index < HALF; index = index + 1)
+                    delay[index] <= delay[index-1];
+            end
+        end else begin : g_interleaved
+            // Sub-line turn alone shifts at each step, and its last word
+            // leaves, so a word written at step n leaves at step n + HALF
+            // from any count. The count is reset only so that it is never
+            // unknown.
+            reg  [1:0]  turn;
+            reg  [31:0] leaving;
+            wire [31:0] last [0:WAYS-1];
+
+            always @(posedge stage_clk or negedge rst_n) begin
+                if (!rst_n)
+                    turn <= 2'd0;
+                else
+                    turn <= turn + 2'd1;
+            end
+
+            // Take the next step's word one step early from the sub-line
+            // that does not shift now, to keep the select out of the
+            // butterfly's path.
+            always @(posedge stage_clk)
+                leaving <= last[turn + 2'd1];
+
+            assign oldest = leaving;
+
+            for (way = 0; way < WAYS; way = way + 1) begin : g_way
+                reg  [31:0] line [0:DEPTH-1];
+                wire        line_clk;
+
+                integer index;
+
+                fde_clock_gate u_gate (
+                    .clk       (stage_clk),
+                    .enable    (turn == way),
+                    .scan_en   (scan_en),
+                    .gated_clk (line_clk)
+                );
+
+                always @(posedge line_clk) begin
+                    line[0] <= entry;
+                    for (index = 1; index < DEPTH; index = index + 1)
+                        line[index] <= line[index-1];
+                end
+
+                assign last[way] = line[DEPTH-1];
+            end
+        end
+    endgenerate
 
     function [15:0] saturate;
         input signed [16:0] value;
