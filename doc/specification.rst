@@ -401,7 +401,10 @@ least 100 ns (four ``ring_clk`` periods), which covers the two-flop
 synchronizer of the other domain at either level.
 
 After ``rst_n`` rises, the core clears every SRAM in one 256-cycle sweep,
-which ends before edge 264.
+which ends before edge 264. Only the analysis delay line's clearing can be
+seen at the ports: the history, the bin store and the transforms' delay
+lines are rewritten before any output depends on them, and the delay lines
+are not reset at all.
 Sample 0 of the first epoch is the first sample whose ``adc_valid`` is high at
 an edge at least 264 edges after the first edge at which ``rst_n`` is high.
 Samples before that are ignored.

@@ -43,9 +43,10 @@ Benches and scripts
      - a four-state simulation of the top with its four banks from an
        unknown start, in which no control output, SRAM enable, clock-gate
        enable or valid data word may be unknown after the resets; ``make
-       xcheck-fault`` drops one reset in four copies of the RTL (the last
-       one the bank's frame counter, whose decode drives the gate
-       enables), each of which must fail
+       xcheck-fault`` drops one reset in five copies of the RTL (the last
+       two the bank's frame counter, whose decode drives the gate
+       enables, and the turn counter of the interleaved delay lines),
+       each of which must fail
    * - ``make scan``
      - the scan flush of every chain of both final netlists, two-state and
        four-state; ``make scan-fault`` cuts a link and a plain-flop link

@@ -17,13 +17,15 @@ xcheck-random:
 
 # Drop one reset in a copy of the RTL: the top's cor_valid, the shift byte of
 # every bank's last ring node, the write enable of the overlap-add SRAMs and
-# the bank's frame counter, which the clock gates' enables decode. Each copy
+# the bank's frame counter, which the clock gates' enables decode, and the
+# turn counter of the inverse transform's interleaved delay lines. Each copy
 # must fail with an unknown value reported at the place named last (a dot
 # stands for a space).
 XCHECK_FAULTS := rtl/top/fde_synthesis.v:cor_valid:cor_valid \
     rtl/bank/fde_bank_ring.v:shift_flags:u_bank0 \
     rtl/top/fde_synthesis.v:overlap_write:u_overlap0.u_xcheck \
-    rtl/bank/fde_bank_schedule.v:frame_count:gate.enable
+    rtl/bank/fde_bank_schedule.v:frame_count:gate.enable \
+    rtl/bank/fde_ifft64_stage.v:turn:gate.enable
 
 xcheck-fault:
 	@passed=0; failed=0; \
