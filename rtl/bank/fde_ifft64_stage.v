@@ -15,7 +15,9 @@ module fde_ifft64_stage #(
 );
 
     // Sub-lines of the delay line and their length
-    localparam WAYS = (HALF >= 8) ? 4 : 1;
+    // Only the longest line pays for its select and heads at the bank's
+    // fixed outline.
+    localparam WAYS = (HALF == 32) ? 4 : 1;
     localparam DEPTH = HALF / WAYS;
 
     wire [31:0] oldest;
