@@ -34,7 +34,10 @@ flow_balance_clock [[[$ring_mux findITerm X] getNet] getName] ring_clk clk
 # In shift mode scan_clk reaches the core mux over about 3 mm and the ring mux
 # over 1 mm. Each bank times shift mode with one clock on both of its clock
 # pins, so the top must deliver scan_clk to a bank's clk and ring_clk pins
-# together. Delay cells ahead of the ring mux delay scan_clk alone.
+# together. Delay cells ahead of the ring mux delay scan_clk alone. The ring
+# pins may end up to 0.1 ns behind the clk pins, which keeps the top's own
+# ring registers within 0.6 ns of the mean of the port registers, whose clk
+# side follows the banks' insertion delay.
 flow_read_shift_constraints
 flow_propagate_clocks
 set_mode shift
@@ -63,7 +66,7 @@ set ring_input [get_pins u_ring_clk_mux.u_cell/A1]
 set count 0
 estimate_parasitics -placement
 set gap [test_clock_gap]
-while {$gap > 0.05 && $count < 24} {
+while {$gap > -0.1 && $count < 24} {
     set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $ring_input -buffer_name scan_clk_ring_delay]
     incr count
     estimate_parasitics -placement
