@@ -317,8 +317,11 @@ of the table through it cycle by cycle, read the layouts' clock-gating
 checks, and ran release 1.2's RTL and the new RTL side by side on the same
 inputs: 400,000 cycles a run with resets and restarts at random frame
 phases, at every ``WINDOW``, comparing every bank output while it is valid
-and every output sample. No run differed. The reviewers found no fault of
-high or medium severity.
+and every output sample. No run differed. The first review found no fault
+of high or medium severity. The second, of the interleaved delay lines, ran
+30 million cycles with 884 restarts, 473 core resets and 198 scan pulses
+against both release 1.2 and the first change, and found two costs of
+medium severity (PR-7 and PR-8).
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +381,40 @@ high or medium severity.
      - low
      - None: it closes with margin.
      - sign-off gating checks of run signoff-6
+   * - PR-7
+     - Interleaving every line of 8 words and more added about 19,000 um2 to
+       a bank, with the sub-lines' heads turned into scan flops and a
+       register that fetches the next oldest word, which put the bank at
+       64.5% of its placeable area at the floorplan, over the 62.0% and
+       1.5 points that the outline allows.
+     - medium
+     - Only the inverse transform's 32-word line takes four sub-lines, and
+       the forward transform's tails of 14 and 6 words two. The bank is at
+       63.4%.
+     - ``make utilization``, run power-2
+   * - PR-8
+     - Each sub-line's gate hangs below the phase gate, so the line's flops
+       sit one gate deeper in the tree than the stage registers that feed
+       them, a hold hazard on the direct paths into each sub-line's head
+       and on the scan links.
+     - medium
+     - None in the RTL: the tree builder balances the branches and the flow
+       repairs hold. Measured on the layout, the forward heads keep
+       0.118 ns of hold at the fast corner.
+     - sign-off hold and clock checks of run signoff-6, flat timing of run
+       flat-6 in both modes
+   * - PR-9
+     - Dropping the reset of a line's turn counter leaves every sub-line's
+       gate enable unknown, which no two-state bench sees.
+     - low
+     - The four-state check counts every unknown gate enable, and a fault
+       case drops the inverse transform's turn reset.
+     - ``make xcheck-fault``
+   * - PR-10
+     - The interface document did not say how the scan chains enter a line
+       split into sub-lines.
+     - low
+     - Each sub-line starts with a scan flop, as the interface document
+       now states.
+     - ``make scan``
+

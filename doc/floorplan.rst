@@ -192,7 +192,7 @@ The die still misses 7 mm2 by 10%. A 7 mm2 die at 1.4:1 and 62% holds about
 2.39 mm2 of cells with the present halos, against 2.83 mm2 derived (479,360
 um2 a bank and 476,885 um2 at the top if both shrink alike), so the cells
 would have to shrink to 85% of their area. The largest consumers left are
-the transforms' delay lines (3,008 flops a bank, already plain flops), the
+the transforms' delay lines (about 3,000 flops a bank, nearly all plain flops), the
 twiddle multipliers (attempt 2 returned 0.6% of die for a loss of margin),
 the median network's 1,400 pipeline flops, which two compare layers a stage
 need at the slow corner, and the 30 SRAMs, whose macro rows with their pin

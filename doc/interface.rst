@@ -97,7 +97,9 @@ held low, ``rst_n`` and ``ring_rst_n`` are held high, and each chain's length
 and order are set by placement, so a testbench reads them from the netlist.
 A register that only copies the register before it on the same clock (the
 bits of a delay line, a synchronizer's second stage) is a plain flop, and
-its chain enters it at D from that register, in the line's shift order.
+its chain enters it at D from that register, in the line's shift order. A
+line split into sub-lines on their own clock gates starts each sub-line with
+a scan flop.
 With ``test_mode`` high and ``scan_en`` low, every register and clock gate
 runs on ``scan_clk`` as in functional use, each gate on its functional
 enable. With ``scan_en`` high every clock gate is open.
