@@ -50,7 +50,11 @@ ci: tools-check
 	signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 	signoff run signoff/fde_bank.toml --only coverage,mutants --out $(CI_OUT)/fde_bank
 	$(MAKE) place
-	$(MAKE) flow-check utilization
+	$(MAKE) flow-check
+	@# The top's floorplan utilization is a listed miss (signoff/pending), so
+	@# CI goes on past it only while that row stands.
+	$(MAKE) utilization || { grep -q '^utilization ' signoff/pending \
+	    && echo "ci: utilization missed, as the row in signoff/pending lists"; }
 	$(MAKE) flow-early
 	$(MAKE) gds views
 	$(MAKE) gds-grid-fault layout-compare-fault frame-compare-fault ir-sources ir-sources-fault

@@ -843,13 +843,15 @@ is wider than 5 um must keep 5 um from any strap that it runs beside for more
 than 50 um (TM2.bR).
 
 Each joint carries its strap's current from that edge. With the workload's
-power of 407.0 mW at the typical corner (1.2 V), the chip feeds each net with
-339.2 mA, about 167 mA from the west edge and 172 mA from the east edge.
-With the banks' own grids in the analysis (run ir-2), a ``VDD`` joint carries
-0.70 to 4.89 mA and a ``VSS`` joint 2.01 to 4.49 mA, the most at the east ends
-of the straps beside the spine's outer SRAM rows, for example the ``VDD``
-strap at y = 913.78 um. The sign-off solver, whose banks are ideal nodes,
-puts up to 5.28 mA on one joint, so size each joint for 6 mA.
+power of 357.1 mW at the typical corner (1.2 V, release 1.3, run signoff-6),
+the chip feeds each net with 297.6 mA, about 148 mA from the west edge and
+150 mA from the east edge. With the banks' own grids in the analysis (``make
+ir-flat`` on the layouts of run route-10), a ``VDD`` joint carries 0.64 to
+4.39 mA and a ``VSS`` joint 1.74 to 4.03 mA, the most at the east ends of
+the straps beside the spine's outer SRAM rows, for example the ``VDD`` strap
+at y = 913.78 um. Release 1.2 drew 407.0 mW, 339.2 mA a net, with up to
+4.89 mA on a joint with the banks' grids and 5.28 mA in the sign-off
+solver, so a joint sized for 6 mA covers both releases.
 
 The top's sign-off configuration feeds the grid at these points alone
 (``signoff/fde_top.sources.toml``, written from the final layout by ``make
@@ -868,12 +870,22 @@ which must miss the limit.
      - ``VDD``
      - ``VSS``
      - Run
-   * - both ends of every strap, sign-off
+   * - both ends of every strap, sign-off, release 1.3
+     - 116 and 118
+     - 0.413% (4.95 mV)
+     - 0.406% (4.87 mV)
+     - signoff-6, route-10
+   * - both ends of every strap, with the banks' grids, release 1.3
+     - 116 and 118
+     - 0.541% (6.49 mV)
+     - 0.557% (6.69 mV)
+     - signoff-6, route-10
+   * - both ends of every strap, sign-off, release 1.2
      - 116 and 118
      - 0.443% (5.32 mV)
      - 0.440% (5.29 mV)
      - ir-2, route-9
-   * - both ends of every strap, with the banks' grids
+   * - both ends of every strap, with the banks' grids, release 1.2
      - 116 and 118
      - 0.537% (6.44 mV)
      - 0.532% (6.38 mV)
@@ -899,7 +911,10 @@ strap across the spine on TopMetal1 and drops it onto every ``VSS``
 TopMetal2 strap there, a metal-only change. With the chip's feed every
 segment of both nets is then within its DC limit in both analyses, the
 highest at 82.6% in sign-off (a TopVia1 array of the SRAM grid at the east
-edge) and 89.0% with the banks' grids. The TopMetal2 straps carry at most
+edge) and 89.0% with the banks' grids. On release 1.3 the highest is 78.3%
+in sign-off (a ``VDD`` Via1 array of the spine) and 80.3% with the banks'
+grids at the top, 61.2% in a bank's own grid, with 115 places above half
+of their limit in sign-off against 74. The TopMetal2 straps carry at most
 1.32 mA/um in sign-off, 8.2% of their limit. A hand estimate that spreads the spine's
 load evenly along its straps gives 0.88%, but the spine draws much of its
 current near the strap ends, so that estimate is pessimistic.
@@ -913,13 +928,13 @@ current near the strap ends, so that estimate is pessimistic.
      - Measured
    * - top's grid, fed at both ends of every strap
      - 1.5%
-     - 0.443% in sign-off, 0.537% with the banks' grids (run ir-2)
+     - 0.413% in sign-off, 0.557% with the banks' grids (run signoff-6)
    * - bank's grid, fed at its TopMetal1 pins
      - 1.5%
-     - 0.075% in run signoff-4
+     - 0.059% in run signoff-6
    * - macro
      - 3%
-     - 0.591% at a bank's cells with the banks' grids (run ir-2)
+     - 0.530% at a bank's cells with the banks' grids (run signoff-6)
 
 The drop of your own grid, from the pads to the strap ends, is not in these
 figures and comes on top of them.

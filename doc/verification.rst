@@ -79,9 +79,10 @@ cannot be read, a missing case file, a wrong expected output and a watchdog
 that expires in the second case were each seen to fail a run.
 
 Sign-off takes at most twelve runs and 40 seconds of simulation at each
-level. The times below were measured with ``make bench`` on the RTL, and
-sign-off gave 5.1 s of RTL simulation at the top and 3.7 s at the bank for
-the same twelve runs.
+level. The times below were measured with ``make bench`` on the RTL of
+release 1.3 while a release run shared the machine, so they are about twice
+those of an idle machine. Sign-off's own runs gave 4.5 s of RTL simulation
+at the top and 3.8 s at the bank for the same twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -90,31 +91,31 @@ the same twelve runs.
    * - Run
      - Seconds
    * - ``+test=workload``
-     - 0.2
-   * - ``+test=ring``
-     - 0.2
-   * - ``+test=reset_core``
-     - 0.2
-   * - ``+test=reset_ring``
-     - 0.2
-   * - ``+test=sweep_ring``
-     - 0.2
-   * - ``+test=sweep_reset``
-     - 0.2
-   * - ``+test=sweep_status,status_period``
      - 0.3
+   * - ``+test=ring,merge_lane``
+     - 1.0
+   * - ``+test=reset_core``
+     - 0.4
+   * - ``+test=reset_ring``
+     - 0.3
+   * - ``+test=sweep_ring``
+     - 0.3
+   * - ``+test=sweep_reset``
+     - 0.4
+   * - ``+test=sweep_status,status_period``
+     - 0.5
    * - ``+test=update``
      - 0.3
    * - ``+test=cadence``
-     - 1.1
-   * - ``+test=restart``
-     - 0.4
+     - 1.9
+   * - ``+test=restart,restart_phase``
+     - 0.9
    * - ``+test=overload``
-     - 0.4
+     - 0.8
    * - ``+test=test_mode,median_status``
-     - 0.6
+     - 1.2
    * - all twelve
-     - 4.4
+     - 8.1
 
 Cases
 -----
@@ -170,14 +171,22 @@ Every case is written by ``tests/gen_cases.py`` into three files in
      - every offset at 0, every frame completing 40 edges after a status send
        and each count read about 158 edges after that send, where the ring
        must still hold the frame before
+   * - ``merge_lane``
+     - a tone in every subband of bank 0 whose 32-frame level pattern puts
+       the window's 16th smallest power, the value that a flag at offset 0
+       compares with, in the first merged group, with a new power just below
+       it
+   * - ``restart_phase``
+     - a cadence error at the edge that stops the forward read count at low
+       byte 9, after which every output must still be exact
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
-level. Since the median status case plays inside the twelve runs, a release
-counts the same catches as the figures below, which come from the full
-sign-off of run signoff-5 and the release run release-3.
+level. The figures below come from the full sign-off of run signoff-6 on
+release 1.3, whose draws include the new gate enables and the interleaved
+delay lines.
 
 .. list-table::
    :header-rows: 1
@@ -189,47 +198,56 @@ sign-off of run signoff-5 and the release run release-3.
      - Bar
    * - ``fde_bank``
      - all modules
-     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
      - 85%
    * - ``fde_bank``
      - control
-     - 18 of 20 (90%)
+     - 17 of 20 (85%)
      - 70%
    * - ``fde_top``
      - all modules
-     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
      - 85%
    * - ``fde_top``
      - control
-     - 17 of 20 (85%)
+     - 15 of 20 (75%)
      - 70%
 
-The same runs cover 100% of the bank's lines and 99.8% of its branches, and
-99.8% of the top's lines and 99.3% of its branches.
+The same runs cover 100% of the bank's lines and 99.6% of its branches, and
+99.8% of the top's lines and 99.2% of its branches.
 
 With every offset at 0, about half of the bins lie on either side of their
-median. The median status case kills top mutants 0 and 17 (a maximum of the
-selector and a minimum of the merger's last layer) and bank mutant 7, and
-the status period case kills top mutant 22 (bit 2 of the median). No
-workload shows these, because every workload keeps its bins far from the
-threshold.
+median. The median status case kills top mutants 0 and 17 of release 1.2 (a
+maximum of the selector and a minimum of the merger's last layer) and bank
+mutant 7, and the status period case kills top mutant 22 (bit 2 of the
+median). No workload shows these, because every workload keeps its bins far
+from the threshold.
 
-Bank mutant 109 holds bit 0 of the bank's status timer at 1, so the timer
-reaches 255 every 128 cycles and the core sends its status twice a period.
-The extra send, half a period after the one before it, carries a frame that
-completed in between, which the ring must not show until the next send
-(Status transfer in :doc:`interface`). The status period case reads the ring
-in that half period, and each of its four reads fails on a copy of the RTL
-with the mutant in ``u_bank0`` alone (``B0_FLAGS`` shows the new count),
-while every other case passes on that copy. Sign-off's mutant run catches it
-in ``+test=sweep_status,status_period``.
+Bank mutant 109 of release 1.2 holds bit 0 of the bank's status timer at 1,
+so the timer reaches 255 every 128 cycles and the core sends its status
+twice a period. The extra send, half a period after the one before it,
+carries a frame that completed in between, which the ring must not show
+until the next send (Status transfer in :doc:`interface`). The status period
+case reads the ring in that half period, and each of its four reads fails on
+a copy of the RTL with the mutant in ``u_bank0`` alone (``B0_FLAGS`` shows
+the new count). Sign-off's mutant run catches it in
+``+test=sweep_status,status_period``.
+
+Bank mutant 15 of the first release 1.3 draw clears bit 3 of a merge lane's
+minimum. A flag at offset 0 compares the new power with the window's 16th
+smallest value, so the mutant shows only where it moves that value and a
+new power lies just below it. The merge lane case builds exactly that
+window in every subband of bank 0 (the generator trims each tone so that
+bit 3 is set and the new power lies about 3 below), and it fails on the
+mutant with ``B0_FLAGS`` at 0x22 against 0x17. Sign-off's mutant run
+catches it in ``+test=ring,merge_lane``.
 
 Mutants that the testbench cannot reach
 ---------------------------------------
 
 The survivors below change nothing that the top's ports can show, for the
 reason given. They are counted as survivors, and the design is not changed
-to remove them.
+to remove them. The numbers are those of run signoff-6.
 
 .. list-table::
    :header-rows: 1
@@ -249,27 +267,33 @@ to remove them.
      - x to (x + 1) xor 64 is still one cycle of 256 steps, so every word is
        cleared once, in another order, and nothing reads the delay line
        during the sweep.
-   * - top 25, top 102
-     - the bin store's read enable held high, or idle edges made reads
-     - The SRAM model only adds write-through on writes, and the read data
-       is captured only at the edge after a real read, before any later
-       access can change it.
+   * - top 91
+     - the inverse transform's phase gates open before the epoch's first
+       mask
+     - A power-only enable: nothing that the transform holds before the
+       first mask is sent, since ``bwd_valid`` needs that mask. The restart
+       cases pass on the mutant, and the reason rests on reading the RTL.
+   * - top 93
+     - the turn counter of the inverse transform's 32-word line never reset
+     - A word leaves its line exactly 32 steps after it entered from any
+       count, so the count's start is never seen in two-state simulation.
+       The four-state check fails on it (``make xcheck-fault``).
    * - top 98
      - bit 1 of the status timer inverted
      - The timer then runs 2, 1, 0, 3, 6 and on, and reaches 255 at the same
        edges as the RTL, once every 256 cycles. 255 is the only value
        compared.
-   * - top 109
+   * - top 102
+     - the bin store's idle edges made reads
+     - A mask read loads the held bin two edges after it is decided and the
+       inverse transform takes it one edge later, so an extra read at an
+       idle edge cannot change what is taken.
+   * - top 110
      - ``out_running`` of ``u_radix4_fwd`` set without ``reading``
      - It acts only after a restart that stops the read count at low byte
        9, and then raises ``fwd_valid`` outside any frame, which the banks
-       ignore.
-   * - bank 30
-     - a mask read displaces the line write in phase 0
-     - With the top's mask delay every mask read falls in phase 2 (Requests
-       on one resource in :doc:`interface`), so the path is used only with
-       other mask delays. Only the bank's unit bench (``tests/bank``) can
-       drive those, and sign-off's mutant runs use the top-level bench.
+       ignore. The restart phase case makes it act, and every output stays
+       exact.
    * - bank 95
      - the held ring registers follow the staging registers while a
        transfer is pending
@@ -280,7 +304,14 @@ to remove them.
        transfer's length from above only, so no case can require the first
        configuration in that frame. This reason comes from reading
        ``fde_bank_ring.v``, and no case was tried.
-   * - bank 105
+   * - bank 100
+     - the clearing sweep's flag never reset
+     - The history is rewritten by frame N - 1 and flags wait for frame
+       N + 6, every bin is written before its mask is read, and a stale
+       line word reaches only frame -1, so stale SRAM words never reach a
+       port. A copy with the mutant in all four banks passed
+       ``reset_core``, ``sweep_reset`` and ``restart``.
+   * - bank 106
      - bit 2 of the sweep address increment inverted
      - The sweep ends four cycles early and skips four words, each of which
        is written by the first frame before it is read.
@@ -291,10 +322,17 @@ Unreachable lines
 Coverage misses a few saturation branches that no input can reach, since
 the prototype window bounds every sum below the rail. They are the negation
 of -32768 in the inverse transform's quarter stage
-(``fde_ifft64_stage.v``, line 31), whose imaginary input is at least
+(``fde_ifft64_stage.v``, line 40), whose imaginary input is at least
 -32767 without a mask and needs a first analysis output at the rail with
 one, while that output is at most 26,890; the clamps of
 ``fde_analysis.v`` (lines 219 and 221, bounded by 32,750); and those of
-``fde_synthesis.v`` (lines 291 and 292, bounded by 28,649, and the negative
-clamp of line 319). A search over every case and an optimiser on the
+``fde_synthesis.v`` (lines 325 and 326, bounded by 28,649, and the negative
+clamp of line 353). A search over every case and an optimiser on the
 inputs reached -32,662 at the quarter stage's input, never -32,768.
+
+The clearing sweep's hold branch (``fde_bank_schedule.v``, line 81, the
+last ``else``) is never taken either: the sweep's registers sit behind a
+clock gate that is open only while the sweep runs or an epoch clears, so
+the registers are never clocked in the case that the branch would hold.
+The branch stays, since it is exact and a layout without it drew no less
+(run power-2).

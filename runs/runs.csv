@@ -68,3 +68,10 @@ release-3,fde_top,release,84f8136,50226,3330,638809,70.6,0.135,0.000,0.032,0,0,c
 drc-extra-3,fde_top,drc extra rules,84f8136,,,,,,,,,0,release 1.2 GDS with the metal-only ECO; every deck passed; banks and kit SRAMs as black boxes
 power-1,fde_bank,power,8daca50,,,,,,,,,,release 1.2 layouts (route-9): 71.856 mW on the workload at typ; registers and clock tree 35.9 mW; SRAMs 19.4 mW; idle clocking at most 7.8 mW
 power-1,fde_top,power,8daca50,,,,,,,,,,release 1.2 layouts (route-9): 407.044 mW; top own part 119.6 mW of which SRAMs 60.8 mW at their functional rate; idle clocking at most 5.4 mW
+power-2,fde_bank,power,1dab174,30797,,644896,63.4,0.130,0.000,0.063,,0,61.177 mW (71.856 at release 1.2); every line of 8 words or more interleaved gave 57.915 mW at 64.5% floorplan utilization and was not taken
+power-2,fde_top,power,1dab174,40145,,626002,60.4,0.339,0.000,0.065,,0,357.059 mW in all (407.044); top own part 112.35 mW (119.62); target 346 mW missed by 11.1 mW
+route-10,fde_bank,final,1dab174,30797,,,71.2,0.053,0.000,0.063,0,0,release 1.3 layout; frame equal to release 1.2 (make frame-compare)
+route-10,fde_top,final,1dab174,40145,,,69.2,0.255,0.000,0.064,0,0,release 1.3 layout with the metal-only grid ECO; frame equal to release 1.2
+signoff-6,fde_bank,sign-off,de470a6,30797,,644896,71.2,0.130,0.000,0.063,0,0,on route-10; SIGNOFF PASS
+signoff-6,fde_top,sign-off,1dab174,40145,,626002,69.2,0.339,0.000,0.065,0,0,on route-10; SIGNOFF OPEN on the die area alone
+flat-6,fde_top,flat timing,1dab174,,,,,0.053,,0.064,,,route-10; slow typ fast in func and shift all pass
