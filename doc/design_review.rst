@@ -399,8 +399,10 @@ medium severity (PR-7 and PR-8).
        and on the scan links.
      - medium
      - None in the RTL: the tree builder balances the branches and the flow
-       repairs hold. Measured on the layout, the forward heads keep
-       0.118 ns of hold at the fast corner.
+       repairs hold. On a layout with the same forward lines the forward
+       heads kept 0.118 ns of hold at the fast corner. The bank's worst
+       hold at sign-off is 0.063 ns, between two words of a delay line,
+       where the flow's hold repair stops at its margin.
      - sign-off hold and clock checks of run signoff-6, flat timing of run
        flat-6 in both modes
    * - PR-9
