@@ -77,3 +77,4 @@ signoff-6,fde_top,sign-off,1dab174,40145,,626002,69.2,0.339,0.000,0.065,0,0,on r
 flat-6,fde_top,flat timing,1dab174,,,,,0.053,,0.064,,,route-10; slow typ fast in func and shift all pass
 release-4,fde_bank,release,491ff9a,30797,,644896,71.2,0.130,0.000,0.063,0,0,clean checkout; signoff --release SIGNOFF PASS; layouts equal route-10
 release-4,fde_top,release,491ff9a,40145,,626002,69.2,0.339,0.000,0.065,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal alone; layouts equal route-10
+drc-extra-4,fde_top,drc extra rules,491ff9a,,,,,,,,,0,release 1.3 GDS; every deck passed; banks and kit SRAMs as black boxes
