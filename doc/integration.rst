@@ -55,9 +55,9 @@ budgets count it. The bank latency runs from a bank's clock pins to the mean
 of its registers.
 
 .. begin generated: clocks
-.. Written by make integration-tables from the flat timing summary of run route-9.
+.. Written by make integration-tables from the flat timing summary of run route-10.
 
-.. list-table:: Clock arrival in the flat timing of run route-9, in ns
+.. list-table:: Clock arrival in the flat timing of run route-10, in ns
    :header-rows: 1
    :widths: 12 8 8 22 22 14 14
 
@@ -71,66 +71,66 @@ of its registers.
    * - ``clk``
      - func
      - slow
-     - 3.306 (3.088 to 3.624)
-     - 2.651 (2.494 to 3.009)
-     - 1.062
-     - 1.589
+     - 3.797 (3.701 to 3.905)
+     - 3.010 (2.855 to 3.480)
+     - 1.226
+     - 1.784
    * - ``clk``
      - func
      - typ
-     - 2.088 (1.951 to 2.281)
-     - 1.706 (1.604 to 1.946)
-     - 0.689
-     - 1.017
+     - 2.366 (2.322 to 2.411)
+     - 1.926 (1.815 to 2.264)
+     - 0.782
+     - 1.144
    * - ``clk``
      - func
      - fast
-     - 1.396 (1.303 to 1.515)
-     - 1.164 (1.096 to 1.352)
-     - 0.476
-     - 0.688
+     - 1.574 (1.540 to 1.614)
+     - 1.306 (1.219 to 1.558)
+     - 0.531
+     - 0.775
    * - ``ring_clk``
      - func
      - slow
-     - 3.219 (3.217 to 3.225)
-     - 3.139 (3.111 to 3.168)
-     - 1.526
-     - 1.613
+     - 3.586 (3.583 to 3.588)
+     - 3.513 (3.496 to 3.516)
+     - 1.641
+     - 1.872
    * - ``ring_clk``
      - func
      - typ
-     - 1.989 (1.987 to 1.993)
-     - 1.964 (1.937 to 1.992)
-     - 0.936
-     - 1.028
+     - 2.230 (2.229 to 2.233)
+     - 2.182 (2.166 to 2.186)
+     - 1.024
+     - 1.158
    * - ``ring_clk``
      - func
      - fast
-     - 1.306 (1.305 to 1.309)
-     - 1.296 (1.268 to 1.326)
-     - 0.600
-     - 0.696
+     - 1.486 (1.484 to 1.489)
+     - 1.441 (1.426 to 1.444)
+     - 0.676
+     - 0.765
    * - ``scan_clk``
      - shift
      - slow
-     - 4.104 (3.571 to 4.430)
-     - 3.457 (3.300 to 3.814)
-     - 1.874
-     - 1.583
+     - 4.613 (3.988 to 4.730)
+     - 3.835 (3.679 to 4.304)
+     - 2.048
+     - 1.787
    * - ``scan_clk``
      - shift
      - typ
-     - 2.577 (2.207 to 2.775)
-     - 2.200 (2.098 to 2.440)
-     - 1.169
-     - 1.031
+     - 2.866 (2.464 to 2.917)
+     - 2.431 (2.321 to 2.770)
+     - 1.274
+     - 1.157
    * - ``scan_clk``
      - shift
      - fast
-     - 1.712 (1.456 to 1.835)
-     - 1.483 (1.415 to 1.672)
-     - 0.774
-     - 0.709
+     - 1.896 (1.632 to 1.941)
+     - 1.632 (1.546 to 1.885)
+     - 0.841
+     - 0.791
 
 .. end generated: clocks
 
@@ -232,9 +232,9 @@ top. The lengths and latch positions are read from the final DEFs by the
 scan flush's chain tracer.
 
 .. begin generated: chains
-.. Written by make integration-tables from the final layouts of run route-9.
+.. Written by make integration-tables from the final layouts of run route-10.
 
-.. list-table:: Scan chains of fde_top in the final layout of run route-9
+.. list-table:: Scan chains of fde_top in the final layout of run route-10
    :header-rows: 1
    :widths: 24 12 22 12 10 20
 
@@ -246,54 +246,54 @@ scan flush's chain tracer.
      - Lockup latches
    * - ``scan_in[0]``, ``scan_out[0]``
      - 411
-     - ``u_bank0`` chain 0, 2,968
-     - 7
-     - 3,386
+     - ``u_bank0`` chain 0, 2,989
+     - 8
+     - 3,408
      - 0 at the top, 1 in the bank
    * - ``scan_in[1]``, ``scan_out[1]``
-     - 410
-     - ``u_bank0`` chain 1, 2,967
-     - 6
-     - 3,383
+     - 411
+     - ``u_bank0`` chain 1, 2,987
+     - 5
+     - 3,403
      - 0 at the top, 1 in the bank
    * - ``scan_in[2]``, ``scan_out[2]``
-     - 446
-     - ``u_bank1`` chain 0, 2,968
+     - 411
+     - ``u_bank1`` chain 0, 2,989
      - 7
-     - 3,421
+     - 3,407
      - 0 at the top, 1 in the bank
    * - ``scan_in[3]``, ``scan_out[3]``
-     - 374
-     - ``u_bank1`` chain 1, 2,967
+     - 411
+     - ``u_bank1`` chain 1, 2,987
      - 5
-     - 3,346
+     - 3,403
      - 0 at the top, 1 in the bank
    * - ``scan_in[4]``, ``scan_out[4]``
      - 411
-     - ``u_bank2`` chain 0, 2,968
+     - ``u_bank2`` chain 0, 2,989
      - 6
-     - 3,385
+     - 3,406
      - 0 at the top, 1 in the bank
    * - ``scan_in[5]``, ``scan_out[5]``
-     - 409
-     - ``u_bank2`` chain 1, 2,967
+     - 411
+     - ``u_bank2`` chain 1, 2,987
      - 6
-     - 3,382
+     - 3,404
      - 0 at the top, 1 in the bank
    * - ``scan_in[6]``, ``scan_out[6]``
-     - 410
-     - ``u_bank3`` chain 0, 2,968
+     - 411
+     - ``u_bank3`` chain 0, 2,989
      - 6
-     - 3,384
+     - 3,406
      - 0 at the top, 1 in the bank
    * - ``scan_in[7]``, ``scan_out[7]``
      - 410
-     - ``u_bank3`` chain 1, 2,967
+     - ``u_bank3`` chain 1, 2,987
      - 6
-     - 3,383
+     - 3,403
      - 0 at the top, 1 in the bank
 
-.. list-table:: Scan chains of fde_bank in the final layout of run route-9
+.. list-table:: Scan chains of fde_bank in the final layout of run route-10
    :header-rows: 1
    :widths: 10 36 14 16 24
 
@@ -304,17 +304,17 @@ scan flush's chain tracer.
      - Latch position
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 2,968
+     - 2,989
      - 1
-     - after flop 2,929
+     - after flop 2,950
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 2,967
+     - 2,987
      - 1
-     - after flop 2,929
+     - after flop 2,949
 
-The longest chain holds 3,421 flops, so a full load or unload takes 3,421
-shift cycles, 68.42 us at 50 MHz.
+The longest chain holds 3,408 flops, so a full load or unload takes 3,408
+shift cycles, 68.16 us at 50 MHz.
 
 .. end generated: chains
 
@@ -479,9 +479,9 @@ parasitics of the corner. A positive figure means that the budget holds in
 the assembled design. Hold is checked at every corner.
 
 .. begin generated: port slack
-.. Written by make integration-tables from the flat timing summary of run route-9.
+.. Written by make integration-tables from the flat timing summary of run route-10.
 
-.. list-table:: Worst slack of each bank port group in the flat timing of run route-9, in ns
+.. list-table:: Worst slack of each bank port group in the flat timing of run route-10, in ns
    :header-rows: 1
    :widths: 22 8 7 9 9 9 9 9 9
 
@@ -497,147 +497,147 @@ the assembled design. Hold is checked at every corner.
    * - ``fwd_*``
      - input
      - func
-     - 2.055
-     - 1.472
-     - 3.818
-     - 0.851
-     - 4.796
-     - 0.508
+     - 1.675
+     - 1.67
+     - 3.62
+     - 0.933
+     - 4.685
+     - 0.541
    * - ``fwd_*``
      - input
      - shift
-     - 15.539
-     - 1.473
-     - 17.302
-     - 0.851
-     - 18.28
-     - 0.508
+     - 15.159
+     - 1.67
+     - 17.104
+     - 0.933
+     - 18.169
+     - 0.541
    * - ``mask*``
      - input
      - func
-     - 1.833
-     - 2.482
-     - 3.702
-     - 1.389
-     - 4.755
-     - 0.812
+     - 1.896
+     - 2.043
+     - 3.743
+     - 1.149
+     - 4.771
+     - 0.686
    * - ``mask*``
      - input
      - shift
-     - 15.317
-     - 2.482
-     - 17.186
-     - 1.389
-     - 18.239
-     - 0.812
+     - 15.38
+     - 2.043
+     - 17.227
+     - 1.149
+     - 18.255
+     - 0.686
    * - ``flag*``
      - output
      - func
-     - 3.943 (5 of 8)
-     - 0.892 (5 of 8)
-     - 4.912 (5 of 8)
-     - 0.474 (5 of 8)
-     - 5.472 (5 of 8)
-     - 0.258 (5 of 8)
+     - 3.757 (5 of 8)
+     - 0.526 (5 of 8)
+     - 4.791 (5 of 8)
+     - 0.326 (5 of 8)
+     - 5.362 (5 of 8)
+     - 0.214 (5 of 8)
    * - ``flag*``
      - output
      - shift
-     - 17.427 (5 of 8)
-     - 0.892 (5 of 8)
-     - 18.396 (5 of 8)
-     - 0.474 (5 of 8)
-     - 18.956 (5 of 8)
-     - 0.258 (5 of 8)
+     - 17.241 (5 of 8)
+     - 0.526 (5 of 8)
+     - 18.275 (5 of 8)
+     - 0.326 (5 of 8)
+     - 18.846 (5 of 8)
+     - 0.214 (5 of 8)
    * - ``bwd_*``
      - output
      - func
-     - 4.09 (130 of 136)
-     - 0.293 (130 of 136)
-     - 4.961 (130 of 136)
-     - 0.168 (130 of 136)
-     - 5.43 (130 of 136)
-     - 0.1 (130 of 136)
+     - 3.911 (130 of 136)
+     - 0.511 (130 of 136)
+     - 4.823 (130 of 136)
+     - 0.301 (130 of 136)
+     - 5.326 (130 of 136)
+     - 0.182 (130 of 136)
    * - ``bwd_*``
      - output
      - shift
-     - 17.574 (130 of 136)
-     - 0.293 (130 of 136)
-     - 18.445 (130 of 136)
-     - 0.168 (130 of 136)
-     - 18.914 (130 of 136)
-     - 0.1 (130 of 136)
+     - 17.395 (130 of 136)
+     - 0.511 (130 of 136)
+     - 18.307 (130 of 136)
+     - 0.301 (130 of 136)
+     - 18.81 (130 of 136)
+     - 0.182 (130 of 136)
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - func
-     - 19.494
-     - 1.682
-     - 21.688
-     - 0.954
-     - 22.906
-     - 0.571
+     - 20.272
+     - 1.292
+     - 22.091
+     - 0.774
+     - 23.115
+     - 0.484
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - shift
-     - 14.494
-     - 1.682
-     - 16.688
-     - 0.954
-     - 17.906
-     - 0.571
+     - 15.272
+     - 1.292
+     - 17.091
+     - 0.774
+     - 18.115
+     - 0.484
    * - ``ring_out``
      - output
      - func
-     - 8.277
-     - 2.555
-     - 10.824
-     - 1.469
-     - 12.262
-     - 0.899
+     - 8.619
+     - 1.803
+     - 11.019
+     - 1.058
+     - 12.365
+     - 0.639
    * - ``ring_out``
      - output
      - shift
-     - 7.905
-     - 2.555
-     - 10.594
-     - 1.469
-     - 12.103
-     - 0.899
+     - 8.195
+     - 1.803
+     - 10.772
+     - 1.058
+     - 12.21
+     - 0.639
    * - ``scan_in``
      - input
      - func
-     - 1.611
-     - 2.412
-     - 3.556
-     - 1.378
-     - 4.634
-     - 0.837
+     - 1.422
+     - 2.484
+     - 3.432
+     - 1.362
+     - 4.544
+     - 0.771
    * - ``scan_in``
      - input
      - shift
-     - 15.095
-     - 2.412
-     - 17.04
-     - 1.378
-     - 18.118
-     - 0.837
+     - 14.906
+     - 2.484
+     - 16.916
+     - 1.362
+     - 18.028
+     - 0.771
    * - ``scan_out``
      - output
      - func
-     - 21.168
-     - 1.259
-     - 22.666
-     - 0.743
-     - 23.503
-     - 0.456
+     - 21.911
+     - 1.114
+     - 23.122
+     - 0.62
+     - 23.796
+     - 0.347
    * - ``scan_out``
      - output
      - shift
-     - 16.168
-     - 1.259
-     - 17.666
-     - 0.743
-     - 18.503
-     - 0.456
+     - 16.911
+     - 1.114
+     - 18.122
+     - 0.62
+     - 18.796
+     - 0.347
    * - ``scan_en``
      - input
      - func
@@ -677,11 +677,11 @@ the assembled design. Hold is checked at every corner.
    * - ``rst_n``
      - input
      - func
-     - 3.366
+     - 2.739
      - none
-     - 4.615
+     - 4.279
      - none
-     - 5.305
+     - 5.127
      - none
    * - ``rst_n``
      - input
@@ -695,11 +695,11 @@ the assembled design. Hold is checked at every corner.
    * - ``ring_rst_n``
      - input
      - func
-     - 4.035
+     - 4.06
      - none
-     - 4.99
+     - 5.027
      - none
-     - 5.523
+     - 5.569
      - none
    * - ``ring_rst_n``
      - input
@@ -797,9 +797,9 @@ the top's grid and 1.5% for a bank's, and the drop of the chip's own grid
 comes on top of it.
 
 .. begin generated: supply
-.. Written by make integration-tables from the final layouts of run route-9.
+.. Written by make integration-tables from the final layouts of run route-10.
 
-.. list-table:: Supply straps of fde_top in the final layout of run route-9
+.. list-table:: Supply straps of fde_top in the final layout of run route-10
    :header-rows: 1
    :widths: 10 14 10 12 12 42
 
@@ -1072,7 +1072,7 @@ or 15 ps worse than in the flat session that wrote the view. ``make
 handoff-view-fault`` shows the check failing on a view whose ``scan_out[5]``
 arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
 
-.. list-table:: Chain ports in the shift views of run route-9 (ns, zero input slew, 0.020 pF load, 50 MHz)
+.. list-table:: Chain ports in the shift views of run route-10 (ns, zero input slew, 0.020 pF load, 50 MHz)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -1084,26 +1084,26 @@ arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
      - Worst setup slack, ``scan_in`` / ``scan_out``
      - Worst hold slack, ``scan_in`` / ``scan_out``
    * - slow
-     - 3.458 to 3.736
-     - -2.391 to -2.130
-     - 4.526 to 5.237
-     - 4.015 to 4.617
-     - 11.064 / 9.563
-     - 2.080 / 3.965
+     - 3.260 to 4.027
+     - -2.539 to -1.928
+     - 4.895 to 5.978
+     - 4.358 to 5.255
+     - 10.773 / 8.822
+     - 1.878 / 4.308
    * - typ
-     - 2.065 to 2.271
-     - -1.408 to -1.282
-     - 2.803 to 3.224
-     - 2.476 to 2.830
-     - 12.529 / 11.576
-     - 1.232 / 2.426
+     - 1.971 to 2.405
+     - -1.517 to -1.192
+     - 3.038 to 3.671
+     - 2.693 to 3.210
+     - 12.395 / 11.129
+     - 1.142 / 2.643
    * - fast
-     - 1.340 to 1.509
-     - -0.963 to -0.856
-     - 1.841 to 2.098
-     - 1.639 to 1.859
-     - 13.291 / 12.702
-     - 0.806 / 1.589
+     - 1.282 to 1.577
+     - -1.014 to -0.787
+     - 2.007 to 2.393
+     - 1.792 to 2.112
+     - 13.223 / 12.407
+     - 0.737 / 1.742
 
 A negative hold time means that ``scan_in`` may change that long before the
 edge at the pin. Shift mode is also timed flat by ``make flat-timing`` and
