@@ -207,6 +207,33 @@ LAYOUT_BEFORE=folder`` compares the layouts under that folder with those of
 ``build/flow``, and ``make layout-compare-fault`` moves one cell by one site
 and sees the comparison fail in both the DEF and the GDS.
 
+Frame comparison
+----------------
+
+``scripts/compare_frame.py`` holds a logic change to the frame that a chip
+and the top see of a level. It compares two DEFs of one level for the same
+die, the same rows, the same macros and partitions with the same masters,
+status, places and orientations, the same pins with their layers and
+shapes, and the same wiring of every supply net, and it lets standard cells
+and signal wiring differ. ``make frame-compare LAYOUT_BEFORE=folder``
+compares both levels' final DEFs under that folder with those of
+``build/flow``, and ``make frame-compare-fault`` moves one SRAM of the bank
+by one row and sees the comparison fail on the macros alone.
+
+Power tables
+------------
+
+``scripts/power_table.py`` adds up sign-off's instance power of one level
+by unit and kind, and ``scripts/register_activity.py`` gives each register
+group's share of cycles with new data from an RTL run of the workload. The
+table fails where its rows miss sign-off's figure by more than 2%, where a
+file, section or line cannot be read, where a register or SRAM belongs to
+no unit, and where a group changes in fewer RTL cycles than its busiest bit
+toggles in the gate-level activity, which would mean that the two runs
+differ. ``make power-table-fault`` runs it on ten bad inputs
+(``tests/cases/checks/power_table``), each of which must fail with its
+message.
+
 Bank pin grid
 -------------
 
