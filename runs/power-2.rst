@@ -91,7 +91,8 @@ Judged and not taken:
    * - every delay line of 8 words or more as gated sub-lines, with a
        register that fetches the next oldest word (the inverse lines of 32,
        16 and 8 words in four, the forward tails in two)
-     - 57.92 mW a bank, 342.9 mW in all, setup +0.126 ns, hold +0.055 ns
+     - 57.92 mW a bank, about 343 mW in all with the top's own part,
+       setup +0.126 ns, hold +0.055 ns at the bank
      - 64.5% of the bank's placeable area at the floorplan, over the 62.0%
        and 1.5 points of the fixed outline (review PR-7)
    * - one gate at the root of the whole median network, cascaded above
@@ -119,8 +120,8 @@ What limits the figure
 The 30 SRAMs draw 128.1 mW of the 357.1 mW at their functional rate
 (73.6 mW in the banks). The transforms' delay lines and the median's
 sort stages take new data in almost every cycle in which they are clocked.
-A bank's shorter delay lines, interleaved as well, brought the whole block
-to 342.9 mW, but they need about 10,000 um2 a bank that the fixed outline
+A bank's shorter delay lines, interleaved as well, gave 57.92 mW a bank,
+about 343 mW for the whole block, but they need about 10,000 um2 a bank that the fixed outline
 does not hold at the floorplan's utilization. The median network's sort
 stages take eight powers a cycle, so they stay clocked in every cycle.
 

@@ -143,7 +143,7 @@ reference model.
   at their functional rate, and the transforms' delay lines and the median
   network's sort stages take new data in almost every cycle in which they
   are clocked. Interleaving the transforms' shorter delay lines too gave
-  342.9 mW, but put the bank at 64.5% of its placeable area at the
+  57.9 mW a bank, about 343 mW in all, but put the bank at 64.5% of its placeable area at the
   floorplan, which its fixed outline does not allow.
 - The top's cells fill 60.4% of its placeable area at the floorplan, 1.6
   points under the 62% target and outside the project's 1.5-point
