@@ -64,9 +64,11 @@ module fde_bank_schedule #(
     end
 
     // Clear all SRAMs after reset and restart
+    // The gate stays open in reset, so that the sweep's reset value of 1 is
+    // also taken where reset is low from the first instant and never falls.
     fde_clock_gate u_sweep_gate (
         .clk       (clk),
-        .enable    (sweep || epoch_clear),
+        .enable    (sweep || epoch_clear || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (sweep_clk)
     );
