@@ -69,6 +69,10 @@ power-table-fault: power-activity
 	test $$failed -eq 0 && echo "power-table-fault: PASS every bad input failed" || { echo "power-table-fault: FAIL"; exit 1; }
 
 # Each clock gate's place against its registers, and the tree behind it
+# With GATES_BEFORE=folder (a flow folder of another layout), every gate's
+# distance is also given beside its distance there.
+GATES_BEFORE ?=
+
 power-gates:
 	@for level in fde_bank fde_top; do \
 	    mkdir -p $(POWER_OUT)/$$level; \
@@ -76,4 +80,10 @@ power-gates:
 	        laypnr -no_init -exit -threads 1 scripts/clock_gates.tcl > $(POWER_OUT)/$$level/gates.log 2>&1; \
 	    grep '^clock-gates:' $(POWER_OUT)/$$level/gates.log; \
 	    grep -q '^clock-gates: [0-9]* gates' $(POWER_OUT)/$$level/gates.log || { tail -3 $(POWER_OUT)/$$level/gates.log; exit 1; }; \
+	    test -n "$(GATES_BEFORE)" || continue; \
+	    GATES_DB=$(GATES_BEFORE)/$$level/6_final.odb GATES_REPORT=$(POWER_OUT)/$$level/gates_before.tsv \
+	        laypnr -no_init -exit -threads 1 scripts/clock_gates.tcl > $(POWER_OUT)/$$level/gates_before.log 2>&1; \
+	    grep -q '^clock-gates: [0-9]* gates' $(POWER_OUT)/$$level/gates_before.log || { tail -3 $(POWER_OUT)/$$level/gates_before.log; exit 1; }; \
+	    python3 scripts/gate_distances.py --before $(POWER_OUT)/$$level/gates_before.tsv \
+	        --after $(POWER_OUT)/$$level/gates.tsv --out $(POWER_OUT)/$$level/gates_compare.tsv --level $$level || exit 1; \
 	done

@@ -22,6 +22,67 @@ scan_stitch $::scan_chains $::scan_blocks
 flow_step "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $::place_density -skip_initial_place
 
+flow_step "clock gates to their registers"
+
+# Move each clock gate to the centre of the pins that it clocks
+# Placement left gates up to 390 um from their registers, so the trees
+# behind them ran long. A gate that clocks other gates moves after them.
+set ::gate_depths {}
+proc gate_sinks {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    lmap iterm [$net getITerms] {
+        if {[$iterm getInst] eq $gate} { continue } else { set iterm }
+    }
+}
+proc gate_depth {gate} {
+    if {[dict exists $::gate_depths [$gate getName]]} {
+        return [dict get $::gate_depths [$gate getName]]
+    }
+    set depth 0
+    foreach iterm [gate_sinks $gate] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set depth [expr {max($depth, [gate_depth $inst] + 1)}]
+        }
+    }
+    dict set ::gate_depths [$gate getName] $depth
+    return $depth
+}
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [llength [gate_sinks $inst]]} {
+        lappend gates [list [gate_depth $inst] $inst]
+    }
+}
+set farthest 0.0
+foreach item [lsort -integer -index 0 $gates] {
+    set gate [lindex $item 1]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [gate_sinks $gate]
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$gate getMaster]
+    set x [expr {round($sum_x / [llength $sinks] - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / [llength $sinks] - [$master getHeight] / 2.0)}]
+    lassign [$gate getLocation] old_x old_y
+    set move [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $move)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+flow_step "[llength $gates] clock gates moved to their registers, the farthest by [format %.1f $farthest] um"
+
 flow_step "repair design"
 
 # Take the buffers and inverters off the tie nets
@@ -174,6 +235,13 @@ if {$::place_repair_timing} {
     flow_step "repair setup"
     repair_timing -setup -skip_pin_swap
     detailed_placement
+}
+
+# Hold the clock gates where they stand
+# The tree builder moves gates to branch points of its own, which took them
+# up to 330 um off their registers again.
+foreach item $gates {
+    [lindex $item 1] setPlacementStatus FIRM
 }
 
 flow_step "check"
