@@ -21,6 +21,11 @@ set ::place_repair_timing 1
 set ::scan_chains 2
 set ::scan_blocks {}
 
+# Hold the clock gates at their registers through the tree
+# The tree builder otherwise moved them up to 330 um back toward its own
+# branch points, and held gates took the tree from 1,225 to 1,061 buffers.
+set ::hold_clock_gates 1
+
 # Clock tree
 # The plain flops of the delay lines have about 60 ps less hold margin at D
 # than scan flops, and a 0.1 ns margin here padded nearly every one of them.

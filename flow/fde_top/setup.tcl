@@ -26,6 +26,11 @@ set ::place_repair_timing 1
 set ::scan_chains 8
 set ::scan_blocks {{u_bank0 0} {u_bank0 1} {u_bank1 0} {u_bank1 1} {u_bank2 0} {u_bank2 1} {u_bank3 0} {u_bank3 1}}
 
+# Leave the clock gates free in the tree
+# Here the tree builder moves them by under 90 um, and held gates took the
+# tree from 573 to 964 buffers.
+set ::hold_clock_gates 0
+
 # Clock tree
 # The plain flops of the delay lines have about 60 ps less hold margin at D
 # than scan flops, and a 0.1 ns margin here padded nearly every one of them.

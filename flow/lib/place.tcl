@@ -237,11 +237,11 @@ if {$::place_repair_timing} {
     detailed_placement
 }
 
-# Hold the clock gates where they stand
-# The tree builder moves gates to branch points of its own, which took them
-# up to 330 um off their registers again.
-foreach item $gates {
-    [lindex $item 1] setPlacementStatus FIRM
+# Hold the clock gates where they stand, where the level asks it
+if {$::hold_clock_gates} {
+    foreach item $gates {
+        [lindex $item 1] setPlacementStatus FIRM
+    }
 }
 
 flow_step "check"
