@@ -3,7 +3,7 @@
 # Build the trees
 # Leaves drive at most eight sinks, the cells' fanout limit.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -max_sink_slew 0.15 -max_skew 0.5
+    -sink_clustering_size 8 -max_sink_slew 0.15 -max_skew 0.5 -apply_ndr none
 
 # Clock the SRAMs 0.4 ns ahead of their registers
 # Every SRAM output goes straight into a register, and the read path closes

@@ -51,10 +51,11 @@ set ::route_min_slack -0.6
 # Routed ECO
 # The repair rounds extract nominal capacitance, which the final stage and
 # sign-off scale by 1.12 at the slow corner. The margin covers that scale:
-# the worst slack at nominal read 0.179 ns above the worst slack scaled, on
-# different paths (run route-6), plus 0.04 ns.
+# the worst slack at nominal read 0.334 ns above the worst slack scaled, on
+# the overlap-add's read address, whose weak gates drive 70 to 80 fF, plus
+# 0.03 ns.
 set ::eco_rounds 3
-set ::eco_setup_margin 0.22
+set ::eco_setup_margin 0.36
 
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

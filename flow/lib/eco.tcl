@@ -118,6 +118,72 @@ foreach mode $::flow_modes {
     set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
 set_mode func
+
+# Size up drivers over a load or slew limit at any corner
+# The repair sees one nominal extraction, while the slow corner counts 12%
+# more capacitance, so a net can end just over its limit there (a buf_1 at
+# 313 fF against 300). Each such driver takes the next size of its cell, and
+# its nets are routed again.
+proc size_electrical_violators {} {
+    flow_corner_parasitics $::out/5_eco
+    with_output_to_variable text {report_check_types -max_capacitance -max_slew -violators}
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver ne ""} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    if {![dict size $drivers]} {
+        return 0
+    }
+    remove_fillers
+    global_route -start_incremental
+    set sized 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(\d+)$} $master -> stem size]} {
+            continue
+        }
+        set stronger ""
+        foreach next {2 4 8 16} {
+            if {$next > $size && [[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
+                set stronger ${stem}_$next
+                break
+            }
+        }
+        if {$stronger eq ""} {
+            flow_step "$name ($master) is over a limit and has no larger size"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        flow_step "$name sized from $master to $stronger for its load or slew limit"
+        incr sized
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $::fill_cells
+    global_connect
+    detailed_route -bottom_routing_layer $::min_layer -top_routing_layer $::max_layer -verbose 0
+    return $sized
+}
+size_electrical_violators
+
 filler_placement $::fill_cells
 global_connect
 check_placement -verbose

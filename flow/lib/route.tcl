@@ -16,6 +16,51 @@ set_routing_layers -signal $::min_layer-$::max_layer
 
 flow_step "edits before routing"
 source flow/$::level/eco.tcl
+
+# Size up the weakest drivers of long nets
+# About half of a routed net's capacitance couples to its neighbours, and
+# an X1 cell on a net of 700 um or more lost up to 2 ns to switching
+# neighbours (run crosstalk-1). Drivers of nets whose pins spread over
+# 200 um take the size of 4, or 2 where the cell has no size of 4.
+set block [ord::get_db_block]
+set sized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [llength $xs] < 2} {
+        continue
+    }
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    set master [[$driver getMaster] getName]
+    if {$spread < 200.0 || ![regexp {^(sg13g2_.*)_1$} $master -> stem] || [string match sg13g2_dlygate* $master]} {
+        continue
+    }
+    foreach size {4 2} {
+        set stronger [[ord::get_db] findMaster ${stem}_$size]
+        if {$stronger ne "NULL"} {
+            $driver swapMaster $stronger
+            incr sized
+            break
+        }
+    }
+}
+detailed_placement
+flow_step "$sized drivers of long nets sized up"
 detailed_placement
 global_connect
 check_placement -verbose
