@@ -1,0 +1,217 @@
+Crosstalk timing
+================
+
+Sign-off times each level on its extracted parasitics with every coupling
+capacitance counted as capacitance to ground. The crosstalk analysis keeps
+the same extraction and times ``fde_bank``, ``fde_top`` (with the bank's
+timing view) and the flat design (both levels, every bank expanded) with the
+couplings counted as switching neighbours, at the slow, typical and fast
+corners in both modes. A neighbour counts as switching where its timing
+window overlaps the victim's. The 5% derates and the 200 ps setup and 50 ps hold
+uncertainty of the constraints stay as they are.
+
+
+Method
+------
+
+Each session reads one corner's Liberty views, the netlists and the
+extraction of that corner with its couplings kept, and the mode's SDC, as
+flat timing does: the SPEF headers are checked for design and capacitance
+unit, every loaded driver must be annotated, the flat view counts the top's
+own registers for its port budgets, and the bank's exceptions are applied to
+each instance. The session then times the same design in several states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - What is timed
+   * - grounded
+     - every coupling as capacitance to ground, as sign-off counts it
+   * - identity
+     - the rewritten extraction with both factors 1
+   * - windows
+     - the rewritten extraction with the window factors, the result that is
+       judged
+   * - aim
+     - ``set_signoff_aim -coupling 2 -share 1 -early 1 -stacks 0 -ports 0
+       -pins 0 -cover 1``, reported as a forecast only
+   * - miller
+     - every coupling doubled on late timing and removed on early timing
+       (``read_spef -max -coupling_reduction_factor 2`` and ``-min ... 0``),
+       reported as a bound
+
+Switching windows are taken from the grounded timing.
+``flow/lib/crosstalk_windows.tcl`` defines ``crosstalk_write_windows``, which
+writes one line per driven net with its kind and its window in ns. The
+window runs from the least early arrival to the greatest late arrival plus
+the late slew at the driver's output, over both edges and every scene of the
+session. A loaded net without a leaf driver (a port net inside a partition
+in the flat view) takes its loads' arrivals instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Kind
+     - Net
+   * - window
+     - launched by the fastest clocks alone (``clk`` in the functional mode,
+       ``scan_clk`` in shift), with a window shorter than their period
+   * - quiet
+     - no arrival at all, such as ``scan_en`` and ``test_mode`` under case
+       analysis and tie nets
+   * - always
+     - any other clock in its clock domains (``ring_clk``), no clock at all,
+       only some edges timed, or a window of a period or more
+
+``scripts/crosstalk_spef.py`` then rewrites every extraction of the view, one
+pair of files for each bank instance in the flat view, with its windows
+looked up under the instance's prefix. Each coupling becomes a capacitance
+to ground at its own node on each of its two nets. On the late file it is
+doubled where the aggressor's window overlaps the victim's, compared modulo
+the period, and on the early file it is removed there. Elsewhere, and
+wherever the aggressor or the victim is quiet, it keeps its value. A net
+with kind always overlaps every net that is not quiet. A coupling that only
+one net lists is added to the other net's ground capacitances, so every
+coupling counts once for each victim. The header and the resistances are
+kept, and each net's total is changed by what its own side gained or lost.
+The late file is read with ``read_spef -max`` and the early file with
+``-min``, with ``-path`` for a bank instance, and the design is timed again.
+
+The script fails on an unparsed line, a driven net without a window, a
+coupling node on no net and a file without nets. Beside each rewritten pair
+it writes a table of every coupled net with its coupling, the share of it
+that overlaps, and its late and early change in fF.
+
+The identity state must give the grounded setup and hold slack and their
+totals within 1 ps, or the session fails. The rewrite prints six digits as
+the extraction does, so rounding alone can move them. On the release 1.3
+and 1.4 layouts they were equal to the printed 0.1 ps.
+
+A factor of 2 is the physical bound of a Miller capacitance for an
+aggressor that switches opposite to the victim with an equal slew, and 0 for
+one that switches the same way. The windows state therefore stays within the
+miller state, which counts every coupling that way. The aim is kept as a
+forecast of what the router's own optimization sees, because it does not
+read the extracted couplings at all: its figures are the same with and
+without ``read_spef -keep_capacitive_coupling``, and it pushes a net that has
+no extracted coupling.
+
+
+What it leaves out
+------------------
+
+* No delta delay is computed from waveforms. A coupling is a grounded
+  capacitance times 2, 1 or 0, which bounds the effect for equal slews but
+  not for a fast aggressor on a slow victim.
+* The windows are taken once, from the grounded timing, and are not widened
+  by the crosstalk they cause and timed again.
+* A window is one span over both edges, so a clock net covers half a period
+  from its rising to its falling edge, and a net with a wide spread between
+  early and late arrivals overlaps most of its neighbours. About 80% of the
+  bank's coupling falls between overlapping windows.
+* Nets on ``ring_clk`` are always switching for the core's nets, because the
+  two clocks are asynchronous.
+* The fast corner's windows are its own, the slow corner's its own. The
+  sessions time one scene each, so a window does not span the corners.
+* Glitches (noise on quiet victims) are not analysed.
+* Stage delays are not reported through the bank's timing model or through
+  an SRAM.
+
+
+Targets
+-------
+
+Setup and hold slack in the windows state must not be negative at any
+corner and mode, at both levels and flat. ``make crosstalk`` exits with 1 on
+a negative slack there, on a failed session or rewrite, on an identity state
+that differs, and on a missing report section, table or summary.
+
+
+Running it
+----------
+
+Run the analysis on the final layouts of the build folder, or name another
+one:
+
+.. code-block:: shell
+
+   make crosstalk
+   make crosstalk CROSSTALK_SOURCE=/path/to/flow
+
+The inputs are copied to ``$(BUILD)/crosstalk/inputs`` and checked against
+the bank's views stamp, as for flat timing. Every session writes
+``paths.rpt`` (worst paths of each state), ``windows.tsv`` (the window of
+every driven net), ``windows.N.nets.tsv`` (the coupling table of the N-th
+rewritten extraction), ``nets.tsv`` (late and early stage delay of every
+net, grounded and with crosstalk), ``clocks.tsv``
+(clock arrival at every register clock pin) and ``summary.txt`` under
+``$(BUILD)/crosstalk/VIEW_CORNER_MODE``, and ``times.txt`` holds each
+session's run time. ``scripts/crosstalk_summary.py`` then writes
+``tables.txt``:
+
+* worst setup and hold slack of every state, view, corner and mode
+* worst paths with and without crosstalk
+* each level's coupling share of net capacitance in bins, and every net
+  above 30% with its driver, routed length and largest aggressor
+* the 20 nets whose stage delay moves most, late at the slow corner and
+  early at the fast corner, with their largest aggressors
+* every clock net with its rule, coupling share and largest aggressors,
+  and the spread of clock arrival at register clock pins
+* routed segments of top-level nets inside a bank outline
+
+The stage of a net runs from the latest arrival at its driver's inputs (the
+clock pin of a register) to the latest arrival at its loads. Only its change
+is meaningful, because registers reached by a ``-ignore_clock_latency``
+exception mix arrivals with and without clock latency.
+
+
+Test case
+---------
+
+``tests/cases/crosstalk/make_case.py`` writes a small layout of two 800 um
+nets in one row, each driven by ``sg13g2_inv_1`` from a toggle flop, and
+``tests/cases/crosstalk/case.tcl`` places, routes and extracts it. The
+``near`` variant has the aggressor switch with the victim. ``make
+crosstalk-case`` times it and fails unless the windows state delays the
+victim by at least 0.1 ns and by no more than the miller state.
+
+``make crosstalk-case-fault`` runs the same check on two variants that must
+fail it: ``late``, where the aggressor switches half a period away from the
+victim, so that the windows are disjoint, and ``far``, where it runs 30 rows
+away and no coupling is extracted.
+
+``make crosstalk-spef-fault`` takes the ``near`` case and its windows and
+checks that the rewrite fails on an unparsed line, a driven net without a
+window, a windows file of another period and an empty SPEF. It also removes
+the victim's couplings from its own net, leaving them on the aggressor's
+side only, and requires the same coupling table as the case itself.
+
+The victim's late arrival at its capture flop was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Variant
+     - Grounded arrival (ns)
+     - Windows
+     - Miller
+     - Aim
+   * - near
+     - 0.9857
+     - +0.2338
+     - +0.2376
+     - +0.7217
+   * - late
+     - 0.9857
+     - +0.0007
+     - +0.2376
+     - +0.1084
+   * - far
+     - 0.8601
+     - +0.0038
+     - +0.0038
+     - +0.4762
