@@ -21,6 +21,8 @@ include scripts/checks.mk
 include flow/ir.mk
 include scripts/layout_compare.mk
 include flow/power.mk
+include flow/noise.mk
+include flow/crosstalk.mk
 
 .PHONY: all
 all: cases synth place
@@ -62,4 +64,5 @@ ci: tools-check
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)
 	$(MAKE) flat-timing
+	$(MAKE) crosstalk-case crosstalk-case-fault crosstalk-spef-fault noise-fault
 	@echo "ci: all steps passed"
