@@ -105,7 +105,7 @@ $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/stamps/route
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_route.log | grep -E "grt|route setup" 
 
 $(FLOW_OUT)/$(1)/stamps/eco: FORCE $(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/eco.tcl $(wildcard flow/$(1)/eco_routed.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_route.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/eco.tcl flow/lib/crosstalk_repair.tcl flow/lib/crosstalk_windows.tcl scripts/crosstalk_spef.py $(wildcard flow/$(1)/eco_routed.tcl) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
 	@echo "flow: routed ECO of $(1)"
@@ -257,6 +257,8 @@ signoff: gds views
 	echo "signoff: layout checks of the project"; make --no-print-directory checks || status=1; \
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
+	echo "signoff: crosstalk timing"; make --no-print-directory crosstalk || status=1; \
+	echo "signoff: crosstalk noise"; make --no-print-directory noise || status=1; \
 	echo "signoff: drop and currents with the banks' grids"; make --no-print-directory ir-flat || status=1; \
 	echo "signoff: power by unit, kind and register group"; make --no-print-directory power-table power-table-fault || status=1; \
 	test $$status -eq 0 && echo "signoff: all steps passed" || echo "signoff: some steps failed"; \

@@ -50,6 +50,20 @@ set ::route_min_slack -0.6
 set ::eco_rounds 3
 set ::eco_setup_margin 0.23
 
+# Crosstalk repair
+# Each round times the extracted wires with switching neighbours and repairs
+# setup and hold against them. Hold aims a little above zero, since the
+# next extraction moves the early edges of rerouted nets.
+# A third round with area priced at a twentieth of the default left the
+# rerouted bank 0.66 ns short of setup even without crosstalk, since new
+# nets time without wires until they are routed.
+set ::crosstalk_rounds 2
+# The bank's nets stay at the least spacing, since spreading the 561 nets
+# over 40 fF of coupling left 6,368 routing violations in its rows.
+set ::crosstalk_spread_ff 0
+set ::crosstalk_setup_margin 0.03
+set ::crosstalk_hold_margin 0.02
+
 # Skew that the top may give the clk and ring_clk pins in shift mode, with
 # the derates of its own trees, at any corner (0.143 ns at fast and 0.195 ns
 # at slow in run flat-3)

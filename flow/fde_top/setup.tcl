@@ -57,5 +57,19 @@ set ::route_min_slack -0.6
 set ::eco_rounds 3
 set ::eco_setup_margin 0.36
 
+# Crosstalk repair
+# Each round times the extracted wires with switching neighbours and repairs
+# setup and hold against them. Hold aims a little above zero, since the
+# next extraction moves the early edges of rerouted nets.
+set ::crosstalk_rounds 2
+
+# The top's nets stay at the least spacing after routing, since spreading the
+# 440 nets over 40 fF of coupling gained 0.14 ns of setup with crosstalk in
+# place of the 0.49 ns that the repair alone gained, and cost 0.27 ns of
+# grounded setup.
+set ::crosstalk_spread_ff 0
+set ::crosstalk_setup_margin 0.03
+set ::crosstalk_hold_margin 0.02
+
 # Fill, without decap cells, which break Metal1 spacing
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

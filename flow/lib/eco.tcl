@@ -119,6 +119,12 @@ foreach mode $::flow_modes {
 }
 set_mode func
 
+# Repair crosstalk on extracted wires
+source flow/lib/crosstalk_repair.tcl
+for {set round 1} {$round <= $::crosstalk_rounds} {incr round} {
+    crosstalk_repair $round
+}
+
 # Size up drivers over a load or slew limit at any corner
 # The repair sees one nominal extraction, while the slow corner counts 12%
 # more capacitance, so a net can end just over its limit there (a buf_1 at
