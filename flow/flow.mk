@@ -13,7 +13,7 @@ route: $(FLOW_OUT)/fde_bank/5_route.odb $(FLOW_OUT)/fde_top/5_route.odb
 eco: $(FLOW_OUT)/fde_bank/5_eco.odb $(FLOW_OUT)/fde_top/5_eco.odb
 metal: $(FLOW_OUT)/fde_top/5_metal.odb
 final: $(FLOW_OUT)/fde_bank/6_final.odb $(FLOW_OUT)/fde_top/6_final.odb
-gds: $(FLOW_OUT)/fde_bank/6_final.gds $(FLOW_OUT)/fde_top/6_final.gds
+gds: $(FLOW_OUT)/fde_bank/6_fill.gds $(FLOW_OUT)/fde_top/6_fill.gds
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date alone.
@@ -57,9 +57,21 @@ FLOW_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
     $(FLOW_SRAM_GDS)/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(FLOW_SRAM_GDS)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 fde_bank_GDS = $(FLOW_GDS)
-fde_top_GDS = $(FLOW_GDS) $(FLOW_OUT)/fde_bank/6_final.gds
+fde_top_GDS = $(FLOW_GDS) $(FLOW_OUT)/fde_bank/6_fill.gds
 # The SRAM streams hold a few empty corner and edge cells of the array.
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Metal fill of each level's stream
+# The top's TopMetal2 supply straps cross every bank, so the bank's fill
+# reads the top's DEF to keep its own TopMetal2 fill clear of them.
+# Fill also keeps away from the wires of every setup path whose slack
+# without fill is under the level's limit in ns. The top's long spine wires
+# lose more to fill than the bank's paths, so its limit is wider.
+FILL_CONFIG = flow/lib/fill.toml
+fde_bank_FILL_SLACK_NS = 0.25
+fde_top_FILL_SLACK_NS = 0.5
+fde_bank_FILL_PARENT = $(FLOW_OUT)/fde_top/6_final.def
+fde_top_FILL_PARENT =
 
 define level_rules
 $(FLOW_OUT)/$(1)/stamps/synth: FORCE
@@ -138,6 +150,22 @@ $(FLOW_OUT)/$(1)/6_final.gds: $(FLOW_OUT)/$(1)/6_final.def flow/lib/gds.py scrip
 	    || { cat $(FLOW_OUT)/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
 	python3 scripts/gds_grid.py $$@ --cell $(1) >> $(FLOW_OUT)/$(1)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/$(1)/logs/6_gds.log; rm -f $$@; exit 1; }
+
+$(FLOW_OUT)/$(1)/reports/6_fill.paths.rpt: $(FLOW_OUT)/$(1)/6_final.odb flow/lib/fill_nets.tcl
+	@echo "flow: critical nets of $(1) for the fill"
+	FILL_SLACK_NS=$($(1)_FILL_SLACK_NS) $(call flow_env,$(1)) $$(call pnr_run,flow/lib/fill_nets.tcl,$(FLOW_OUT)/$(1)/logs/6_fill_nets.log)
+	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/6_fill_nets.log | tail -1
+
+$(FLOW_OUT)/$(1)/6_fill.gds: $(FLOW_OUT)/$(1)/6_final.gds $(FLOW_OUT)/$(1)/6_final.def $(FLOW_OUT)/$(1)/reports/6_fill.paths.rpt \
+    flow/lib/fill.py $(FILL_CONFIG) scripts/gds_grid.py $$($(1)_FILL_PARENT)
+	@echo "flow: metal fill of $(1)"
+	python3 flow/lib/fill.py $$< $$@ --config $(FILL_CONFIG) --def $(FLOW_OUT)/$(1)/6_final.def \
+	    --critical $(FLOW_OUT)/$(1)/reports/6_fill.paths.rpt --boxes $(FLOW_OUT)/$(1)/6_fill.boxes \
+	    $$(addprefix --parent-def ,$$($(1)_FILL_PARENT)) > $(FLOW_OUT)/$(1)/logs/6_fill.log 2>&1 \
+	    || { cat $(FLOW_OUT)/$(1)/logs/6_fill.log; rm -f $$@; exit 1; }
+	python3 scripts/gds_grid.py $$@ --cell $(1) >> $(FLOW_OUT)/$(1)/logs/6_fill.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/$(1)/logs/6_fill.log; rm -f $$@; exit 1; }
+	@grep "^fill:" $(FLOW_OUT)/$(1)/logs/6_fill.log | tail -8
 endef
 
 $(eval $(call level_rules,fde_bank))

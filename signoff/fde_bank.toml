@@ -5,7 +5,11 @@ design = "designs/fde_bank.json"
 [files]
 synth = "build/flow/fde_bank/synth.v"
 def = "build/flow/fde_bank/6_final.def"
-gds = "build/flow/fde_bank/6_final.gds"
+gds = "build/flow/fde_bank/6_fill.gds"
+
+# The kit's density rules, on the stream with its metal fill
+[decks]
+density = true
 
 [[mode]]
 name = "func"

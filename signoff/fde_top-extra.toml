@@ -7,3 +7,4 @@ name = "fde_top-extra"
 
 [decks]
 extra_rules = true
+density = true

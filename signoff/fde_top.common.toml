@@ -4,7 +4,7 @@ include = "signoff/fde_top.limits.toml"
 [files]
 synth = "build/flow/fde_top/synth.v"
 def = "build/flow/fde_top/6_final.def"
-gds = "build/flow/fde_top/6_final.gds"
+gds = "build/flow/fde_top/6_fill.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "fde_bank"
 lef = "build/flow/fde_bank/fde_bank.lef"
-gds = "build/flow/fde_bank/6_final.gds"
+gds = "build/flow/fde_bank/6_fill.gds"
 lib = { slow = "build/flow/fde_bank/fde_bank_slow.lib", typical = "build/flow/fde_bank/fde_bank_typ.lib", fast = "build/flow/fde_bank/fde_bank_fast.lib" }
 
 # Chain ports carry no data in functional use and take the budgets of their

@@ -8,3 +8,4 @@ include = ["signoff/fde_top.common.toml", "signoff/fde_top.sources.toml"]
 # with them.
 [decks]
 extra_rules = false
+density = true
