@@ -39,6 +39,10 @@ The fill stage of a level runs in two steps:
    holds it to its own width and spacing and writes ``6_fill.gds`` and the
    fill rectangles (``6_fill.boxes``).
 
+On four threads the critical-net step takes a few seconds, the bank's fill
+about 70 s and the top's about 80 s. A density table takes about a minute
+for the bank and ten minutes for the top.
+
 The bank's fill also reads the top's DEF, because the top's TopMetal2 supply
 straps cross every bank. The bank's TopMetal2 fill keeps clear of those
 straps as they fall in each of the four bank placements, so a new top
@@ -123,7 +127,7 @@ Keep-out distances
      - Reason
    * - every drawn shape, Metal1 and Metal3 to Metal5
      - 0.45
-     - the rule's 0.42 (MFil.c) and a grid step
+     - the rule's 0.42 (MFil.c) with a small margin
    * - every drawn shape, Metal2
      - 0.42
      - the bank's Metal2 global minimum is out of reach at 0.45
@@ -243,7 +247,85 @@ extreme window densities.
      - 36.98
      - 37.75
 
-TOP_TABLE
+.. list-table:: fde_top (3,286.56 x 2,347.38 um, 40 windows)
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - Layer
+     - Die before
+     - Least before
+     - Most before
+     - Die after
+     - Least after
+     - Most after
+   * - Activ
+     - 36.70
+     - 34.81
+     - 37.95
+     - 36.70
+     - 34.81
+     - 37.95
+   * - GatPoly
+     - 18.99
+     - 18.00
+     - 19.86
+     - 18.99
+     - 18.00
+     - 19.86
+   * - Metal1
+     - 32.89
+     - 31.79
+     - 34.10
+     - 42.54
+     - 41.63
+     - 43.45
+   * - Metal2
+     - 20.14
+     - 15.46
+     - 26.35
+     - 36.52
+     - 34.35
+     - 39.16
+   * - Metal3
+     - 25.22
+     - 18.26
+     - 31.14
+     - 37.74
+     - 34.21
+     - 41.40
+   * - Metal4
+     - 21.09
+     - 15.65
+     - 29.41
+     - 44.45
+     - 41.73
+     - 48.35
+   * - Metal5
+     - 20.59
+     - 14.50
+     - 25.38
+     - 43.33
+     - 37.39
+     - 50.51
+   * - TopMetal1
+     - 16.67
+     - 15.61
+     - 20.59
+     - 38.93
+     - 36.33
+     - 40.87
+   * - TopMetal2
+     - 19.94
+     - 20.00
+     - 20.00
+     - 56.88
+     - 56.17
+     - 57.71
+
+The top's figures before fill are of the release 1.3 stream, whose banks
+hold no fill. After fill, the banks' own fill covers the 73% of the die that
+they take, and the top's fill covers the spine and the channels between the
+banks. The top's TopMetal2 supply straps alone cover 20% of the die.
 
 No window of either level is over its maximum, before or after fill, so no
 drawn shape needs a change for the maximum rules.
