@@ -189,7 +189,7 @@ BANK_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(foreach corner,slow typ fast,$(
 
 # Hand-off views of the bank: abstract, timing at three corners, netlist,
 # parasitics and stream
-views: $(BANK_VIEWS) $(FLOW_OUT)/fde_bank/6_final.v $(FLOW_OUT)/fde_bank/6_final.spef $(FLOW_OUT)/fde_bank/6_final.gds
+views: $(BANK_VIEWS) $(FLOW_OUT)/fde_bank/6_final.v $(FLOW_OUT)/fde_bank/6_final.spef $(FLOW_OUT)/fde_bank/6_fill.gds
 
 $(BANK_VIEWS) &: $(FLOW_OUT)/fde_bank/stamps/views
 	@echo "flow: views of fde_bank"

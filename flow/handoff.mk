@@ -9,12 +9,12 @@ HANDOFF_CORNERS := slow typ fast
 # Files copied from the final layouts, as name:source
 # The Liberty views are copied apart, since each gets a header that names
 # the mode it covers.
-handoff_fde_bank = fde_bank.gds:$(HANDOFF_SOURCE)/fde_bank/6_final.gds \
+handoff_fde_bank = fde_bank.gds:$(HANDOFF_SOURCE)/fde_bank/6_fill.gds \
     fde_bank.lef:$(HANDOFF_SOURCE)/fde_bank/fde_bank.lef \
     fde_bank.v:$(HANDOFF_SOURCE)/fde_bank/6_final.v \
     $(foreach corner,$(HANDOFF_CORNERS),fde_bank_$(corner).spef:$(HANDOFF_SOURCE)/fde_bank/6_final_$(corner).spef) \
     fde_bank.func.sdc:constraints/fde_bank.func.sdc fde_bank.shift.sdc:constraints/fde_bank.shift.sdc
-handoff_fde_top = fde_top.gds:$(HANDOFF_SOURCE)/fde_top/6_final.gds \
+handoff_fde_top = fde_top.gds:$(HANDOFF_SOURCE)/fde_top/6_fill.gds \
     fde_top.v:$(HANDOFF_SOURCE)/fde_top/6_final.v \
     $(foreach corner,$(HANDOFF_CORNERS),fde_top_$(corner).spef:$(HANDOFF_SOURCE)/fde_top/6_final_$(corner).spef) \
     fde_top.func.sdc:constraints/fde_top.func.sdc fde_top.shift.sdc:constraints/fde_top.shift.sdc

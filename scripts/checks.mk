@@ -154,18 +154,18 @@ bank-latency-fault: $(CHECK_LAYOUT)/fde_bank/fde_bank_slow.lib
 CHECK_LAYER_FILE ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 TM2_OUT := $(CHECKS_OUT)/tm2
 
-tm2-spacing: $(foreach level,$(CHECK_LEVELS),$(CHECK_LAYOUT)/$(level)/6_final.gds)
+tm2-spacing: $(foreach level,$(CHECK_LEVELS),$(CHECK_LAYOUT)/$(level)/6_fill.gds)
 	@mkdir -p $(TM2_OUT)
 	@status=0; \
 	for level in $(CHECK_LEVELS); do \
 	    expect=""; test $$level = fde_bank || expect=--expect-lines; \
-	    $(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CHECK_LAYOUT)/$$level/6_final.gds --cell $$level \
+	    $(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CHECK_LAYOUT)/$$level/6_fill.gds --cell $$level \
 	        --layers $(CHECK_LAYER_FILE) $$expect --markers $(TM2_OUT)/$$level.markers || status=1; \
 	done; \
 	test $$status -eq 0 && echo "tm2-spacing: PASS at every level" || { echo "tm2-spacing: FAIL"; exit 1; }
 
 # The small cases, then the top's grid with a wide line beside one strap
-tm2-spacing-fault: $(CHECK_LAYOUT)/fde_top/6_final.gds
+tm2-spacing-fault: $(CHECK_LAYOUT)/fde_top/6_fill.gds
 	@mkdir -p $(FAULT_OUT)/tm2
 	@$(CHECK_PYTHON) scripts/make_tm2_cases.py tests/cases/checks/tm2_lines.txt $(FAULT_OUT)/tm2/cases
 	@while read name verdict; do \
@@ -174,7 +174,7 @@ tm2-spacing-fault: $(CHECK_LAYOUT)/fde_top/6_final.gds
 	    echo "tm2-spacing-fault: case $$name: $$result, $$verdict expected"; \
 	    test $$result = $$verdict || { echo "tm2-spacing-fault: FAIL case $$name"; exit 1; }; \
 	done < $(FAULT_OUT)/tm2/cases/verdicts.txt
-	@$(CHECK_PYTHON) scripts/make_fault.py tm2-line --gds $(CHECK_LAYOUT)/fde_top/6_final.gds --cell fde_top \
+	@$(CHECK_PYTHON) scripts/make_fault.py tm2-line --gds $(CHECK_LAYOUT)/fde_top/6_fill.gds --cell fde_top \
 	    --out $(FAULT_OUT)/tm2/fde_top.gds
 	@$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(FAULT_OUT)/tm2/fde_top.gds --cell fde_top --layers $(CHECK_LAYER_FILE) \
 	    --expect-lines --no-reference | tail -2 | tee $(FAULT_OUT)/tm2/check.log; \
