@@ -36,8 +36,8 @@ fde_bank_VIEWS =
 fde_top_VIEWS = $(FLOW_OUT)/fde_bank/fde_bank.lef $(FLOW_OUT)/fde_bank/fde_bank_slow.lib
 
 # The database that the final stage reads: the top has a metal-only ECO of
-# its own after the routed ECO
-fde_bank_ROUTED = 5_eco
+# its own after the routed ECO and the noise repair
+fde_bank_ROUTED = 5_noise
 fde_top_ROUTED = 5_metal
 
 flow_env = FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) FLOW_THREADS=$(THREADS) \
@@ -124,8 +124,35 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
 	$(call flow_env,$(1)) $$(call pnr_run,flow/lib/eco.tcl,$(FLOW_OUT)/$(1)/logs/5_eco.log)
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_eco.log | grep -E "eco|wrote"
 
-$(FLOW_OUT)/$(1)/stamps/metal: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/metal.tcl $(wildcard flow/$(1)/eco_metal.tcl) flow/$(1)/setup.tcl)
+# Noise repair: the glitch check of the routed ECO's layout, then its fix
+# lists applied to that layout
+$(FLOW_OUT)/$(1)/stamps/noise: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $(FLOW_OUT)/$(1)/5_eco.v $$($(1)_VIEWS) $(FLOW_LIB) flow/flow.mk flow/lib/noise_eco.tcl flow/lib/noise.tcl flow/lib/crosstalk_windows.tcl flow/noise.mk scripts/noise.py scripts/noise_liberty.py scripts/noise_spef.py flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+
+# Up to three passes, since routing the repaired nets again moves their
+# neighbours; the last pass writes 5_noise, and a pass with nothing over the
+# threshold is the last
+$(FLOW_OUT)/$(1)/5_noise.odb: $(FLOW_OUT)/$(1)/stamps/noise $(BUILD)/noise/threshold.txt
+	@echo "flow: noise repair of $(1)"
+	@from=5_eco; for pass in 1 2 3; do \
+	    to=5_noise_$$$$pass; \
+	    $(MAKE) --no-print-directory noise-fixes NOISE_FIX_LEVEL=$(1) NOISE_OUT=$(FLOW_OUT)/$(1)/noise_$$$$pass \
+	        NOISE_NETLIST=$(FLOW_OUT)/LEVEL/$$$$from.v NOISE_SPEF=$(FLOW_OUT)/LEVEL/$$$${from}_CORNER.spef \
+	        NOISE_THRESHOLD=$(BUILD)/noise/threshold.txt NOISE_SOURCE=$(FLOW_OUT) || exit 1; \
+	    NOISE_FROM=$$$$from NOISE_TO=$$$$to \
+	    NOISE_FIXES="$(foreach corner,slow typ fast,$(FLOW_OUT)/$(1)/noise_$$$$pass/$(1)_$(corner).fix.tsv)" \
+	        $(call flow_env,$(1)) $$(call pnr_run,flow/lib/noise_eco.tcl,$(FLOW_OUT)/$(1)/logs/5_noise_$$$$pass.log); \
+	    grep "^flow:" $(FLOW_OUT)/$(1)/logs/5_noise_$$$$pass.log | grep -E "glitch|setup"; \
+	    from=$$$$to; \
+	    cat $(FLOW_OUT)/$(1)/noise_$$$$pass/*.fix.tsv | grep -qv "^#" || break; \
+	done; \
+	for file in odb def v sdc; do test ! -e $(FLOW_OUT)/$(1)/$$$$from.$$$$file || cp $(FLOW_OUT)/$(1)/$$$$from.$$$$file $(FLOW_OUT)/$(1)/5_noise.$$$$file; done; \
+	for corner in slow typ fast; do cp $(FLOW_OUT)/$(1)/$$$${from}_$$$$corner.spef $(FLOW_OUT)/$(1)/5_noise_$$$$corner.spef; done; \
+	cp $(FLOW_OUT)/$(1)/$$$$from.spef $(FLOW_OUT)/$(1)/5_noise.spef; \
+	echo "flow: $(1): 5_noise is $$$$from"
+
+$(FLOW_OUT)/$(1)/stamps/metal: FORCE $(FLOW_OUT)/$(1)/5_noise.odb $$($(1)_VIEWS)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_noise.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/metal.tcl $(wildcard flow/$(1)/eco_metal.tcl) flow/$(1)/setup.tcl)
 
 $(FLOW_OUT)/$(1)/5_metal.odb: $(FLOW_OUT)/$(1)/stamps/metal
 	@echo "flow: metal-only ECO of $(1)"

@@ -42,7 +42,7 @@ noise_slews = NOISE_LEVEL=$(1) NOISE_CORNER=$(2) NOISE_NETLIST=$(call noise_path
 noise_sessions = $(foreach mode,$(NOISE_MODES),$(call noise_slews,$(1),$(2),$(3),$(4),$(mode)) \
     && grep -h "^noise:" $(4)/$(1)_$(2)_$(mode).slews.log &&) true
 
-.PHONY: noise-margin noise noise-fault
+.PHONY: noise-margin noise noise-fault noise-fixes
 
 # Noise margins of the kit's cells from ngspice, and the threshold
 noise-margin:
@@ -88,6 +88,20 @@ noise: $(NOISE_THRESHOLD)
 	    sed 's/^/noise: FAIL /' $(NOISE_OUT)/failures; echo "noise: wrote $(NOISE_OUT)/summary.txt"; exit 1; \
 	fi
 	@echo "noise: PASS at both levels and every corner, wrote $(NOISE_OUT)/summary.txt"
+
+# Fix lists of one level for the flow's noise repair
+# Nets over the threshold are what the repair takes, so only a check that
+# can't run (exit 2) or a failed session stops it.
+noise-fixes: $(NOISE_THRESHOLD)
+	@mkdir -p $(NOISE_OUT); rm -f $(NOISE_OUT)/*.fix.tsv $(NOISE_OUT)/failures
+	$(call noise_run,$(NOISE_FIX_LEVEL),slow)
+	$(call noise_run,$(NOISE_FIX_LEVEL),typ)
+	$(call noise_run,$(NOISE_FIX_LEVEL),fast)
+	@if [ -s $(NOISE_OUT)/failures ] && grep -qv ": exit 1$$" $(NOISE_OUT)/failures; then \
+	    sed 's/^/noise-fixes: FAIL /' $(NOISE_OUT)/failures; exit 1; \
+	fi
+	@for corner in $(NOISE_CORNERS); do test -r $(NOISE_OUT)/$(NOISE_FIX_LEVEL)_$$corner.fix.tsv \
+	    || { echo "noise-fixes: FAIL no fix list for $$corner"; exit 1; }; done
 
 # Planted faults on the bank's slow parasitics
 # One net of an inv_1 gets a coupling of ten times its own capacitance to a

@@ -194,5 +194,6 @@ filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 flow_write_stage 5_eco
+write_verilog $::out/5_eco.v
 flow_corner_parasitics $::out/5_eco
 flow_report_timing 5_eco

@@ -5,7 +5,7 @@ source flow/$::level/setup.tcl
 
 flow_step "read routed ECO"
 flow_read_lefs
-read_db $::out/5_eco.odb
+read_db $::out/5_noise.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
