@@ -125,17 +125,17 @@ Keep-out distances
    * - Shapes
      - Distance (um)
      - Reason
-   * - every drawn shape, Metal1 and Metal3 to Metal5
+   * - every drawn shape, Metal1, Metal4 and Metal5
      - 0.45
      - the rule's 0.42 (MFil.c) with a small margin
-   * - every drawn shape, Metal2
+   * - every drawn shape, Metal2 and Metal3
      - 0.42
-     - the bank's Metal2 global minimum is out of reach at 0.45
+     - the bank's global minimum of these layers is out of reach at 0.45
    * - clock nets, same layer
-     - 1.0
+     - 1.0, on Metal2 and Metal3 0.6
      - less coupling on the trees
    * - near-critical nets, same layer
-     - 1.0
+     - 1.0, on Metal2 and Metal3 0.6
      - less coupling on paths without margin
    * - clock and near-critical nets, layers above and below
      - 0.5
@@ -156,9 +156,11 @@ Keep-out distances
 The distances follow from a parallel-plate estimate with oxide between
 0.49 um thick wires. A fill edge at 0.45 um couples about 0.038 fF/um to a
 wire, roughly half of what a neighbour at the minimum spacing of 0.21 um
-couples (0.080 fF/um), and 1 um brings that to 0.017 fF/um. At 1 um on
-Metal2 the bank's global minimum is not met, so signal wires take the rule's
-distance and the paths without margin take 1 um. A near-critical path has
+couples (0.080 fF/um), and 1 um brings that to 0.017 fF/um. On Metal2 and
+Metal3 the release 1.4 bank, whose clock trunks and most coupled nets are
+routed at wider spacing, reached only 35.08% and 35.17% of the die with the
+common distances, so there signal wires take the rule's distance and clock
+and near-critical wires 0.6 um. A near-critical path has
 less than 0.25 ns of setup slack without fill in the bank and less than
 0.5 ns at the top, where the long spine wires lost up to 0.16 ns to fill
 before their nets were kept clear.

@@ -316,13 +316,13 @@ def main():
         layer_started = time.time()
         thick = name.startswith("TopMetal")
         distance = entry.get("signal", keepout["top_metal"] if thick else keepout["signal"])
-        clock_distance = max(distance, keepout["clock"])
+        clock_distance = max(distance, entry.get("clock", keepout["clock"]))
 
         # Build what the fill must keep away from
         drawn = layer_shapes(layout, top, number, datatype, macros)
         blocked = drawn.sized(units(distance))
         blocked += db.Region(clocks[name]).sized(units(clock_distance))
-        blocked += db.Region(listed[name]).sized(units(max(distance, keepout["critical"])))
+        blocked += db.Region(listed[name]).sized(units(max(distance, entry.get("critical", keepout["critical"]))))
         position = ORDER.index(name)
         for neighbour in ORDER[max(position - 1, 0):position + 2]:
             if neighbour != name:
