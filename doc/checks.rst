@@ -234,6 +234,27 @@ differ. ``make power-table-fault`` runs it on ten bad inputs
 (``tests/cases/checks/power_table``), each of which must fail with its
 message.
 
+Crosstalk, glitches and density
+-------------------------------
+
+``make crosstalk`` times both levels and the flat design with the couplings
+of the final extraction counted as switching neighbours, and ``make noise``
+gives every net's coupled glitch against the least noise margin of the
+kit's cells. Their methods, targets and bad inputs are in the crosstalk and
+noise documents. The density of each level's filled stream is sign-off's
+own check (``[decks] density = true``), and the fill stage and its effect
+on timing are in the density document.
+
+Clock gate distances
+--------------------
+
+``scripts/clock_gates.tcl`` walks from every clock gate through the tree's
+buffers to its registers and gives the gate's distance from their centre.
+``make power-gates`` writes the table of both final layouts, and with
+``GATES_BEFORE=folder`` it also reads another layout's and lists every
+gate's distance in both (``scripts/gate_distances.py``). It is a report,
+and no limit is set on the distance.
+
 Bank pin grid
 -------------
 

@@ -56,6 +56,10 @@ in the flat view) takes its loads' arrivals instead.
 
    * - Kind
      - Net
+   * - clock
+     - a net of the fastest clocks' trees, which counts as switching at
+       every time against other nets and in step with the nets of its own
+       tree
    * - window
      - launched by the fastest clocks alone (``clk`` in the functional mode,
        ``scan_clk`` in shift), with a window shorter than their period
@@ -72,7 +76,9 @@ looked up under the instance's prefix. Each coupling becomes a capacitance
 to ground at its own node on each of its two nets. On the late file it is
 doubled where the aggressor's window overlaps the victim's, compared modulo
 the period, and on the early file it is removed there. Elsewhere, and
-wherever the aggressor or the victim is quiet, it keeps its value. A net
+wherever the aggressor or the victim is quiet, it keeps its value. Two nets
+of one clock tree switch in the same direction together, so their coupling
+also keeps its value. A net
 with kind always overlaps every net that is not quiet. A coupling that only
 one net lists is added to the other net's ground capacitances, so every
 coupling counts once for each victim. The header and the resistances are
@@ -108,10 +114,13 @@ What it leaves out
   not for a fast aggressor on a slow victim.
 * The windows are taken once, from the grounded timing, and are not widened
   by the crosstalk they cause and timed again.
-* A window is one span over both edges, so a clock net covers half a period
-  from its rising to its falling edge, and a net with a wide spread between
-  early and late arrivals overlaps most of its neighbours. About 80% of the
-  bank's coupling falls between overlapping windows.
+* A window is one span over both edges, and a clock net counts at every
+  time, so a net with a wide spread between early and late arrivals
+  overlaps most of its neighbours. About 80% of the bank's coupling falls
+  between overlapping windows.
+* The direction of an aggressor's edge is not known, so every overlapping
+  aggressor counts as switching against the victim, except between nets of
+  one clock tree.
 * Nets on ``ring_clk`` are always switching for the core's nets, because the
   two clocks are asynchronous.
 * The fast corner's windows are its own, the slow corner's its own. The
@@ -119,6 +128,46 @@ What it leaves out
 * Glitches (noise on quiet victims) are not analysed.
 * Stage delays are not reported through the bank's timing model or through
   an SRAM.
+
+
+Crosstalk in the flow
+---------------------
+
+The flow takes crosstalk at its causes in four steps, each found from the
+tables of run crosstalk-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Step
+     - What it does
+     - Where
+   * - clock trunk rule
+     - every clock net above the registers and SRAMs, and every leaf net
+       whose pins spread over 150 um, is routed at three times the least
+       spacing on Metal2 to Metal5 and twice on TopMetal1, in place of the
+       tree builder's own rule on half of the levels
+     - ``flow/lib/cts.tcl``
+   * - weak drivers
+     - the X1 driver of every net whose pins spread over 200 um takes size 4,
+       or 2, before global routing
+     - ``flow/lib/route.tcl``
+   * - port and bank pin nets
+     - the top's port nets and the nets at the banks' pins are routed at
+       twice the least spacing
+     - ``flow/fde_top/eco.tcl``
+   * - routed repair
+     - two rounds of the routed ECO time the extracted wires with the
+       window factors at both corners and repair setup and hold against
+       them, and route and extract the touched nets again
+     - ``flow/lib/crosstalk_repair.tcl``
+
+The global router drops the spacing rule on a net where it would overflow a
+gcell (``GRT-0273``), so some port and bank pin nets of the top's channel
+keep the least spacing. Spreading every net of over 40 fF of coupling after
+routing was tried at both levels and left out: it left 6,368 routing
+violations in the bank and gained less than the repair at the top.
 
 
 Targets

@@ -420,3 +420,46 @@ medium severity (PR-7 and PR-8).
        now states.
      - ``make scan``
 
+
+Review of the release 1.4 changes
+---------------------------------
+
+Release 1.4 changes one line of RTL and adds flow steps for crosstalk, clock
+gate placement and fill. The RTL change was checked as the power changes
+were, against the specification and the failing case, and the flow steps
+against the layouts' sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - XR-1
+     - A two-state RTL run that starts with ``rst_n`` low and never raises it
+       into a falling edge gives the clearing sweep's registers no clock,
+       since their gate opens only on their own flag. They keep 0 in place
+       of their reset value of 1, the first sweep after power-up does not
+       run, and ``make power-table`` failed its cross-check of the bank's
+       register activity on it (run release-4). The hardware resets them
+       asynchronously and was never affected, nor was any port.
+     - low
+     - The sweep's gate is also open while ``rst_n`` is low, so the
+       registers take their reset value on the first clock edge in any
+       simulator. The cross-check passes, and the locked bench passes
+       unchanged.
+     - ``make power-table``, every run of ``make bench``, ``make xcheck``
+   * - XR-2
+     - Two clock gates stood about 380 um from the centre of their
+       registers (the inverse transform's phase-3 gate and the mask unit's
+       store gate), so the trees behind them ran long.
+     - low
+     - A placement step moves every gate to the centre of the pins that it
+       clocks, and the bank holds its gates there through the tree, which
+       otherwise moved them back. The mask unit's store gate stands at the
+       forward reorder SRAM's upper edge, the nearest legal place to its
+       registers' centre, which lies inside the SRAM.
+     - ``make power-gates GATES_BEFORE=...``
