@@ -150,8 +150,10 @@ Keep-out distances
      - 3.0
      - the rule's 3.0 (TM1Fil.c, TM2Fil.c)
    * - macro outlines on their layers, bank outline at the top
-     - 0.45
-     - the macro's own metal and its fill
+     - 0.45, on TopMetal1 and TopMetal2 3.0
+     - the macro's own metal and its fill, whose top-metal wires can end at
+       the outline (the bank's TopMetal1 straps broke TM1Fil.c at 187
+       places with 0.45 um)
 
 The distances follow from a parallel-plate estimate with oxide between
 0.49 um thick wires. A fill edge at 0.45 um couples about 0.038 fF/um to a

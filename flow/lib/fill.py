@@ -333,7 +333,9 @@ def main():
                 if neighbour != name:
                     wires = layer_shapes(layout, top, LAYERS[neighbour], datatype, macros)
                     blocked += wires.sized(units(entry["adjacent"]))
-        blocked += macro_area[name].sized(units(keepout["signal"]))
+        # A block's own top-metal wires can end at its outline, so the thick
+        # layers keep their own distance from the outline too
+        blocked += macro_area[name].sized(units(keepout["top_metal"] if thick else keepout["signal"]))
         if entry.get("off_cells", False):
             blocked += cell_area.sized(units(keepout["signal"]))
         blocked += parent[name].sized(units(max(distance, keepout["top_metal"])))
