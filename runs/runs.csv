@@ -78,3 +78,12 @@ flat-6,fde_top,flat timing,1dab174,,,,,0.053,,0.064,,,route-10; slow typ fast in
 release-4,fde_bank,release,491ff9a,30797,,644896,71.2,0.130,0.000,0.063,0,0,clean checkout; signoff --release SIGNOFF PASS; layouts equal route-10
 release-4,fde_top,release,491ff9a,40145,,626002,69.2,0.339,0.000,0.065,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal alone; layouts equal route-10
 drc-extra-4,fde_top,drc extra rules,491ff9a,,,,,,,,,0,release 1.3 GDS; every deck passed; banks and kit SRAMs as black boxes
+crosstalk-1,total,crosstalk timing,491ff9a,,,,,-1.308,,-0.251,,,release 1.3 layouts (route-10); couplings doubled late and removed early where windows overlap; 15 of 18 sessions negative
+route-11,fde_bank,route,3110c6f,30889,,672594,74.3,0.007,0.000,0.219,0,0,release 1.4 candidate; flow's final setup at slow; crosstalk and three-pass glitch repair; filled stream
+route-11,fde_top,route,3110c6f,40145,,627314,69.3,0.100,0.000,0.223,0,0,release 1.4 candidate; flow's final setup at slow; frame equal to route-10
+signoff-7,fde_bank,sign-off,3110c6f,30889,,672594,74.3,0.080,0.000,0.063,0,0,on route-11 with density; SIGNOFF PASS
+signoff-7,fde_top,sign-off,3110c6f,40145,,627314,69.3,0.193,0.000,0.065,0,0,on route-11 with density; SIGNOFF OPEN on the die area alone (second run after the top-metal fill fix)
+flat-7,fde_top,flat timing,3110c6f,,,,,0.007,,0.064,,,route-11; slow typ fast in func and shift all pass
+crosstalk-2,total,crosstalk timing,3110c6f,,,,,-0.907,,0.009,,,route-11; hold met in all 18 sessions; setup missed at slow func (bank -0.903 top -0.758 flat -0.907)
+noise-1,total,crosstalk glitch,3110c6f,,,,,,,,,,route-11; 4 data nets over 420.7 mV (bank 1 top 3); release 1.3 had 241 and 165 at fast
+density-1,total,metal density,3110c6f,,,,,,,,,0,route-11 filled streams; every density rule met at both levels; fill bound costs the bank 77 ps of flow setup
