@@ -164,8 +164,8 @@ tables of run crosstalk-1.
      - ``flow/lib/crosstalk_repair.tcl``
 
 The global router drops the spacing rule on a net where it would overflow a
-gcell (``GRT-0273``), so some port and bank pin nets of the top's channel
-keep the least spacing. Spreading every net of over 40 fF of coupling after
+gcell (``GRT-0273``), so 366 of the top's 449 port and bank pin nets keep
+the least spacing in its channel (run crosstalk-2). Spreading every net of over 40 fF of coupling after
 routing was tried at both levels and left out: it left 6,368 routing
 violations in the bank and gained less than the repair at the top.
 

@@ -424,6 +424,15 @@ are in the bank's rows.
 At this bound the worst setup slack falls by 28 ps in the bank and by 33 ps
 at the top, and both stay positive. No hold slack falls.
 
+On the release 1.4 layouts, with 0.6 um from clock and near-critical wires
+on Metal2 and Metal3, the bound costs the bank 77 ps of the flow's setup
+slack (0.007 to -0.070 ns) and the top 4 ps (0.100 to 0.096 ns), and no
+hold slack moves (run density-1). Sign-off reads the bank's setup at
++0.080 ns, so the bank keeps 3 ps at the bound, which takes the fill as
+grounded metal.
+
+
+
 Skew is the largest of either sign between registers joined by a path, and
 includes the SRAMs' intended early clocks. Latency is the largest arrival at
 a register clock pin at the slow corner.
@@ -442,9 +451,11 @@ does.
 Limits
 ------
 
-- The bank's Metal2 is 0.79 points over its global minimum. A later layout
-  with less Metal2 routing can fall under it with the same settings. Metal2
-  supply straps in the bank's grid would give the margin that fill cannot.
+- The bank's Metal2 is 1.2 points over its global minimum on release 1.4
+  (36.20%). A later layout with less Metal2 routing or more widely spaced
+  nets can fall under it with the same settings. Metal2 supply straps in the
+  bank's grid would give the margin that fill cannot.
+- At the grounded-fill bound the bank keeps 3 ps of setup on release 1.4.
 - The fill's effect is an upper bound from grounded fill. Sign-off times
   the databases without fill.
 - The critical nets come from the slow corner only. Hold paths are not kept

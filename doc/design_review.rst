@@ -463,3 +463,22 @@ against the layouts' sign-off runs.
        forward reorder SRAM's upper edge, the nearest legal place to its
        registers' centre, which lies inside the SRAM.
      - ``make power-gates GATES_BEFORE=...``
+   * - XR-3
+     - The top's TopMetal1 fill kept 0.45 um from the banks' outlines, where
+       the banks' TopMetal1 supply straps end, and broke the 3 um fill
+       spacing (TM1Fil.c) at 187 places in the top's first DRC with density.
+     - medium
+     - The fill keeps the top metals 3 um from every block outline. The
+       top's second run passed its DRC.
+     - sign-off DRC with density of run signoff-7, ``make drc-extra``
+   * - XR-4
+     - With couplings counted as switching neighbours, release 1.3 missed
+       setup by up to 1.308 ns and hold by up to 0.251 ns (run
+       crosstalk-1), and 241 bank and 165 top nets carried glitches over
+       the cells' noise margin.
+     - high
+     - Clock trunk rule, weak drivers sized, the top's port nets spread,
+       routed repair with crosstalk counted and three passes of glitch
+       repair. Hold is met with crosstalk; setup at slow func and four data
+       nets' glitches stay open in ``signoff/pending``.
+     - ``make crosstalk`` (run crosstalk-2), ``make noise`` (run noise-1)

@@ -55,9 +55,9 @@ budgets count it. The bank latency runs from a bank's clock pins to the mean
 of its registers.
 
 .. begin generated: clocks
-.. Written by make integration-tables from the flat timing summary of run route-10.
+.. Written by make integration-tables from the flat timing summary of run route-11.
 
-.. list-table:: Clock arrival in the flat timing of run route-10, in ns
+.. list-table:: Clock arrival in the flat timing of run route-11, in ns
    :header-rows: 1
    :widths: 12 8 8 22 22 14 14
 
@@ -71,66 +71,66 @@ of its registers.
    * - ``clk``
      - func
      - slow
-     - 3.797 (3.701 to 3.905)
-     - 3.010 (2.855 to 3.480)
-     - 1.226
-     - 1.784
+     - 3.311 (3.128 to 3.475)
+     - 2.872 (2.699 to 3.174)
+     - 1.031
+     - 1.841
    * - ``clk``
      - func
      - typ
-     - 2.366 (2.322 to 2.411)
-     - 1.926 (1.815 to 2.264)
-     - 0.782
-     - 1.144
+     - 2.110 (2.007 to 2.214)
+     - 1.860 (1.727 to 2.061)
+     - 0.680
+     - 1.180
    * - ``clk``
      - func
      - fast
-     - 1.574 (1.540 to 1.614)
-     - 1.306 (1.219 to 1.558)
-     - 0.531
-     - 0.775
+     - 1.438 (1.374 to 1.526)
+     - 1.276 (1.173 to 1.442)
+     - 0.479
+     - 0.797
    * - ``ring_clk``
      - func
      - slow
-     - 3.586 (3.583 to 3.588)
-     - 3.513 (3.496 to 3.516)
-     - 1.641
-     - 1.872
+     - 3.106 (3.104 to 3.112)
+     - 3.053 (3.047 to 3.059)
+     - 1.001
+     - 2.052
    * - ``ring_clk``
      - func
      - typ
-     - 2.230 (2.229 to 2.233)
-     - 2.182 (2.166 to 2.186)
-     - 1.024
-     - 1.158
+     - 1.938 (1.936 to 1.943)
+     - 1.888 (1.884 to 1.894)
+     - 0.629
+     - 1.259
    * - ``ring_clk``
      - func
      - fast
-     - 1.486 (1.484 to 1.489)
-     - 1.441 (1.426 to 1.444)
-     - 0.676
-     - 0.765
+     - 1.301 (1.299 to 1.306)
+     - 1.241 (1.239 to 1.248)
+     - 0.420
+     - 0.821
    * - ``scan_clk``
      - shift
      - slow
-     - 4.613 (3.988 to 4.730)
-     - 3.835 (3.679 to 4.304)
-     - 2.048
-     - 1.787
+     - 4.148 (3.937 to 4.315)
+     - 3.714 (3.539 to 4.013)
+     - 1.852
+     - 1.862
    * - ``scan_clk``
      - shift
      - typ
-     - 2.866 (2.464 to 2.917)
-     - 2.431 (2.321 to 2.770)
-     - 1.274
-     - 1.157
+     - 2.630 (2.435 to 2.736)
+     - 2.382 (2.250 to 2.584)
+     - 1.165
+     - 1.217
    * - ``scan_clk``
      - shift
      - fast
-     - 1.896 (1.632 to 1.941)
-     - 1.632 (1.546 to 1.885)
-     - 0.841
-     - 0.791
+     - 1.777 (1.617 to 1.869)
+     - 1.618 (1.515 to 1.784)
+     - 0.779
+     - 0.839
 
 .. end generated: clocks
 
@@ -232,9 +232,9 @@ top. The lengths and latch positions are read from the final DEFs by the
 scan flush's chain tracer.
 
 .. begin generated: chains
-.. Written by make integration-tables from the final layouts of run route-10.
+.. Written by make integration-tables from the final layouts of run route-11.
 
-.. list-table:: Scan chains of fde_top in the final layout of run route-10
+.. list-table:: Scan chains of fde_top in the final layout of run route-11
    :header-rows: 1
    :widths: 24 12 22 12 10 20
 
@@ -246,54 +246,54 @@ scan flush's chain tracer.
      - Lockup latches
    * - ``scan_in[0]``, ``scan_out[0]``
      - 411
-     - ``u_bank0`` chain 0, 2,989
+     - ``u_bank0`` chain 0, 2,990
      - 8
-     - 3,408
+     - 3,409
      - 0 at the top, 1 in the bank
    * - ``scan_in[1]``, ``scan_out[1]``
      - 411
-     - ``u_bank0`` chain 1, 2,987
+     - ``u_bank0`` chain 1, 2,986
      - 5
-     - 3,403
+     - 3,402
      - 0 at the top, 1 in the bank
    * - ``scan_in[2]``, ``scan_out[2]``
      - 411
-     - ``u_bank1`` chain 0, 2,989
+     - ``u_bank1`` chain 0, 2,990
      - 7
-     - 3,407
+     - 3,408
      - 0 at the top, 1 in the bank
    * - ``scan_in[3]``, ``scan_out[3]``
      - 411
-     - ``u_bank1`` chain 1, 2,987
+     - ``u_bank1`` chain 1, 2,986
      - 5
-     - 3,403
+     - 3,402
      - 0 at the top, 1 in the bank
    * - ``scan_in[4]``, ``scan_out[4]``
      - 411
-     - ``u_bank2`` chain 0, 2,989
+     - ``u_bank2`` chain 0, 2,990
      - 6
-     - 3,406
+     - 3,407
      - 0 at the top, 1 in the bank
    * - ``scan_in[5]``, ``scan_out[5]``
      - 411
-     - ``u_bank2`` chain 1, 2,987
-     - 6
-     - 3,404
-     - 0 at the top, 1 in the bank
-   * - ``scan_in[6]``, ``scan_out[6]``
-     - 411
-     - ``u_bank3`` chain 0, 2,989
-     - 6
-     - 3,406
-     - 0 at the top, 1 in the bank
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - 410
-     - ``u_bank3`` chain 1, 2,987
+     - ``u_bank2`` chain 1, 2,986
      - 6
      - 3,403
      - 0 at the top, 1 in the bank
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - 411
+     - ``u_bank3`` chain 0, 2,990
+     - 6
+     - 3,407
+     - 0 at the top, 1 in the bank
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 410
+     - ``u_bank3`` chain 1, 2,986
+     - 6
+     - 3,402
+     - 0 at the top, 1 in the bank
 
-.. list-table:: Scan chains of fde_bank in the final layout of run route-10
+.. list-table:: Scan chains of fde_bank in the final layout of run route-11
    :header-rows: 1
    :widths: 10 36 14 16 24
 
@@ -304,17 +304,17 @@ scan flush's chain tracer.
      - Latch position
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 2,989
+     - 2,990
      - 1
      - after flop 2,950
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 2,987
+     - 2,986
      - 1
      - after flop 2,949
 
-The longest chain holds 3,408 flops, so a full load or unload takes 3,408
-shift cycles, 68.16 us at 50 MHz.
+The longest chain holds 3,409 flops, so a full load or unload takes 3,409
+shift cycles, 68.18 us at 50 MHz.
 
 .. end generated: chains
 
@@ -479,9 +479,9 @@ parasitics of the corner. A positive figure means that the budget holds in
 the assembled design. Hold is checked at every corner.
 
 .. begin generated: port slack
-.. Written by make integration-tables from the flat timing summary of run route-10.
+.. Written by make integration-tables from the flat timing summary of run route-11.
 
-.. list-table:: Worst slack of each bank port group in the flat timing of run route-10, in ns
+.. list-table:: Worst slack of each bank port group in the flat timing of run route-11, in ns
    :header-rows: 1
    :widths: 22 8 7 9 9 9 9 9 9
 
@@ -497,147 +497,147 @@ the assembled design. Hold is checked at every corner.
    * - ``fwd_*``
      - input
      - func
-     - 1.675
-     - 1.67
-     - 3.62
-     - 0.933
-     - 4.685
-     - 0.541
+     - 1.94
+     - 1.825
+     - 3.68
+     - 1.054
+     - 4.63
+     - 0.64
    * - ``fwd_*``
      - input
      - shift
-     - 15.159
-     - 1.67
-     - 17.104
-     - 0.933
-     - 18.169
-     - 0.541
+     - 15.424
+     - 1.825
+     - 17.164
+     - 1.054
+     - 18.114
+     - 0.64
    * - ``mask*``
      - input
      - func
-     - 1.896
-     - 2.043
-     - 3.743
-     - 1.149
-     - 4.771
-     - 0.686
+     - 2.39
+     - 2.18
+     - 3.953
+     - 1.257
+     - 4.809
+     - 0.772
    * - ``mask*``
      - input
      - shift
-     - 15.38
-     - 2.043
-     - 17.227
-     - 1.149
-     - 18.255
-     - 0.686
+     - 15.874
+     - 2.18
+     - 17.437
+     - 1.257
+     - 18.293
+     - 0.772
    * - ``flag*``
      - output
      - func
-     - 3.757 (5 of 8)
-     - 0.526 (5 of 8)
-     - 4.791 (5 of 8)
-     - 0.326 (5 of 8)
-     - 5.362 (5 of 8)
-     - 0.214 (5 of 8)
+     - 3.915 (5 of 8)
+     - 1.138 (5 of 8)
+     - 4.866 (5 of 8)
+     - 0.708 (5 of 8)
+     - 5.394 (5 of 8)
+     - 0.452 (5 of 8)
    * - ``flag*``
      - output
      - shift
-     - 17.241 (5 of 8)
-     - 0.526 (5 of 8)
-     - 18.275 (5 of 8)
-     - 0.326 (5 of 8)
-     - 18.846 (5 of 8)
-     - 0.214 (5 of 8)
+     - 17.399 (5 of 8)
+     - 1.138 (5 of 8)
+     - 18.35 (5 of 8)
+     - 0.708 (5 of 8)
+     - 18.878 (5 of 8)
+     - 0.452 (5 of 8)
    * - ``bwd_*``
      - output
      - func
-     - 3.911 (130 of 136)
-     - 0.511 (130 of 136)
-     - 4.823 (130 of 136)
-     - 0.301 (130 of 136)
-     - 5.326 (130 of 136)
-     - 0.182 (130 of 136)
+     - 3.823 (130 of 136)
+     - 0.736 (130 of 136)
+     - 4.782 (130 of 136)
+     - 0.414 (130 of 136)
+     - 5.303 (130 of 136)
+     - 0.228 (130 of 136)
    * - ``bwd_*``
      - output
      - shift
-     - 17.395 (130 of 136)
-     - 0.511 (130 of 136)
-     - 18.307 (130 of 136)
-     - 0.301 (130 of 136)
-     - 18.81 (130 of 136)
-     - 0.182 (130 of 136)
+     - 17.307 (130 of 136)
+     - 0.736 (130 of 136)
+     - 18.266 (130 of 136)
+     - 0.414 (130 of 136)
+     - 18.787 (130 of 136)
+     - 0.228 (130 of 136)
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - func
-     - 20.272
-     - 1.292
-     - 22.091
-     - 0.774
-     - 23.115
-     - 0.484
+     - 19.269
+     - 2.135
+     - 21.424
+     - 1.307
+     - 22.62
+     - 0.852
    * - ``ring_shift``, ``ring_update``, ``ring_in``
      - input
      - shift
-     - 15.272
-     - 1.292
-     - 17.091
-     - 0.774
-     - 18.115
-     - 0.484
+     - 14.269
+     - 2.135
+     - 16.424
+     - 1.307
+     - 17.62
+     - 0.852
    * - ``ring_out``
      - output
      - func
-     - 8.619
-     - 1.803
-     - 11.019
-     - 1.058
-     - 12.365
-     - 0.639
+     - 9.304
+     - 2.594
+     - 11.329
+     - 1.564
+     - 12.466
+     - 0.987
    * - ``ring_out``
      - output
      - shift
-     - 8.195
-     - 1.803
-     - 10.772
-     - 1.058
-     - 12.21
-     - 0.639
+     - 8.429
+     - 2.594
+     - 10.805
+     - 1.564
+     - 12.132
+     - 0.987
    * - ``scan_in``
      - input
      - func
-     - 1.422
-     - 2.484
-     - 3.432
-     - 1.362
-     - 4.544
-     - 0.771
+     - 2.25
+     - 2.421
+     - 3.806
+     - 1.44
+     - 4.667
+     - 0.893
    * - ``scan_in``
      - input
      - shift
-     - 14.906
-     - 2.484
-     - 16.916
-     - 1.362
-     - 18.028
-     - 0.771
+     - 15.734
+     - 2.421
+     - 17.29
+     - 1.44
+     - 18.151
+     - 0.893
    * - ``scan_out``
      - output
      - func
-     - 21.911
-     - 1.114
-     - 23.122
-     - 0.62
-     - 23.796
-     - 0.347
+     - 22.412
+     - 1.192
+     - 23.379
+     - 0.677
+     - 23.933
+     - 0.378
    * - ``scan_out``
      - output
      - shift
-     - 16.911
-     - 1.114
-     - 18.122
-     - 0.62
-     - 18.796
-     - 0.347
+     - 17.412
+     - 1.192
+     - 18.379
+     - 0.677
+     - 18.933
+     - 0.378
    * - ``scan_en``
      - input
      - func
@@ -677,11 +677,11 @@ the assembled design. Hold is checked at every corner.
    * - ``rst_n``
      - input
      - func
-     - 2.739
+     - 2.414
      - none
-     - 4.279
+     - 4.007
      - none
-     - 5.127
+     - 4.88
      - none
    * - ``rst_n``
      - input
@@ -695,11 +695,11 @@ the assembled design. Hold is checked at every corner.
    * - ``ring_rst_n``
      - input
      - func
-     - 4.06
+     - 2.9
      - none
-     - 5.027
+     - 4.324
      - none
-     - 5.569
+     - 5.116
      - none
    * - ``ring_rst_n``
      - input
@@ -797,9 +797,9 @@ the top's grid and 1.5% for a bank's, and the drop of the chip's own grid
 comes on top of it.
 
 .. begin generated: supply
-.. Written by make integration-tables from the final layouts of run route-10.
+.. Written by make integration-tables from the final layouts of run route-11.
 
-.. list-table:: Supply straps of fde_top in the final layout of run route-10
+.. list-table:: Supply straps of fde_top in the final layout of run route-11
    :header-rows: 1
    :widths: 10 14 10 12 12 42
 
@@ -843,11 +843,11 @@ is wider than 5 um must keep 5 um from any strap that it runs beside for more
 than 50 um (TM2.bR).
 
 Each joint carries its strap's current from that edge. With the workload's
-power of 357.1 mW at the typical corner (1.2 V, release 1.3, run signoff-6),
-the chip feeds each net with 297.6 mA, about 148 mA from the west edge and
+power of 357.8 mW at the typical corner (1.2 V, release 1.4, run signoff-7),
+the chip feeds each net with 298.2 mA, about 148 mA from the west edge and
 150 mA from the east edge. With the banks' own grids in the analysis (``make
-ir-flat`` on the layouts of run route-10), a ``VDD`` joint carries 0.64 to
-4.39 mA and a ``VSS`` joint 1.74 to 4.03 mA, the most at the east ends of
+ir-flat`` on the layouts of run route-11), a ``VDD`` joint carries 0.63 to
+4.36 mA and a ``VSS`` joint 1.73 to 4.00 mA, the most at the east ends of
 the straps beside the spine's outer SRAM rows, for example the ``VDD`` strap
 at y = 913.78 um. Release 1.2 drew 407.0 mW, 339.2 mA a net, with up to
 4.89 mA on a joint with the banks' grids and 5.28 mA in the sign-off
@@ -870,15 +870,20 @@ which must miss the limit.
      - ``VDD``
      - ``VSS``
      - Run
+   * - both ends of every strap, sign-off, release 1.4
+     - 116 and 118
+     - 0.410% (4.92 mV)
+     - 0.428% (5.14 mV)
+     - signoff-7, route-11
+   * - both ends of every strap, with the banks' grids, release 1.4
+     - 116 and 118
+     - 0.517% (6.20 mV)
+     - 0.583% (7.00 mV)
+     - signoff-7, route-11
    * - both ends of every strap, sign-off, release 1.3
      - 116 and 118
      - 0.413% (4.95 mV)
      - 0.406% (4.87 mV)
-     - signoff-6, route-10
-   * - both ends of every strap, with the banks' grids, release 1.3
-     - 116 and 118
-     - 0.541% (6.49 mV)
-     - 0.557% (6.69 mV)
      - signoff-6, route-10
    * - both ends of every strap, sign-off, release 1.2
      - 116 and 118
@@ -911,10 +916,10 @@ strap across the spine on TopMetal1 and drops it onto every ``VSS``
 TopMetal2 strap there, a metal-only change. With the chip's feed every
 segment of both nets is then within its DC limit in both analyses, the
 highest at 82.6% in sign-off (a TopVia1 array of the SRAM grid at the east
-edge) and 89.0% with the banks' grids. On release 1.3 the highest is 78.3%
-in sign-off (a ``VDD`` Via1 array of the spine) and 80.3% with the banks'
-grids at the top, 61.2% in a bank's own grid, with 115 places above half
-of their limit in sign-off against 74. The TopMetal2 straps carry at most
+edge) and 89.0% with the banks' grids. On release 1.4 the highest is 76.5%
+in sign-off (a ``VDD`` Via1 array of the spine) and 79.6% with the banks'
+grids at the top (a TopVia1 array at the east edge), with 133 places above
+half of their limit in sign-off; release 1.3 read 78.3% and 80.3%. The TopMetal2 straps carry at most
 1.32 mA/um in sign-off, 8.2% of their limit. A hand estimate that spreads the spine's
 load evenly along its straps gives 0.88%, but the spine draws much of its
 current near the strap ends, so that estimate is pessimistic.
@@ -928,16 +933,146 @@ current near the strap ends, so that estimate is pessimistic.
      - Measured
    * - top's grid, fed at both ends of every strap
      - 1.5%
-     - 0.413% in sign-off, 0.557% with the banks' grids (run signoff-6)
+     - 0.428% in sign-off, 0.583% with the banks' grids (run signoff-7)
    * - bank's grid, fed at its TopMetal1 pins
      - 1.5%
-     - 0.059% in run signoff-6
+     - 0.085% in run signoff-7
    * - macro
      - 3%
-     - 0.530% at a bank's cells with the banks' grids (run signoff-6)
+     - 0.446% at a bank's cells with the banks' grids (run signoff-7)
 
 The drop of your own grid, from the pads to the strap ends, is not in these
 figures and comes on top of them.
+
+
+Crosstalk at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SPEF of each level keeps the couplings between its nets as the
+extraction found them, one file for each corner. Time the macro with them
+read as couplings, so that your crosstalk analysis sees the macro's nets as
+victims and aggressors of each other. The macro's own analysis (``make
+crosstalk``) counts each coupling twice on late edges and not at all on
+early ones where the two nets' switching windows overlap, and the
+crosstalk document gives the method. On release 1.4 (run crosstalk-2) hold
+is met with crosstalk at every corner and mode, and setup at every corner
+but slow in the functional mode.
+
+.. list-table:: Worst slack with crosstalk, release 1.4 (ns)
+   :header-rows: 1
+
+   * - View
+     - Setup, slow func
+     - Setup, other corners and modes
+     - Hold, least
+   * - ``fde_bank``
+     - -0.903
+     - 1.397 or more
+     - 0.013
+   * - ``fde_top`` with the banks' views
+     - -0.758
+     - 1.747 or more
+     - 0.009
+   * - flat
+     - -0.907
+     - 1.716 or more
+     - 0.009
+
+Nothing of the chip may be routed over the macro, so your nets couple to
+the macro's only beside its edges. The signal pins sit on Metal2 to Metal4
+along the west, east and north edges. The macro's port and bank pin nets
+take twice the least spacing, which the router kept on 83 of the 449 nets
+and dropped in the crowded channel between the banks. The north port nets
+are 30 to 35% coupled. Keep your own wires beside the pins at least two
+tracks apart on the pin's layer for the first 20 um, or count their coupling
+to the pin nets in your analysis, since the macro's analysis counts no
+neighbour outside the outline.
+
+Metal density
+~~~~~~~~~~~~~
+
+The delivered streams carry metal fill on Metal1 to Metal5, TopMetal1 and
+TopMetal2, drawn on the filler datatype (22) in each level's own top cell,
+and both levels pass the kit's density rules over the die and in every
+window. No device layer is filled, since the cells and SRAMs meet the Activ
+and GatPoly rules. Your chip's fill can only add metal, so keep it outside
+the macro's outline, which the macro fills to the edge less 2 um. The
+density document gives the rules and keep-outs of the fill.
+
+.. list-table:: Density of the delivered streams (%), whole die and least and most window, run density-1
+   :header-rows: 1
+   :widths: 14 16 14 14 14 14 14
+
+   * - Layer
+     - Rule, die (window)
+     - Bank die
+     - Bank windows
+     - Top die
+     - Top windows
+     - Fill drawn
+   * - Activ
+     - 35 to 55 (25 to 65)
+     - 37.40
+     - 37.40 to 37.93
+     - 36.94
+     - 35.02 to 38.19
+     - no
+   * - GatPoly
+     - min 15
+     - 18.92
+     - 18.85 to 19.08
+     - 18.69
+     - 17.75 to 19.63
+     - no
+   * - Metal1
+     - 35 to 60 (25 to 75)
+     - 42.10
+     - 42.06 to 42.44
+     - 42.27
+     - 41.52 to 43.07
+     - yes
+   * - Metal2
+     - 35 to 60 (25 to 75)
+     - 36.20
+     - 34.56 to 36.90
+     - 36.85
+     - 34.63 to 40.04
+     - yes
+   * - Metal3
+     - 35 to 60 (25 to 75)
+     - 37.23
+     - 35.06 to 38.39
+     - 38.55
+     - 35.11 to 42.37
+     - yes
+   * - Metal4
+     - 35 to 60 (25 to 75)
+     - 41.78
+     - 39.58 to 42.77
+     - 42.53
+     - 38.83 to 48.04
+     - yes
+   * - Metal5
+     - 35 to 60 (25 to 75)
+     - 40.47
+     - 36.74 to 42.48
+     - 42.37
+     - 35.51 to 52.53
+     - yes
+   * - TopMetal1
+     - 25 to 70
+     - 40.85
+     - 40.36 to 41.21
+     - 40.10
+     - 35.76 to 41.84
+     - yes
+   * - TopMetal2
+     - 25 to 70
+     - 37.21
+     - 36.98 to 37.75
+     - 57.21
+     - 56.31 to 58.25
+     - yes
 
 
 Hand-off views
@@ -965,8 +1100,10 @@ banks, and that it is the very file that sign-off judged, and fails if not.
        the ``VDD!`` pin of ``RM_IHPSG13_1P_BLDRV``, 1 nm onto the 5 nm grid
        (run drc-extra-2), so do not merge the kit's SRAM GDS over the macro
        again.
-     - metal fill. Unused cells of the cell library stand beside each
-       level's cell as top cells of their own.
+     - nothing of the layout. The stream is the filled one that sign-off
+       checked, with each level's fill in its own top cell and the bank's
+       fill inside the top's banks. Unused cells of the cell library stand
+       beside each level's cell as top cells of their own.
    * - ``fde_top.lef``, ``fde_bank.lef``
      - the abstract writer of the router, from each final database, with
        every used layer blocked over the outline
@@ -995,8 +1132,8 @@ banks, and that it is the very file that sign-off judged, and fails if not.
      - the final stage's extraction with the rule deck that sign-off uses,
        one file for each corner, which differ in the capacitance unit
        alone (1.12 pF at slow, 1 pF at typical, 0.88 pF at fast)
-     - a separate resistance corner. Coupling is listed but timed as
-       capacitance to ground.
+     - a separate resistance corner and the metal fill. Coupling is listed
+       between nets, and sign-off times it as capacitance to ground.
    * - ``fde_top.func.sdc``, ``fde_top.shift.sdc``, ``fde_bank.func.sdc``,
        ``fde_bank.shift.sdc``
      - the committed constraints
@@ -1072,7 +1209,7 @@ or 15 ps worse than in the flat session that wrote the view. ``make
 handoff-view-fault`` shows the check failing on a view whose ``scan_out[5]``
 arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
 
-.. list-table:: Chain ports in the shift views of run route-10 (ns, zero input slew, 0.020 pF load, 50 MHz)
+.. list-table:: Chain ports in the shift views of run route-11 (ns, zero input slew, 0.020 pF load, 50 MHz)
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -1084,26 +1221,26 @@ arcs hang on ``clk`` and on one with nominal clock-to-output arcs.
      - Worst setup slack, ``scan_in`` / ``scan_out``
      - Worst hold slack, ``scan_in`` / ``scan_out``
    * - slow
-     - 3.260 to 4.027
-     - -2.539 to -1.928
-     - 4.895 to 5.978
-     - 4.358 to 5.255
-     - 10.773 / 8.822
-     - 1.878 / 4.308
+     - 3.886 to 5.991
+     - -4.508 to -2.375
+     - 4.939 to 5.105
+     - 4.393 to 4.534
+     - 8.809 / 9.695
+     - 2.325 / 4.343
    * - typ
-     - 1.971 to 2.405
-     - -1.517 to -1.192
-     - 3.038 to 3.671
-     - 2.693 to 3.210
-     - 12.395 / 11.129
-     - 1.142 / 2.643
+     - 2.373 to 3.982
+     - -3.064 to -1.460
+     - 3.059 to 3.154
+     - 2.708 to 2.794
+     - 10.818 / 11.646
+     - 1.410 / 2.658
    * - fast
-     - 1.282 to 1.577
-     - -1.014 to -0.787
-     - 2.007 to 2.393
-     - 1.792 to 2.112
-     - 13.223 / 12.407
-     - 0.737 / 1.742
+     - 1.523 to 2.889
+     - -2.168 to -0.979
+     - 2.016 to 2.083
+     - 1.798 to 1.858
+     - 11.911 / 12.717
+     - 0.929 / 1.748
 
 A negative hold time means that ``scan_in`` may change that long before the
 edge at the pin. Shift mode is also timed flat by ``make flat-timing`` and

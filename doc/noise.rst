@@ -309,164 +309,93 @@ with one func window dropped each stop with the error that names the fault.
 Results
 -------
 
-The tables give the nets over the threshold with the windowed sum, in each
-mode, next to the sum of every aggressor at once (in func) and the worst
-windowed peak. Release 1.3 is read from ``/var/cache/latchkey-13/flow``, and
-the candidate for release 1.4 from ``/var/cache/latchkey-14/flow``, whose
-clock trunks have three times the spacing and whose weak drivers of long
-nets were sized up.
+The tables give the nets over the threshold with the windowed sum in each
+mode, and the worst windowed peak. Release 1.3 had no repair for glitches.
+Release 1.4 routes its clock trunks and the top's port and bank pin nets
+wider, sizes the weak drivers of long nets, and runs the flow's glitch
+repair (below) on its routed layouts (run noise-1).
 
-.. list-table:: Release 1.3
+.. list-table:: Nets over the threshold, functional and shift mode
    :header-rows: 1
-   :widths: 14 10 12 10 10 14 30
+   :widths: 14 10 18 18 40
 
    * - Level
      - Corner
-     - Nets
-     - Over, func
-     - Over, shift
-     - At once, func
-     - Worst, func
+     - Release 1.3
+     - Release 1.4
+     - Worst, release 1.4
    * - ``fde_bank``
      - slow
-     - 38,240
-     - 38
-     - 38
-     - 182
-     - 557 mV on ``net2725`` (``sg13g2_inv_1``)
+     - 38 and 38
+     - 0 and 0
+     - 370.8 mV on ``_24941_``
    * - ``fde_bank``
      - typ
-     - 38,240
-     - 142
-     - 143
-     - 366
-     - 637 mV on ``net2725``
+     - 142 and 143
+     - 0 and 0
+     - 407.0 mV on ``_24941_``
    * - ``fde_bank``
      - fast
-     - 38,240
-     - 241
-     - 241
-     - 503
-     - 711 mV on ``_20257_`` (``sg13g2_a22oi_1``)
+     - 241 and 241
+     - 1 and 1
+     - 443.3 mV on ``net2789`` (``sg13g2_buf_8``)
    * - ``fde_top``
      - slow
-     - 48,515
-     - 44
-     - 46
-     - 122
-     - 637 mV on ``scan_out[0]``
+     - 44 and 46
+     - 0 and 0
+     - 392.0 mV on ``_11670_``
    * - ``fde_top``
      - typ
-     - 48,515
-     - 117
-     - 118
-     - 262
-     - 738 mV on ``scan_out[0]``
+     - 117 and 118
+     - 1 and 1
+     - 433.5 mV on ``_11670_`` (``sg13g2_o21ai_1``)
    * - ``fde_top``
      - fast
-     - 48,515
-     - 165
-     - 168
-     - 335
-     - 839 mV on ``scan_out[0]``
+     - 165 and 168
+     - 2 and 3
+     - 459.8 mV on ``_11670_``
 
-.. list-table:: Release 1.4 candidate
+In release 1.3 the worst nets were weak drivers on long nets (711 mV on the
+bank's ``_20257_``, an ``a22oi_1``) and the top's north port nets, which ran
+side by side (839 mV on ``scan_out[0]``). No net of the classes above is
+over the threshold in release 1.4, at any corner in either mode.
+
+The fast corner is the worst at both levels. Its edges are the sharpest, so
+most peaks reach the charge-sharing limit, and that limit scales with its
+1.32 V supply while the threshold is the slow corner's.
+
+
+Glitch repair in the flow
+-------------------------
+
+After the routed ECO, the flow runs this check on the routed layout at every
+corner (``make noise-fixes``) and hands the union of the fix lists to
+``flow/lib/noise_eco.tcl``. A ``weak`` net at every corner where it is over
+takes a driver of size 4, or 2. Any other net is routed again at twice the
+least spacing. The touched nets are routed and extracted again, and the
+check and repair repeat on the new layout until no net is over or three
+passes are done. The last layout is ``5_noise``.
+
+.. list-table:: Nets taken by each pass, release 1.4
    :header-rows: 1
-   :widths: 14 10 12 10 10 14 30
 
    * - Level
-     - Corner
-     - Nets
-     - Over, func
-     - Over, shift
-     - At once, func
-     - Worst, func
+     - Pass 1
+     - Pass 2
+     - Pass 3
    * - ``fde_bank``
-     - slow
-     - 38,060
-     - 21
-     - 22
-     - 82
-     - 551 mV on ``net11429``
-   * - ``fde_bank``
-     - typ
-     - 38,060
-     - 68
-     - 69
-     - 217
-     - 627 mV on ``net11429``
-   * - ``fde_bank``
-     - fast
-     - 38,060
-     - 142
-     - 144
-     - 320
-     - 675 mV on ``net11429``
+     - 214 (2 sized)
+     - 44 (3 sized)
+     - 8
    * - ``fde_top``
-     - slow
-     - 51,434
-     - 40
-     - 44
-     - 99
-     - 521 mV on ``net15614``
-   * - ``fde_top``
-     - typ
-     - 51,434
-     - 98
-     - 106
-     - 209
-     - 580 mV on ``net15614``
-   * - ``fde_top``
-     - fast
-     - 51,434
-     - 139
-     - 148
-     - 278
-     - 611 mV on ``net15614``
+     - 112 (12 sized)
+     - 12
+     - 4
 
-The fast corner is still the worst at both levels. Its edges are the
-sharpest, so most peaks reach the charge-sharing limit, and that limit
-scales with its 1.32 V supply while the threshold is the slow corner's. The
-fix lists divide as follows (weak and spacing).
-
-.. list-table:: Fix lists
-   :header-rows: 1
-   :widths: 20 16 16 16 16 16
-
-   * - Level and release
-     - slow
-     - typ
-     - fast
-     - Union
-     - Nets over alone (fast)
-   * - ``fde_bank`` 1.3
-     - 21 and 17
-     - 59 and 84
-     - 3 and 238
-     - 241
-     - 0
-   * - ``fde_bank`` 1.4
-     - 14 and 8
-     - 26 and 43
-     - 1 and 144
-     - 145
-     - 1
-   * - ``fde_top`` 1.3
-     - 23 and 26
-     - 61 and 68
-     - 12 and 165
-     - 177
-     - 1
-   * - ``fde_top`` 1.4
-     - 19 and 25
-     - 26 and 81
-     - 10 and 142
-     - 152
-     - 0
-
-Few nets are ``weak`` at the fast corner, because most drivers hold there
-through less than 2 kOhm. A net that is ``weak`` at slow and ``spacing`` at
-fast needs the spacing as well.
+The global router drops a spacing rule where it would overflow a gcell, as
+it did for 172 of the bank's 212 nets of the first pass. Those nets are
+still routed again, beside other neighbours. The four nets over after the
+third pass are listed in ``signoff/pending``.
 
 
 What the check leaves out
