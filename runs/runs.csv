@@ -87,3 +87,4 @@ flat-7,fde_top,flat timing,3110c6f,,,,,0.007,,0.064,,,route-11; slow typ fast in
 crosstalk-2,total,crosstalk timing,3110c6f,,,,,-0.907,,0.009,,,route-11; hold met in all 18 sessions; setup missed at slow func (bank -0.903 top -0.758 flat -0.907)
 noise-1,total,crosstalk glitch,3110c6f,,,,,,,,,,route-11; 4 data nets over 420.7 mV (bank 1 top 3); release 1.3 had 241 and 165 at fast
 density-1,total,metal density,3110c6f,,,,,,,,,0,route-11 filled streams; every density rule met at both levels; fill bound costs the bank 77 ps of flow setup
+drc-extra-5,fde_top,drc extra rules,740423b,,,,,,,,,0,release 1.4 filled GDS with density; every deck passed; banks and kit SRAMs as black boxes
