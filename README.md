@@ -238,10 +238,11 @@ lists. `make handoff` wrote the hand-off views, whose GDS of each level is
 the filled stream that sign-off checked.
 
 Between 1.3 and 1.4 the flow gained the steps below, each found from the
-crosstalk, glitch and density tables of release 1.3 and measured on its
-layout. The frame of 1.3 stays: `make frame-compare` holds both levels'
-die, rows, macros, pins and supply wiring to 1.3's, and the top keeps its
-metal-only grid ECO as a stage.
+crosstalk, glitch and density tables of release 1.3. Their gains are
+measured on the release 1.4 layouts, together where the table says so. The
+frame of 1.3 stays: `make frame-compare` holds both levels' die, rows,
+macros, pins and supply wiring to 1.3's, and the top keeps its metal-only
+grid ECO as a stage.
 
 | Change | What it gained |
 | --- | --- |
@@ -250,7 +251,7 @@ metal-only grid ECO as a stage.
 | clock trunks and long leaves at three times the least spacing | coupled share of ruled clock nets 30.8% (bank) and 28.4% (top) under the rule; long unruled tree nets of 1.3 carried about half (run crosstalk-1) |
 | X1 drivers of nets over 200 um sized to X4 or X2 before routing (805 in the bank, 864 at the top) | with the other steps, the largest crosstalk push on one net from 0.839 to 0.560 ns (bank) and 0.601 to 0.410 ns (top) |
 | the top's port and bank pin nets at twice the least spacing | the north ports' coupled share from 78 to 87% to 30 to 35% |
-| two rounds of routed repair with crosstalk counted | slow-corner setup with crosstalk -1.484 to -0.770 ns (bank) and -1.120 to -0.720 ns (top), hold from -0.156 and -0.257 ns to met |
+| two rounds of routed repair with crosstalk counted | in the flow's own timing, slow-corner setup with crosstalk -1.484 to -0.770 ns (bank) and -1.120 to -0.720 ns (top), hold from -0.156 and -0.257 ns to met |
 | up to three passes of glitch repair (sizing or spreading each net over the threshold) | nets over the threshold at the fast corner from 241 to 1 (bank) and 165 to 2 (top), functional mode |
 | metal fill in each level's top cell, 0.42 to 1.0 um from wires | every density rule met, from Metal2 at 18.9% (bank, no fill) to 36.2%; at most 77 ps of the bank's setup at the grounded-fill bound (run density-1) |
 
