@@ -88,3 +88,5 @@ crosstalk-2,total,crosstalk timing,3110c6f,,,,,-0.907,,0.009,,,route-11; hold me
 noise-1,total,crosstalk glitch,3110c6f,,,,,,,,,,route-11; 4 data nets over 420.7 mV (bank 1 top 3); release 1.3 had 241 and 165 at fast
 density-1,total,metal density,3110c6f,,,,,,,,,0,route-11 filled streams; every density rule met at both levels; fill bound costs the bank 77 ps of flow setup
 drc-extra-5,fde_top,drc extra rules,740423b,,,,,,,,,0,release 1.4 filled GDS with density; every deck passed; banks and kit SRAMs as black boxes
+release-5,fde_bank,release,740423b,30889,,672594,74.3,0.080,0.000,0.063,0,0,clean checkout; signoff --release SIGNOFF PASS with density; layouts equal route-11
+release-5,fde_top,release,740423b,40145,,627314,69.3,0.193,0.000,0.065,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal alone; layouts equal route-11
