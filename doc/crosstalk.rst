@@ -170,6 +170,29 @@ routing was tried at both levels and left out: it left 6,368 routing
 violations in the bank and gained less than the repair at the top.
 
 
+What limits the setup
+---------------------
+
+Each session writes every setup end that the windows leave negative to
+``violators.tsv``, and ``make detours`` compares every routed signal net's
+length with the half perimeter of its pins (``flow/lib/detours.tcl``,
+``DETOURS_STAGE`` and ``DETOURS_EXCESS`` choose the stage and the excess
+that counts, 6_final and 300 um by default). Run place-4 reads both on the
+layouts of release 1.4. Of the bank's 392 negative ends at the slow corner
+in the functional mode, 276 are registers of the median's sort and merge
+layers, and the worst end outside the median is at -0.512 ns. Placement put
+467 of the 475 sort registers between the two SRAM rows and all 610 merge
+registers under the lower row, so the nets between the sort's last layer
+and the merge go round ``u_history.u_ram2`` through the channel between the
+lower SRAMs: 209 bank nets run over 300 um beyond their half perimeter, up
+to 2.7 mm of wire for 250 um, against 27 at the top. Three boxes for the
+median's cells were tried; each failed at placement or global route, since
+the median's data must cross the lower row at some layer of the network,
+and the SRAM rows belong to the frame that release 1.4 keeps. The top's
+negative ends spread over the synthesis window, the radix-4 multipliers and
+the analysis window.
+
+
 Targets
 -------
 
@@ -196,7 +219,8 @@ the bank's views stamp, as for flat timing. Every session writes
 every driven net), ``windows.N.nets.tsv`` (the coupling table of the N-th
 rewritten extraction), ``nets.tsv`` (late and early stage delay of every
 net, grounded and with crosstalk), ``clocks.tsv``
-(clock arrival at every register clock pin) and ``summary.txt`` under
+(clock arrival at every register clock pin), ``violators.tsv`` (every
+negative setup end in the windows state) and ``summary.txt`` under
 ``$(BUILD)/crosstalk/VIEW_CORNER_MODE``, and ``times.txt`` holds each
 session's run time. ``scripts/crosstalk_summary.py`` then writes
 ``tables.txt``:

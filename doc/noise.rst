@@ -397,6 +397,16 @@ it did for 172 of the bank's 212 nets of the first pass. Those nets are
 still routed again, beside other neighbours. The four nets over after the
 third pass are listed in ``signoff/pending``.
 
+The bank's nets over the threshold after the first passes are mostly the
+median's detours round ``u_history.u_ram2`` (see :doc:`crosstalk`, section
+What limits the setup), long resistive routes whose spreading costs setup.
+Three other repairs were run on the same layouts (run place-4): a buffer
+beside each weak driver that no size of its own clears left one net over at
+the top but the bank 0.339 ns short of setup in the flow, a repeater halfway
+along each resistive route made more detours in the bank than it mended,
+and a fix list from 90% of the threshold left 3,475 routing violations in
+the bank's second pass. The flow keeps the repair of release 1.4.
+
 
 What the check leaves out
 -------------------------

@@ -168,3 +168,18 @@ crosstalk-spef-fault:
 	$$rewrite --spef $$out/one_sided.spef --windows $$case/windows.tsv --period 4 --report $$out/one_sided.tsv | grep "one net" && \
 	cmp -s $$out/both.tsv $$out/one_sided.tsv || { echo "crosstalk-spef-fault: FAIL one-sided couplings give another table"; exit 1; }; \
 	echo "crosstalk-spef-fault: PASS one-sided couplings give the same table"
+
+# Routed length against the half perimeter of every net, the detours that
+# put long runs beside busy neighbours (run place-4)
+DETOURS_STAGE ?= 6_final
+DETOURS_EXCESS ?= 300
+.PHONY: detours
+detours:
+	@mkdir -p $(CROSSTALK_OUT)
+	@for level in fde_bank fde_top; do \
+	    test -r $(CROSSTALK_SOURCE)/$$level/$(DETOURS_STAGE).odb || { echo "detours: missing $(CROSSTALK_SOURCE)/$$level/$(DETOURS_STAGE).odb"; exit 1; }; \
+	    DETOURS_DB=$(CROSSTALK_SOURCE)/$$level/$(DETOURS_STAGE).odb DETOURS_OUT=$(CROSSTALK_OUT)/detours_$$level.tsv \
+	        DETOURS_EXCESS=$(DETOURS_EXCESS) $(call flow_env,$$level) \
+	        $(call pnr_run,flow/lib/detours.tcl,$(CROSSTALK_OUT)/detours_$$level.log); \
+	    grep -h "^flow: .*detours:" $(CROSSTALK_OUT)/detours_$$level.log; \
+	done

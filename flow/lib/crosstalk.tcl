@@ -432,6 +432,14 @@ crosstalk_state identity "every coupling rewritten as ground capacitance with fa
 # Crosstalk from overlapping windows, the judged state
 crosstalk_read_rewritten [crosstalk_rewrite windows 2 0]
 crosstalk_state windows "couplings between overlapping windows doubled on late timing and removed on early timing"
+
+# Every setup end that the windows leave negative, for the run records
+set file [open $out/violators.tsv w]
+puts $file "# slack ns\tstartpoint\tendpoint, setup with crosstalk windows"
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    puts $file "[crosstalk_ns [$path slack]]\t[get_full_name [get_property $path startpoint]]\t[get_full_name [get_property $path endpoint]]"
+}
+close $file
 set crosstalk_stages [crosstalk_stage_delays]
 set crosstalk_clocks [crosstalk_clock_arrivals]
 

@@ -121,6 +121,7 @@ benches (`make unit-tests`) and `make sustained`.
 | `make flat-timing` | both levels timed together with their parasitics, at three corners in both modes |
 | `make power-table`, `make power-table-fault`, `make power-gates` | power by unit, kind, register group and SRAM access from sign-off's power check, its bad inputs, and each clock gate's place against its registers (`GATES_BEFORE=folder` beside another layout's) |
 | `make crosstalk`, `make crosstalk-case`, `make crosstalk-case-fault`, `make crosstalk-spef-fault` | both levels and flat timed with crosstalk from switching windows at three corners in both modes ([doc/crosstalk.rst](doc/crosstalk.rst)), a two-net test layout, and its bad variants and inputs |
+| `make detours` | every routed net's length against the half perimeter of its pins, at both levels (`DETOURS_STAGE`, default `6_final`), with the nets over 300 um beyond it (run place-4) |
 | `make noise-margin`, `make noise`, `make noise-fault` | the cells' least noise margin from ngspice, every net's crosstalk glitch at three corners in both modes ([doc/noise.rst](doc/noise.rst)), and planted faults seen to fail |
 | `make pin-order` | writes [doc/pin_order.rst](doc/pin_order.rst) from the top's final layout |
 | `make outline` | the outline derived from the synthesized area, and what a 7 mm2 die would hold |
@@ -158,13 +159,26 @@ model and the crosstalk and glitch analyses.
   overlapping aggressor as switching against the victim with an equal
   slew, which bounds the delay but overstates it where neighbours switch
   the same way or at different times within their windows.
+  Of the bank's 392 negative ends, 276 are the median's sort and merge
+  registers: placement puts the sort layers between the SRAM rows and the
+  merge layers under the lower row, so the nets between them go round
+  `u_history.u_ram2` through the channel between the lower SRAMs, up to
+  2.7 mm of wire for 250 um (`make detours`, run place-4). The SRAM rows
+  are the frame that release 1.4 keeps, three boxes for the median failed
+  at placement or global route, and the worst end outside the median is at
+  -0.512 ns, so closing the bank takes more than its placement.
 - After three passes of the flow's glitch repair four data nets stay over
   the cells' least noise margin of 420.7 mV at the fast corner (run
   noise-1): the bank's `net2789` at 443.3 mV and the top's `_11670_`,
   `_11685_` and `_11696_`, each an `o21ai_1` with no larger size, at 421.7
   to 459.8 mV. Routing the last pass's nets again put them beside new
   neighbours. No clock, reset, scan enable, clock-gate enable, SRAM control
-  or synchronizer net is over at any corner.
+  or synchronizer net is over at any corner. A buffer beside each weak
+  driver that no size of its own clears took the top to one net over, but
+  left the bank 0.339 ns short of setup in the flow, since the bank's nets
+  over the threshold are the median's detours and spreading them costs
+  setup; a repeater on resistive routes and a fix list from 90% of the
+  threshold did not converge (run place-4). None of these is in the flow.
 - The global router drops a net's spacing rule where the rule would
   overflow a gcell: at the top it dropped the port and bank pin
   rule on 366 of 449 nets in the channel between the banks, and in the
