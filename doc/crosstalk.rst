@@ -185,7 +185,7 @@ layers, and the worst end outside the median is at -0.512 ns. Placement put
 registers under the lower row, so the nets between the sort's last layer
 and the merge go round ``u_history.u_ram2`` through the channel between the
 lower SRAMs: 209 bank nets run over 300 um beyond their half perimeter, up
-to 2.7 mm of wire for 250 um, against 27 at the top. Three boxes for the
+to 2.7 mm of wire for 250 um, against 27 at the top. Four boxes for the
 median's cells were tried; each failed at placement or global route, since
 the median's data must cross the lower row at some layer of the network,
 and the SRAM rows belong to the frame that release 1.4 keeps. The top's

@@ -1,7 +1,7 @@
 Run place-4: the median network's detours round the lower SRAM row
 ===================================================================
 
-This record traces what holds the bank's setup with crosstalk, and three
+This record traces what holds the bank's setup with crosstalk, and four
 placements of the median network that were tried against it. The trials
 started from commit 8f2caa1 (the flow of release 1.4), each in a build folder
 of its own, and ran the bank from its floorplan to global or detailed route.
@@ -97,6 +97,13 @@ Trials
        nets must cross the band's edges, which hold 922 tracks
        (``GRT-1285``)
      - the band between the rows cannot hold the median's traffic
+   * - The same cells held under the lower row beside the channel, (420,
+       122) to (1150, 419) um, over the bin store
+     - setup -0.028 ns placed and +0.348 ns after the tree; global routing
+       fails (``GRT-0116``): 881 nets must cross the lower row's edge at
+       y 424.8 um, where the channel holds 461 tracks (``GRT-1285``), up to
+       148% near (907.2, 417.6) um
+     - the cells that the box pushes out cross the row instead
    * - Three boxes astride the channel: (707, 419) to (910, 557), (420,
        122) to (1200, 419) and (420, 557) to (1200, 725) um
      - setup -8.909 ns placed (-877.7 ns total), -5.916 ns after the tree;

@@ -92,6 +92,7 @@ release-5,fde_bank,release,740423b,30889,,672594,74.3,0.080,0.000,0.063,0,0,clea
 release-5,fde_top,release,740423b,40145,,627314,69.3,0.193,0.000,0.065,0,0,clean checkout; signoff --release SIGNOFF FAIL on the die area goal alone; layouts equal route-11
 place-4,fde_bank,global route,8f2caa1,,,,,-1.143,-74.917,,,,median sort and merge held under the lower SRAM row; 141% in the channel; stopped at the -0.6 ns limit; not taken
 place-4,fde_bank,place,8f2caa1,,,,,-0.371,-1.993,-0.545,,,median held between the SRAM rows; global route failed with 1712 nets for 922 tracks; not taken
+place-4,fde_bank,place,8f2caa1,,,,,-0.028,-0.035,-0.524,,,median held under the lower SRAM row beside the channel; global route failed with 881 nets for 461 tracks; not taken
 place-4,fde_bank,place,8f2caa1,,,,,-8.909,-877.716,-0.440,,,median in three boxes astride the channel; detailed placement stopped; not taken
 place-4,fde_bank,route,8f2caa1,,,,,0.353,0.000,0.219,,,routed to TopMetal1 for comparison (0.119 ns on Metal5); outside the requirements' layers; not taken
 place-4,fde_bank,crosstalk glitch,8f2caa1,,,,,-0.339,-6.241,0.219,,,buffer beside weak drivers that no size clears; flow setup after three passes; not taken

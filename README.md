@@ -164,7 +164,7 @@ model and the crosstalk and glitch analyses.
   merge layers under the lower row, so the nets between them go round
   `u_history.u_ram2` through the channel between the lower SRAMs, up to
   2.7 mm of wire for 250 um (`make detours`, run place-4). The SRAM rows
-  are the frame that release 1.4 keeps, three boxes for the median failed
+  are the frame that release 1.4 keeps, four boxes for the median failed
   at placement or global route, and the worst end outside the median is at
   -0.512 ns, so closing the bank takes more than its placement.
 - After three passes of the flow's glitch repair four data nets stay over
