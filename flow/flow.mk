@@ -265,6 +265,21 @@ flow-pictures: $(FLOW_OUT)/fde_bank/$(PICTURE_STAGE).def $(FLOW_OUT)/fde_top/$(P
 	    convert runs/$(RUN)-$$level.png -colors 64 PNG8:runs/$(RUN)-$$level.png ; \
 	done
 
+# The bank's data flow from its floorplan's netlist, and a map of its units
+# at a stage (runs/RUN-units.png)
+DATAFLOW_STAGE ?= 3_place
+.PHONY: dataflow unit-map
+dataflow: $(FLOW_OUT)/fde_bank/2_floorplan.odb
+	DATAFLOW_DB=$< DATAFLOW_OUT=$(FLOW_OUT)/fde_bank/dataflow.tsv $(call flow_env,fde_bank) \
+	    $(call pnr_run,flow/lib/dataflow.tcl,$(FLOW_OUT)/fde_bank/logs/dataflow.log)
+	@grep -h "^flow: .*dataflow:" $(FLOW_OUT)/fde_bank/logs/dataflow.log
+	@cut -f1-4 $(FLOW_OUT)/fde_bank/dataflow.tsv
+
+unit-map: $(FLOW_OUT)/fde_bank/$(DATAFLOW_STAGE).odb
+	UNIT_MAP_DB=$< UNIT_MAP_OUT=$(FLOW_OUT)/fde_bank/unit_map.tsv $(call flow_env,fde_bank) \
+	    $(call pnr_run,flow/lib/unit_map.tcl,$(FLOW_OUT)/fde_bank/logs/unit_map.log)
+	scripts/unit_map.py $(FLOW_OUT)/fde_bank/unit_map.tsv runs/$(RUN)-units.png 800
+
 # Cell area of each unit, from a synthesis of each level that keeps its modules
 AREA_OUT = $(BUILD)/area
 

@@ -13,11 +13,21 @@ set ::macro_side_halo 2.0
 set ::utilization_target 62.0
 set ::pin_corner_reach 150.0
 
+# Fill of the median band at the floorplan (flow/fde_bank/floorplan.tcl)
+# Repair at placement and the tree add 9 to 12% to the band's cells, and
+# legalization moved the buffers that found no room in a band filled to
+# 65.7% under the lower SRAM row, so that their nets ran round it (run
+# place-5).
+set ::median_band_fill 0.60
+
 # Placement
 set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_sdf*}
 set ::place_density 0.70
 set ::place_padding 0
 set ::place_repair_timing 1
+
+# Read registers of the SRAMs at their pins (flow/lib/place.tcl)
+set ::sram_read_at_pins 1
 set ::scan_chains 2
 set ::scan_blocks {}
 

@@ -23,6 +23,9 @@ set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g
 set ::place_density 0.70
 set ::place_padding 0
 set ::place_repair_timing 1
+
+# Read registers of the SRAMs left to placement
+set ::sram_read_at_pins 0
 set ::scan_chains 8
 set ::scan_blocks {{u_bank0 0} {u_bank0 1} {u_bank1 0} {u_bank1 1} {u_bank2 0} {u_bank2 1} {u_bank3 0} {u_bank3 1}}
 

@@ -16,11 +16,199 @@ flow_step "first global placement"
 remove_buffers
 global_placement -density $::place_density -skip_io
 
+# Place each SRAM's read registers at their pins, where the level asks it
+# Read data leaves an SRAM 5.45 ns after its clock at the slow corner, which
+# leaves about 0.65 ns for wire and skew, and placement left the bank's read
+# registers up to 370 um from their pins. Each register that a data output
+# drives alone stands on the first free row outside the pin halo, centred
+# on its pin, and holds there through timing-driven placement.
+set read_registers {}
+if {$::sram_read_at_pins} {
+    set block [ord::get_db_block]
+    set site [flow_um 0.48]
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        dict set rows $row_y [$row getOrient]
+    }
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set loads [lmap load [$net getITerms] {expr {[$load getInst] eq $macro ? [continue] : $load}}]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set register [[lindex $loads 0] getInst]
+            if {![[$register getMaster] isSequential]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set height [[$register getMaster] getHeight]
+            if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+                set y [expr {[$box yMin] - [flow_um $::macro_halo] - $height}]
+                set y [lindex [lsort -integer [lmap row_y [dict keys $rows] {expr {$row_y <= $y ? $row_y : [continue]}}]] end]
+            } else {
+                set y [expr {[$box yMax] + [flow_um $::macro_halo]}]
+                set y [lindex [lsort -integer [lmap row_y [dict keys $rows] {expr {$row_y >= $y ? $row_y : [continue]}}]] 0]
+            }
+            set x [expr {round(($pin_x - [[$register getMaster] getWidth] / 2.0) / $site) * $site}]
+            $register setOrient [dict get $rows $y]
+            $register setLocation $x $y
+            $register setPlacementStatus FIRM
+            lappend read_registers $register
+        }
+    }
+    flow_step "[llength $read_registers] SRAM read registers placed at their pins"
+}
+
 flow_step "scan chains"
 scan_stitch $::scan_chains $::scan_blocks
 
+# Give each region its own branch of every wide net
+# Repair builds a net's buffer tree without seeing the macros, and
+# the branches of scan_en that fed the median band came from under the
+# lower SRAM row, round it (90 of the 99 nets over 300 um beyond their half
+# perimeter at global route in run place-5). The loads of a net with over
+# 200 loads that stand in one region are driven by a buffer of their own
+# at their centre. Clock nets get their trees later. The nets and their
+# branches are held through timing-driven placement, which would undo the
+# branches, and are buffered by design repair after it.
+set block [ord::get_db_block]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+set branches 0
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 200} {
+        continue
+    }
+    set by_group {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GATE A_CLK B_CLK}} {
+            set clock 1
+        }
+        set group [[$iterm getInst] getGroup]
+        if {[$iterm isInputSignal] && $group ne "NULL"} {
+            dict lappend by_group [$group getName] $iterm
+        }
+    }
+    if {$clock} {
+        continue
+    }
+    foreach {name loads} $by_group {
+        set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+        set buffer [odb::dbInst_create $block $branch_master branch_${branches}_[$net getName]]
+        set branch [odb::dbNet_create $block branch_${branches}_[$net getName]]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation [expr {round([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] [expr {round([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+        $buffer setPlacementStatus PLACED
+        [$block findGroup $name] addInst $buffer
+        $buffer setDoNotTouch 1
+        $branch setDoNotTouch 1
+        lappend held $buffer $branch
+        incr branches
+    }
+    if {[dict size $by_group]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+flow_step "$branches region branches of wide nets"
+
 flow_step "timing-driven global placement"
 global_placement -timing_driven -routability_driven -density $::place_density -skip_initial_place
+foreach register $read_registers {
+    $register setPlacementStatus PLACED
+}
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+# Bring back the buffers that timing-driven placement put out of a region
+# Its new buffers join no group, so the placer keeps them out of the
+# regions, under the SRAM rows, on nets whose other pins stand inside (33
+# buffers in run place-5). Each buffer or inverter outside every region
+# whose nets' other pins centre inside one moves to that centre, three
+# times over for chains.
+set block [ord::get_db_block]
+set boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc inside_boxes {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set returned {}
+foreach pass {1 2 3} {
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[inside_boxes $boxes [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lassign [$other getAvgXY] found x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set x [expr {round([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+        set y [expr {round([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+        if {[inside_boxes $boxes $x $y]} {
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+            dict set returned [$inst getName] 1
+        }
+    }
+}
+flow_step "[dict size $returned] buffers brought back into the regions"
+
+# Release the floorplan's regions
+# They serve global placement alone. Later stages legalize cells where
+# they stand, and would push repair and tree buffers out of a region.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+
 
 flow_step "clock gates to their registers"
 

@@ -111,8 +111,12 @@ proc scan_swap {} {
                 lappend nets [[$iterm getMTerm] getName] $net
             }
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set twin [odb::dbInst_create $block $master $name]
+        if {$group ne "NULL"} {
+            $group addInst $twin
+        }
         foreach {pin net} $nets {
             [$twin findITerm $pin] connect $net
         }
