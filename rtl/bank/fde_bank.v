@@ -43,6 +43,8 @@ module fde_bank (
     reg         mask_q;
 
     wire [7:0]  frame_cycle;
+    wire [7:0]  median_cycle;
+    wire        start_ahead;
     wire [7:0]  mask_cycle;
     wire        epoch_clear;
     wire        sweep;
@@ -131,11 +133,15 @@ module fde_bank (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
+        .port_valid    (fwd_valid),
+        .port_start    (fwd_start),
         .word_valid    (fwd_valid_q),
         .word_start    (fwd_start_q),
         .mask_valid    (mask_valid_q),
         .offset        (offset),
         .frame_cycle   (frame_cycle),
+        .median_cycle  (median_cycle),
+        .start_ahead   (start_ahead),
         .epoch_clear   (epoch_clear),
         .sweep         (sweep),
         .sweep_address (sweep_address),
@@ -156,7 +162,7 @@ module fde_bank (
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
-        .frame_cycle (frame_cycle),
+        .start_ahead (start_ahead),
         .in_re       (fwd_re_q),
         .in_im       (fwd_im_q),
         .line_word   (line_word),
@@ -196,7 +202,7 @@ module fde_bank (
     ) u_median (
         .clk           (clk),
         .scan_en       (scan_en),
-        .frame_cycle   (frame_cycle),
+        .frame_cycle   (median_cycle),
         .window_group  (window_group),
         .next_slot     (next_slot),
         .power         (power),

@@ -6,11 +6,15 @@ module fde_bank_schedule #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire        port_valid,
+    input  wire        port_start,
     input  wire        word_valid,
     input  wire        word_start,
     input  wire        mask_valid,
     input  wire [15:0] offset,
     output wire [7:0]  frame_cycle,
+    output reg  [7:0]  median_cycle,
+    output wire        start_ahead,
     output wire        epoch_clear,
     output reg         sweep,
     output reg  [7:0]  sweep_address,
@@ -42,6 +46,7 @@ module fde_bank_schedule #(
     reg  [15:0] next_offset;
 
     wire        frame_start;
+    wire        sweep_ahead;
     wire        last_slot;
     wire        first_mask;
     wire        sweep_clk;
@@ -54,14 +59,33 @@ module fde_bank_schedule #(
     assign epoch_clear = !word_valid && word_start;
 
     // Count cycles from the first word of each frame
-    assign frame_cycle = frame_start ? 8'd0 : frame_count;
+    // The count is decoded a cycle ahead from the word at the input port and
+    // the next sweep state, so that every unit reads it straight from a
+    // register. The median takes its own copy because it spans the bank.
+    assign sweep_ahead = epoch_clear || (sweep && sweep_address != 8'd255);
+    assign start_ahead = port_valid && port_start && !sweep_ahead;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             frame_count <= 8'd0;
-        else
-            frame_count <= frame_cycle + 8'd1;
+            median_cycle <= 8'd0;
+        end else if (start_ahead) begin
+            frame_count <= 8'd0;
+            median_cycle <= 8'd0;
+        end else begin
+            frame_count <= frame_count + 8'd1;
+            median_cycle <= median_cycle + 8'd1;
+        end
     end
+
+    assign frame_cycle = frame_count;
+
+    // Check the count against the frame start of the registered word
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n) |-> (frame_cycle == (frame_start ? 8'd0 : $past(frame_cycle) + 8'd1)));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        median_cycle == frame_cycle);
 
     // Clear all SRAMs after reset and restart
     // The gate stays open in reset, so that the sweep's reset value of 1 is

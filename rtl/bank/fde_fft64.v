@@ -4,7 +4,7 @@ module fde_fft64 (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire [7:0]  frame_cycle,
+    input  wire        start_ahead,
     input  wire [15:0] in_re,
     input  wire [15:0] in_im,
     input  wire [31:0] line_word,
@@ -30,6 +30,7 @@ module fde_fft64 (
     wire        multiply_clk;
     wire        product_clk;
 
+    reg  [7:0]  frame_cycle;
     reg  [15:0] multiplicand_re;
     reg  [15:0] multiplicand_im;
     reg  [7:0]  rotation;
@@ -37,6 +38,16 @@ module fde_fft64 (
 
     genvar stage;
     genvar gate;
+
+    // Keep a copy of the frame count next to the stages
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_cycle <= 8'd0;
+        else if (start_ahead)
+            frame_cycle <= 8'd0;
+        else
+            frame_cycle <= frame_cycle + 8'd1;
+    end
 
     // Stage k advances at the edge that ends a cycle with phase k mod 4
     assign phase = frame_cycle[1:0];
