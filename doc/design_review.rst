@@ -482,3 +482,84 @@ against the layouts' sign-off runs.
        repair. Hold is met with crosstalk; setup at slow func and four data
        nets' glitches stay open in ``signoff/pending``.
      - ``make crosstalk`` (run crosstalk-2), ``make noise`` (run noise-1)
+
+
+Review of the release 1.5 changes
+---------------------------------
+
+Release 1.5 shortens register-to-register paths of the bank that had no room
+for the crosstalk push of release 1.4, by means that keep every port output
+bit-identical in every cycle. The change of BP-1 was run with the bank's unit
+testbench, the locked top-level testbench, ``make sustained`` and ``make
+xcheck``, and side by side with release 1.4's bank on the same inputs: nine
+runs of 2 million cycles at ``WINDOW`` 32 and 8, with frames, restarts, core
+and ring resets at random phases and stretches of random inputs, in which
+every bank output was compared in every cycle and none differed. BP-2 and
+BP-3 were placed and not taken. Placed slack is the slow-corner setup slack
+after the placement stage, on the ideal clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BP-1
+     - With couplings counted as switching neighbours (``make crosstalk``,
+       run crosstalk-2 of release 1.4), 109 ends behind ``fwd_start_q``
+       missed setup at slow func, the worst from ``fwd_start_q`` to
+       ``u_median.u_sort.g_layer[2].g_stage.stage[15]`` by 0.903 ns and
+       from ``fwd_start_q`` to ``u_fft64.multiplicand_re[15]`` by
+       0.471 ns. The frame count was logic behind ``fwd_start_q`` and
+       ``fwd_valid_q`` (``frame_start ? 0 : frame_count``), and its net
+       reached every unit of the bank ahead of the median's marking and
+       two comparator layers. After: see run xtalk-3.
+     - high
+     - The count is a register, loaded a cycle ahead from the word at the
+       bank's input port and the sweep's next state, so it holds the value
+       of the old decode in every cycle. The median and the forward
+       transform take their own copies (``u_schedule.median_cycle``,
+       ``u_fft64.frame_cycle``). Placed slack into the median's first
+       sorter stage rose from 0.567 to 0.615 ns and into
+       ``u_fft64.multiplicand`` from 0.456 to 0.495 ns, and no path from
+       ``fwd_start_q`` reaches either. The input ports now feed the three
+       counts, with 1.169 ns of placed slack under the 3.0 ns input budget
+       (1.981 ns before). The median keeps about 1.0 ns of marking logic
+       behind its copy, because a marking mask registered a cycle ahead
+       needs a port that ``fde_median`` does not have.
+     - assertions in ``u_schedule`` (the count against the frame start of
+       the registered word, the median's copy against the count), ``make
+       -C tests/bank``, ``make bench``, ``make sustained``, ``make xcheck``
+       and ``make xcheck-fault``
+   * - BP-2
+     - In run crosstalk-2, ``u_schedule.mask_cycle[0]`` to
+       ``u_ifft64.u_cmul.product_ir[30]`` missed by 0.259 ns and
+       ``u_ifft64.u_stage4.out_re[4]`` to
+       ``u_ifft64.u_cmul.product_rr[31]`` by 0.181 ns, 35 ends in all on
+       the inverse transform's multiplier inputs, whose operand select is
+       decoded from the mask count. After: see run xtalk-3.
+     - medium
+     - None in this release. A one-hot operand select registered a cycle
+       ahead from the next mask count took the decode off the path, but
+       placed slack of the multiplier inputs fell from 0.475 to 0.389 ns
+       (from ``u_stage4``, 0.778 to 0.426 ns). Synthesis meets its own
+       layout estimate with 0.02 to 0.11 ns to spare (FLOW-040), and its
+       latest path (FLOW-046) stayed at the multiplier's input, now behind
+       the select register, so the time taken off the select went into a
+       smaller multiplier.
+     - placement of the bank with and without the select
+   * - BP-3
+     - In run crosstalk-2,
+       ``u_fft64.g_stage[2].u_stage.g_flop_line.g_interleaved.turn`` to
+       ``u_fft64.multiplicand_im[13]`` missed by 0.512 ns and to
+       ``u_fft64.multiplicand_re[12]`` by 0.260 ns, 9 ends in all, where
+       the sub-line select loads 32 multiplexer bits. After: see run
+       xtalk-3.
+     - low
+     - None in this release. BP-1 alone raised placed slack from ``turn``
+       to the multiplicand from 0.456 to 0.624 ns. A copy of ``turn`` for
+       the imaginary half gave 0.599 ns, and was not taken.
+     - placement of the bank with and without the copy
