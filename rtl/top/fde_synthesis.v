@@ -17,6 +17,9 @@ module fde_synthesis (
     // addressed: 1,664 - 6 x 256 - 5 pipeline stages - 1.
     localparam [7:0] READ_START = 8'd122;
 
+    // Read position while the schedule is held in reset
+    localparam [10:0] POSITION_RESET = {3'd0, 8'd0 - READ_START};
+
     reg  [7:0]  count;
     reg         sweeping;
     reg  [2:0]  ticks;
@@ -24,6 +27,7 @@ module fde_synthesis (
     reg  [2:0]  frame;
     reg  [3:0]  running_delay;
     reg         outputs_on;
+    reg  [7:0]  window_phase;
 
     reg  [31:0] sample;
 
@@ -32,19 +36,19 @@ module fde_synthesis (
     reg  [3:0]  overlap_write;
     reg  [7:0]  overlap_write_address;
 
+    wire [7:0]  count_next;
+    wire        running_next;
+    wire [2:0]  frame_next;
+    wire [10:0] position_next;
     wire [7:0]  read_index;
     wire [10:0] stage1;
-    wire [7:0]  stage2;
-    wire [10:0] stage3;
     wire [10:0] stage4;
     wire [10:0] stage5;
-    wire [1:0]  tap_macro;
     wire [1:0]  add_macro;
     wire [1:0]  output_macro;
     wire        add_fresh;
     wire [3:0]  read_skip;
     wire [3:0]  write_skip;
-    wire [7:0]  window_phase;
     wire [15:0] tap [0:3];
     wire [31:0] result [0:3];
     wire [31:0] overlap_data [0:3];
@@ -102,8 +106,6 @@ module fde_synthesis (
     // are one to five stages further on, with their frame numbers
     assign read_index = count - READ_START;
     assign stage1 = {frame, read_index} - 11'd1;
-    assign stage2 = read_index - 8'd2;
-    assign stage3 = {frame, read_index} - 11'd3;
     assign stage4 = {frame, read_index} - 11'd4;
     assign stage5 = {frame, read_index} - 11'd5;
 
@@ -125,10 +127,22 @@ module fde_synthesis (
         sample <= reorder_data;
     end
 
-    // Window taps h[p + 256t] for p = k / 2 + 128 (k mod 2). Hold the
-    // address while no frame is read, so that the taps and the products
-    // behind them stay still.
-    assign window_phase = running ? {stage2[0], stage2[7:1]} : 8'd0;
+    // Schedule of the next cycle, from which the window controls are
+    // registered one cycle ahead of their use
+    assign count_next = restart ? 8'd0 : frame_tick ? 8'd1 : count + 8'd1;
+    assign running_next = !restart && (running || (ticks == 3'd7 && count == READ_START - 8'd1));
+    assign frame_next = restart ? 3'd0 : (running && read_index == 8'd255) ? frame + 3'd1 : frame;
+    assign position_next = {frame_next, count_next - READ_START};
+
+    // Window taps h[p + 256t] for p = k / 2 + 128 (k mod 2), looked up while
+    // read k is one stage on. Hold the address while no frame is read, so
+    // that the taps and the products behind them stay still.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            window_phase <= 8'd0;
+        else
+            window_phase <= running_next ? window_address(position_next) : 8'd0;
+    end
 
     fde_window_rom u_window (
         .clk   (clk),
@@ -142,21 +156,28 @@ module fde_synthesis (
     // Multiply for each macro. Output o = 128f + p + 256t lives in macro
     // (o >> 8) mod 4 at word o mod 256, so macro j takes tap (j - c) mod 4,
     // where c = ((128f + p) >> 8) mod 4.
-    assign tap_macro = macro_base(stage3);
-
     genvar macro;
     generate
         for (macro = 0; macro < 4; macro = macro + 1) begin : g_macro
+            reg  [1:0]  tap_select;
+            reg  [15:0] window_tap;
             reg  [15:0] term_re;
             reg  [15:0] term_im;
             reg  [31:0] accumulator;
             reg  [31:0] sum;
 
-            wire [1:0]  tap_select;
-            wire [15:0] window_tap;
+            // Turn the taps of read k two stages on, with a select of each
+            // macro's own
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    tap_select <= macro[1:0] - macro_base(POSITION_RESET - 11'd2);
+                else
+                    tap_select <= macro[1:0] - macro_base(position_next - 11'd2);
+            end
 
-            assign tap_select = macro[1:0] - tap_macro;
-            assign window_tap = tap[tap_select];
+            always @(posedge clk) begin
+                window_tap <= tap[tap_select];
+            end
 
             always @(posedge clk) begin
                 term_re <= scale(window_tap, sample[31:16]);
@@ -295,6 +316,15 @@ module fde_synthesis (
         input [10:0] position;
         begin
             overlap_word = {position[0] ^ position[8], position[7:1]};
+        end
+    endfunction
+
+    function [7:0] window_address;
+        input [10:0] position;
+        reg   [7:0]  index;
+        begin
+            index = position[7:0] - 8'd1;
+            window_address = {index[0], index[7:1]};
         end
     endfunction
 
