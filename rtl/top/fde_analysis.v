@@ -23,6 +23,7 @@ module fde_analysis (
     reg        active;
     reg [9:0]  position;
     reg        start_msb;
+    reg [7:0]  phase;
     reg        read_valid;
     reg        sample_valid;
     reg        product_valid;
@@ -36,11 +37,12 @@ module fde_analysis (
     reg signed [27:0] product_q [0:3];
 
     wire [31:0] read_data [0:3];
-    wire [7:0]  phase;
     wire [15:0] tap [0:3];
     wire        last_phase;
     wire [2:0]  rotation;
     wire [9:0]  next_position;
+    wire [9:0]  position_following;
+    wire        start_following;
     wire [31:0] delay_word;
 
     wire signed [29:0] sum_i;
@@ -143,8 +145,18 @@ module fde_analysis (
     end
 
     // Look up the window beside the read, then turn the taps to the macros.
-    // Macro m holds tap (m - base) mod 4, where base is position[9:8].
-    assign phase = {position[7] ^ start_msb, position[6:0]};
+    // Macro m holds tap (m - base) mod 4, where base is position[9:8]. The
+    // phase has a register of its own, loaded from the next position, so
+    // that the ROM is not behind the read address.
+    assign position_following = restart ? FIRST_POSITION : frame_tick ? next_position : active ? position + 10'd1 : position;
+    assign start_following = restart ? 1'b1 : frame_tick ? next_position[7] : start_msb;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            phase <= {FIRST_POSITION[7] ^ 1'b1, FIRST_POSITION[6:0]};
+        else
+            phase <= {position_following[7] ^ start_following, position_following[6:0]};
+    end
 
     always @(posedge clk) begin
         tap_base <= position[9:8];
