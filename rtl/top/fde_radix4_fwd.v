@@ -17,9 +17,11 @@ module fde_radix4_fwd (
 );
 
     // Count value loaded at the first frame tick of an epoch. It reaches 256
-    // (read 0 of frame 0) 194 edges later, so that read k of frame f lands at
-    // A(128f) + 197 + k, 191 edges after the analysis wrote u[k]. The tightest
-    // pair is read 3, which takes u[192] two edges after its write.
+    // (read 0 of frame 0) 194 edges later. The SRAM is addressed one count
+    // ahead, so that read k of frame f lands at A(128f) + 196 + k, 190 edges
+    // after the analysis wrote u[k], and the butterfly has a stage more
+    // before the multiplier. The tightest pair is read 3, which takes u[192]
+    // one edge after its write.
     localparam [9:0] FIRST_COUNT = 10'd62;
 
     // Low count byte at each later frame tick, for the schedule check
@@ -37,13 +39,20 @@ module fde_radix4_fwd (
     reg  signed [15:0] hold_a_im;
     reg  signed [15:0] hold_b_re;
     reg  signed [15:0] hold_b_im;
-    reg  signed [15:0] hold_c_re;
-    reg  signed [15:0] hold_c_im;
+    reg  signed [15:0] sum_ac_re;
+    reg  signed [15:0] sum_ac_im;
+    reg  signed [15:0] diff_ac_re;
+    reg  signed [15:0] diff_ac_im;
+    reg  signed [15:0] sum_bd_re;
+    reg  signed [15:0] sum_bd_im;
+    reg  signed [15:0] diff_bd_re;
+    reg  signed [15:0] diff_bd_im;
     reg  signed [15:0] mult_re;
     reg  signed [15:0] mult_im;
 
     wire [31:0] read_data;
     wire [1:0]  slot;
+    wire [9:0]  read_next;
     wire [7:0]  butterfly_count;
     wire [7:0]  twiddle_step;
     wire [15:0] cos_value;
@@ -51,14 +60,6 @@ module fde_radix4_fwd (
 
     wire signed [15:0] word_re;
     wire signed [15:0] word_im;
-    wire signed [15:0] t0_re;
-    wire signed [15:0] t0_im;
-    wire signed [15:0] t1_re;
-    wire signed [15:0] t1_im;
-    wire signed [15:0] t2_re;
-    wire signed [15:0] t2_im;
-    wire signed [15:0] t3_re;
-    wire signed [15:0] t3_im;
     wire signed [15:0] y0_re;
     wire signed [15:0] y0_im;
     wire signed [15:0] y1_re;
@@ -70,7 +71,8 @@ module fde_radix4_fwd (
 
     wire hold_a_clk;
     wire hold_b_clk;
-    wire hold_c_clk;
+    wire sum_ac_clk;
+    wire sum_bd_clk;
 
     // Run the read schedule
     always @(posedge clk or negedge rst_n) begin
@@ -90,7 +92,7 @@ module fde_radix4_fwd (
             end else if (counting) begin
                 read_count <= read_count + 10'd1;
             end
-            if (counting && read_count == 10'd256)
+            if (counting && read_count == 10'd255)
                 reading <= 1'b1;
             if (reading && read_count[7:0] == 8'd9)
                 out_running <= 1'b1;
@@ -103,11 +105,13 @@ module fde_radix4_fwd (
     end
 
     // Read u[n + 64m] as step k = 4n + m of frame f from word rotr(k, 2f + 2)
+    assign read_next = read_count + 10'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             read_addr <= 8'd0;
         else
-            read_addr <= rotate_right(read_count[7:0], {read_count[9:8], 1'b0});
+            read_addr <= rotate_right(read_next[7:0], {read_next[9:8], 1'b0});
     end
 
     fde_sram_2p u_reorder (
@@ -125,102 +129,100 @@ module fde_radix4_fwd (
         read_word <= read_data;
     end
 
-    // Slot of the word now in read_word: A, B, C, D of one butterfly
+    // Slot of the product that the multiplier takes next: y0, y1, y2, y3
+    // at 3, 0, 1, 2. Words A, B, C and D of a butterfly are in read_word at
+    // 3, 0, 1 and 2, one cycle ahead of the old read.
     assign slot = read_count[1:0] + 2'd1;
 
-    // Form the butterfly
+    // Form the butterfly in two stages of one addition each. A hold
+    // register keeps y3 of the butterfly before from slot 1 to 2.
     assign word_re = read_word[31:16];
     assign word_im = read_word[15:0];
 
-    assign t0_re = half_sum(hold_a_re, word_re);
-    assign t0_im = half_sum(hold_a_im, word_im);
-    assign t1_re = half_diff(hold_a_re, word_re);
-    assign t1_im = half_diff(hold_a_im, word_im);
-    assign t2_re = half_sum(hold_b_re, word_re);
-    assign t2_im = half_sum(hold_b_im, word_im);
-    assign t3_re = half_diff(hold_b_re, word_re);
-    assign t3_im = half_diff(hold_b_im, word_im);
+    assign y0_re = half_sum(sum_ac_re, sum_bd_re);
+    assign y0_im = half_sum(sum_ac_im, sum_bd_im);
+    assign y2_re = half_diff(sum_ac_re, sum_bd_re);
+    assign y2_im = half_diff(sum_ac_im, sum_bd_im);
+    assign y1_re = half_sum(diff_ac_re, diff_bd_im);
+    assign y1_im = half_diff(diff_ac_im, diff_bd_re);
+    assign y3_re = half_diff(diff_ac_re, diff_bd_im);
+    assign y3_im = half_sum(diff_ac_im, diff_bd_re);
 
-    assign y0_re = half_sum(hold_a_re, t2_re);
-    assign y0_im = half_sum(hold_a_im, t2_im);
-    assign y2_re = half_diff(hold_a_re, t2_re);
-    assign y2_im = half_diff(hold_a_im, t2_im);
-    assign y1_re = half_sum(hold_c_re, t3_im);
-    assign y1_im = half_diff(hold_c_im, t3_re);
-    assign y3_re = half_diff(hold_c_re, t3_im);
-    assign y3_im = half_sum(hold_c_im, t3_re);
-
-    // Hold A, then t0, then y1
+    // Hold A, then y3 of the butterfly before
     fde_clock_gate u_hold_a_gate (
         .clk       (clk),
-        .enable    (slot != 2'd1),
+        .enable    (slot[0]),
         .scan_en   (scan_en),
         .gated_clk (hold_a_clk)
     );
 
     always @(posedge hold_a_clk) begin
-        if (slot == 2'd0) begin
+        if (slot == 2'd3) begin
             hold_a_re <= word_re;
             hold_a_im <= word_im;
-        end else if (slot == 2'd2) begin
-            hold_a_re <= t0_re;
-            hold_a_im <= t0_im;
         end else begin
-            hold_a_re <= y1_re;
-            hold_a_im <= y1_im;
+            hold_a_re <= y3_re;
+            hold_a_im <= y3_im;
         end
     end
 
-    // Hold B, then y2
+    // Hold B
     fde_clock_gate u_hold_b_gate (
         .clk       (clk),
-        .enable    (slot[0]),
+        .enable    (slot == 2'd0),
         .scan_en   (scan_en),
         .gated_clk (hold_b_clk)
     );
 
     always @(posedge hold_b_clk) begin
-        if (slot == 2'd1) begin
-            hold_b_re <= word_re;
-            hold_b_im <= word_im;
-        end else begin
-            hold_b_re <= y2_re;
-            hold_b_im <= y2_im;
-        end
+        hold_b_re <= word_re;
+        hold_b_im <= word_im;
     end
 
-    // Hold t1, then y3
-    fde_clock_gate u_hold_c_gate (
+    // Take t0 and t1 with C
+    fde_clock_gate u_sum_ac_gate (
         .clk       (clk),
-        .enable    (slot[1]),
+        .enable    (slot == 2'd1),
         .scan_en   (scan_en),
-        .gated_clk (hold_c_clk)
+        .gated_clk (sum_ac_clk)
     );
 
-    always @(posedge hold_c_clk) begin
-        if (slot == 2'd2) begin
-            hold_c_re <= t1_re;
-            hold_c_im <= t1_im;
-        end else begin
-            hold_c_re <= y3_re;
-            hold_c_im <= y3_im;
-        end
+    always @(posedge sum_ac_clk) begin
+        sum_ac_re <= half_sum(hold_a_re, word_re);
+        sum_ac_im <= half_sum(hold_a_im, word_im);
+        diff_ac_re <= half_diff(hold_a_re, word_re);
+        diff_ac_im <= half_diff(hold_a_im, word_im);
+    end
+
+    // Take t2 and t3 with D
+    fde_clock_gate u_sum_bd_gate (
+        .clk       (clk),
+        .enable    (slot == 2'd2),
+        .scan_en   (scan_en),
+        .gated_clk (sum_bd_clk)
+    );
+
+    always @(posedge sum_bd_clk) begin
+        sum_bd_re <= half_sum(hold_b_re, word_re);
+        sum_bd_im <= half_sum(hold_b_im, word_im);
+        diff_bd_re <= half_diff(hold_b_re, word_re);
+        diff_bd_im <= half_diff(hold_b_im, word_im);
     end
 
     // Feed y0, y1, y2, y3 to the multiplier on consecutive cycles
     always @(posedge clk) begin
         case (slot)
             2'd0: begin
-                mult_re <= hold_a_re;
-                mult_im <= hold_a_im;
+                mult_re <= y1_re;
+                mult_im <= y1_im;
             end
             2'd1: begin
-                mult_re <= hold_b_re;
-                mult_im <= hold_b_im;
+                mult_re <= y2_re;
+                mult_im <= y2_im;
             end
             2'd2: begin
-                mult_re <= hold_c_re;
-                mult_im <= hold_c_im;
+                mult_re <= hold_a_re;
+                mult_im <= hold_a_im;
             end
             default: begin
                 mult_re <= y0_re;
