@@ -28,6 +28,7 @@ module fde_synthesis (
     reg  [3:0]  running_delay;
     reg         outputs_on;
     reg  [7:0]  window_phase;
+    reg  [1:0]  output_macro;
 
     reg  [31:0] sample;
 
@@ -44,9 +45,6 @@ module fde_synthesis (
     wire [10:0] stage1;
     wire [10:0] stage4;
     wire [10:0] stage5;
-    wire [1:0]  add_macro;
-    wire [1:0]  output_macro;
-    wire        add_fresh;
     wire [3:0]  read_skip;
     wire [3:0]  write_skip;
     wire [15:0] tap [0:3];
@@ -163,6 +161,7 @@ module fde_synthesis (
             reg  [15:0] window_tap;
             reg  [15:0] term_re;
             reg  [15:0] term_im;
+            reg         first_term;
             reg  [31:0] accumulator;
             reg  [31:0] sum;
 
@@ -184,8 +183,16 @@ module fde_synthesis (
                 term_im <= scale(window_tap, sample[15:0]);
             end
 
-            // Accumulate, starting afresh where the term is the first of its
-            // output (t = 3 for p = 128 to 255)
+            // Mark the first term of an output (t = 3 for p = 128 to 255) a
+            // cycle ahead of its sum
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    first_term <= first_of_output(POSITION_RESET - 11'd4, macro[1:0]);
+                else
+                    first_term <= first_of_output(position_next - 11'd4, macro[1:0]);
+            end
+
+            // Accumulate, starting afresh at the first term of an output
             always @(posedge clk) begin
                 accumulator <= overlap_data[macro];
             end
@@ -193,7 +200,7 @@ module fde_synthesis (
             always @(posedge clk) begin
                 if (sweeping)
                     sum <= 32'd0;
-                else if (add_fresh && add_macro == macro[1:0] + 2'd1)
+                else if (first_term)
                     sum <= {term_re, term_im};
                 else
                     sum <= {sat_add(accumulator[31:16], term_re), sat_add(accumulator[15:0], term_im)};
@@ -203,7 +210,7 @@ module fde_synthesis (
 
             // Check that every word added to was read
             assert property (@(posedge clk) disable iff (!rst_n)
-                (running_delay[3] && !(add_fresh && add_macro == macro[1:0] + 2'd1)) |-> $past(overlap_read[macro], 2));
+                (running_delay[3] && !first_term) |-> $past(overlap_read[macro], 2));
         end
     endgenerate
 
@@ -252,9 +259,6 @@ module fde_synthesis (
         .wr_mask (32'hffffffff)
     );
 
-    assign add_macro = macro_base(stage4);
-    assign add_fresh = stage4[0];
-
     // Address the overlap macros, all at the same word
     assign read_overlap_word = overlap_word(stage1);
     assign write_overlap_word = overlap_word(stage4);
@@ -290,8 +294,15 @@ module fde_synthesis (
     end
 
     // Round the finished accumulator of output 128f + p into the output
-    // register, in the cycle after each read of p = 0 to 127
-    assign output_macro = macro_base(stage5);
+    // register, in the cycle after each read of p = 0 to 127. The macro that
+    // holds it is selected a cycle ahead.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            output_macro <= macro_base(POSITION_RESET - 11'd5);
+        else
+            output_macro <= macro_base(position_next - 11'd5);
+    end
+
     assign finished = result[output_macro];
     assign rounded_i = round12(finished[31:16]);
     assign rounded_q = round12(finished[15:0]);
@@ -325,6 +336,14 @@ module fde_synthesis (
         begin
             index = position[7:0] - 8'd1;
             window_address = {index[0], index[7:1]};
+        end
+    endfunction
+
+    function first_of_output;
+        input [10:0] position;
+        input [1:0]  macro_index;
+        begin
+            first_of_output = position[0] && macro_base(position) == macro_index + 2'd1;
         end
     endfunction
 
