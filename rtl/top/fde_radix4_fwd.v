@@ -19,9 +19,9 @@ module fde_radix4_fwd (
     // Count value loaded at the first frame tick of an epoch. It reaches 256
     // (read 0 of frame 0) 194 edges later. The SRAM is addressed one count
     // ahead, so that read k of frame f lands at A(128f) + 196 + k, 190 edges
-    // after the analysis wrote u[k], and the butterfly has a stage more
-    // before the multiplier. The tightest pair is read 3, which takes u[192]
-    // one edge after its write.
+    // after the analysis wrote u[k], and the butterfly gets two stages before
+    // the multiplier. The tightest pair is read 3, which takes u[192] one
+    // edge after its write.
     localparam [9:0] FIRST_COUNT = 10'd62;
 
     // Low count byte at each later frame tick, for the schedule check
@@ -131,11 +131,11 @@ module fde_radix4_fwd (
 
     // Slot of the product that the multiplier takes next: y0, y1, y2, y3
     // at 3, 0, 1, 2. Words A, B, C and D of a butterfly are in read_word at
-    // 3, 0, 1 and 2, one cycle ahead of the old read.
+    // slots 3, 0, 1 and 2.
     assign slot = read_count[1:0] + 2'd1;
 
-    // Form the butterfly in two stages of one addition each. A hold
-    // register keeps y3 of the butterfly before from slot 1 to 2.
+    // Form the butterfly in two stages of one addition each. The A register
+    // keeps y3 of the previous butterfly from slot 1 to 2.
     assign word_re = read_word[31:16];
     assign word_im = read_word[15:0];
 
@@ -148,7 +148,7 @@ module fde_radix4_fwd (
     assign y3_re = half_diff(diff_ac_re, diff_bd_im);
     assign y3_im = half_sum(diff_ac_im, diff_bd_re);
 
-    // Hold A, then y3 of the butterfly before
+    // Hold A, then y3 of the previous butterfly
     fde_clock_gate u_hold_a_gate (
         .clk       (clk),
         .enable    (slot[0]),
