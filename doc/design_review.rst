@@ -483,20 +483,24 @@ against the layouts' sign-off runs.
        nets' glitches stay open in ``signoff/pending``.
      - ``make crosstalk`` (run crosstalk-2), ``make noise`` (run noise-1)
 
-
 Review of the release 1.5 changes
 ---------------------------------
 
-Release 1.5 shortens register-to-register paths of the bank that had no room
-for the crosstalk push of release 1.4, by means that keep every port output
-bit-identical in every cycle. The change of BP-1 was run with the bank's unit
-testbench, the locked top-level testbench, ``make sustained`` and ``make
-xcheck``, and side by side with release 1.4's bank on the same inputs: nine
-runs of 2 million cycles at ``WINDOW`` 32 and 8, with frames, restarts, core
-and ring resets at random phases and stretches of random inputs, in which
-every bank output was compared in every cycle and none differed. BP-2 and
-BP-3 were placed and not taken. Placed slack is the slow-corner setup slack
-after the placement stage, on the ideal clock.
+Release 1.5 shortens register-to-register paths of both levels that missed
+setup at the slow corner in the functional mode once crosstalk was counted
+(``make crosstalk``, run crosstalk-2 of release 1.4). A control value is
+loaded one cycle ahead from the next state of the registers that feed it,
+or a path is cut by a register and the cycle is taken out elsewhere in the
+same unit. The latency stays 3,456 cycles, every port is bit-identical in
+every cycle, and no unit gains a function. Each change was run on the unit
+benches, on the locked testbench through sign-off, and on ``make xcheck``
+and ``make sustained``. The bank's changes were also run side by side with
+release 1.4's bank on the same inputs: nine runs of 2 million cycles at
+``WINDOW`` 32 and 8, with frames, restarts, core and ring resets at random
+phases and stretches of random inputs, in which every bank output was
+compared in every cycle and none differed. Placed slack is the slow-corner
+setup slack after the placement stage, on the ideal clock. Rows BP-2, BP-3
+and the two-stage window multiply were placed and not taken.
 
 .. list-table::
    :header-rows: 1
@@ -563,3 +567,143 @@ after the placement stage, on the ideal clock.
        to the multiplicand from 0.456 to 0.624 ns. A copy of ``turn`` for
        the imaginary half gave 0.599 ns, and was not taken.
      - placement of the bank with and without the copy
+   * - TP-1
+     - Run crosstalk-2 missed setup by 0.758 ns from
+       ``u_synthesis.count[3]`` to ``u_synthesis.u_window.tap1[0]`` and by
+       0.624 ns from ``u_synthesis.running`` to
+       ``u_synthesis.u_window.tap2[8]`` (32 ends at the window ROM), and by
+       0.521 ns from ``u_synthesis.frame[2]`` to
+       ``u_synthesis.g_macro[2].term_re[5]`` (30 ends at the window terms).
+       The read count's subtraction stood in front of the 256-entry window
+       ROM, and the frame arithmetic and a four-way tap select in front of
+       the window multipliers. After: see run xtalk-3.
+     - high
+     - The ROM address is a register loaded from the next cycle's count,
+       frame and run flag, and the ROM is read one stage earlier. Each
+       overlap macro has a tap select register of its own, loaded the same
+       way, and a tap register between the ROM and its multipliers.
+     - unit benches, locked testbench, ``make xcheck``, ``make sustained``,
+       ``make crosstalk`` (run xtalk-3)
+   * - TP-2
+     - Run crosstalk-2 missed setup by 0.370 ns from
+       ``u_analysis.position[2]`` to ``u_analysis.u_window_rom.tap3[2]`` (21
+       ends). The ROM address was decoded from the read position, whose
+       register also drives the address pins of the four delay-line SRAMs.
+       After: see run xtalk-3.
+     - medium
+     - The analysis window ROM has a phase register of its own, loaded one
+       cycle ahead from the next state of the read position.
+     - unit benches, locked testbench, ``make xcheck``, ``make sustained``,
+       ``make crosstalk`` (run xtalk-3)
+   * - TP-3
+     - Run crosstalk-2 missed setup by 0.480 ns from
+       ``u_radix4_fwd.hold_b_re[0]`` to ``u_radix4_fwd.mult_re[15]`` and by
+       0.414 ns from ``u_radix4_fwd.read_word[0]`` to
+       ``u_radix4_fwd.mult_im[12]`` (27 ends at the multiplier operand and
+       the hold registers). The fourth word of each butterfly passed
+       through two additions in the cycle after the reorder SRAM's output
+       register. After: see run xtalk-3.
+     - high
+     - The butterfly is formed in two stages of one addition each. t0 and
+       t1 are registered with word C and t2 and t3 with word D, and y0 to y3
+       are formed from them one cycle later. The reorder SRAM is read one
+       count ahead, so every word reaches the crossbar at the same edge as
+       before. Note that read 3 of a frame now takes u[192] one edge after
+       the analysis writes it, so a later cut in the analysis output cannot
+       take its cycle from this read.
+     - unit benches (``tests/top_front`` checks every forward word at the
+       banks), locked testbench, ``make xcheck``, ``make sustained``,
+       ``make crosstalk`` (run xtalk-3)
+   * - TP-4
+     - Run crosstalk-2 missed setup by 0.398 ns from
+       ``u_synthesis.frame[0]`` to ``u_synthesis.cor_i[5]`` (12 ends). The
+       output register's four-way select and the accumulation's start
+       condition were decoded from the frame and read counts in the cycle
+       of use. After: see run xtalk-3.
+     - medium
+     - The output macro select and each macro's first-term flag are
+       registers loaded from the next schedule position.
+     - unit benches, locked testbench, ``make xcheck``, ``make sustained``,
+       ``make crosstalk`` (run xtalk-3)
+
+The worst setup slack of each path group after placement at the slow
+corner (ideal clocks, before the clock tree) is given below for release 1.4
+and for the four changes together, both placed by the same flow with the
+bank views of release 1.4. Synthesis gives 38,544 cells (3,526 registers)
+and 1,464,092 um2 against 40,159 cells (3,336 registers) and 1,474,125 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Endpoints
+     - Change
+     - Release 1.4 (ns)
+     - Release 1.5 (ns)
+   * - synthesis window ROM taps
+     - TP-1
+     - 0.568
+     - 0.819
+   * - synthesis window terms
+     - TP-1
+     - 0.183
+     - 0.383
+   * - synthesis output register
+     - TP-4
+     - 0.539
+     - 0.974
+   * - synthesis sums
+     - TP-4
+     - 0.527
+     - 0.603
+   * - analysis window ROM taps
+     - TP-2
+     - 0.856
+     - 1.036
+   * - forward multiplier operand
+     - TP-3
+     - 0.280
+     - 0.519
+   * - forward hold registers
+     - TP-3
+     - 0.190
+     - 0.848
+   * - forward t0 to t3 registers (new)
+     - TP-3
+     - none
+     - 0.586
+   * - products of the inverse twiddle multiplier
+     - none
+     - 0.168
+     - 0.373
+   * - products of the forward twiddle multiplier
+     - none
+     - 0.222
+     - 0.438
+   * - analysis products
+     - none
+     - 0.202
+     - 0.346
+
+Only the analysis ROM reaches 1.0 ns. The synthesizer builds every path
+just fast enough for the clock and spends the time that a cut frees on
+smaller adders, so a shorter path shows less slack at placement than the
+logic that it lost. The control arithmetic is gone
+from the ROM, term, output and sum paths. What remains there is the
+window ROM's decode, the window multiply (``u_synthesis.sample`` to the
+terms, 98 ends in run crosstalk-2), and one addition a stage in the forward
+butterfly. The rows without a change moved with the placement alone.
+
+The products of the twiddle multiplier (``fde_cmul``) are left as they
+are, 74 ends in the inverse stage and 42 in the forward stage. Their worst
+paths start at the twiddle ROM's registers as well as at the operand
+selects, so the multiplier alone takes the cycle. In the inverse stage a
+register for the selected operand would also move the first write of the
+inverse reorder SRAM one edge later than the specification's latency table
+gives (M + D_bwd + 9). For the same reason the write of y0 keeps its two
+saturating additions in one cycle (``u_radix4_inv.u_cmul.out_re`` to
+``u_radix4_inv.write_data``, 15 ends), since a saturation between them
+cannot be regrouped. A window
+multiply in two stages (partial products by the upper and lower sample byte)
+was built and passed every bench, but it placed its new stage at 0.39 ns
+for 327 flops and 2.4% more cell area, so it was not taken.
