@@ -704,6 +704,8 @@ gives (M + D_bwd + 9). For the same reason the write of y0 keeps its two
 saturating additions in one cycle (``u_radix4_inv.u_cmul.out_re`` to
 ``u_radix4_inv.write_data``, 15 ends), since a saturation between them
 cannot be regrouped. A window
-multiply in two stages (partial products by the upper and lower sample byte)
-was built and passed every bench, but it placed its new stage at 0.39 ns
-for 327 flops and 2.4% more cell area, so it was not taken.
+multiply in two stages (partial products by the upper and lower sample byte,
+with the output rounded beside the sum register) was built on top of the
+four changes and passed every bench. It placed its new stage at 0.408 ns and
+the terms at 0.541 ns, for 321 flops and 1.4% more cell area, so it was not
+taken.
