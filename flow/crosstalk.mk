@@ -183,3 +183,28 @@ detours:
 	        $(call pnr_run,flow/lib/detours.tcl,$(CROSSTALK_OUT)/detours_$$level.log); \
 	    grep -h "^flow: .*detours:" $(CROSSTALK_OUT)/detours_$$level.log; \
 	done
+
+# Nets that keep the clock trunk rule and the top's port and bank pin rule,
+# after global routing (5_1_grt with the routing log) and after detailed
+# routing (the final DEF)
+.PHONY: spacing-rules spacing-rules-fault
+spacing-rules:
+	@mkdir -p $(CROSSTALK_OUT)
+	@for level in fde_bank fde_top; do \
+	    rules=clock_trunk; test $$level = fde_bank || rules="clock_trunk port_spread"; \
+	    test -r $(CROSSTALK_SOURCE)/$$level/5_1_grt.odb -a -r $(CROSSTALK_SOURCE)/$$level/logs/5_route.log \
+	        || { echo "spacing rules: missing the global route of $$level"; exit 1; }; \
+	    RULES_DB=$(CROSSTALK_SOURCE)/$$level/5_1_grt.odb RULES_LOG=$(CROSSTALK_SOURCE)/$$level/logs/5_route.log \
+	        RULES_NAMES="$$rules" $(call flow_env,$$level) FLOW_BANK_LEF=$(CROSSTALK_SOURCE)/fde_bank/fde_bank.lef \
+	        $(call pnr_run,flow/lib/rules.tcl,$(CROSSTALK_OUT)/rules_$$level.log) || exit 1; \
+	    grep -h "^flow: .*rules:" $(CROSSTALK_OUT)/rules_$$level.log; \
+	    scripts/spacing_rules.py $(CROSSTALK_SOURCE)/$$level/6_final.def $$rules || exit 1; \
+	done
+
+# A bank DEF holds no port rule, and the count must stop on it
+spacing-rules-fault:
+	@if scripts/spacing_rules.py $(CROSSTALK_SOURCE)/fde_bank/6_final.def port_spread > /dev/null 2>&1; then \
+	    echo "spacing rules: a rule that no net carries passed"; exit 1; \
+	else \
+	    echo "spacing rules: a rule that no net carries fails, as it must"; \
+	fi
