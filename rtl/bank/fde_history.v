@@ -54,14 +54,15 @@ module fde_history #(
             slot <= frame_slot;
     end
 
-    // Read word w of subband q from every macro at cycle 4i + w - 6, q = bitrev6(i)
-    // The reads run one subband ahead of the new power, so that the median
-    // network has sorted the stored window by the time the power arrives.
-    assign read_step = frame_cycle + 8'd6;
+    // Read word w of subband q from every macro at cycle 4i + w - 13, q = bitrev6(i)
+    // The reads run ahead of the new power by the depth of the median
+    // network, so that it has sorted and merged the stored window by the
+    // time the power arrives.
+    assign read_step = frame_cycle + 8'd13;
 
-    // Read only the windows of valid frames. The reads from cycle 250 on
+    // Read only the windows of valid frames. The reads from cycle 243 on
     // belong to the first subbands of the frame that the next tag carries.
-    assign window_valid = (frame_cycle >= 8'd250) ? next_valid : frame_valid;
+    assign window_valid = (frame_cycle >= 8'd243) ? next_valid : frame_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -3,8 +3,8 @@
 module fde_median_merge #(
     parameter LANES = 8
 ) (
-    input  wire                  early_clk,
-    input  wire                  late_clk,
+    input  wire                  odd_clk,
+    input  wire                  even_clk,
     input  wire [LANES*15-1:0]   low_values,
     input  wire [LANES*15-1:0]   high_values,
     output wire [2*LANES*15-1:0] merged
@@ -86,7 +86,9 @@ module fde_median_merge #(
         end
     endfunction
 
-    // Register after the second and the fourth layer
+    // Register every layer
+    // A pair is complete only in odd cycles, so the odd layers load then and
+    // the even layers in the cycle after.
     generate
         for (layer = 0; layer <= LAYERS; layer = layer + 1) begin : g_layer
             localparam [31:0] STATE = states(layer);
@@ -144,17 +146,17 @@ module fde_median_merge #(
                         end
                     end
 
-                    if (layer == 2) begin : g_early
+                    if (layer % 2 == 1) begin : g_odd
                         reg [14:0] stage;
 
-                        always @(posedge early_clk)
+                        always @(posedge odd_clk)
                             stage <= result[lane*15 +: 15];
 
                         assign values_out[lane*15 +: 15] = stage;
-                    end else if (layer == LAYERS) begin : g_late
+                    end else if (layer > 0) begin : g_even
                         reg [14:0] stage;
 
-                        always @(posedge late_clk)
+                        always @(posedge even_clk)
                             stage <= result[lane*15 +: 15];
 
                         assign values_out[lane*15 +: 15] = stage;

@@ -3,7 +3,9 @@
 module fde_median_select #(
     parameter HALF = 16
 ) (
+    input  wire               lower_clk,
     input  wire               eight_clk,
+    input  wire               four_clk,
     input  wire               two_clk,
     input  wire [HALF*15-1:0] low_half,
     input  wire [HALF*15-1:0] high_half,
@@ -21,11 +23,13 @@ module fde_median_select #(
 
     genvar lane;
 
-    wire [HALF*15-1:0] lower;
-    wire [FIRST*15-1:0] eight_result;
-    reg  [FIRST*15-1:0] eight;
-    wire [SECOND*15-1:0] four;
-    wire [14:0]        two [0:1];
+    wire [HALF*15-1:0]   lower_result;
+    reg  [HALF*15-1:0]   lower;
+    wire [FIRST*15-1:0]  eight_result;
+    reg  [FIRST*15-1:0]  eight;
+    wire [SECOND*15-1:0] four_result;
+    reg  [SECOND*15-1:0] four;
+    wire [14:0]          two [0:1];
 
     // Take the lower half of the window
     generate
@@ -35,9 +39,12 @@ module fde_median_select #(
 
             assign own_value = low_half[lane*15 +: 15];
             assign other_value = high_half[(HALF-1-lane)*15 +: 15];
-            assign lower[lane*15 +: 15] = (own_value < other_value) ? own_value : other_value;
+            assign lower_result[lane*15 +: 15] = (own_value < other_value) ? own_value : other_value;
         end
     endgenerate
+
+    always @(posedge lower_clk)
+        lower <= lower_result;
 
     // Keep the larger eight
     generate
@@ -58,7 +65,7 @@ module fde_median_select #(
     always @(posedge eight_clk)
         eight <= eight_result;
 
-    // Keep the larger four, then the larger two
+    // Keep the larger four
     generate
         for (lane = 0; lane < SECOND; lane = lane + 1) begin : g_four
             if (lane + 4 < FIRST) begin : g_node
@@ -67,12 +74,18 @@ module fde_median_select #(
 
                 assign own_value = eight[lane*15 +: 15];
                 assign other_value = eight[(lane+4)*15 +: 15];
-                assign four[lane*15 +: 15] = (own_value < other_value) ? other_value : own_value;
+                assign four_result[lane*15 +: 15] = (own_value < other_value) ? other_value : own_value;
             end else begin : g_pass
-                assign four[lane*15 +: 15] = eight[lane*15 +: 15];
+                assign four_result[lane*15 +: 15] = eight[lane*15 +: 15];
             end
         end
+    endgenerate
 
+    always @(posedge four_clk)
+        four <= four_result;
+
+    // Keep the larger two
+    generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_two
             if (lane + 2 < SECOND) begin : g_node
                 wire [14:0] own_value;

@@ -42,7 +42,7 @@ module fde_median_sort #(
         end
     endfunction
 
-    // Register every second layer
+    // Register every layer
     generate
         for (layer = 0; layer <= LAYERS; layer = layer + 1) begin : g_layer
             wire [LANES*15-1:0] result;
@@ -74,7 +74,7 @@ module fde_median_sort #(
                 end
             end
 
-            if (layer > 0 && layer % 2 == 0) begin : g_stage
+            if (layer > 0) begin : g_stage
                 reg [LANES*15-1:0] stage;
 
                 always @(posedge clk)

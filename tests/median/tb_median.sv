@@ -16,8 +16,8 @@ module tb;
     // cycles above the 100 ns minimum
     localparam int RESET_CYCLES = 16;
 
-    // Run frames start at cycle 512, and the first reset ends in cycle 508,
-    // which samples the slot of the first of them
+    // Run frames start at cycle 512, and the first reset ends in cycle 501,
+    // the first that reads the slot of the first of them
     localparam longint FIRST_FRAME = 2;
     localparam longint LAST_CYCLE = (FIRST_FRAME + FRAMES) * 256 + 8;
     localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
@@ -376,7 +376,7 @@ module tb;
     longint number;
 
     function automatic bit in_reset(longint at);
-        if (at < FIRST_FRAME * 256 - 4)
+        if (at < FIRST_FRAME * 256 - 11)
             return 1'b1;
         if (at >= middle_assert && at < middle_assert + RESET_CYCLES)
             return 1'b1;
@@ -387,7 +387,7 @@ module tb;
 
     task automatic report_resets();
         $display("median: resets released at cycles %0d, %0d and %0d, each held %0d cycles",
-                 FIRST_FRAME * 256 - 4, middle_assert + RESET_CYCLES, late_release, RESET_CYCLES);
+                 FIRST_FRAME * 256 - 11, middle_assert + RESET_CYCLES, late_release, RESET_CYCLES);
     endtask
 
     initial begin
@@ -401,9 +401,9 @@ module tb;
         foreach (order_hits[index])
             order_hits[index] = 0;
 
-        start_cycle = 256 + draw(0, 255 - RESET_CYCLES - 4);
+        start_cycle = 256 + draw(0, 255 - RESET_CYCLES - 11);
         middle_assert = (FIRST_FRAME + FRAMES / 3) * 256 + draw(0, 255);
-        late_release = (FIRST_FRAME + 2 * FRAMES / 3) * 256 - 4;
+        late_release = (FIRST_FRAME + 2 * FRAMES / 3) * 256 - 11;
         valid_from_frame = NEVER;
         $display("median: window %0d, %0d frames of 64 subbands from cycle %0d", WINDOW, FRAMES, start_cycle);
         report_resets();
@@ -422,7 +422,7 @@ module tb;
                 valid_from_frame = NEVER;
             end else if (!rst_n) begin
                 rst_n = 1'b1;
-                valid_from_frame = (cycle + 4 + 255) / 256;
+                valid_from_frame = (cycle + 11 + 255) / 256;
             end
 
             // Read the result of the subband whose t + 9 is this cycle, from
@@ -433,15 +433,18 @@ module tb;
                     check_subband(number);
             end
 
-            // Choose a slot in cycle 252 and build each subband at its first group
-            if (cycle % 256 == 252)
-                new_frame((cycle + 4) / 256 - FIRST_FRAME, (cycle + 4) / 256 == valid_from_frame);
-            if (cycle % 4 == 1)
-                new_subband((cycle + 3) / 4);
+            // Choose a slot in cycle 245 and build each subband at its first group
+            // Word w of subband n arrives in cycle 4n + w - 10, and its
+            // median is read in cycle 4n + 9. The slot is held from cycle 245
+            // to 252 and is random in every other cycle.
+            if (cycle % 256 == 245)
+                new_frame((cycle + 11) / 256 - FIRST_FRAME, (cycle + 11) / 256 == valid_from_frame);
+            if (cycle % 4 == 2)
+                new_subband((cycle + 10) / 4);
 
             frame_cycle = cycle[7:0];
-            window_group = group_bits((cycle + 3) / 4, (cycle + 3) % 4);
-            next_slot = cycle % 256 == 252 ? current_slot[4:0] : 5'($urandom());
+            window_group = group_bits((cycle + 10) / 4, (cycle + 10) % 4);
+            next_slot = (cycle % 256 >= 245 && cycle % 256 <= 252) ? current_slot[4:0] : 5'($urandom());
             power = cycle % 4 == 0 ? powers[(cycle / 4 - 1) % 8] : 15'($urandom());
 
             if (cycle % (16 * 256) == 0 && cycle > start_cycle)
