@@ -502,6 +502,18 @@ compared in every cycle and none differed. Placed slack is the slow-corner
 setup slack after the placement stage, on the ideal clock. Rows BP-2, BP-3
 and the two-stage window multiply were placed and not taken.
 
+BP-4 was run with the same checks and side by side with release 1.4's bank
+in eight runs of 2 million cycles, two at each ``WINDOW``, in which frames
+follow every 256 cycles within an epoch and every stretch of random inputs
+ends in a restart. Every bank output was compared in every cycle, and so
+were the median and its power inside both banks in every cycle of a valid
+frame, and none differed. A copy that marks the next frame's first group
+with the old slot gave 1,368 cycles of differing medians, and a copy that
+reads the history a cycle late gave 679 differing output cycles. Where a
+frame starts at another spacing without a restart, which the interface does
+not allow, the two banks can flag differently, because that start cuts the
+window reads at another point.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -567,6 +579,34 @@ and the two-stage window multiply were placed and not taken.
        to the multiplicand from 0.456 to 0.624 ns. A copy of ``turn`` for
        the imaginary half gave 0.599 ns, and was not taken.
      - placement of the bank with and without the copy
+   * - BP-4
+     - With the data-flow floorplan of run place-5, the crosstalk run on
+       release 1.4's RTL (slow, func) left 282 ends of the median
+       negative: 122 from the merger's ``g_early`` to its ``g_late``
+       registers at -0.627 ns, 41 from the sorter's last stage into
+       ``g_early`` at -0.483 ns, 97 from ``u_schedule.frame_count`` into
+       the sorter at -0.461 ns, and 22 into and inside the sorter and the
+       selector at -0.206 to -0.041 ns. Each stage held two compare-exchange
+       layers of 15-bit values, about 5.8 ns at slow, which left no room
+       for the push. After: see run xtalk-3.
+     - high
+     - Every layer of the sorter, the merger and the selector ends in a
+       register, and the lane to mark is a register decoded a cycle ahead
+       of its group. The seven cycles this adds (three in the sorter, two
+       in the merger, two in the selector) are taken out of the history,
+       which reads each window seven cycles earlier (word w of bin i at
+       frame cycle 4i + w - 13), so the median and every bank output keep
+       their cycles. The next frame's first group now arrives at frame
+       cycle 246, before the slot is taken at 252, so the marks of cycles
+       245 to 252 are decoded from the schedule's slot. The worst placed
+       median path rose from 0.434 to 1.006 ns on the place-5 floorplan
+       and from 0.461 to 1.165 ns on release 1.4's, and no path leads from
+       the frame count into the sorter. The bank has 1,148 more registers
+       and 5.7% more cell area.
+     - ``make median-unit``, whose groups now arrive seven cycles earlier
+       with the slot held from frame cycle 245 to 252, ``make -C
+       tests/bank``, ``make bench``, ``make sustained``, ``make xcheck``,
+       ``make xcheck-fault``, and placement of the bank on both floorplans
    * - TP-1
      - Run crosstalk-2 missed setup by 0.758 ns from
        ``u_synthesis.count[3]`` to ``u_synthesis.u_window.tap1[0]`` and by
