@@ -269,7 +269,9 @@ wrong median. The findings below are about tests, margins and documents.
        and by the median unit from cycle 252, and only cycle 252 works.
      - medium
      - The bank bench checks that both copies agree from frame cycle 3 to
-       252 while the history writes.
+       252 while the history writes. Since release 1.5 (BP-4) the median
+       decodes the marks of cycles 245 to 252 from the schedule's slot and
+       still takes the slot at 252.
      - ``make bank-unit``
    * - MR-3
      - Every median stage is now a single-cycle path near the bank's worst.

@@ -397,7 +397,9 @@ Requests on one resource
      - A sample is written two cycles after it is accepted, into a word that
        the frame being analysed has already read.
    * - reorder SRAMs
-     - The next frame writes each word after the current frame has read it.
+     - The next frame writes each word after the current frame has read it,
+       and the forward stage reads each word at least one edge after the
+       analysis has written it.
    * - overlap-add
      - Each accumulator is read and rewritten once per frame and tap, but
        the first term of an output (t = 3) is written without a read, and
@@ -405,7 +407,8 @@ Requests on one resource
        through the output register. Every write lands before the next read
        of that word.
    * - history
-     - The window is read one subband ahead of the new power. The sorting
+     - The window is read ahead of the new power, its first group 14 cycles
+       ahead. The sorting
        network takes 32767 in place of the oldest value and places the new
        power by rank at its end, and the new power is written into that slot
        after the window has been read.

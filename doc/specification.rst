@@ -218,7 +218,7 @@ sorted in ascending order, the lower median.
 
 The sorting network is folded onto the window's arrival. The history SRAMs
 deliver the stored window in four groups of N/4 values, one group a cycle,
-one subband ahead of the new power. Each group is sorted as it arrives, the
+the first 14 cycles before the new power. Each group is sorted as it arrives, the
 groups are merged in pairs into two sorted halves, and a bitonic half-cleaner
 of the two halves gives the window's lower half, whose two largest values are
 kept. The stored value that the new power replaces enters the network as
@@ -249,9 +249,10 @@ for every N, so the latency does not depend on N.
      - 3
      - 1
 
-Every stage holds at most two comparator layers and every path is
-single-cycle. The unit takes the slot of the next frame from the schedule at
-frame cycle 252, before the frame's first group arrives.
+Every stage holds one comparator layer and every path is single-cycle. The
+unit reads the slot of the next frame from the schedule from frame cycle
+245, one cycle before the frame's first group arrives, and keeps it from
+frame cycle 252.
 
 The flag of bin (q, f) is
 
