@@ -200,18 +200,136 @@ halos take 2.92 mm2 of the die. None of them shrinks by the 0.44 mm2 that
 is missing without a longer latency or more SRAMs than the requirements
 place.
 
-Median band
-~~~~~~~~~~~
+Bank data flow
+~~~~~~~~~~~~~~
 
-The bank's history SRAMs enclose the median band, so a cell of the median
-logic that the placer puts south of ``u_ram2`` or ``u_ram3`` reaches its
-neighbours only around the macros. The band's share of the free height is
-therefore the cell area of its logic, found as the registers of
-``u_median``, ``u_history`` and ``u_detect`` with their fan-in up to the
-registers of other units, over the bank's cell area. The bin store's rows
-come out of the port band only. With the band sized by register area, as
-before attempt 4, one sorter path of run attempt-4 detoured about 700 um
-around ``u_ram2`` and missed by 0.84 ns at global route.
+The bank's floorplan is drawn from the nets that its units exchange.
+``make dataflow`` reads the floorplan's netlist and gives each logic cell
+the unit of the nearest register or macro that it feeds (registers keep
+their module's name after synthesis, logic cells do not). The median's
+sort, merge and select stages count as units of their own, and clock, reset
+and scan enable nets, which reach every unit, are left out. The table gives
+the five largest exchanges of each unit and the SRAMs whose pins it uses,
+from the netlist of release 1.5 (run route-12, areas with every flop as its
+scan twin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 9 45 18
+
+   * - Unit
+     - Cell area (um2)
+     - Registers
+     - Nets with other units
+     - SRAM nets
+   * - ``ports``
+     - 2,286
+     - 36
+     - u_binstore 36, u_ifft64 34, u_fft64 32, u_ring 19, u_detect 3
+     - none
+   * - ``u_binstore``
+     - 9,322
+     - 118
+     - u_fft64 136, u_logpow 44, u_ifft64 42, u_history 40, u_schedule 39
+     - u_ram 76
+   * - ``u_detect``
+     - 3,689
+     - 35
+     - u_median 30, u_schedule 29, u_history 13, u_binstore 11, u_ring 7
+     - none
+   * - ``u_fft64``
+     - 154,300
+     - 1,472
+     - u_binstore 136, ports 32, u_logpow 32, u_schedule 4
+     - none
+   * - ``u_history``
+     - 11,220
+     - 165
+     - u_median.u_sort 120, u_binstore 40, u_schedule 36, u_logpow 19, u_median 15
+     - u_ram0 65, u_ram1 65, u_ram2 65, u_ram3 65
+   * - ``u_ifft64``
+     - 205,350
+     - 2,487
+     - u_binstore 42, ports 34, u_schedule 29, u_detect 2, u_history 2
+     - none
+   * - ``u_logpow``
+     - 17,433
+     - 81
+     - u_binstore 44, u_fft64 32, u_history 19, u_median 15, u_schedule 3
+     - none
+   * - ``u_median``
+     - 28,392
+     - 424
+     - u_median.u_select 510, u_median.u_merge 480, u_median.u_sort 128, u_detect 30, u_history 15
+     - none
+   * - ``u_median.u_merge``
+     - 85,280
+     - 960
+     - u_median 480, u_median.u_select 240, u_median.u_sort 120
+     - none
+   * - ``u_median.u_select``
+     - 47,612
+     - 450
+     - u_median 510, u_median.u_merge 240
+     - none
+   * - ``u_median.u_sort``
+     - 62,943
+     - 720
+     - u_median 128, u_history 120, u_median.u_merge 120
+     - none
+   * - ``u_ring``
+     - 9,460
+     - 116
+     - ports 19, u_schedule 17, u_detect 7, u_core_reset 1, u_ring_reset 1
+     - none
+   * - ``u_schedule``
+     - 8,303
+     - 107
+     - u_binstore 39, u_history 36, u_ifft64 29, u_detect 29, u_ring 17
+     - none
+
+Read from the table, the bank has two flows that meet in few nets. The
+history SRAMs, the history's own registers and the median's sort, merge and
+select stages form one (120 to 510 nets a pair), and the transforms, the
+log power and the bin store the other. The schedule, the log power and the
+detector talk to both. Every history SRAM has its data pins along the whole
+of its 703 um long edge, and the sort stage takes two 15-bit values from
+each of the four in every cycle, so the four long edges face one band, two
+from each side. The floorplan therefore keeps the two SRAM rows and holds
+each flow in a band of its own:
+
+* The median band between the rows holds the history and the median's
+  stages (region ``median_band``), and the channel between the upper SRAMs
+  opens into it alone.
+* The schedule, the log power and the detector stand in the channel
+  between the lower SRAMs and the rows under it (region ``crossing``), so
+  their nets reach both bands without passing a macro.
+* The port band holds the transforms, the bin store and the ring.
+
+The regions hold through global placement and are then released, because
+the tree builder and the legalizer would move new buffers, which join no
+region, out of them. The median band's height follows from its units'
+measured area at a fill of 60% (``::median_band_fill``), which leaves room
+for the 9 to 12% that repair and the tree add there. The crossing region
+takes the channel and as many rows under it as its units need at the port
+band's fill. Each SRAM's 30 read registers stand on the first free row
+outside its pin halo, centred on their pins, because the read path leaves
+about 0.65 ns for wire and skew.
+
+The floorplan log states the traffic between the bands. In run route-12,
+118 nets leave the median band, all through the 199.3 um channel between the
+lower SRAMs, which holds 830 tracks on Metal2 and Metal4. The channel
+between the upper SRAMs ends at the die edge and is part of the band, and
+the bin store stands on the south edge with the transforms and the log
+power round its pin edge, so no other gap carries traffic between units.
+
+The median's pipeline registers of release 1.5 (review row BP-4) give the
+band's units 237,621 um2, so the band is 247.7 um high at a fill of 59.4%
+and the lower SRAM row stands at y 343.98 um, 75.6 um lower than in release
+1.4. The port band keeps the rest of the rows and is filled to 85.8% of
+them at the floorplan. On release 1.4's netlist the same rules put the row
+where release 1.2's constant had put it (y 419.58 um, run place-5), which
+gives the candidates that led to this floorplan.
 
 Utilization after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

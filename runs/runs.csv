@@ -97,3 +97,7 @@ place-4,fde_bank,place,8f2caa1,,,,,-8.909,-877.716,-0.440,,,median in three boxe
 place-4,fde_bank,route,8f2caa1,,,,,0.353,0.000,0.219,,,routed to TopMetal1 for comparison (0.119 ns on Metal5); outside the requirements' layers; not taken
 place-4,fde_bank,crosstalk glitch,8f2caa1,,,,,-0.339,-6.241,0.219,,,buffer beside weak drivers that no size clears; flow setup after three passes; not taken
 place-4,fde_top,crosstalk glitch,8f2caa1,,,,,0.132,0.000,0.223,,,buffer beside weak drivers that no size clears; 1 net over at fast; not taken
+place-5,fde_bank,global route,740423b,,,,,0.475,0.000,0.019,665 edges over adjusted capacity,,candidate C: median band held in a region through global placement; 95 nets over 300 um beyond half perimeter; wire 1.120 x half perimeter
+place-5,fde_bank,global route,740423b,,,,,0.380,0.000,0.016,,,candidate E: schedule log power and detector held in the lower channel; band filled to 60%; 99 nets over 300 um (90 scan_en branches)
+place-5,fde_bank,global route,740423b,,,,,0.442,0.000,0.011,36 edges over adjusted capacity,,candidate G taken: region branches of wide nets held through timing-driven placement; 6 nets over 300 um; wire 1.060 x half perimeter
+place-5,fde_bank,route,740423b,,,,,0.312,0.000,0.064,,0,candidate G routed: wire 1540.0 mm 1.081 x half perimeter; 6 nets over 300 um (4.1 mm)

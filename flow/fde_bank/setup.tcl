@@ -14,11 +14,13 @@ set ::utilization_target 62.0
 set ::pin_corner_reach 150.0
 
 # Fill of the median band at the floorplan (flow/fde_bank/floorplan.tcl)
-# Repair at placement and the tree add 9 to 12% to the band's cells, and
-# legalization moved the buffers that found no room in a band filled to
-# 65.7% under the lower SRAM row, so that their nets ran round it (run
-# place-5).
-set ::median_band_fill 0.60
+# The band's rows are its units' measured area at this fill, and the port
+# band takes the rest. With the median's pipeline registers of release 1.5 a
+# band at 60% put the port band at 85.8%, and the inverse transform's
+# operand paths missed by 1.07 ns with crosstalk in the routed repair; at
+# 68% the port band is at 78.4% and the repair came within 0.09 ns (run
+# route-12).
+set ::median_band_fill 0.68
 
 # Placement
 set ::dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_sdf*}
