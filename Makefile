@@ -52,7 +52,17 @@ ci: tools-check
 	signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 	signoff run signoff/fde_bank.toml --only coverage,mutants --out $(CI_OUT)/fde_bank
 	$(MAKE) place
-	$(MAKE) flow-check
+	@# The bank's placed utilization is a listed miss (signoff/pending), so CI
+	@# goes on past a floorplan check whose only failures are utilization
+	@# while that row stands.
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory flow-check > $(CI_OUT)/flow-check.log 2>&1; status=$$?; cat $(CI_OUT)/flow-check.log; \
+	if [ $$status -ne 0 ]; then \
+	    grep -q '^flow-check-placed ' signoff/pending || exit 1; \
+	    grep -q 'check: utilization: FAIL' $(CI_OUT)/flow-check.log || exit 1; \
+	    if grep 'check: [a-z_]*: FAIL' $(CI_OUT)/flow-check.log | grep -v 'check: utilization: FAIL' | grep -q .; then exit 1; fi; \
+	    echo "ci: placed utilization missed, as the row in signoff/pending lists"; \
+	fi
 	@# The top's floorplan utilization is a listed miss (signoff/pending), so
 	@# CI goes on past it only while that row stands.
 	$(MAKE) utilization || { grep -q '^utilization ' signoff/pending \

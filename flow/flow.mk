@@ -229,12 +229,12 @@ $(BANK_VIEWS) &: $(FLOW_OUT)/fde_bank/stamps/views
 # Floorplan and scan check of each placed level, or of a later stage
 CHECK_STAGE ?= 3_place
 flow-check: $(FLOW_OUT)/fde_bank/$(CHECK_STAGE).def $(FLOW_OUT)/fde_top/$(CHECK_STAGE).def
-	@for level in fde_bank fde_top; do \
+	@status=0; for level in fde_bank fde_top; do \
 	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
 	    CHECK_LEVEL=$$level CHECK_DEF=$(FLOW_OUT)/$$level/$(CHECK_STAGE).def CHECK_SETUP=flow/$$level/setup.tcl CHECK_LEFS="$$lefs" \
 	    openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep "^check:" ; \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
 
 $(FLOW_OUT)/%/3_place.def: $(FLOW_OUT)/%/3_place.odb ;
 

@@ -146,6 +146,9 @@ class Netlist:
                         found.add(instance)
                 elif kind == 'logic':
                     pending.extend(self.outputs(instance))
+                elif kind == 'macro' and pin.startswith('scan_in'):
+                    # A scan chain entering a bank is no functional path
+                    continue
                 else:
                     found.add((kind, f"{instance}/{pin}"))
         return found
