@@ -163,11 +163,17 @@ tables of run crosstalk-1.
        them, and route and extract the touched nets again
      - ``flow/lib/crosstalk_repair.tcl``
 
-The global router drops the spacing rule on a net where it would overflow a
-gcell (``GRT-0273``), so 366 of the top's 449 port and bank pin nets keep
-the least spacing in its channel (run crosstalk-2). Spreading every net of over 40 fF of coupling after
-routing was tried at both levels and left out: it left 6,368 routing
-violations in the bank and gained less than the repair at the top.
+The global router sets a net's spacing rule aside where it would overflow
+a gcell (``GRT-0273``), so 371 of the top's 449 port and bank pin nets get
+global routes at the least spacing in the channel between the banks, and
+the rule is not claimed there. ``make spacing-rules`` counts the nets that
+keep each rule after global and after detailed routing: in run route-12
+every clock trunk net keeps its rule at both levels but one top net, which
+tapers 19.3 um, and the detailed router keeps the port rule on every path
+of 763 of the 840 nets that carry it at the end. Spreading every net of over
+40 fF of coupling after routing was tried at both levels and left out: it
+left 6,368 routing violations in the bank and gained less than the repair
+at the top.
 
 
 What limits the setup
@@ -177,20 +183,26 @@ Each session writes every setup end that the windows leave negative to
 ``violators.tsv``, and ``make detours`` compares every routed signal net's
 length with the half perimeter of its pins (``flow/lib/detours.tcl``,
 ``DETOURS_STAGE`` and ``DETOURS_EXCESS`` choose the stage and the excess
-that counts, 6_final and 300 um by default). Run place-4 reads both on the
-layouts of release 1.4. Of the bank's 392 negative ends at the slow corner
-in the functional mode, 276 are registers of the median's sort and merge
-layers, and the worst end outside the median is at -0.512 ns. Placement put
-467 of the 475 sort registers between the two SRAM rows and all 610 merge
-registers under the lower row, so the nets between the sort's last layer
-and the merge go round ``u_history.u_ram2`` through the channel between the
-lower SRAMs: 209 bank nets run over 300 um beyond their half perimeter, up
-to 2.7 mm of wire for 250 um, against 27 at the top. Four boxes for the
-median's cells were tried; each failed at placement or global route, since
-the median's data must cross the lower row at some layer of the network,
-and the SRAM rows belong to the frame that release 1.4 keeps. The top's
-negative ends spread over the synthesis window, the radix-4 multipliers and
-the analysis window.
+that counts, 6_final and 300 um by default). On a globally routed database
+it measures the route guides, so that a floorplan can be judged before
+detailed routing.
+
+In release 1.4 (run place-4) 276 of the bank's 392 negative ends were the
+median's sort and merge registers, whose nets went round the lower SRAM row
+(209 bank nets over 300 um beyond their half perimeter). Release 1.5 draws
+the bank's floorplan from its data flow (doc/floorplan.rst, section Bank
+data flow), which takes the bank to 25 such nets and its wire from 1.280 to
+1.094 times the half perimeter, and cuts the paths that were long chains of
+logic in RTL (doc/design_review.rst, rows BP-1, BP-4 and TP-1 to TP-4). In
+run crosstalk-3 the bank keeps one negative end, at -0.019 ns
+(``u_fft64.frame_cycle[1]`` to ``u_fft64.multiplicand_im[14]``). The top's
+250 negative ends are the synthesis window multiply from one sample
+register into the multipliers of all four overlap macros (128 ends, down to
+-0.777 ns), the inverse radix-4 stage's output additions (33) and the
+twiddle multipliers of ``fde_cmul`` (75), whose products take the whole
+cycle. A cut in ``fde_cmul`` or in the inverse stage needs a cycle that the
+specification's latency table does not leave, and a two-stage window
+multiply routed worse.
 
 
 Targets

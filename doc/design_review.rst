@@ -534,7 +534,11 @@ window reads at another point.
        0.471 ns. The frame count was logic behind ``fwd_start_q`` and
        ``fwd_valid_q`` (``frame_start ? 0 : frame_count``), and its net
        reached every unit of the bank ahead of the median's marking and
-       two comparator layers. After: see run xtalk-3.
+       two comparator layers. After the change, in run crosstalk-3 on the
+       data-flow floorplan, no end behind the frame count is negative in the
+       median, and the one negative end of the bank is
+       ``u_fft64.frame_cycle[1]`` to ``u_fft64.multiplicand_im[14]`` at
+       -0.019 ns.
      - high
      - The count is a register, loaded a cycle ahead from the word at the
        bank's input port and the sweep's next state, so it holds the value
@@ -558,7 +562,8 @@ window reads at another point.
        ``u_ifft64.u_stage4.out_re[4]`` to
        ``u_ifft64.u_cmul.product_rr[31]`` by 0.181 ns, 35 ends in all on
        the inverse transform's multiplier inputs, whose operand select is
-       decoded from the mask count. After: see run xtalk-3.
+       decoded from the mask count. In run crosstalk-3, without the change,
+       no end on the inverse transform's multiplier inputs is negative.
      - medium
      - None in this release. A one-hot operand select registered a cycle
        ahead from the next mask count took the decode off the path, but
@@ -574,8 +579,8 @@ window reads at another point.
        ``u_fft64.g_stage[2].u_stage.g_flop_line.g_interleaved.turn`` to
        ``u_fft64.multiplicand_im[13]`` missed by 0.512 ns and to
        ``u_fft64.multiplicand_re[12]`` by 0.260 ns, 9 ends in all, where
-       the sub-line select loads 32 multiplexer bits. After: see run
-       xtalk-3.
+       the sub-line select loads 32 multiplexer bits. In run crosstalk-3,
+       without the change, no end behind ``turn`` is negative.
      - low
      - None in this release. BP-1 alone raised placed slack from ``turn``
        to the multiplicand from 0.456 to 0.624 ns. A copy of ``turn`` for
@@ -590,7 +595,8 @@ window reads at another point.
        the sorter at -0.461 ns, and 22 into and inside the sorter and the
        selector at -0.206 to -0.041 ns. Each stage held two compare-exchange
        layers of 15-bit values, about 5.8 ns at slow, which left no room
-       for the push. After: see run xtalk-3.
+       for the push. After the change no end of the median is negative in run
+       crosstalk-3.
      - high
      - Every layer of the sorter, the merger and the selector ends in a
        register, and the lane to mark is a register decoded a cycle ahead
@@ -618,25 +624,29 @@ window reads at another point.
        ``u_synthesis.g_macro[2].term_re[5]`` (30 ends at the window terms).
        The read count's subtraction stood in front of the 256-entry window
        ROM, and the frame arithmetic and a four-way tap select in front of
-       the window multipliers. After: see run xtalk-3.
+       the window multipliers. After the change no end at the window ROM, the
+       tap select or the frame arithmetic is negative in run crosstalk-3;
+       the window multiply itself (``u_synthesis.sample`` to the terms) is,
+       down to -0.777 ns (128 ends).
      - high
      - The ROM address is a register loaded from the next cycle's count,
        frame and run flag, and the ROM is read one stage earlier. Each
        overlap macro has a tap select register of its own, loaded the same
        way, and a tap register between the ROM and its multipliers.
      - unit benches, locked testbench, ``make xcheck``, ``make sustained``,
-       ``make crosstalk`` (run xtalk-3)
+       ``make crosstalk`` (run crosstalk-3)
    * - TP-2
      - Run crosstalk-2 missed setup by 0.370 ns from
        ``u_analysis.position[2]`` to ``u_analysis.u_window_rom.tap3[2]`` (21
        ends). The ROM address was decoded from the read position, whose
        register also drives the address pins of the four delay-line SRAMs.
-       After: see run xtalk-3.
+       After the change no end of the analysis window ROM is negative in
+       run crosstalk-3.
      - medium
      - The analysis window ROM has a phase register of its own, loaded one
        cycle ahead from the next state of the read position.
      - unit benches, locked testbench, ``make xcheck``, ``make sustained``,
-       ``make crosstalk`` (run xtalk-3)
+       ``make crosstalk`` (run crosstalk-3)
    * - TP-3
      - Run crosstalk-2 missed setup by 0.480 ns from
        ``u_radix4_fwd.hold_b_re[0]`` to ``u_radix4_fwd.mult_re[15]`` and by
@@ -644,7 +654,10 @@ window reads at another point.
        ``u_radix4_fwd.mult_im[12]`` (27 ends at the multiplier operand and
        the hold registers). The fourth word of each butterfly passed
        through two additions in the cycle after the reorder SRAM's output
-       register. After: see run xtalk-3.
+       register. After the change no end at the multiplier operand or the
+       hold registers is negative in run crosstalk-3; the new stage from
+       ``u_radix4_fwd.read_word`` to ``diff_ac_re`` and ``diff_bd_re`` is, down
+       to -0.254 ns (3 ends).
      - high
      - The butterfly is formed in two stages of one addition each. t0 and
        t1 are registered with word C and t2 and t3 with word D, and y0 to y3
@@ -655,18 +668,19 @@ window reads at another point.
        take its cycle from this read.
      - unit benches (``tests/top_front`` checks every forward word at the
        banks), locked testbench, ``make xcheck``, ``make sustained``,
-       ``make crosstalk`` (run xtalk-3)
+       ``make crosstalk`` (run crosstalk-3)
    * - TP-4
      - Run crosstalk-2 missed setup by 0.398 ns from
        ``u_synthesis.frame[0]`` to ``u_synthesis.cor_i[5]`` (12 ends). The
        output register's four-way select and the accumulation's start
        condition were decoded from the frame and read counts in the cycle
-       of use. After: see run xtalk-3.
+       of use. After the change no end at ``u_synthesis.cor_i`` or
+       ``cor_q`` is negative in run crosstalk-3.
      - medium
      - The output macro select and each macro's first-term flag are
        registers loaded from the next schedule position.
      - unit benches, locked testbench, ``make xcheck``, ``make sustained``,
-       ``make crosstalk`` (run xtalk-3)
+       ``make crosstalk`` (run crosstalk-3)
 
 The worst setup slack of each path group after placement at the slow
 corner (ideal clocks, before the clock tree) is given below for release 1.4

@@ -309,8 +309,8 @@ each flow in a band of its own:
 The regions hold through global placement and are then released, because
 the tree builder and the legalizer would move new buffers, which join no
 region, out of them. The median band's height follows from its units'
-measured area at a fill of 60% (``::median_band_fill``), which leaves room
-for the 9 to 12% that repair and the tree add there. The crossing region
+measured area at a fill of 68%, which leaves room for the 9 to 12% that
+repair and the tree add there. The crossing region
 takes the channel and as many rows under it as its units need at the port
 band's fill. Each SRAM's 30 read registers stand on the first free row
 outside its pin halo, centred on their pins, because the read path leaves
@@ -324,12 +324,13 @@ the bin store stands on the south edge with the transforms and the log
 power round its pin edge, so no other gap carries traffic between units.
 
 The median's pipeline registers of release 1.5 (review row BP-4) give the
-band's units 237,621 um2, so the band is 247.7 um high at a fill of 59.4%
-and the lower SRAM row stands at y 343.98 um, 75.6 um lower than in release
-1.4. The port band keeps the rest of the rows and is filled to 85.8% of
-them at the floorplan. On release 1.4's netlist the same rules put the row
-where release 1.2's constant had put it (y 419.58 um, run place-5), which
-gives the candidates that led to this floorplan.
+band's units 237,621 um2. At the band's fill of 68% (``::median_band_fill``)
+the band is 217.5 um high and the lower SRAM row stands at y 374.22 um, 45.4
+um lower than in release 1.4, and the port band is filled to 78.4% of its
+rows at the floorplan. A fill of 60% put the port band at 85.8%, and the
+inverse transform's operand paths then missed by 1.07 ns with crosstalk in
+the routed repair. On release 1.4's netlist a fill of 60% put the row where
+release 1.2's constant had put it (y 419.58 um), and run place-5 gives the candidates that led to this floorplan.
 
 Utilization after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -954,11 +954,11 @@ read as couplings, so that your crosstalk analysis sees the macro's nets as
 victims and aggressors of each other. The macro's own analysis (``make
 crosstalk``) counts each coupling twice on late edges and not at all on
 early ones where the two nets' switching windows overlap, and the
-crosstalk document gives the method. On release 1.4 (run crosstalk-2) hold
-is met with crosstalk at every corner and mode, and setup at every corner
-but slow in the functional mode.
+crosstalk document gives the method. On release 1.5 (run crosstalk-3) setup
+is met with crosstalk at every corner and mode but slow in the functional
+mode, and hold everywhere but flat at the slow corner in shift mode.
 
-.. list-table:: Worst slack with crosstalk, release 1.4 (ns)
+.. list-table:: Worst slack with crosstalk, release 1.5 (ns)
    :header-rows: 1
 
    * - View
@@ -966,23 +966,32 @@ but slow in the functional mode.
      - Setup, other corners and modes
      - Hold, least
    * - ``fde_bank``
-     - -0.903
-     - 1.397 or more
-     - 0.013
+     - -0.019
+     - 1.737 or more
+     - 0.037
    * - ``fde_top`` with the banks' views
-     - -0.758
-     - 1.747 or more
-     - 0.009
+     - -0.777
+     - 1.478 or more
+     - 0.023
    * - flat
-     - -0.907
-     - 1.716 or more
-     - 0.009
+     - -0.777
+     - 1.478 or more
+     - -0.090 (slow, shift mode)
+
+The flat hold miss is the bank's clk-domain register
+``u_ring.config_acknowledge`` into its ring_clk synchronizer in shift mode,
+where both pins come from ``scan_clk``: with the clock nets counted as
+switching the windows put ``u_bank2``'s ring_clk pin 0.77 ns after its clk
+pin, against the 0.2 ns between them that the bank's hold repair allows.
+Grounded, the path holds with 0.218 ns. It stands as an open item in
+``signoff/pending`` (row crosstalk).
 
 Nothing of the chip may be routed over the macro, so your nets couple to
 the macro's only beside its edges. The signal pins sit on Metal2 to Metal4
 along the west, east and north edges. The macro's port and bank pin nets
-take twice the least spacing, which the router kept on 83 of the 449 nets
-and dropped in the crowded channel between the banks. The north port nets
+take twice the least spacing, which the global router set aside on 371 of
+the 449 nets in the crowded channel between the banks, so it is not
+claimed there (run route-12). The north port nets
 are 30 to 35% coupled. Keep your own wires beside the pins at least two
 tracks apart on the pin's layer for the first 20 um, or count their coupling
 to the pin nets in your analysis, since the macro's analysis counts no

@@ -313,52 +313,56 @@ The tables give the nets over the threshold with the windowed sum in each
 mode, and the worst windowed peak. Release 1.3 had no repair for glitches.
 Release 1.4 routes its clock trunks and the top's port and bank pin nets
 wider, sizes the weak drivers of long nets, and runs the flow's glitch
-repair (below) on its routed layouts (run noise-1).
+repair (below) on its routed layouts (run noise-1). Release 1.5 keeps those
+steps on the bank's new floorplan and RTL (run noise-2).
 
 .. list-table:: Nets over the threshold, functional and shift mode
    :header-rows: 1
-   :widths: 14 10 18 18 40
+   :widths: 14 10 16 16 44
 
    * - Level
      - Corner
-     - Release 1.3
      - Release 1.4
-     - Worst, release 1.4
+     - Release 1.5
+     - Worst, release 1.5
    * - ``fde_bank``
      - slow
-     - 38 and 38
      - 0 and 0
-     - 370.8 mV on ``_24941_``
+     - 0 and 0
+     - 374.0 mV on ``_13540_``
    * - ``fde_bank``
      - typ
-     - 142 and 143
      - 0 and 0
-     - 407.0 mV on ``_24941_``
+     - 0 and 0
+     - 404.7 mV on ``_13540_``
    * - ``fde_bank``
      - fast
-     - 241 and 241
      - 1 and 1
-     - 443.3 mV on ``net2789`` (``sg13g2_buf_8``)
+     - 3 and 3
+     - 455.0 mV on ``net10407`` (``sg13g2_buf_2``, a port's input buffer)
    * - ``fde_top``
      - slow
-     - 44 and 46
      - 0 and 0
-     - 392.0 mV on ``_11670_``
+     - 1 and 1
+     - 444.7 mV on ``net16144``
    * - ``fde_top``
      - typ
-     - 117 and 118
      - 1 and 1
-     - 433.5 mV on ``_11670_`` (``sg13g2_o21ai_1``)
-   * - ``fde_top``
-     - fast
-     - 165 and 168
      - 2 and 3
-     - 459.8 mV on ``_11670_``
+     - 477.3 mV on ``net16144`` (``sg13g2_buf_1``)
+   * - ``fde_top``
+     - fast
+     - 2 and 3
+     - 5 and 9
+     - 490.0 mV on ``net16144``
 
 In release 1.3 the worst nets were weak drivers on long nets (711 mV on the
 bank's ``_20257_``, an ``a22oi_1``) and the top's north port nets, which ran
 side by side (839 mV on ``scan_out[0]``). No net of the classes above is
-over the threshold in release 1.4, at any corner in either mode.
+over the threshold in releases 1.4 and 1.5, at any corner in either mode.
+The nets of release 1.5 that stay over are data nets and, in shift mode,
+the top's ``scan_out[1]`` port net (469.2 mV); two of the top's are weak
+drivers with no larger size (run noise-2).
 
 The fast corner is the worst at both levels. Its edges are the sharpest, so
 most peaks reach the charge-sharing limit, and that limit scales with its

@@ -247,7 +247,8 @@ Mutants that the testbench cannot reach
 
 The survivors below change nothing that the top's ports can show, for the
 reason given. They are counted as survivors, and the design is not changed
-to remove them. The numbers are those of run signoff-6.
+to remove them. The numbers are those of run signoff-8, where the top's
+draw renumbers release 1.4's 7 and 15 as 8 and 14.
 
 .. list-table::
    :header-rows: 1
@@ -256,17 +257,26 @@ to remove them. The numbers are those of run signoff-6.
    * - Level, number
      - Mutant
      - Reason it cannot be seen
-   * - top 7
+   * - top 8
      - ``frame_start`` in ``fde_bank_schedule.v`` ignores ``sweep``
      - The top sends no ``fwd_start`` while a bank sweeps, because the
        first frame starts at least 264 cycles after a reset or restart
-       (Resets and restarts in :doc:`specification`).
-   * - top 15
+       (Resets and restarts in :doc:`specification`). Since release 1.5
+       the frame count loads from the input port a cycle ahead, and
+       ``frame_start`` still numbers and tags the frames.
+   * - top 14
      - bit 6 of the analysis delay line's clearing address increment
        inverted
      - x to (x + 1) xor 64 is still one cycle of 256 steps, so every word is
        cleared once, in another order, and nothing reads the delay line
        during the sweep.
+   * - top 16
+     - ``read_count[7:0] == 8'd9`` inverted in the condition that sets
+       ``out_running`` of ``u_radix4_fwd``
+     - New in release 1.5, where the forward stage's reading starts at count
+       255 (review row TP-3). No reason has been established, and no case
+       has been written that makes it act; it is counted as an open
+       survivor.
    * - top 91
      - the inverse transform's phase gates open before the epoch's first
        mask

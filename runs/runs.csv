@@ -101,3 +101,8 @@ place-5,fde_bank,global route,740423b,,,,,0.475,0.000,0.019,665 edges over adjus
 place-5,fde_bank,global route,740423b,,,,,0.380,0.000,0.016,,,candidate E: schedule log power and detector held in the lower channel; band filled to 60%; 99 nets over 300 um (90 scan_en branches)
 place-5,fde_bank,global route,740423b,,,,,0.442,0.000,0.011,36 edges over adjusted capacity,,candidate G taken: region branches of wide nets held through timing-driven placement; 6 nets over 300 um; wire 1.060 x half perimeter
 place-5,fde_bank,route,740423b,,,,,0.312,0.000,0.064,,0,candidate G routed: wire 1540.0 mm 1.081 x half perimeter; 6 nets over 300 um (4.1 mm)
+route-12,fde_bank,route,573d953,32262,7140,727890,80.4,0.381,0.000,0.218,0,0,release 1.5 candidate; data-flow floorplan with the median band at 68%; median pipelined (BP-4); frame count registered (BP-1); 25 nets over 300 um; wire 1.094 x half perimeter
+route-12,fde_top,route,573d953,38544,3526,,73.6,-0.004,-0.004,0.222,0,0,release 1.5 candidate; flow's final setup at slow; TP-1 to TP-4; frame equal to route-11
+flat-8,fde_top,flat timing,573d953,,,,,-0.004,,0.063,,,route-12; slow func misses setup by 0.004 ns on the synthesis window multiply; every other corner and mode passes
+crosstalk-3,total,crosstalk timing,573d953,,,,,-0.777,,-0.090,,,route-12; setup missed at slow func (bank -0.019 with one end; top -0.777; flat -0.777); hold missed flat slow shift (-0.090)
+noise-2,total,crosstalk glitch,573d953,,,,,,,,,,route-12; data nets over 420.7 mV at fast: bank 3 and top 9 (shift) or 5 (func)

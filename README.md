@@ -8,29 +8,30 @@ same rate and a fixed latency. It is built in IHP SG13G2 at 153.45 MHz as one
 top level, `fde_top`, with four copies of the hardened partition `fde_bank`
 and 30 SRAMs.
 
-![fde_top routed, run route-11](runs/route-11-fde_top.png)
+![fde_top routed, run route-12](runs/route-12-fde_top.png)
 
-*`fde_top` of release 1.4 after routing, its crosstalk and noise repairs
-and its metal-only grid ECO, run route-11: four banks around the spine that
+*`fde_top` of release 1.5 after routing, its crosstalk and noise repairs
+and its metal-only grid ECO, run route-12: four banks around the spine that
 holds the filter bank, the crossbar and the mask unit.*
 
-**Status.** Release 1.4 measures crosstalk and metal density at both
-levels and flat, and takes them at their causes on the outlines, macros,
-pins and grid of release 1.3. Clock trunks are routed at three times the
-least spacing, weak drivers of long nets are sized, the top's port and bank
-pin nets are spread, and the routed flow repairs timing with crosstalk
-counted and repairs glitches in up to three passes (runs crosstalk-1,
-crosstalk-2 and noise-1). Both levels' streams carry metal fill and pass the
-kit's density rules at sign-off (run density-1). With crosstalk counted,
-hold is met everywhere, but setup at the slow corner in the functional mode
-is still missed, by 0.903 ns in the bank, 0.758 ns at the top and 0.907 ns
-flat (run crosstalk-2). After the glitch repair four data nets still carry a
-glitch over the cells' noise margin, by at most 39 mV, and no clock, reset
-or control net does (run noise-1). Both levels are routed to GDS (run
-route-11) and have a full sign-off run (runs signoff-7 and release-5). The
-bank is signed off (SIGNOFF PASS), with the density rules. The top is **not
-signed off**, since it ends in SIGNOFF OPEN with the die area of 7.71 mm2
-against 7 mm2 as its one open item. Every open item stands in
+**Status.** Release 1.5 draws the bank's floorplan from its data flow and
+shortens in RTL the paths that crosstalk left negative in release 1.4. The
+history and median stages are held between the SRAM rows, the schedule, the
+log power and the detector in the channel between the lower SRAMs, and each
+SRAM's read registers at their pins (runs place-5 and route-12), so the
+bank's routed wire falls from 1.280 to 1.094 times its half perimeter and
+its detours from 209 to 25 nets. The frame count is a register, every
+median stage is one comparator layer deep and the top's window and
+butterfly controls are registered a cycle ahead, at the same latency and
+with every output unchanged. With crosstalk counted the bank misses setup at
+the slow corner in the functional mode by 0.019 ns on one end, against
+0.903 ns, while the top and flat still miss by 0.777 ns on the synthesis
+window multiply and the twiddle multipliers, and flat hold in shift mode
+misses by 0.090 ns (run crosstalk-3). Three bank and nine top data nets
+carry a glitch over the cells' noise margin (run noise-2). The bank is
+signed off (SIGNOFF PASS, setup +0.457 ns against +0.080 ns). The top is
+**not signed off**, since it ends in SIGNOFF OPEN with the die area of 7.71
+mm2 against 7 mm2 as its one open sign-off item. Every open item stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL was frozen at commit 511c35b for release 1.0. For
@@ -41,35 +42,47 @@ for power alone, with the power record of run power-1 as its reason: units
 gain clock gates, enables and held operands, and no unit gains a function.
 Release 1.4 changes one line, the clearing sweep's gate enable, with the
 failing cross-check of `make power-table` as its reason (review row XR-1
-in [doc/design_review.rst](doc/design_review.rst)).
+in [doc/design_review.rst](doc/design_review.rst)). Release 1.5 lifts the
+freeze for setup paths alone, with the crosstalk misses of run crosstalk-2
+as its reason, and keeps every port, the latency of 3,456 cycles and every
+output bit. In the bank the frame count is a register loaded a cycle ahead
+from the input ports, with copies for the median and the forward
+transform (BP-1), and every layer of the median's sorter, merger and
+selector ends in a register, with the history reading each window seven
+cycles earlier (BP-4). In the top the synthesis window's ROM address, each
+overlap macro's tap select, the output macro select and each macro's
+first-term flag are registered a cycle ahead (TP-1, TP-4), the analysis
+window ROM has a phase register of its own (TP-2), and the forward radix-4
+butterfly adds once a stage, its reorder SRAM read one count ahead (TP-3).
 
 ## Targets and results
 
-| Target | Required | Measured, release 1.4 | Release 1.3 | Run |
+| Target | Required | Measured, release 1.5 | Release 1.4 | Run |
 | --- | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | setup +0.080 ns (bank), +0.193 ns (top), both modes, every corner | +0.130, +0.339 ns | signoff-7, release-5 |
-| Hold | met at every corner and mode | +0.063 ns (bank), +0.065 ns (top) | +0.063, +0.065 ns | signoff-7, release-5 |
-| Flat timing | both levels together, every corner and mode | setup +0.007 ns, hold +0.064 ns, at slow, typical and fast | +0.053, +0.064 ns | flat-7 |
-| Crosstalk delay | setup and hold not negative with crosstalk, every corner and mode, both levels and flat | hold met in all 18 sessions (least +0.009 ns); setup met in 15 and **missed** at slow func: -0.903 ns (bank), -0.758 ns (top), -0.907 ns (flat) | setup -1.308 ns, hold -0.251 ns, 15 of 18 sessions negative | crosstalk-1, crosstalk-2 |
-| Crosstalk noise | no net's glitch over the cells' least noise margin (420.7 mV) | 4 data nets over, at 421.7 to 459.8 mV (bank 1, top 3, fast corner), **missed**; no clock, reset, scan enable, gate enable, SRAM control or synchronizer net over | bank 241, top 165 nets over at the fast corner | noise-1 |
-| Metal density | the kit's density rules on the delivered GDS | every rule met over the die and in every window at both levels, with fill; the least is Metal2 at 36.2% (bank) and 36.9% (top) | not measured, no fill | density-1, signoff-7 |
-| Power | 346 mW in all, 60.7 mW a bank | 357.8 mW in all, 61.5 mW a bank, 111.8 mW at the top's own part, workload at the typical corner; **missed** by 11.8 mW | 357.1 mW, 61.2 mW a bank | signoff-7 |
+| Core clock | 6.516 ns (153.45 MHz) | setup +0.457 ns (bank), +0.069 ns (top), both modes, every corner | +0.080, +0.193 ns | signoff-8, release-6 |
+| Hold | met at every corner and mode | +0.063 ns (bank), +0.063 ns (top) | +0.063, +0.065 ns | signoff-8, release-6 |
+| Flat timing | both levels together, every corner and mode | setup **-0.004 ns** at slow func, every other corner and mode met; hold +0.063 ns | setup +0.007 ns, hold +0.064 ns | flat-8 |
+| Crosstalk delay | setup and hold not negative with crosstalk, every corner and mode, both levels and flat | setup **missed** at slow func: -0.019 ns (bank, one end), -0.777 ns (top), -0.777 ns (flat), met in the other 15 sessions; hold met but flat slow shift, **-0.090 ns** | setup -0.903, -0.758, -0.907 ns; hold met (least +0.009 ns) | crosstalk-3 |
+| Crosstalk noise | no net's glitch over the cells' least noise margin (420.7 mV) | 3 bank and 9 top data nets over at the fast corner, up to 455.0 and 490.0 mV, **missed**; no clock, reset, scan enable, gate enable, SRAM control or synchronizer net over | 1 and 3 nets | noise-2 |
+| Metal density | the kit's density rules on the delivered GDS | every rule met over the die and in every window at both levels, with fill; the bank's least is Metal2 at 35.9% | Metal2 at 36.2% (bank), 36.9% (top) | signoff-8 |
+| Power | 346 mW in all, 60.7 mW a bank | 382.8 mW in all, 66.5 mW a bank, workload at the typical corner; **missed** | 357.8 mW, 61.5 mW a bank | signoff-8 |
 | Throughput | one sample in 2 cycles | 2.000 cycles per output sample at every `WINDOW` | the same | bench, `make sustained` |
 | Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and at `WINDOW` 8, 16, 24 and 32 | the same | bench, `make sustained` |
-| Die area | at most 7 mm2 | 7.71 mm2 (3,286.56 x 2,347.38 um), **missed** | the same | route-11 |
-| Bank outline | at most 1.595 mm2 | 1.407 mm2 (1,618.56 x 869.40 um) | the same | route-11 |
-| Aspect | 1.4:1 | 1.400 | the same | route-11 |
-| Frame | the outlines, macros, pins and grid of release 1.3 | equal at both levels (`make frame-compare`) | equal to 1.2 | route-11 |
-| Utilization | 62% at the floorplan | 63.4% (bank), 60.4% (top), the top **outside** the 1.5-point tolerance; 74.3% and 69.3% routed, over the project's 68.0% allowance | 63.4%, 60.4%; routed 71.2%, 69.2% | route-11 |
-| Size | about 128,000 cells, 30 SRAMs | 163,701 cells after synthesis, 30 SRAMs | 163,333 cells after synthesis | route-11 |
-| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | the same | signoff-7 checks |
+| Die area | at most 7 mm2 | 7.71 mm2 (3,286.56 x 2,347.38 um), **missed** | the same | route-12 |
+| Bank outline | at most 1.595 mm2 | 1.407 mm2 (1,618.56 x 869.40 um) | the same | route-12 |
+| Aspect | 1.4:1 | 1.400 | the same | route-12 |
+| Frame | the bank's macros redrawn inside its outline, the top's frame kept | top equal to release 1.4; bank die and pins equal, `u_history.u_ram2` and `u_ram3` 45.36 um lower with their rows and supply wiring (`make frame-compare`) | equal to 1.3 | route-12 |
+| Bank detours | routed wire at most 1.15 times the half perimeter, at most 30 nets over 300 um beyond it | 1.094 and 25 nets (top 1.104 and 27) | 1.280 and 209 nets (top 1.114 and 27) | route-12 |
+| Utilization | 62% at the floorplan | 71.3% (bank), 59.6% (top), both **outside** the 1.5-point tolerance; 80.4% and 73.6% routed, over the project's 68.0% allowance | 63.4%, 60.4%; routed 74.3%, 69.3% | route-12 |
+| Size | about 128,000 cells, 30 SRAMs | 167,578 cells after synthesis, 30 SRAMs | 163,701 cells after synthesis | route-12 |
+| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | the same | signoff-8 checks |
 | Excision | | a pulsed 1,500 LSB tone suppressed by 63 to 71 dB | the same | `make model-test` |
 | Pass-through | | 45 dB SNR at 200 LSB rms | the same | `make model-test` |
-| Static IR drop | 1.5% at each level, 3% in all | 0.428% at the top fed at both strap ends as the chip must join them, 0.085% in the bank; 0.583% at the top and 0.446% at a bank's cells with the banks' own grids | 0.413% top, 0.059% bank; 0.557% and 0.530% with the banks' grids | signoff-7 |
-| Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 76.5% of its limit (79.6% with the banks' grids) | highest 78.3% (80.3% with the banks' grids) | signoff-7 |
-| Coverage | 90% of lines and branches | lines 100% and branches 99.6% (bank), 99.8% and 99.2% (top) | 100%, 99.6% (bank); 99.8%, 99.2% (top) | signoff-7 |
-| Mutants | the sign-off bars | 100% and 85% (bank), 93.3% and 75% (top), all modules and control | 100% and 85% (bank), 93.3% and 75% (top) | signoff-7 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the die area alone, which a release counts as SIGNOFF FAIL | bank PASS, top OPEN on the die area alone | signoff-7, release-5 |
+| Static IR drop | 1.5% at each level, 3% in all | 0.456% at the top fed at both strap ends as the chip must join them, 0.059% in the bank; 0.842% at the top and 0.519% at a bank's cells with the banks' own grids | 0.428% top, 0.085% bank; 0.583% and 0.446% with the banks' grids | signoff-8 |
+| Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 77.9% of its limit (83.2% with the banks' grids) | highest 76.5% of its limit (79.6% with the banks' grids) | signoff-8 |
+| Coverage | 90% of lines and branches | lines 100% and branches 99.6% (bank), 99.8% and 99.2% (top) | lines 100% and branches 99.6% (bank), 99.8% and 99.2% (top) | signoff-8 |
+| Mutants | the sign-off bars | 100% and 85% (bank), 90.0% and 75% (top), all modules and control | 100% and 85% (bank), 93.3% and 75% (top) | signoff-8 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the die area alone, which a release counts as SIGNOFF FAIL | bank PASS, top OPEN on the die area alone | signoff-8, release-6 |
 
 The area miss, the four attempts and what limits the die are recorded in
 [doc/floorplan.rst](doc/floorplan.rst), section Area, and in runs area-1
@@ -121,7 +134,9 @@ benches (`make unit-tests`) and `make sustained`.
 | `make flat-timing` | both levels timed together with their parasitics, at three corners in both modes |
 | `make power-table`, `make power-table-fault`, `make power-gates` | power by unit, kind, register group and SRAM access from sign-off's power check, its bad inputs, and each clock gate's place against its registers (`GATES_BEFORE=folder` beside another layout's) |
 | `make crosstalk`, `make crosstalk-case`, `make crosstalk-case-fault`, `make crosstalk-spef-fault` | both levels and flat timed with crosstalk from switching windows at three corners in both modes ([doc/crosstalk.rst](doc/crosstalk.rst)), a two-net test layout, and its bad variants and inputs |
-| `make detours` | every routed net's length against the half perimeter of its pins, at both levels (`DETOURS_STAGE`, default `6_final`), with the nets over 300 um beyond it (run place-4) |
+| `make detours` | every routed net's length against the half perimeter of its pins, at both levels (`DETOURS_STAGE`, default `6_final`; a globally routed stage is measured on its guides), with the nets over 300 um beyond it (runs place-4 and place-5) |
+| `make dataflow`, `make unit-map` | the bank's data-flow table (each unit's area, registers, nets with the other units and SRAM nets) from its floorplan, and a map of its units at a stage (`DATAFLOW_STAGE`, `RUN`) |
+| `make spacing-rules`, `make spacing-rules-fault` | the nets that keep the clock trunk rule and the top's port and bank pin rule after global and after detailed routing, and a rule that no net carries seen to fail |
 | `make noise-margin`, `make noise`, `make noise-fault` | the cells' least noise margin from ngspice, every net's crosstalk glitch at three corners in both modes ([doc/noise.rst](doc/noise.rst)), and planted faults seen to fail |
 | `make pin-order` | writes [doc/pin_order.rst](doc/pin_order.rst) from the top's final layout |
 | `make outline` | the outline derived from the synthesized area, and what a 7 mm2 die would hold |
@@ -145,46 +160,40 @@ model and the crosstalk and glitch analyses.
 ## Open items
 
 - With crosstalk counted, setup at the slow corner in the functional mode
-  misses by 0.903 ns in the bank, 0.758 ns at the top and 0.907 ns flat
-  (run crosstalk-2), against 1.304, 1.173 and 1.308 ns at release 1.3 (run
-  crosstalk-1). Hold and every other corner and mode pass. About half of every net's capacitance is coupling, and
-  80 to 93% of it lies between nets whose windows overlap, so each such
-  coupling counts twice on the late edge. The routed repair gains about
-  0.7 ns in its first round and stalls in its second, where the remaining
-  paths are long chains of small gates in the median's sort network and
-  the overlap-add, each stage pushed out a little; a third round with area
-  priced lower left the rerouted bank 0.66 ns short of setup even without
-  crosstalk, and spreading the most coupled nets left
-  6,368 routing violations in the bank. The method counts every
-  overlapping aggressor as switching against the victim with an equal
-  slew, which bounds the delay but overstates it where neighbours switch
-  the same way or at different times within their windows.
-  Of the bank's 392 negative ends, 276 are the median's sort and merge
-  registers: placement puts the sort layers between the SRAM rows and the
-  merge layers under the lower row, so the nets between them go round
-  `u_history.u_ram2` through the channel between the lower SRAMs, up to
-  2.7 mm of wire for 250 um (`make detours`, run place-4). The SRAM rows
-  are the frame that release 1.4 keeps, four boxes for the median failed
-  at placement or global route, and the worst end outside the median is at
-  -0.512 ns, so closing the bank takes more than its placement.
-- After three passes of the flow's glitch repair four data nets stay over
-  the cells' least noise margin of 420.7 mV at the fast corner (run
-  noise-1): the bank's `net2789` at 443.3 mV and the top's `_11670_`,
-  `_11685_` and `_11696_`, each an `o21ai_1` with no larger size, at 421.7
-  to 459.8 mV. Routing the last pass's nets again put them beside new
-  neighbours. No clock, reset, scan enable, clock-gate enable, SRAM control
-  or synchronizer net is over at any corner. A buffer beside each weak
-  driver that no size of its own clears took the top to one net over, but
-  left the bank 0.339 ns short of setup in the flow, since the bank's nets
-  over the threshold are the median's detours and spreading them costs
-  setup; a repeater on resistive routes and a fix list from 90% of the
-  threshold did not converge (run place-4). None of these is in the flow.
-- The global router drops a net's spacing rule where the rule would
-  overflow a gcell: at the top it dropped the port and bank pin
-  rule on 366 of 449 nets in the channel between the banks, and in the
-  bank's first glitch-repair pass on 172 of the 212 nets to be spread,
-  which were still routed again beside other neighbours (runs crosstalk-2
-  and noise-1).
+  misses by 0.019 ns in the bank (one end, `u_fft64.frame_cycle[1]` to
+  `u_fft64.multiplicand_im[14]`), 0.777 ns at the top and 0.777 ns flat
+  (run crosstalk-3), against 0.903, 0.758 and 0.907 ns at release 1.4. The
+  top's 250 negative ends are the synthesis window multiply, where one
+  sample register loads the multipliers of all four overlap macros (128
+  ends), the inverse radix-4 stage's output additions (33) and the twiddle
+  multipliers of `fde_cmul` (75), whose products take the whole cycle. A cut
+  in `fde_cmul` or in the inverse stage needs a cycle that the
+  specification's latency table does not leave, and a two-stage window
+  multiply routed worse (review section of release 1.5 in
+  [doc/design_review.rst](doc/design_review.rst)). Flat hold with crosstalk
+  misses by 0.090 ns at the slow corner in shift mode, from `u_bank2`'s
+  `u_ring.config_acknowledge` into its ring_clk synchronizer, where the
+  windows put the bank's ring_clk pin 0.77 ns after its clk pin against the
+  0.2 ns that the bank's hold repair allows (grounded +0.218 ns). The
+  method counts every overlapping aggressor as switching against the victim
+  with an equal slew and clock nets as always switching, which bounds the
+  delay but overstates it.
+- The flat design misses setup at the slow corner in the functional mode by
+  0.004 ns on the same window multiply (run flat-8), and the top's
+  sign-off setup margin falls below release 1.4's +0.193 ns: the top's
+  routed repair with crosstalk counted inserted 3,641 buffers and resized
+  3,934 cells in its first round (run route-12).
+- After three passes of the flow's glitch repair, three bank and nine top
+  data nets stay over the cells' least noise margin of 420.7 mV at the fast
+  corner, at up to 455.0 mV (bank, a port's input buffer) and 490.0 mV
+  (top), and the top's `scan_out[1]` in shift mode (run noise-2); two of
+  the top's are weak drivers with no larger size. No clock, reset, scan
+  enable, clock-gate enable, SRAM control or synchronizer net is over at
+  any corner.
+- The global router sets the top's port and bank pin rule aside on 371 of
+  the 449 nets in the channel between the banks, so the rule is not claimed
+  there; the detailed router keeps it on every path of 763 of the 840 nets
+  that carry it at the end (`make spacing-rules`, run route-12).
 - The die is 7.71 mm2 against the 7 mm2 limit, so the top is not signed
   off. Four attempts took it from 8.58 mm2: copy registers as plain flops on
   the scan chains, the full halo only on macro edges with pins and the
@@ -196,22 +205,22 @@ model and the crosstalk and glitch analyses.
   0.07 mm2 and a single-port at 0.05 mm2, 2.02 mm2 for the 30 macros, but
   the kit's are 0.0963 and 0.0495 mm2, 2.70 mm2, so the macros take
   0.68 mm2 (9.7% of the 7 mm2) more than the requirements planned.
-- The workload power is 357.8 mW against the 346 mW asked, and a
-  bank draws 61.5 mW against 60.7 mW (run signoff-7; 357.1 mW and
-  61.2 mW at release 1.3). The 30 SRAMs draw about 128 mW at their
-  functional rate, and the transforms' delay lines and the median
-  network's sort stages take new data in almost every cycle in which they
-  are clocked. Interleaving the transforms' shorter delay lines too gave
-  57.9 mW a bank, about 343 mW in all, but put the bank at 64.5% of its
-  placeable area at the floorplan, which its fixed outline does not allow
-  (run power-2).
-- The top's cells fill 60.4% of its placeable area at the floorplan, 1.6
-  points under the 62% target and outside the project's 1.5-point
-  tolerance, since the power changes of release 1.3 took 1,163 cells out of
-  its logic in the fixed outline. The routed levels reach 74.3% (bank) and
-  69.3% (top), over the 68.0% that the project's floorplan check allows.
-  Release 1.4's sized drivers, crosstalk repair (1,675 hold buffers in the
-  bank) and glitch repair added 3.1 points in the bank.
+- The workload power is 382.8 mW against the 346 mW asked, and a bank
+  draws 66.5 mW against 60.7 mW (run signoff-8; 357.8 mW and 61.5 mW at
+  release 1.4). The median's pipeline registers of release 1.5, which
+  setup with crosstalk needed, add 6.6 mW a bank. The 30 SRAMs draw about
+  128 mW at their functional rate, and the transforms' delay lines and the
+  median network's stages take new data in almost every cycle in which
+  they are clocked. Interleaving the transforms' shorter delay lines too
+  gave 57.9 mW a bank at release 1.3, but put the bank over what its fixed
+  outline allowed (run power-2).
+- The bank's cells fill 71.3% of its placeable area at the floorplan and
+  the top's 59.6%, against the 62% target and the project's 1.5-point
+  tolerance, and the routed levels reach 80.4% and 73.6%, over the 68.0%
+  that the project's floorplan check allows (the bank's placed level too,
+  at 74.9%). The median's 1,148 pipeline registers (review row BP-4), which
+  setup with crosstalk needed, take the bank's fixed outline, and the
+  top's RTL changes took 1,615 cells out of its logic (run route-12).
 - Sign-off's power model counts an SRAM port whose select and enable are
   one net at its duty squared, so partly enabled ports read low at both
   releases (run power-2).
@@ -226,9 +235,10 @@ model and the crosstalk and glitch analyses.
   while `scan_en` is high. The scan flush drives these inputs with noise
   while it shifts.
 - Mutants that no port can see survive at both levels (bank 95, 100 and
-  106, top 7, 15, 91, 93, 98, 102 and 110), for the reasons in
-  [doc/verification.rst](doc/verification.rst). The new gate enables add
-  survivors of this kind, such as a power-only enable forced open.
+  106, top 8, 14, 91, 93, 98, 102 and 110), for the reasons in
+  [doc/verification.rst](doc/verification.rst). Top mutant 16, new in
+  release 1.5 (the forward stage's `out_running` set on a read count other
+  than 9), survives with no reason established and no case written for it.
 - Not checked: the grid's current at temperature or at peak load, power in
   continuous use beyond the workload, crosstalk from waveforms (the
   delay is bounded by doubled couplings), a glitch's passage through the
@@ -239,17 +249,49 @@ model and the crosstalk and glitch analyses.
 
 Release 1.0 is commit 255a244 (run release-1), release 1.1 is commit
 c7dfb14 (run release-2), release 1.2 is commit 84f8136 (run release-3),
-release 1.3 is commit 491ff9a (run release-4) and release 1.4 is commit
-740423b (run release-5). Each stays buildable from its commit. For 1.4,
-from a clean checkout with an empty `build/`, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` rebuilt both levels, ran `signoff run --release`
-on both with the density rules, and then the project's scripts. The
-layouts equal those of run route-11 byte for byte, filled streams included
-(run release-5). `make drc-extra` ran the IHP extra rules and the density
-rules on the same filled GDS (run drc-extra-5). The bank passes its release
+release 1.3 is commit 491ff9a (run release-4), release 1.4 is commit
+740423b (run release-5) and release 1.5 is commit 3d101f0 (run release-6).
+Each stays buildable from its commit. For 1.5, from a clean checkout with an
+empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
+both levels, ran `signoff run --release` on both with the density rules,
+and then the project's scripts (run release-6). The bank passes its release
 bars, and the top fails them on the die area alone, as `signoff/pending`
-lists. `make handoff` wrote the hand-off views, whose GDS of each level is
-the filled stream that sign-off checked.
+lists.
+
+Between 1.4 and 1.5 the bank's floorplan is drawn from its data flow and
+the paths that crosstalk left negative are cut in RTL. Each change is
+measured on the release 1.5 layouts (runs place-5, route-12 and
+crosstalk-3), and the RTL changes are reviewed in rows BP-1, BP-4 and TP-1
+to TP-4 of [doc/design_review.rst](doc/design_review.rst).
+
+| Change | What it gained |
+| --- | --- |
+| the median band sized from its units' measured area and held with the history and median stages through global placement | with the next three, the bank's nets over 300 um beyond their half perimeter from 213 to 6 at global route on release 1.4's netlist, wire from 1.231 to 1.060 times the half perimeter (run place-5) |
+| the schedule, log power and detector held in the channel between the lower SRAMs | their nets to the median band go down the channel, not round `u_history.u_ram3` |
+| each SRAM's read registers on the first free row outside its pin halo | mean distance from pin 20 to 65 um down to 21 um, read paths off the bank's worst |
+| each region's own branch of `scan_en` and the core reset, held through timing-driven placement, and the buffers that placement left outside a region brought back | 90 of the 99 remaining detours were branches of the `scan_en` tree under the lower SRAM row |
+| the frame count registered a cycle ahead, with copies for the median and the forward transform (BP-1) | no path left behind `fwd_start_q`, which carried the bank's worst crosstalk end (-0.903 ns) |
+| every median stage one comparator layer deep, the history reading seven cycles earlier (BP-4) | no median end negative with crosstalk (276 in release 1.4), for 1,148 registers and 5.7% of the bank's cell area |
+| the median band filled to 68% | the port band at 78.4% in place of 85.8%, the bank's routed repair with crosstalk from -1.066 to -0.090 ns |
+| the top's window ROM, tap selects, output select and first-term flags registered a cycle ahead, the analysis ROM's own phase register, the forward butterfly in two stages (TP-1 to TP-4) | no window ROM, tap, frame arithmetic, analysis ROM or butterfly operand end negative with crosstalk; the top's negative ends from 411 to 250 |
+
+| Release 1.4 against 1.5 | 1.4 | 1.5 |
+| --- | --- | --- |
+| sign-off setup / hold, bank (ns) | +0.080 / +0.063 | +0.457 / +0.063 |
+| sign-off setup / hold, top (ns) | +0.193 / +0.065 | +0.069 / +0.063 |
+| slow func setup with crosstalk, bank / top / flat (ns) | -0.903 / -0.758 / -0.907 | -0.019 / -0.777 / -0.777 |
+| worst hold with crosstalk, any corner and mode (ns) | +0.009 | -0.090 (flat, slow shift) |
+| nets over the glitch threshold, bank / top, fast corner | 1 / 3 | 3 / 9 |
+| bank routed wire / half perimeter, nets over 300 um beyond it | 1.280, 209 | 1.094, 25 |
+| workload power, typical corner (mW) | 357.8 | 382.8 |
+| bank cell area (um2) | 672,594 | 727,890 |
+
+The bank's workload power rises from 61.5 to 66.5 mW. The median's rises
+from 13.9 to 20.5 mW with its 1,148 pipeline registers, and the two
+transforms draw 1.4 mW less on their shorter wires (`make power-table`).
+The top's own part rises from 111.8 to 116.7 mW, 4.2 mW of it in the two
+radix-4 stages and the synthesis, with the butterfly's new stage, the
+window's registers and the routed repair's buffers.
 
 Between 1.3 and 1.4 the flow gained the steps below, each found from the
 crosstalk, glitch and density tables of release 1.3. Their gains are
