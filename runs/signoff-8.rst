@@ -88,3 +88,33 @@ release 1.4.
 The sign-off routing check holds nets with a non-default rule to the LEF's
 spacing, not to their rule, so ``make spacing-rules`` (run route-12) stands
 beside it for the rules.
+
+
+Flat timing (run flat-8)
+------------------------
+
+``make flat-timing`` timed both netlists together with both levels'
+parasitics at three corners in both modes, once with the banks' views and
+once flat.
+
+.. code-block:: text
+
+   run slow func abstract FAIL -0.004 0.222 1.907 0.973 2.148 1.375 3.916 0.671 361
+   run slow func flat FAIL -0.004 0.218 1.907 0.728 2.147 1.378 3.920 0.669 896
+   run slow shift abstract PASS 7.995 0.222 none none 14.868 1.376 7.995 0.671 361
+   run slow shift flat PASS 7.994 0.218 none none 14.868 1.378 7.994 0.669 896
+   run typ func abstract PASS 2.100 0.123 3.592 0.575 3.775 0.774 4.852 0.432 361
+   run typ func flat PASS 2.100 0.120 3.592 0.423 3.774 0.776 4.854 0.431 896
+   run typ shift abstract PASS 10.641 0.123 none none 16.754 0.773 10.641 0.432 361
+   run typ shift flat PASS 8.904 0.120 none none 16.754 0.776 10.640 0.431 896
+   run fast func abstract PASS 2.789 0.064 4.577 0.353 4.700 0.442 5.373 0.288 361
+   run fast func flat PASS 2.789 0.063 4.577 0.257 4.700 0.443 5.375 0.288 896
+   run fast shift abstract PASS 12.117 0.064 none none 17.783 0.442 12.117 0.288 361
+   run fast shift flat PASS 9.154 0.063 none none 17.783 0.443 12.117 0.288 896
+
+The columns after the verdict are setup, hold, recovery and removal, the
+worst setup and hold into a bank and out of a bank, and the drivers left
+without parasitics. The slow corner in the functional mode misses setup by
+0.004 ns on the top's synthesis window multiply, in both views, and every
+other corner and mode passes; release 1.4 read +0.007 ns there (run
+flat-7). Hold is met everywhere, at +0.063 ns or more.
