@@ -350,8 +350,8 @@ are therefore 0.65 ns late. The ring trees differ by 0.08 ns, and in shift
 mode the top's registers are again 0.64 ns late. The bank's timing views
 give its latency: in release 1.5 the mean arrival at its registers is
 1.585 ns at the slow corner, 1.035 ns at the typical and 0.716 ns at the
-fast one (run route-12), against 1.810, 1.164 and 0.790 ns in release 1.4,
-since its registers now stand closer to the SRAM rows that they serve.
+fast one (run route-12), against 1.810, 1.164 and 0.790 ns in release
+1.4.
 
 For a core input (``fwd_*``, ``mask*``), the 3.0 ns input delay is the time
 from the bank's edge to the data at the pin. The top's register spends 0.41
