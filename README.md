@@ -179,7 +179,9 @@ model and the crosstalk and glitch analyses.
   with an equal slew and clock nets as always switching, which bounds the
   delay but overstates it.
 - The flat design misses setup at the slow corner in the functional mode by
-  0.004 ns on the same window multiply (run flat-8), and the top's
+  0.004 ns on the same window multiply (run flat-8), so `make handoff`,
+  which writes the top's views from that session, stops after the slow
+  view and the hand-off set is not complete, and the top's
   sign-off setup margin falls below release 1.4's +0.193 ns: the top's
   routed repair with crosstalk counted inserted 3,641 buffers and resized
   3,934 cells in its first round (run route-12).
