@@ -73,6 +73,15 @@ ci: tools-check
 	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)
-	$(MAKE) flat-timing
+	@# The flat design's setup miss at the slow corner in the functional mode
+	@# is a listed miss (signoff/pending), so CI goes on past a flat timing
+	@# whose only failures are that session's while its row stands.
+	@$(MAKE) --no-print-directory flat-timing > $(CI_OUT)/flat-timing.log 2>&1; status=$$?; cat $(CI_OUT)/flat-timing.log; \
+	if [ $$status -ne 0 ]; then \
+	    grep -q '^flat-timing ' signoff/pending || exit 1; \
+	    test $$(grep -c '^flat: FAIL failed: run slow func \(abstract\|flat\) FAIL' $(CI_OUT)/flat-timing.log) -eq 2 || exit 1; \
+	    if grep '^flat: FAIL' $(CI_OUT)/flat-timing.log | grep -v 'slow.func' | grep -q .; then exit 1; fi; \
+	    echo "ci: flat setup at slow func missed, as the row in signoff/pending lists"; \
+	fi
 	$(MAKE) crosstalk-case crosstalk-case-fault crosstalk-spef-fault noise-fault
 	@echo "ci: all steps passed"

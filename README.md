@@ -100,11 +100,14 @@ top-level testbench with coverage and mutants through `signoff run --only` at bo
 builds both levels to GDS with their views, and runs the floorplan and
 utilization checks, the early sign-off, the GDS grid, layout and frame comparison
 fault cases, the feed point check with its fault case, the equivalence proofs with their fault case, the scan flush with its broken-chain case, the project's layout
-checks and the flat timing at three corners. The top's floorplan
-utilization misses its tolerance (see Open items), and CI goes on past that
-miss only while its row stands in `signoff/pending`. The full sign-off
-(`make signoff`) takes about 45 minutes and runs outside CI, as do the unit
-benches (`make unit-tests`) and `make sustained`.
+checks and the flat timing at three corners. Three of these miss and are
+listed (see Open items): both levels' floorplan utilization, the bank's
+placed utilization in the floorplan check, and the flat setup at the slow
+corner in the functional mode. CI goes on past each of them only while its
+row stands in `signoff/pending` (utilization, flow-check-placed,
+flat-timing), and only where that miss is the check's one failure. The full
+sign-off (`make signoff`) takes about 75 minutes and runs outside CI, as do
+the unit benches (`make unit-tests`) and `make sustained`.
 
 | Target | What it does |
 | --- | --- |
