@@ -23,7 +23,8 @@ bank's routed wire falls from 1.280 to 1.094 times its half perimeter and
 its detours from 209 to 25 nets. The frame count is a register, every
 median stage is one comparator layer deep and the top's window and
 butterfly controls are registered a cycle ahead, at the same latency and
-with every output unchanged. With crosstalk counted the bank misses setup at
+with every output unchanged for every stream that keeps the interface.
+With crosstalk counted the bank misses setup at
 the slow corner in the functional mode by 0.019 ns on one end, against
 0.903 ns, while the top and flat still miss by 0.777 ns on the synthesis
 window multiply and the twiddle multipliers, and flat hold in shift mode
@@ -31,7 +32,8 @@ misses by 0.090 ns (run crosstalk-3). Three bank and nine top data nets
 carry a glitch over the cells' noise margin (run noise-2). The bank is
 signed off (SIGNOFF PASS, setup +0.457 ns against +0.080 ns). The top is
 **not signed off**, since it ends in SIGNOFF OPEN with the die area of 7.71
-mm2 against 7 mm2 as its one open sign-off item. Every open item stands in
+mm2 against 7 mm2 as its one open sign-off item, and its setup margin falls
+from +0.193 to +0.069 ns (run signoff-8). Every open item stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL was frozen at commit 511c35b for release 1.0. For
