@@ -118,3 +118,15 @@ without parasitics. The slow corner in the functional mode misses setup by
 0.004 ns on the top's synthesis window multiply, in both views, and every
 other corner and mode passes; release 1.4 read +0.007 ns there (run
 flat-7). Hold is met everywhere, at +0.063 ns or more.
+
+
+IHP extra rules
+---------------
+
+``make drc-extra`` ran the top's DRC with the IHP extra rules and the
+density rules on the same filled stream, with the banks as black boxes
+that their own sign-off passed.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1235 s

@@ -261,9 +261,10 @@ release 1.3 is commit 491ff9a (run release-4), release 1.4 is commit
 Each stays buildable from its commit. For 1.5, from a clean checkout with an
 empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
 both levels, ran `signoff run --release` on both with the density rules,
-and then the project's scripts (run release-6). The bank passes its release
-bars, and the top fails them on the die area alone, as `signoff/pending`
-lists.
+and then the project's scripts (run release-6). `make drc-extra` ran the
+IHP extra rules and the density rules on the top's filled GDS (run
+signoff-8). The bank passes its release bars, and the top fails them on the
+die area alone, as `signoff/pending` lists.
 
 Between 1.4 and 1.5 the bank's floorplan is drawn from its data flow and
 the paths that crosstalk left negative are cut in RTL. Each change is
