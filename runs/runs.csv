@@ -106,3 +106,7 @@ route-12,fde_top,route,573d953,38544,3526,,73.6,-0.004,-0.004,0.222,0,0,release 
 flat-8,fde_top,flat timing,573d953,,,,,-0.004,,0.063,,,route-12; slow func misses setup by 0.004 ns on the synthesis window multiply; every other corner and mode passes
 crosstalk-3,total,crosstalk timing,573d953,,,,,-0.777,,-0.090,,,route-12; setup missed at slow func (bank -0.019 with one end; top -0.777; flat -0.777); hold missed flat slow shift (-0.090)
 noise-2,total,crosstalk glitch,573d953,,,,,,,,,,route-12; data nets over 420.7 mV at fast: bank 3 and top 9 (shift) or 5 (func)
+signoff-8,fde_bank,sign-off,3d101f0,32262,,727888,,0.457,,0.063,,0,SIGNOFF PASS with the density rules; --record
+signoff-8,fde_top,sign-off,3d101f0,38530,,665838,,0.069,,0.063,,0,SIGNOFF OPEN on the die area alone; --record; make drc-extra pass
+release-6,fde_bank,release,3d101f0,32262,,727888,,0.457,,0.063,,0,clean checkout; SIGNOFF PASS; layouts equal to route-12
+release-6,fde_top,release,3d101f0,38530,,665838,,0.069,,0.063,,0,clean checkout; SIGNOFF FAIL on the die area alone; layouts equal to route-12
