@@ -7,8 +7,9 @@ SIGNOFF_FLAGS=--release``, which builds both levels from synthesis to the
 filled GDS with the crosstalk and glitch repairs, the top's metal-only ECO
 stage and the bank's views, checks the feed points, runs ``signoff run
 --release`` on the bank and then on the top, with the density rules, and
-then the project's scripts. The flow took 17 minutes and the two sign-off
-runs 53 minutes. The final layouts of both levels are byte for byte those
+then the project's scripts. The flow took about 17 minutes, the two
+sign-off runs about 36 minutes and the scripts 42 minutes, 95 minutes in
+all. The final layouts of both levels are byte for byte those
 of runs route-12 and signoff-8 (DEFs, netlists, SPEFs and filled streams;
 top filled stream sha256 9a949dcad9fa6f04...).
 
