@@ -310,8 +310,7 @@ The regions hold through global placement and are then released, because
 the tree builder and the legalizer would move new buffers, which join no
 region, out of them. The median band's height follows from its units'
 measured area at a fill of 68%, which leaves room for the 9 to 12% that
-repair and the tree add there. The crossing region
-takes the channel and as many rows under it as its units need at the port
+repair and the tree add there. The crossing region takes the channel and as many rows under it as its units need at the port
 band's fill. Each SRAM's 30 read registers stand on the first free row
 outside its pin halo, centred on their pins, because the read path leaves
 about 0.65 ns for wire and skew.
@@ -330,7 +329,8 @@ um lower than in release 1.4, and the port band is filled to 78.4% of its
 rows at the floorplan. A fill of 60% put the port band at 85.8%, and the
 inverse transform's operand paths then missed by 1.07 ns with crosstalk in
 the routed repair. On release 1.4's netlist a fill of 60% put the row where
-release 1.2's constant had put it (y 419.58 um), and run place-5 gives the candidates that led to this floorplan.
+release 1.2's constant had put it (y 419.58 um), and run place-5 gives the
+candidates that led to this floorplan.
 
 Utilization after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
