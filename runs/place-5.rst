@@ -132,7 +132,7 @@ half perimeter), and one control net.
 The setup with crosstalk windows needs the couplings that only the
 extraction of detailed routes gives, so at placement and global route the
 candidates were judged on the grounded figures alone. The taken floorplan's
-crosstalk figures are in run xtalk-3.
+crosstalk figures are in run crosstalk-3.
 
 .. figure:: place-5-b-units.png
 
