@@ -37,13 +37,16 @@ Clocks
      - port ``ring_clk``, north
      - 25 ns
      - func
-     - Asynchronous to ``clk``.
+     - Asynchronous to ``clk``. It must run while either reset is low and
+       for 4 ``ring_clk`` periods after an update, and may stop at any other
+       time without affecting the datapath.
    * - ``scan_clk``
      - port ``scan_clk``, north
      - 20 ns
      - shift
      - Used only while ``test_mode`` is high. Two clock muxes then pass it
-       into the ``clk`` and ``ring_clk`` trees of both levels.
+       into the ``clk`` and ``ring_clk`` trees of both levels. While
+       ``test_mode`` is low it may run or stop.
 
 Each level builds its own trees. The top feeds the ``clk`` and ``ring_clk``
 pins of every bank from its own trees, earlier than its own registers by
@@ -153,8 +156,9 @@ Resets and start-up
    * - ``rst_n``
      - 100 ns
      - Asynchronous assertion, release through a two-flop synchronizer in
-       each level. Samples are taken from the 264th ``clk`` edge after
-       ``rst_n`` is high, once the SRAMs are cleared.
+       each level. Samples are taken from edge E0 + 264, where E0 is the
+       first ``clk`` edge at which ``rst_n`` is high, once the SRAMs are
+       cleared.
    * - ``ring_rst_n``
      - 100 ns
      - Asynchronous assertion, release through a two-flop synchronizer in

@@ -110,8 +110,10 @@ Sample stream
 ``adc_valid``, ``adc_i`` and ``adc_q`` are sampled at every ``clk`` edge.
 The stream has no backpressure, so the design takes every sample that keeps
 the cadence (see :doc:`specification`, section Resets and restarts). A sample
-that arrives while the core is in reset, in its clearing sweep, or in the 264
-cycles after a cadence error is ignored.
+that arrives while the core is in reset, in its clearing sweep, or before
+edge e + 264 after a cadence error at edge e, is ignored. A sample is the
+complex value ``adc_i`` + j ``adc_q``, and an output sample is ``cor_i`` + j
+``cor_q``.
 
 ``cor_valid``, ``cor_i`` and ``cor_q`` come from registers. Output o is loaded
 at edge A(o - 896) + 3,456 and is on the port for the cycle after that edge.
@@ -267,7 +269,9 @@ acts on them at the next edge.
      - status
      - 0x00
      - flags raised by bank r in the last frame that it completed before the
-       status that the ring last received was sent, 0 to 64
+       status that the ring last received was sent, 0 to 64. A frame is
+       complete at the edge at which its last flag is in the bank's flag
+       output register (F + D_flag + 252).
 
 The offset is in units of the log power, 1,024 to a factor of two, so the
 reset value of 0x1000 blanks bins more than 12 dB above their median.
@@ -304,16 +308,21 @@ A(128f) + 1,118. A bank's offset
 is the one held at edge F of a frame, and applies to all 64 bins of that
 frame. A transfer
 completes within 4 ``ring_clk`` periods plus 4 ``clk`` periods of the update
-edge.
+edge, the ``ring_clk`` edge at which the nodes act on the registered
+``ring_update``. An update kept in staging behind a transfer completes within
+8 ``ring_clk`` periods plus 4 ``clk`` periods of its own update edge.
 
 Status transfer
 ~~~~~~~~~~~~~~~
 
-Each level's core sends its status exactly once every 256 cycles, counted
-from the release of its core reset, and at no other time, by its own toggle
-handshake, when no status transfer is in flight. After either reset the status reaches the ring within 256 cycles of
-both resets being released. The ring keeps the last
-status received, and an update loads it into the status nodes.
+Each level's core sends its status by its own toggle handshake at ``clk``
+edges E0 + 257 + 256k (k = 0, 1, ...), where E0 is the first ``clk`` edge at
+which ``rst_n`` is high, and at no other time. It skips a send while it sees
+``ring_rst_n`` low or while its previous send is unacknowledged. A send
+reaches the ring within 4 ``ring_clk`` periods, so after either reset the
+status is in the ring within 258 ``clk`` cycles plus 6 ``ring_clk`` periods
+of both resets being released. The ring keeps the last status received, and
+an update loads it into the status nodes.
 
 
 Resets
@@ -338,7 +347,7 @@ own two-flop synchronizers. Each must be held low for at least 100 ns.
      - kept
    * - cadence count, flag count
      - 0
-     - kept in the core, and sent again within 256 cycles
+     - kept in the core, and sent again at the next send
    * - ring shift bytes, ring status
      - kept
      - 0
@@ -374,7 +383,9 @@ shift bytes, which ``ring_rst_n`` cleared, so read the ring back by shifting
 alone if the core is to keep its configuration.
 
 No port takes a transfer while the logic behind it is in reset. Samples are
-taken from edge 264 after ``rst_n`` rises (see :doc:`specification`). The ring
+taken from edge E0 + 264, where E0 is the first ``clk`` edge at which
+``rst_n`` is high (see :doc:`specification`). With ``test_mode`` high the
+synchronizers are bypassed, and samples are taken from edge E0 + 262. The ring
 acts on the registered controls from the third ``ring_clk`` edge after
 ``ring_rst_n`` rises, so a shift registered at the second edge acts at the
 third. The input registers of ``ring_shift``, ``ring_update`` and ``ring_in``

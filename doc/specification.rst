@@ -79,7 +79,7 @@ Data flow
 Bank r (instance ``u_bank<r>``, r = 0 to 3) holds subbands 4q + r, q = 0 to
 63. The median window is the parameter ``WINDOW`` of ``fde_bank``, set in
 ``rtl/bank/fde_bank_config.vh`` and never overridden by the top. Accepted
-values are 8, 16, 24 and 32.
+values are 8, 16, 24 and 32. The delivered design sets ``WINDOW`` to 32.
 
 
 Frames and epochs

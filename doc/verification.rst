@@ -330,19 +330,32 @@ Unreachable lines
 -----------------
 
 Coverage misses a few saturation branches that no input can reach, since
-the prototype window bounds every sum below the rail. They are the negation
-of -32768 in the inverse transform's quarter stage
-(``fde_ifft64_stage.v``, line 40), whose imaginary input is at least
--32767 without a mask and needs a first analysis output at the rail with
-one, while that output is at most 26,890; the clamps of
-``fde_analysis.v`` (lines 219 and 221, bounded by 32,750); and those of
-``fde_synthesis.v`` (lines 325 and 326, bounded by 28,649, and the negative
-clamp of line 353). A search over every case and an optimiser on the
-inputs reached -32,662 at the quarter stage's input, never -32,768.
+the prototype window bounds every sum below the rail. They are:
 
-The clearing sweep's hold branch (``fde_bank_schedule.v``, line 81, the
-last ``else``) is never taken either: the sweep's registers sit behind a
-clock gate that is open only while the sweep runs or an epoch clears, so
-the registers are never clocked in the case that the branch would hold.
-The branch stays, since it is exact and a layout without it drew no less
-(run power-2).
+- in ``fde_ifft64_stage``, block ``g_quarter``, the negation of -32768 in the
+  assignment of ``y_re`` (the ``16'h7fff`` arm of ``in_im == 16'h8000``),
+  whose imaginary input is at least -32767 without a mask and needs a first
+  analysis output at the rail with one, while that output is at most
+  26,890; a search over every case and an optimiser on the inputs reached
+  -32,662 at the quarter stage's input, never -32,768;
+- in ``fde_analysis``, function ``saturate``, both clamps (``value >
+  19'sd32767`` and ``value < -19'sd32768``), bounded by 32,750;
+- in ``fde_synthesis``, function ``scale``, the overflow branch
+  (``rounded[16] != rounded[15]``) with both of its arms, bounded by
+  28,649;
+- in ``fde_synthesis``, function ``round12``, the negative clamp (the
+  ``12'h800`` arm).
+
+The clearing sweep's hold branch is never taken either: in
+``fde_bank_schedule``, the sweep register block (``sweep`` and
+``sweep_address`` on ``sweep_clk``) holds both registers when neither
+``epoch_clear`` nor ``sweep`` is high, with no statement of its own. The
+registers sit behind a clock gate that is open only while the sweep runs or
+an epoch clears, so they are never clocked in the case that the branch would
+hold. The branch stays, since it is exact and a layout without it drew no
+less (run power-2).
+
+The sign-off coverage of both levels (run coverage-1) misses these points
+and no others: the top's bench, which runs the banks too, lists all of
+them, and the bank's lists the quarter-stage negation and the sweep's hold
+branch.

@@ -110,3 +110,5 @@ signoff-8,fde_bank,sign-off,3d101f0,32262,,727888,,0.457,,0.063,,0,SIGNOFF PASS 
 signoff-8,fde_top,sign-off,3d101f0,38530,,665838,,0.069,,0.063,,0,SIGNOFF OPEN on the die area alone; --record; make drc-extra pass
 release-6,fde_bank,release,3d101f0,32262,,727888,,0.457,,0.063,,0,clean checkout; SIGNOFF PASS; layouts equal to route-12
 release-6,fde_top,release,3d101f0,38530,,665838,,0.069,,0.063,,0,clean checkout; SIGNOFF FAIL on the die area alone; layouts equal to route-12
+coverage-1,fde_top,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 99.814% branches 99.219%; missed points as in doc/verification.rst
+coverage-1,fde_bank,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 100% branches 99.614%; missed points as in doc/verification.rst
