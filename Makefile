@@ -18,6 +18,7 @@ include flow/handoff.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 include scripts/checks.mk
+include scripts/ci_gate.mk
 include flow/ir.mk
 include scripts/layout_compare.mk
 include flow/power.mk
@@ -52,36 +53,24 @@ ci: tools-check
 	signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 	signoff run signoff/fde_bank.toml --only coverage,mutants --out $(CI_OUT)/fde_bank
 	$(MAKE) place
-	@# The bank's placed utilization is a listed miss (signoff/pending), so CI
-	@# goes on past a floorplan check whose only failures are utilization
-	@# while that row stands.
+	@# A listed miss of the floorplan check or of the floorplan utilization
+	@# lets CI go on only at the figures that its row in signoff/pending gives
+	@# (scripts/ci_gate.py).
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory flow-check > $(CI_OUT)/flow-check.log 2>&1; status=$$?; cat $(CI_OUT)/flow-check.log; \
-	if [ $$status -ne 0 ]; then \
-	    grep -q '^flow-check-placed ' signoff/pending || exit 1; \
-	    grep -q 'check: utilization: FAIL' $(CI_OUT)/flow-check.log || exit 1; \
-	    if grep 'check: [a-z_]*: FAIL' $(CI_OUT)/flow-check.log | grep -v 'check: utilization: FAIL' | grep -q .; then exit 1; fi; \
-	    echo "ci: placed utilization missed, as the row in signoff/pending lists"; \
-	fi
-	@# The top's floorplan utilization is a listed miss (signoff/pending), so
-	@# CI goes on past it only while that row stands.
-	$(MAKE) utilization || { grep -q '^utilization ' signoff/pending \
-	    && echo "ci: utilization missed, as the row in signoff/pending lists"; }
+	test $$status -eq 0 || python3 scripts/ci_gate.py placed signoff/pending $(CI_OUT)/flow-check.log
+	@$(MAKE) --no-print-directory utilization > $(CI_OUT)/utilization.log 2>&1; status=$$?; cat $(CI_OUT)/utilization.log; \
+	test $$status -eq 0 || python3 scripts/ci_gate.py floorplan signoff/pending $(CI_OUT)/utilization.log
+	$(MAKE) ci-gate-fault
 	$(MAKE) flow-early
 	$(MAKE) gds views
 	$(MAKE) gds-grid-fault layout-compare-fault frame-compare-fault ir-sources ir-sources-fault
 	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
 	$(MAKE) -j2 $(CI_CHECKS)
-	@# The flat design's setup miss at the slow corner in the functional mode
-	@# is a listed miss (signoff/pending), so CI goes on past a flat timing
-	@# whose only failures are that session's while its row stands.
+	@# The flat design's listed miss lets CI go on only at the figures that
+	@# its row gives.
 	@$(MAKE) --no-print-directory flat-timing > $(CI_OUT)/flat-timing.log 2>&1; status=$$?; cat $(CI_OUT)/flat-timing.log; \
-	if [ $$status -ne 0 ]; then \
-	    grep -q '^flat-timing ' signoff/pending || exit 1; \
-	    test $$(grep -c '^flat: FAIL failed: run slow func \(abstract\|flat\) FAIL' $(CI_OUT)/flat-timing.log) -eq 2 || exit 1; \
-	    if grep '^flat: FAIL' $(CI_OUT)/flat-timing.log | grep -v 'slow.func' | grep -q .; then exit 1; fi; \
-	    echo "ci: flat setup at slow func missed, as the row in signoff/pending lists"; \
-	fi
+	test $$status -eq 0 || python3 scripts/ci_gate.py flat signoff/pending $(CI_OUT)/flat-timing.log
 	$(MAKE) crosstalk-case crosstalk-case-fault crosstalk-spef-fault noise-fault
 	@echo "ci: all steps passed"

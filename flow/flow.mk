@@ -3,7 +3,7 @@
 FLOW_OUT := $(BUILD)/flow
 FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: synth floorplan place cts route eco metal final gds views signoff flow-check utilization flow-early flow-pictures FORCE
+.PHONY: synth floorplan place cts route eco metal final gds views signoff flow-check utilization utilization-measure flow-early flow-pictures FORCE
 
 synth: $(FLOW_OUT)/fde_bank/synth.v $(FLOW_OUT)/fde_top/synth.v
 floorplan: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
@@ -240,13 +240,20 @@ $(FLOW_OUT)/%/3_place.def: $(FLOW_OUT)/%/3_place.odb ;
 
 # Utilization of each floorplan over its placeable area, which the outline
 # derivation sets to 62% of the synthesized cells with their scan flops
+# Both levels are measured before a miss fails the target.
+UTIL_FOLDER ?= $(FLOW_OUT)
+
 utilization: $(FLOW_OUT)/fde_bank/2_floorplan.odb $(FLOW_OUT)/fde_top/2_floorplan.odb
-	@for level in fde_bank fde_top; do \
-	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(FLOW_OUT)/fde_bank/fde_bank.lef"; \
-	    UTIL_DEF=$(FLOW_OUT)/$$level/2_floorplan.def UTIL_TARGET=62.0 UTIL_TOLERANCE=1.5 UTIL_LEFS="$$lefs" \
-	    openroad -exit -no_init scripts/utilization.tcl 2>&1 | grep "^utilization:" ; \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
+	@$(MAKE) --no-print-directory utilization-measure UTIL_FOLDER=$(FLOW_OUT)
+
+utilization-measure:
+	@status=0; for level in fde_bank fde_top; do \
+	    lefs="$(FLOW_LEFS)"; test $$level = fde_bank || lefs="$$lefs $(UTIL_FOLDER)/fde_bank/fde_bank.lef"; \
+	    echo "utilization: $$level from $(UTIL_FOLDER)/$$level/2_floorplan.def"; \
+	    UTIL_DEF=$(UTIL_FOLDER)/$$level/2_floorplan.def UTIL_TARGET=62.0 UTIL_TOLERANCE=1.5 UTIL_LEFS="$$lefs" \
+	    openroad -exit -no_init scripts/utilization.tcl 2>&1 | grep "^utilization:\|ERROR\|^Error" ; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "utilization: $$level not measured or outside the tolerance"; status=1; }; \
+	done; exit $$status
 
 # Constraints and taps of the placed levels, bank first
 flow-early: $(FLOW_OUT)/fde_bank/3_place.def $(FLOW_OUT)/fde_top/3_place.def

@@ -54,7 +54,8 @@ if {[info exists ::env(UTIL_DEF)]} {
     set percent [expr {100.0 * $cells / $rows}]
     set target $::env(UTIL_TARGET)
     set tolerance $::env(UTIL_TOLERANCE)
-    puts [format "utilization: %d cells, %.0f um2 over %.0f um2 placeable, %.1f%% against %.1f%%" $count $cells $rows $percent $target]
+    puts [format "utilization: %s: %d cells, %.0f um2 over %.0f um2 placeable, %.1f%% against %.1f%%" \
+        [[ord::get_db_block] getName] $count $cells $rows $percent $target]
     if {abs($percent - $target) > $tolerance} {
         puts [format "utilization: FAIL, more than %.1f points from the target" $tolerance]
         exit 1

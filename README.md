@@ -105,9 +105,14 @@ fault cases, the feed point check with its fault case, the equivalence proofs wi
 checks and the flat timing at three corners. Three of these miss and are
 listed (see Open items): both levels' floorplan utilization, the bank's
 placed utilization in the floorplan check, and the flat setup at the slow
-corner in the functional mode. CI goes on past each of them only while its
-row stands in `signoff/pending` (utilization, flow-check-placed,
-flat-timing), and only where that miss is the check's one failure. The full
+corner in the functional mode. Each row in `signoff/pending`
+(utilization, flow-check-placed, flat-timing) ends with the figures at
+which CI goes on past its miss, and `scripts/ci_gate.py` holds the check's
+log to them: the failure must be that miss alone, at the listed figure or
+better, and in the flat timing's listed session hold, recovery and removal
+must not be negative. `make ci-gate-fault`, which CI runs, shows each gate
+failing on a worse figure, a negative hold, another failure, a missing
+summary or row, and a floorplan folder without the bank's DEF. The full
 sign-off (`make signoff`) takes about 75 minutes and runs outside CI, as do
 the unit benches (`make unit-tests`) and `make sustained`.
 
@@ -131,7 +136,8 @@ the unit benches (`make unit-tests`) and `make sustained`.
 | `make xcheck`, `make xcheck-fault` | four-state simulation from an unknown start, and three dropped resets seen to fail |
 | `make sustained` | the sustained workload at every accepted `WINDOW` |
 | `make area-table` | cells, flops and area of every unit, from a synthesis that keeps the modules |
-| `make flow-check`, `make utilization` | floorplan and scan targets, utilization over the placeable area |
+| `make flow-check`, `make utilization` | floorplan and scan targets, utilization over the placeable area (both levels measured before a miss fails) |
+| `make ci-gate-fault` | the CI gates on listed misses (`scripts/ci_gate.py`) on their cases in `tests/cases/ci_gate/`, each bad case seen to fail |
 | `make flow-early` | `signoff run --early` on both placed levels |
 | `make equiv`, `make equiv-fault` | placed netlists proved equal to the RTL, and a broken gate seen to fail |
 | `make scan`, `make scan-fault` | gate-level flush of all ten chains, and a cut chain seen to fail |
