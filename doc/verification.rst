@@ -273,10 +273,17 @@ draw renumbers release 1.4's 7 and 15 as 8 and 14.
    * - top 16
      - ``read_count[7:0] == 8'd9`` inverted in the condition that sets
        ``out_running`` of ``u_radix4_fwd``
-     - New in release 1.5, where the forward stage's reading starts at count
-       255 (review row TP-3). No reason has been established, and no case
-       has been written that makes it act; it is counted as an open
-       survivor.
+     - It acts at the start of every epoch: ``out_running`` rises one edge
+       after ``reading`` instead of at count 9, so ``fwd_valid`` is high at
+       read counts 1, 5 and 9, three words ahead of the frame's first word
+       at count 13, with ``fwd_start`` low. A bank takes a frame only at
+       ``fwd_start`` (``frame_start`` and ``start_ahead`` both need it), so
+       the early words reach only its held word register and, from there,
+       the forward transform's pipeline ahead of the frame. No bin of a
+       frame depends on a word from before its start, as at every restart,
+       where the old epoch's words stand there. Every case makes it act,
+       and every output stays exact. This reason comes from reading ``fde_radix4_fwd.v``,
+       ``fde_bank.v`` and ``fde_bank_schedule.v``.
    * - top 91
      - the inverse transform's phase gates open before the epoch's first
        mask

@@ -61,8 +61,10 @@ The top fails its release bars on the die area alone, which
        current density, pin grid)
      - pass; the floorplan check of the final layouts fails on utilization
        (80.4% and 73.6%, row flow-check-final)
-   * - utilization at the floorplan
-     - fails at 71.3% (bank) and 59.6% (top), row utilization
+   * - utilization at the floorplan (``make utilization``)
+     - fails at 71.3% on the bank, after which it stopped without
+       measuring the top; the top's 59.6% was measured on the same
+       floorplan in run gates-1; row utilization
    * - flat timing
      - fails setup at slow func by 0.004 ns, row flat-timing; every other
        corner and mode passes

@@ -189,13 +189,15 @@ rest.
    * - Utilization of the placeable area
      - ``fde_bank``
      - ``fde_top``
-   * - floorplan (``make utilization``)
+   * - floorplan (``make utilization``, which stopped after the bank; the
+       top's figure is from ``make utilization`` in run gates-1 on the same
+       floorplan)
      - 71.3% (release 1.4: 63.4%)
      - 59.6% (60.4%)
    * - placed (``make flow-check``)
      - 74.9%
      - 64.7%
-   * - routed (floorplan check of the final layouts)
+   * - routed (``make flow-check-final``)
      - 80.4% (74.3%)
      - 73.6% (69.3%)
 

@@ -75,7 +75,7 @@ butterfly adds once a stage, its reorder SRAM read one count ahead (TP-3).
 | Aspect | 1.4:1 | 1.400 | the same | route-12 |
 | Frame | the bank's macros redrawn inside its outline, the top's frame kept | top equal to release 1.4; bank die and pins equal, `u_history.u_ram2` and `u_ram3` 45.36 um lower with their rows and supply wiring (`make frame-compare`) | equal to 1.3 | route-12 |
 | Bank detours | routed wire at most 1.15 times the half perimeter, at most 30 nets over 300 um beyond it | 1.094 and 25 nets (top 1.104 and 27) | 1.280 and 209 nets (top 1.114 and 27) | route-12 |
-| Utilization | 62% at the floorplan | 71.3% (bank), 59.6% (top), both **outside** the 1.5-point tolerance; 80.4% and 73.6% routed, over the project's 68.0% allowance | 63.4%, 60.4%; routed 74.3%, 69.3% | route-12 |
+| Utilization | 62% at the floorplan | 71.3% (bank), 59.6% (top), both **outside** the 1.5-point tolerance; 80.4% and 73.6% routed, over the project's 68.0% allowance | 63.4%, 60.4%; routed 74.3%, 69.3% | route-12, gates-1 |
 | Size | about 128,000 cells, 30 SRAMs | 167,578 cells after synthesis, 30 SRAMs | 163,701 cells after synthesis | route-12 |
 | Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | the same | signoff-8 checks |
 | Excision | | a tone of 1,500 LSB at subband 37.25, on for 4 frames in 16 from frame 40, in 200 LSB rms of noise, suppressed by 63 to 71 dB over its 3 bursts with `WINDOW` 32, measured mid-burst (each burst less its first and last 64 samples, output with the mask against output without it) | the same | `make model-test` |
@@ -233,7 +233,9 @@ model and the crosstalk and glitch analyses.
   that the project's floorplan check allows (the bank's placed level too,
   at 74.9%). The median's 1,148 pipeline registers (review row BP-4), which
   setup with crosstalk needed, take the bank's fixed outline, and the
-  top's RTL changes took 1,615 cells out of its logic (run route-12).
+  top's RTL changes took 1,615 cells out of its logic (run route-12). The
+  floorplan figures are from `make utilization`, the placed from `make
+  flow-check` and the routed from `make flow-check-final` (run gates-1).
 - Sign-off's power model counts an SRAM port whose select and enable are
   one net at its duty squared, so partly enabled ports read low at both
   releases (run power-2).
@@ -248,10 +250,9 @@ model and the crosstalk and glitch analyses.
   while `scan_en` is high. The scan flush drives these inputs with noise
   while it shifts.
 - Mutants that no port can see survive at both levels (bank 95, 100 and
-  106, top 8, 14, 91, 93, 98, 102 and 110), for the reasons in
-  [doc/verification.rst](doc/verification.rst). Top mutant 16, new in
-  release 1.5 (the forward stage's `out_running` set on a read count other
-  than 9), survives with no reason established and no case written for it.
+  106, top 8, 14, 16, 91, 93, 98, 102 and 110), for the reasons in
+  [doc/verification.rst](doc/verification.rst). The reasons of bank 95 and
+  top 16 come from reading the RTL alone, and no case was tried for them.
 - Not checked: the grid's current at temperature or at peak load, power in
   continuous use beyond the workload, crosstalk from waveforms (the
   delay is bounded by doubled couplings), a glitch's passage through the
