@@ -112,3 +112,5 @@ release-6,fde_bank,release,3d101f0,32262,,727888,,0.457,,0.063,,0,clean checkout
 release-6,fde_top,release,3d101f0,38530,,665838,,0.069,,0.063,,0,clean checkout; SIGNOFF FAIL on the die area alone; layouts equal to route-12
 coverage-1,fde_top,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 99.814% branches 99.219%; missed points as in doc/verification.rst
 coverage-1,fde_bank,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 100% branches 99.614%; missed points as in doc/verification.rst
+gates-1,fde_bank,ci,bbffcf5,32262,,645847,71.3,,,,,,make ci; make utilization 71.3% floorplan; flow-check 74.9% placed; flow-check-final 80.4% routed; gates pass within pending
+gates-1,fde_top,ci,bbffcf5,38530,,538957,59.6,-0.004,,0.218,,,make ci; make utilization 59.6% floorplan (first measured by it); flow-check 64.7% placed; flow-check-final 73.6% routed; flat slow func setup -0.004 ns; filled stream equal to release-6

@@ -62,12 +62,22 @@ def gate_flat(pending, log):
     failures = [line[len('flat: FAIL '):] for line in lines if line.startswith('flat: FAIL ')]
     if not failures:
         raise GateError('the flat timing failed with no failure listed')
+
+    # A session that fails its verdict also exits with an error, so an exit
+    # passes only beside its own verdict line
+    judged = set()
+    exits = []
     problems = []
     for failure in failures:
         fields = failure.split()
+        match = re.match(r'(\w+)_(\w+)/(\w+): the session failed$', failure)
+        if match:
+            exits.append(match.groups())
+            continue
         if fields[:2] != ['failed:', 'run'] or len(fields) < 11:
             problems.append('not a failed session: %s' % failure)
             continue
+        judged.add(tuple(fields[2:5]))
         corner, mode, view, verdict = fields[2:6]
         if (corner, mode) != ('slow', 'func'):
             problems.append('%s %s %s failed, which the row does not list' % (corner, mode, view))
@@ -90,6 +100,9 @@ def gate_flat(pending, log):
                 continue
             if negative:
                 problems.append('%s %s %s %s %s ns, negative' % (corner, mode, view, check, value))
+    for corner, mode, view in exits:
+        if (corner, mode, view) not in judged:
+            problems.append('%s %s %s failed without a verdict' % (corner, mode, view))
     if problems:
         raise GateError('; '.join(problems))
     return 'flat setup at slow func within the figure that signoff/pending lists'

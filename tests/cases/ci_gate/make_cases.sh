@@ -53,3 +53,7 @@ derive floorplan_listed.log floorplan_top_within.log "the top inside the toleran
     's/59.6% against 62.0%/60.9% against 62.0%/; /^utilization: fde_top: /{n;s/.*/utilization: PASS/}; /utilization: fde_top not measured/d'
 derive floorplan_listed.log floorplan_no_def.log "the bank's DEF missing" \
     '/^utilization: fde_bank: /{N;d}; /^utilization: fde_bank from /a [ERROR ORD-0003] build/flow/fde_bank/2_floorplan.def does not exist.\nError: utilization.tcl, 64 ORD-0003'
+derive flat_listed.log flat_crash.log "a slow func session that stopped before its verdict" \
+    '/^flat: FAIL failed: run slow func abstract /d'
+derive flat_listed.log flat_other_exit.log "a session of another corner that stopped" \
+    '/^flat: FAIL slow_func\/flat: the session failed/a flat: FAIL fast_shift/flat: the session failed'

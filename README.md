@@ -252,7 +252,8 @@ model and the crosstalk and glitch analyses.
 - Mutants that no port can see survive at both levels (bank 95, 100 and
   106, top 8, 14, 16, 91, 93, 98, 102 and 110), for the reasons in
   [doc/verification.rst](doc/verification.rst). The reasons of bank 95 and
-  top 16 come from reading the RTL alone, and no case was tried for them.
+  top 16 come from reading the RTL; no case was tried for bank 95, and top
+  16 acts in every case.
 - Not checked: the grid's current at temperature or at peak load, power in
   continuous use beyond the workload, crosstalk from waveforms (the
   delay is bounded by doubled couplings), a glitch's passage through the
