@@ -66,3 +66,7 @@ session, a session stopped without a verdict, a missing section, summary,
 row or bound, another check failing, a level not measured) and then runs
 ``make utilization`` on a folder without the bank's DEF, which measures the
 top and fails the gate. Every case ended as it must.
+
+A clean clone of commit 27543f7 with an empty build folder and an empty
+``HOME`` then ran ``.ci/run``, which ended with ``ci: all steps passed``
+after 46 minutes at 8 threads; each gate read the same figures as above.
