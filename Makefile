@@ -48,7 +48,7 @@ CI_CHECKS := clock-skew clock-slew bank-latency tm2-spacing pin-grid
 
 .PHONY: ci
 ci: tools-check
-	$(MAKE) model-test rom cases
+	$(MAKE) model-test excision-draws rom cases
 	$(MAKE) xcheck xcheck-fault
 	signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fde_top
 	signoff run signoff/fde_bank.toml --only coverage,mutants --out $(CI_OUT)/fde_bank

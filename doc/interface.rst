@@ -317,7 +317,11 @@ Status transfer
 
 Each level's core sends its status by its own toggle handshake at ``clk``
 edges E0 + 257 + 256k (k = 0, 1, ...), where E0 is the first ``clk`` edge at
-which ``rst_n`` is high, and at no other time. It skips a send while it sees
+which ``rst_n`` is high, and at no other time. With ``test_mode`` high the
+reset synchronizers are bypassed and the sends fall at edges E0 + 255 + 256k
+of ``scan_clk``, which then clocks the core. A send carries the counts as
+they stand before its edge, so a count that changes at the send edge or
+later goes with the next send. A level skips a send while it sees
 ``ring_rst_n`` low or while its previous send is unacknowledged. A send
 reaches the ring within 4 ``ring_clk`` periods, so after either reset the
 status is in the ring within 258 ``clk`` cycles plus 6 ``ring_clk`` periods
@@ -385,11 +389,13 @@ alone if the core is to keep its configuration.
 No port takes a transfer while the logic behind it is in reset. Samples are
 taken from edge E0 + 264, where E0 is the first ``clk`` edge at which
 ``rst_n`` is high (see :doc:`specification`). With ``test_mode`` high the
-synchronizers are bypassed, and samples are taken from edge E0 + 262. The ring
-acts on the registered controls from the third ``ring_clk`` edge after
-``ring_rst_n`` rises, so a shift registered at the second edge acts at the
-third. The input registers of ``ring_shift``, ``ring_update`` and ``ring_in``
-have no reset for this reason.
+reset synchronizers are bypassed, and samples are taken from edge E0 + 262.
+The ring acts on the registered controls from the third ``ring_clk`` edge
+after ``ring_rst_n`` rises, so a shift registered at the second edge acts at
+the third; with ``test_mode`` high it acts from the first edge, on the
+controls registered at the edge before ``ring_rst_n`` rose. The input
+registers of ``ring_shift``, ``ring_update`` and ``ring_in`` have no reset
+for this reason.
 
 
 Requests on one resource

@@ -314,9 +314,14 @@ alignment on purpose, and ``FDE_MODEL_FAULT`` does the same through make.
    * - alignment, output o against sample o - 896
      - best lag 0
      - 0
-   * - pulsed CW of 1,500 LSB in subband 37.25, suppression mid-burst
+   * - pulsed CW of 1,500 LSB in subband 37.25, suppression mid-burst,
+       noise seed 31
      - 40 dB
      - 63.3 to 71.0 dB
+   * - the same over 300 noise draws, seeds 1000 to 1299
+       (``make excision-draws``)
+     - 54 dB
+     - 54.2 to 101.6 dB, median 64.3 dB
    * - flags in frames 0 to N - 2
      - 0
      - 0
@@ -326,6 +331,11 @@ alignment on purpose, and ``FDE_MODEL_FAULT`` does the same through make.
    * - time per frame, with traces
      - 50 ms
      - 1.6 ms
+
+The suppression of one burst varies with its noise draw: 5% of the 900
+bursts lie under 57.5 dB, and 226 of the 300 draws have a burst under 63 dB. ``make excision-draws`` runs the
+excision check with only its seed changed and fails if a burst falls under
+its floor (``EXCISION_ARGS``).
 
 The pass-through error is set by the fixed-point chain, not by the window. It
 is about 0.8 LSB rms in each component at any level, so the SNR rises 6 dB for

@@ -5,7 +5,7 @@ MODEL_PYTHON := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1 pytho
 WINDOW_ROM := rtl/top/fde_window_rom.v
 TWIDDLE_ROM := rtl/common/fde_twiddle_rom.v
 
-.PHONY: rom rom-update model-test model-trace
+.PHONY: rom rom-update model-test model-trace excision-draws
 
 # Regenerate both ROMs into the build folder and compare with the committed copies
 rom:
@@ -32,6 +32,14 @@ rom-update:
 model-test:
 	@mkdir -p $(MODEL_BUILD)
 	$(MODEL_PYTHON) model/test_model.py
+
+# The excision check's bursts over 300 noise draws, its seed alone changed;
+# fails if a burst is suppressed by less than the README's 54 dB
+EXCISION_ARGS ?= --first 1000 --count 300 --floor 54
+excision-draws:
+	@mkdir -p $(MODEL_BUILD)
+	cd model && $(MODEL_PYTHON) excision_draws.py --jobs $(THREADS) $(EXCISION_ARGS) > $(abspath $(MODEL_BUILD))/excision-draws.log; \
+	status=$$?; tail -5 $(abspath $(MODEL_BUILD))/excision-draws.log; exit $$status
 
 # Write traces for unit comparison, for example make model-trace TRACE_ARGS="--frames 48 --seed 3"
 TRACE_ARGS ?= --frames 40 --seed 1

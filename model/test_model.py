@@ -177,38 +177,47 @@ def passthrough_alignment():
 
 # Detection and excision
 
-@check
-def cw_excision():
+CW_FIRST = 40
+CW_ON_FRAMES = 4
+CW_OFF_FRAMES = 12
+CW_SUBBAND = 37.25
+CW_AMPLITUDE = 1500.0
+CW_SEED = 31
+
+
+def cw_bursts(seed):
+    """Suppression in dB of each burst of the pulsed tone, and the flags near it, for one noise draw."""
     frames = 96
     count = fm.HOP * frames
-    subband = 37.25
-    amplitude = 1500.0
-    first = 40
-    on_frames = 4
-    off_frames = 12
-    signal = fm.noise(count, NOISE_RMS, 31) + fm.pulsed_tone(count, subband, amplitude, on_frames, off_frames, first)
+    signal = fm.noise(count, NOISE_RMS, seed) + fm.pulsed_tone(count, CW_SUBBAND, CW_AMPLITUDE, CW_ON_FRAMES, CW_OFF_FRAMES, CW_FIRST)
     adc_i, adc_q = fm.to_adc(signal)
     excised = fm.run_epoch(adc_i, adc_q, window=32, trace=True)
     plain = fm.run_epoch(adc_i, adc_q, window=32, mask_enable=0)
 
     # measure the tone in the middle of each burst
-    reference = fm.tone(count, subband, 1.0)
-    starts = [frame for frame in range(first, frames) if (frame - first) % (on_frames + off_frames) == 0]
+    reference = fm.tone(count, CW_SUBBAND, 1.0)
+    starts = [frame for frame in range(CW_FIRST, frames) if (frame - CW_FIRST) % (CW_ON_FRAMES + CW_OFF_FRAMES) == 0]
     suppression = []
     for frame in starts:
         begin = fm.HOP * frame + 64
-        end = fm.HOP * (frame + on_frames) - 64
+        end = fm.HOP * (frame + CW_ON_FRAMES) - 64
         if end > len(excised.outputs):
             continue
         span = slice(begin, end)
         with_mask = complex_of(excised.outputs[span]) @ np.conj(reference[span])
         without = complex_of(plain.outputs[span]) @ np.conj(reference[span])
         suppression.append(20.0 * np.log10(abs(without) / max(abs(with_mask), 1e-9)))
-    flagged = excised.traces["flags"][first:first + on_frames + 8, 36:40].sum()
+    flagged = excised.traces["flags"][CW_FIRST:CW_FIRST + CW_ON_FRAMES + 8, 36:40].sum()
+    return suppression, flagged
+
+
+@check
+def cw_excision():
+    suppression, flagged = cw_bursts(CW_SEED)
     worst = min(suppression) if suppression else 0.0
     ok = len(suppression) >= 2 and worst >= SUPPRESSION_DB and flagged > 0
     return ok, "tone %.0f LSB in subband %.2f, %d bursts, suppression %s dB (limit %.0f), %d flags in subbands 36 to 39" % (
-        amplitude, subband, len(suppression), " ".join("%.1f" % value for value in suppression), SUPPRESSION_DB, flagged)
+        CW_AMPLITUDE, CW_SUBBAND, len(suppression), " ".join("%.1f" % value for value in suppression), SUPPRESSION_DB, flagged)
 
 
 @check

@@ -78,7 +78,7 @@ butterfly adds once a stage, its reorder SRAM read one count ahead (TP-3).
 | Utilization | 62% at the floorplan | 71.3% (bank), 59.6% (top), both **outside** the 1.5-point tolerance; 80.4% and 73.6% routed, over the project's 68.0% allowance | 63.4%, 60.4%; routed 74.3%, 69.3% | route-12, gates-1 |
 | Size | about 128,000 cells, 30 SRAMs | 167,578 cells after synthesis, 30 SRAMs | 163,701 cells after synthesis | route-12 |
 | Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | the same | signoff-8 checks |
-| Excision | | a tone of 1,500 LSB at subband 37.25, on for 4 frames in 16 from frame 40, in 200 LSB rms of noise, suppressed by 63 to 71 dB over its 3 bursts with `WINDOW` 32, measured mid-burst (each burst less its first and last 64 samples, output with the mask against output without it) | the same | `make model-test` |
+| Excision | | a tone of 1,500 LSB at subband 37.25, on for 4 frames in 16 from frame 40, in 200 LSB rms of noise, with `WINDOW` 32, measured mid-burst (each burst less its first and last 64 samples, output with the mask against output without it): 54 dB or more in every burst, median 64 dB, over 300 noise draws of the reference model (5% of bursts under 57.5 dB, and 226 draws with a burst under 63 dB) | the same | `make excision-draws`, excision-1 |
 | Pass-through | | 45 dB SNR at 200 LSB rms | the same | `make model-test` |
 | Static IR drop | 1.5% at each level, 3% in all | 0.456% at the top fed at both strap ends as the chip must join them, 0.059% in the bank; 0.842% at the top and 0.519% at a bank's cells with the banks' own grids | 0.428% top, 0.085% bank; 0.583% and 0.446% with the banks' grids | signoff-8 |
 | Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 77.9% of its limit (83.2% with the banks' grids) | highest 76.5% of its limit (79.6% with the banks' grids) | signoff-8 |
@@ -119,6 +119,7 @@ the unit benches (`make unit-tests`) and `make sustained`.
 | Target | What it does |
 | --- | --- |
 | `make model-test` | the reference model's own checks |
+| `make excision-draws` | the model's excision check over 300 noise draws, failing under 54 dB |
 | `make cases` | regenerates the test vectors and compares them with `tests/cases/` |
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make synth`, `place`, `cts`, `route`, `eco`, `metal`, `final`, `gds` | the flow's stages for both levels, into `build/flow/`; `eco` holds the crosstalk repair, the glitch repair follows it, `metal` is the top's metal-only grid ECO, and `gds` writes each level's stream and its filled stream `6_fill.gds` |
