@@ -114,3 +114,4 @@ coverage-1,fde_top,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 99.8
 coverage-1,fde_bank,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 100% branches 99.614%; missed points as in doc/verification.rst
 gates-1,fde_bank,ci,bbffcf5,32262,,645847,71.3,,,,,,make ci; make utilization 71.3% floorplan; flow-check 74.9% placed; flow-check-final 80.4% routed; gates pass within pending
 gates-1,fde_top,ci,bbffcf5,38530,,538957,59.6,-0.004,,0.218,,,make ci; make utilization 59.6% floorplan (first measured by it); flow-check 64.7% placed; flow-check-final 73.6% routed; flat slow func setup -0.004 ns; filled stream equal to release-6
+excision-1,fde_top,model,9f19a39,,,,,,,,,,make excision-draws; seeds 1000 to 1299; bursts 54.2 to 101.6 dB, median 64.3 dB; floor 54 dB
