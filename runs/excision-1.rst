@@ -32,3 +32,7 @@ over seeds 1000 to 1039 at ``WINDOW`` 32 from ``passthrough`` and
 ``aligned_snr`` of ``model/test_model.py`` in a one-off Python session:
 45.1 to 45.4 dB, so that row's figure does not rest on one draw. No make
 target runs this.
+
+A clean clone of 9f19a39 with an empty build folder and HOME passed
+``.ci/run`` (``ci: all steps passed``, 45 minutes at 8 threads), with
+``make excision-draws`` among its steps.
