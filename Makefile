@@ -24,6 +24,7 @@ include scripts/layout_compare.mk
 include flow/power.mk
 include flow/noise.mk
 include flow/crosstalk.mk
+include flow/antenna.mk
 
 .PHONY: all
 all: cases synth place
@@ -64,6 +65,14 @@ ci: tools-check
 	$(MAKE) ci-gate-fault
 	$(MAKE) flow-early
 	$(MAKE) gds views
+	@# The antenna rules take about half an hour on one core at the top, so
+	@# both levels' runs go beside the layout checks.
+	$(MAKE) -j3 antenna-fde_bank antenna-fde_top ci-layout
+	@echo "ci: all steps passed"
+
+# The checks of the built layouts in CI
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) gds-grid-fault layout-compare-fault frame-compare-fault ir-sources ir-sources-fault
 	$(MAKE) equiv equiv-fault
 	$(MAKE) scan scan-fault
@@ -72,5 +81,4 @@ ci: tools-check
 	@# its row gives.
 	@$(MAKE) --no-print-directory flat-timing > $(CI_OUT)/flat-timing.log 2>&1; status=$$?; cat $(CI_OUT)/flat-timing.log; \
 	test $$status -eq 0 || python3 scripts/ci_gate.py flat signoff/pending $(CI_OUT)/flat-timing.log
-	$(MAKE) crosstalk-case crosstalk-case-fault crosstalk-spef-fault noise-fault
-	@echo "ci: all steps passed"
+	$(MAKE) crosstalk-case crosstalk-case-fault crosstalk-spef-fault noise-fault antenna-case

@@ -245,6 +245,61 @@ noise documents. The density of each level's filled stream is sign-off's
 own check (``[decks] density = true``), and the fill stage and its effect
 on timing are in the density document.
 
+Antenna ratios
+--------------
+
+Sign-off's antenna check runs ``check_antennas`` on one level's routed
+wires, which sees neither the metal and gates inside the banks and SRAMs nor
+the wire that the parent routes to a port. ``make antenna`` runs the kit's
+antenna rules (SG13G2 layout rules 7.1, Ant.a to Ant.i) with KLayout on each
+level's filled stream, in which the banks' and SRAMs' own layouts stand in
+place of their abstracts, so that a gate inside a bank is counted with the
+top's wire to the bank's pin.
+
+The kit's ``antenna.drc`` lets a net's diode, or a driver's diffusion, raise
+the limit for every layer of the net once any metal joins it to the gate, so
+a gate at the end of a long Metal4 wire passes when a diode joins it on
+Metal5 only. ``scripts/antenna_deck.py`` writes a strict form of the deck
+into ``build/antenna/strict.drc``: each layer's metal, summed from Metal1
+up, counts until a diffusion of more than 0.16 um2 is joined to the gate by
+that layer or a lower one, and every gate is held to the limits without a
+diode, 200 for metal (Ant.b) and 20 for vias (Ant.d), the technology LEF's
+``ANTENNACUMAREARATIO``. Its three edits are those of the kit deck's own
+lines, and the script stops if any of them does not apply exactly once.
+Two more edits add a report of every gate at half a limit or more (100 for
+metal, 10 for vias), which breaks no rule and shows how close the layout
+comes. ``scripts/antenna_report.py`` reads the report, names the instance
+of each gate over a limit or among the ten highest from the level's DEF (the
+bank's DEF for a gate inside a bank), lists the nets on its inputs, and gives
+the cumulative ratio at the first layer over the limit and the highest. A
+gate here is one transistor gate, so a cell input of two fingers counts
+twice. The check fails on any gate over a limit, and on a report without
+the rules' categories, an item of an unknown rule or without its ratio, or
+a report that cannot be read; a KLayout run with an ``ERROR`` line fails
+before it. The deck runs on one core, about 9 minutes for the bank and 26
+minutes for the top, which ``antenna`` runs side by side and CI runs beside
+its layout checks.
+
+``make antenna-case`` runs the deck and the reader on the small layouts of
+``tests/cases/antenna/layouts.py``, one gate each: a Metal1 wire of ratio
+308 with no diode (must break Ant.b at Metal1), one of ratio 77 (must
+pass), the first with a diode that Metal1 joins (must pass), a Metal2 wire
+of ratio 308 with a diode that only Metal3 joins (must break Ant.b at
+Metal2; the kit's own deck passes it), and the first drawn in a cell placed
+twice (must break Ant.b at Metal1). A report cut short must be refused with
+exit 2.
+
+The flow guards the gates that such wires reach with a diode of their own
+beside each (``flow/lib/antenna.tcl``): every bank and SRAM input not tied to
+a constant, every cell input that a bank or SRAM output drives, every cell
+input that an input port of the level drives, and every cell input more than
+150 um from the cell that drives it. The routing stage places them before
+global routing, and each pass of the noise repair, the last stage that
+places cells, places those that the routed hold and crosstalk repairs made
+necessary. A pin whose own diode is still on its net, or that has a diode of
+its net within 25 um (45 um for a block's pin, beyond the macro halo), needs
+no other.
+
 Clock gate distances
 --------------------
 
@@ -390,6 +445,10 @@ fails on it with the expected miss.
      - the bank's DEF with the first plain flop's D moved onto another flop's
        Q net, then with its clock pin moved onto another clock net
      - ``plain_links`` fails on each
+   * - ``antenna-case``
+     - the three layouts of ``tests/cases/antenna`` that break the rule, and
+       a report cut short
+     - Ant.b at Metal1, Metal2 and Metal1; exit 2 on the report
 
 What is not checked
 -------------------

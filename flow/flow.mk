@@ -109,7 +109,7 @@ $(FLOW_OUT)/$(1)/4_cts.odb: $(FLOW_OUT)/$(1)/stamps/cts
 	@grep "^flow:" $(FLOW_OUT)/$(1)/logs/4_cts.log | tail -8
 
 $(FLOW_OUT)/$(1)/stamps/route: FORCE $(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/4_cts.odb $$($(1)_VIEWS) $(FLOW_LIB) flow/lib/route.tcl flow/lib/antenna.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 $(FLOW_OUT)/$(1)/5_route.odb: $(FLOW_OUT)/$(1)/stamps/route
 	@echo "flow: routing of $(1)"
@@ -127,7 +127,7 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
 # Noise repair: the glitch check of the routed ECO's layout, then its fix
 # lists applied to that layout
 $(FLOW_OUT)/$(1)/stamps/noise: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $(FLOW_OUT)/$(1)/5_eco.v $$($(1)_VIEWS) $(FLOW_LIB) flow/flow.mk flow/lib/noise_eco.tcl flow/lib/noise.tcl flow/lib/crosstalk_windows.tcl flow/noise.mk scripts/noise.py scripts/noise_liberty.py scripts/noise_spef.py flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $(FLOW_OUT)/$(1)/5_eco.v $$($(1)_VIEWS) $(FLOW_LIB) flow/flow.mk flow/lib/noise_eco.tcl flow/lib/antenna.tcl flow/lib/noise.tcl flow/lib/crosstalk_windows.tcl flow/noise.mk scripts/noise.py scripts/noise_liberty.py scripts/noise_spef.py flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
 # Up to three passes, since routing the repaired nets again moves their
 # neighbours; the last pass writes 5_noise, and a pass with nothing over the
@@ -317,7 +317,8 @@ drc-extra: gds
 	signoff run signoff/fde_top-extra.toml --only drc --out $(SIGNOFF_OUT)/fde_top-extra
 
 # Sign-off of both levels on their final layouts, bank first, then the
-# project's own checks and the flat timing of the final layouts
+# project's own checks, the antenna rules on the filled streams and the
+# flat timing of the final layouts
 # Every step runs even after a failure, and the target fails if any did. The
 # checks call make by name, so that make -n never starts a sign-off run.
 # SIGNOFF_FLAGS passes --record or --release to both runs.
@@ -332,6 +333,7 @@ signoff: gds views
 	echo "signoff: scan flush"; make --no-print-directory scan || status=1; \
 	echo "signoff: equivalence of the final netlists"; make --no-print-directory equiv || status=1; \
 	echo "signoff: layout checks of the project"; make --no-print-directory checks || status=1; \
+	echo "signoff: antenna rules with the blocks' own metal"; make --no-print-directory antenna || status=1; \
 	echo "signoff: utilization"; make --no-print-directory utilization || status=1; \
 	echo "signoff: flat timing"; make --no-print-directory flat-timing || status=1; \
 	echo "signoff: crosstalk timing"; make --no-print-directory crosstalk || status=1; \

@@ -18,7 +18,7 @@ tool-versions:
 	@$(PNR_TOOL) -version
 
 # Tools that the build and CI need
-REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck verilator openroad yosys ngspice
+REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck verilator openroad yosys ngspice klayout
 
 .PHONY: tools-check
 tools-check:

@@ -17,5 +17,10 @@ foreach term [[ord::get_db_block] getBTerms] {
 }
 flow_step "$count antenna diodes beside the input pins"
 
+# Put a diode beside every SRAM input and every gate that an input port
+# drives (flow/lib/antenna.tcl)
+source flow/lib/antenna.tcl
+flow_guard_antennas
+
 # Buffer the scan enable to every flop
 flow_repair_scan_enable

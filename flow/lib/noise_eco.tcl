@@ -112,6 +112,10 @@ dict for {name entry} $causes {
 }
 flow_step "[dict size $causes] nets over the glitch threshold: $sized drivers sized up, $spread nets spread, $kept left as they are"
 
+# Guard the gates that the routed repairs put behind hidden wires
+source flow/lib/antenna.tcl
+flow_guard_antennas
+
 flow_step "route the repaired nets"
 detailed_placement
 global_route -end_incremental

@@ -125,7 +125,8 @@ the unit benches (`make unit-tests`) and `make sustained`.
 | `make synth`, `place`, `cts`, `route`, `eco`, `metal`, `final`, `gds` | the flow's stages for both levels, into `build/flow/`; `eco` holds the crosstalk repair, the glitch repair follows it, `metal` is the top's metal-only grid ECO, and `gds` writes each level's stream and its filled stream `6_fill.gds` |
 | `make views` | the bank's LEF and its Liberty at three corners, each corner in a session of its own |
 | `make handoff`, `make handoff-view-fault` | GDS, LEF, Liberty (both modes at the top), netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/`, and a broken shift view seen to fail |
-| `make signoff` | `signoff run` on both levels (`SIGNOFF_FLAGS=--record` or `--release`), with the density rules on the filled streams, then the four-state check, scan flush, equivalence, layout checks, utilization, flat timing, crosstalk timing and glitches, the drop with the banks' grids and the power tables |
+| `make signoff` | `signoff run` on both levels (`SIGNOFF_FLAGS=--record` or `--release`), with the density rules on the filled streams, then the four-state check, scan flush, equivalence, layout checks, antenna rules, utilization, flat timing, crosstalk timing and glitches, the drop with the banks' grids and the power tables |
+| `make antenna`, `make antenna-case` | the kit's antenna rules on both levels' filled streams, with the banks' and SRAMs' own metal and gates, each layer counted until a diffusion joins the gate ([doc/checks.rst](doc/checks.rst)); and the deck and its reader on small layouts, three of which must break the rule |
 | `make drc-extra` | the top's DRC with the IHP extra rules, about 20 minutes alone on the machine with every core |
 | `make ir-sources`, `make ir-sources-write`, `make ir-sources-fault` | holds `signoff/fde_top.sources.toml`, the chip's feed points that the top's sign-off uses, to the final layout, writes it again, or sees the check fail on a moved point |
 | `make ir-flat`, `make ir-flat-fault` | the top's drop and grid currents at the chip's feed with the banks' own grids, and a cut bank strap seen to fail |
@@ -164,7 +165,7 @@ The project needs the installed sign-off command `signoff`, which judges
 both levels, and the synthesis, layout, simulation and equivalence tools
 listed in [tools/README.rst](tools/README.rst) with their versions. Open
 tools do the rest: OpenROAD for pictures and checks, KLayout for the
-streams, the metal fill and the TopMetal2 check, Verilator for the
+streams, the metal fill, the TopMetal2 check and the kit's antenna rules, Verilator for the
 testbench and the scan flush, ngspice for the drop with the banks' grids
 and the cells' noise margins, and Python 3 with NumPy for the reference
 model and the crosstalk and glitch analyses.
