@@ -115,3 +115,7 @@ coverage-1,fde_bank,coverage,c110aa5,,,,,,,,,,signoff --only coverage; lines 100
 gates-1,fde_bank,ci,bbffcf5,32262,,645847,71.3,,,,,,make ci; make utilization 71.3% floorplan; flow-check 74.9% placed; flow-check-final 80.4% routed; gates pass within pending
 gates-1,fde_top,ci,bbffcf5,38530,,538957,59.6,-0.004,,0.218,,,make ci; make utilization 59.6% floorplan (first measured by it); flow-check 64.7% placed; flow-check-final 73.6% routed; flat slow func setup -0.004 ns; filled stream equal to release-6
 excision-1,fde_top,model,9f19a39,,,,,,,,,,make excision-draws; seeds 1000 to 1299; bursts 54.2 to 101.6 dB, median 64.3 dB; floor 54 dB
+antenna-1,fde_bank,antenna,e986e8f,,,,,,,,,,make antenna; strict kit deck on the filled stream; 0 gates over 200; highest 152.1 (release 1.5: 195.1); 2786 diodes (release 1.5: 54)
+antenna-1,fde_top,antenna,e986e8f,,,,,,,,,,make antenna; strict kit deck with the banks' and SRAMs' layouts; 0 gates over 200; highest 186.1 (release 1.5: 199.6); 3710 diodes (release 1.5: 393)
+signoff-9,fde_bank,sign-off,e986e8f,32262,,746591,,0.484,,0.063,,0,SIGNOFF PASS with the density rules; --record from a clean clone; 66.9 mW; routed 82.4%; crosstalk slow func -0.231 ns; 1 net over the glitch threshold
+signoff-9,fde_top,sign-off,e986e8f,38530,,688695,,0.305,,0.063,,0,SIGNOFF OPEN on the die area alone; --record from a clean clone; 384.4 mW; routed 76.1%; flat slow func setup +0.237 ns; crosstalk slow func -0.455 ns; make handoff PASS

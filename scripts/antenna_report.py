@@ -282,7 +282,8 @@ def main():
                 if not where:
                     return "no instance found"
                 pins = inputs[cell].get(where[0], {})
-                nets = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+                # A block's inputs are too many to list
+                nets = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())) if len(pins) <= 8 else ""
                 return f"{where[0]} ({where[1]}{', ' + nets if nets else ''})"
 
             counts = collections.Counter(broken[0][1].split("_")[0] for broken in gates.values())
