@@ -87,9 +87,14 @@ grid) and pin grid checks pass; the floorplan check of the final layouts
 fails on utilization at 82.4% (bank) and 76.1% (top) against 68.0%, row
 flow-check-final; ``make antenna`` passes at both levels (run antenna-1).
 
-Flat timing, crosstalk, glitches, the drop with the banks' grids and the
-hand-off views ran in a copy of that build folder, whose layouts are the
-same files, while the scripts above ran:
+The utilization at the floorplan is release 1.5's (71.3% and 59.6%, row
+utilization), and the power tables and their bad inputs pass (the top's
+rows sum to sign-off's 384.438 mW). ``make signoff`` ended with ``signoff:
+some steps failed`` on the rows flow-check-final, utilization, crosstalk
+and noise alone. Its flat timing, crosstalk, glitch and drop steps give the
+figures below, which a copy of the build folder had given first, file for
+file; the hand-off views, the detours and the frame comparison ran in that
+copy:
 
 .. list-table::
    :header-rows: 1
