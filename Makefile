@@ -66,9 +66,21 @@ ci: tools-check
 	$(MAKE) flow-early
 	$(MAKE) gds views
 	@# The antenna rules take about half an hour on one core at the top, so
-	@# both levels' runs go beside the layout checks.
-	$(MAKE) -j3 antenna-fde_bank antenna-fde_top ci-layout
+	@# both levels' runs go beside the layout checks, and so do crosstalk
+	@# timing and noise.
+	$(MAKE) -j4 antenna-fde_bank antenna-fde_top ci-layout ci-crosstalk
 	@echo "ci: all steps passed"
+
+# Crosstalk timing and glitch noise of the built layouts in CI
+# A listed miss of either lets CI go on only at the figures that its row in
+# signoff/pending gives (scripts/ci_gate.py).
+.PHONY: ci-crosstalk
+ci-crosstalk:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory crosstalk > $(CI_OUT)/crosstalk.log 2>&1; status=$$?; grep "^crosstalk:" $(CI_OUT)/crosstalk.log; \
+	test $$status -eq 0 || python3 scripts/ci_gate.py crosstalk signoff/pending $(CI_OUT)/crosstalk.log
+	@$(MAKE) --no-print-directory noise > $(CI_OUT)/noise.log 2>&1; status=$$?; grep "^noise:" $(CI_OUT)/noise.log | cut -c1-220; \
+	test $$status -eq 0 || python3 scripts/ci_gate.py noise signoff/pending $(CI_OUT)/noise.log
 
 # The checks of the built layouts in CI
 .PHONY: ci-layout

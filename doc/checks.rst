@@ -291,14 +291,25 @@ exit 2.
 
 The flow guards the gates that such wires reach with a diode of their own
 beside each (``flow/lib/antenna.tcl``): every bank and SRAM input not tied to
-a constant, every cell input that a bank or SRAM output drives, every cell
-input that an input port of the level drives, and every cell input more than
-150 um from the cell that drives it. The routing stage places them before
-global routing, and each pass of the noise repair, the last stage that
-places cells, places those that the routed hold and crosstalk repairs made
-necessary. A pin whose own diode is still on its net, or that has a diode of
-its net within 25 um (45 um for a block's pin, beyond the macro halo), needs
-no other.
+a constant, every cell input that a bank or SRAM output drives, and every
+cell input that an input port of the level drives. The routing stage places
+them before global routing, and each pass of the noise repair, the last
+stage that places cells, places those that the routed hold and crosstalk
+repairs made necessary. A pin whose own diode is still on its net, or that
+has a diode of its net within 25 um (45 um for a block's pin, beyond the
+macro halo), needs no other.
+
+The gates whose net lies within the level are guarded on their routed wires.
+At the end of each pass of the noise repair, ``check_antennas -verbose``
+gives every gate's cumulative ratio layer by layer, the same figure as the
+strict deck for such a gate (198.73 and 198.7 for the SCD pin of
+``u_analysis.sample_i[3][4]`` in a trial top without the guard), and every
+gate at 100 or more, half the limit, on a layer that joins it to no
+diffusion yet gets a metal bridge: ``repair_antennas -jumper_only`` takes
+the wire up a layer near the gate, and routing mends the net. The pass logs
+the gates found and those left. A bridge adds no cell; diodes placed beside
+such gates in full rows stood 12 to 20 um away, were joined above the wire
+that counts, and left the gate at its ratio.
 
 Clock gate distances
 --------------------

@@ -159,9 +159,14 @@ tables of run crosstalk-1.
      - ``flow/fde_top/eco.tcl``
    * - routed repair
      - two rounds of the routed ECO time the extracted wires with the
-       window factors at both corners and repair setup and hold against
-       them, and route and extract the touched nets again
-     - ``flow/lib/crosstalk_repair.tcl``
+       window factors at both corners, repair setup (the bank by sizing
+       alone, the top with buffers where they pay) and buffer against hold,
+       and route and extract the touched nets again; each pass of the
+       glitch repair times the layout it reads the same way, repairs setup
+       again, at the top buffers every data pin that an edge slower than
+       0.3 ns reaches behind a cell with no larger size, and buffers the
+       ends that miss hold
+     - ``flow/lib/crosstalk_repair.tcl``, ``flow/lib/noise_eco.tcl``
 
 The global router sets a net's spacing rule aside where it would overflow
 a gcell (``GRT-0273``), so 371 of the top's 449 port and bank pin nets get
@@ -174,6 +179,25 @@ of 763 of the 840 nets that carry it at the end. Spreading every net of over
 40 fF of coupling after routing was tried at both levels and left out: it
 left 6,368 routing violations in the bank and gained less than the repair
 at the top.
+
+The setup repair against crosstalk takes no buffers. A buffer's new nets
+are timed without wires until they are routed, so the repair counts them
+free of the couplings that routing then gives them: on the bank's layout
+with the antenna guard of commit e986e8f and without its far-sink diodes,
+the first round reached +0.031 ns with 811 buffers and 752 sizings, and the
+second began at -0.734 ns. Sizing keeps the extracted couplings, and alone
+it reached -0.059 ns in the first round, the second began at -0.023 ns and
+the grounded setup after the ECO rose from +0.236 to +0.450 ns (trial
+builds of the bank from the same clock tree). What sizing cannot mend are
+chains of ``a22oi_1`` and ``o21ai_1``, which have no larger size: the
+inverse transform's ends behind them moved between -0.019 and -0.066 ns
+over the passes of the glitch repair, each of which sizes again. At the
+top the repair kept no buffer either, and the worst end sat behind a
+``nand4_1`` whose 0.50 ns edge at the register's D pin raised the
+library's setup time; a buffer beside each such cell at the 44 data pins
+of the top's last pass that an edge over 0.3 ns reaches took that end
+from -0.479 ns to above -0.456 ns, the next being the forward radix-4
+stage's ripple subtraction (run crosstalk-4).
 
 
 What limits the setup

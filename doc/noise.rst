@@ -376,9 +376,17 @@ After the routed ECO, the flow runs this check on the routed layout at every
 corner (``make noise-fixes``) and hands the union of the fix lists to
 ``flow/lib/noise_eco.tcl``. A ``weak`` net at every corner where it is over
 takes a driver of size 4, or 2. Any other net is routed again at twice the
-least spacing. The touched nets are routed and extracted again, and the
-check and repair repeat on the new layout until no net is over or three
-passes are done. The last layout is ``5_noise``.
+least spacing. A net that is over although it is spread already (by an
+earlier pass, or as one of the top's port and bank pin nets) takes a
+stronger driver instead: the next size of its cell, up to 16, or, where the
+cell has no larger size, a ``sg13g2_buf_4`` beside the driver, which then
+drives the spread wire. In the same pass the layout is timed with crosstalk
+windows and sized against setup (see :doc:`crosstalk`), and the gates that
+the new routes bring to half the antenna limit get metal bridges
+(doc/checks.rst, section Antenna ratios). The touched nets are routed and
+extracted again, and the check and repair repeat on the new layout until a
+pass finds no net over or five passes are done. The last layout is
+``5_noise``.
 
 .. list-table:: Nets taken by each pass, release 1.4
    :header-rows: 1

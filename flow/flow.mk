@@ -127,14 +127,14 @@ $(FLOW_OUT)/$(1)/5_eco.odb: $(FLOW_OUT)/$(1)/stamps/eco
 # Noise repair: the glitch check of the routed ECO's layout, then its fix
 # lists applied to that layout
 $(FLOW_OUT)/$(1)/stamps/noise: FORCE $(FLOW_OUT)/$(1)/5_eco.odb $$($(1)_VIEWS)
-	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $(FLOW_OUT)/$(1)/5_eco.v $$($(1)_VIEWS) $(FLOW_LIB) flow/flow.mk flow/lib/noise_eco.tcl flow/lib/antenna.tcl flow/lib/noise.tcl flow/lib/crosstalk_windows.tcl flow/noise.mk scripts/noise.py scripts/noise_liberty.py scripts/noise_spef.py flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	$$(call content_stamp,$$@,$(FLOW_OUT)/$(1)/5_eco.odb $(FLOW_OUT)/$(1)/5_eco.v $$($(1)_VIEWS) $(FLOW_LIB) flow/flow.mk flow/lib/noise_eco.tcl flow/lib/antenna.tcl flow/lib/noise.tcl flow/lib/crosstalk_repair.tcl flow/lib/crosstalk_windows.tcl scripts/crosstalk_spef.py flow/noise.mk scripts/noise.py scripts/noise_liberty.py scripts/noise_spef.py flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc)
 
-# Up to three passes, since routing the repaired nets again moves their
+# Up to five passes, since routing the repaired nets again moves their
 # neighbours; the last pass writes 5_noise, and a pass with nothing over the
 # threshold is the last
 $(FLOW_OUT)/$(1)/5_noise.odb: $(FLOW_OUT)/$(1)/stamps/noise $(BUILD)/noise/threshold.txt
 	@echo "flow: noise repair of $(1)"
-	@from=5_eco; for pass in 1 2 3; do \
+	@from=5_eco; for pass in 1 2 3 4 5; do \
 	    to=5_noise_$$$$pass; \
 	    $(MAKE) --no-print-directory noise-fixes NOISE_FIX_LEVEL=$(1) NOISE_OUT=$(FLOW_OUT)/$(1)/noise_$$$$pass \
 	        NOISE_NETLIST=$(FLOW_OUT)/LEVEL/$$$$from.v NOISE_SPEF=$(FLOW_OUT)/LEVEL/$$$${from}_CORNER.spef \

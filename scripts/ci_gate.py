@@ -199,7 +199,106 @@ def gate_floorplan(pending, log):
     return 'floorplan utilization within the figures that signoff/pending lists'
 
 
-GATES = {'flat': gate_flat, 'placed': gate_placed, 'floorplan': gate_floorplan}
+# Crosstalk timing: only setup with crosstalk windows at slow func fails,
+# in the views that the row lists, each no worse than its figure
+CROSSTALK_VIEWS = ('bank', 'top', 'flat')
+
+
+def gate_crosstalk(pending, log):
+    sentence = row_bound(pending, 'crosstalk')
+    listed = {view: float(value) for view, value in re.findall(r'\b(bank|top|flat) (%s) ns' % NUMBER, sentence)}
+    if not listed:
+        raise GateError('row crosstalk names no view with a figure')
+    print('ci-gate: crosstalk lists slow func setup %s' % ', '.join('%s %.3f ns' % (view, listed[view])
+                                                                    for view in CROSSTALK_VIEWS if view in listed))
+    lines = read_log(log)
+    if not any(line.startswith('crosstalk: wrote ') for line in lines):
+        raise GateError('the crosstalk timing did not write its tables')
+    failures = [line[len('crosstalk: FAIL '):] for line in lines if line.startswith('crosstalk: FAIL ')]
+    if not failures:
+        raise GateError('the crosstalk timing failed with no failure listed')
+    problems = []
+    for failure in failures:
+        match = re.match(r'(bank|top|flat) slow func negative setup slack with crosstalk windows (%s)$' % NUMBER, failure)
+        if not match:
+            problems.append('a failure that the row does not list: %s' % failure)
+            continue
+        view, slack = match.group(1), float(match.group(2))
+        print('ci-gate: %s slow func setup with crosstalk windows %.4f ns' % (view, slack))
+        if view not in listed:
+            problems.append('%s slow func setup %.4f ns, which the row does not list' % (view, slack))
+        elif round(slack, 3) < listed[view] - 1e-9:
+            problems.append('%s slow func setup %.4f ns, below the listed %.3f ns' % (view, slack, listed[view]))
+    if problems:
+        raise GateError('; '.join(problems))
+    return 'setup with crosstalk windows at slow func within the figures that signoff/pending lists'
+
+
+# Crosstalk noise: no more nets over the margin, and none higher, than the
+# row lists for each level, corner and mode; every other one passes
+NOISE_KEYS = [(level, corner, mode) for level in LEVELS for corner in ('slow', 'typ', 'fast') for mode in ('func', 'shift')]
+
+
+def gate_noise(pending, log):
+    sentence = row_bound(pending, 'noise')
+    listed = {}
+    for level, corner, mode, count, worst in re.findall(
+            r'\b(fde_bank|fde_top) (slow|typ|fast) (func|shift) (\d+) nets? to (%s) mV' % NUMBER, sentence):
+        listed[(level, corner, mode)] = (int(count), float(worst))
+    if not listed:
+        raise GateError('row noise names no level, corner and mode with a figure')
+    print('ci-gate: noise lists %s' % ', '.join('%s %s %s %d to %.1f mV' % (key + listed[key]) for key in NOISE_KEYS if key in listed))
+    lines = read_log(log)
+    wrote = [line[len('noise: wrote '):] for line in lines if line.startswith('noise: wrote ')]
+    if len(wrote) != 1:
+        raise GateError('the glitch check did not write its summary')
+    problems = []
+    for line in lines:
+        if not line.startswith('noise: FAIL '):
+            continue
+        failure = line[len('noise: FAIL '):]
+        if not re.match(r'(fde_bank|fde_top) (slow|typ|fast): exit 1$', failure):
+            problems.append('a failure other than nets over the margin: %s' % failure)
+    summary = read_log(wrote[0].strip())
+    seen = set()
+    for line in summary:
+        if line.startswith('#') or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) < 4 or tuple(fields[:3]) not in NOISE_KEYS or fields[3] not in ('PASS', 'FAIL'):
+            raise GateError('unparsed summary line: %s' % line)
+        key = tuple(fields[:3])
+        if key in seen:
+            raise GateError('two summary lines for %s %s %s' % key)
+        seen.add(key)
+        values = dict(field.split('=', 1) for field in fields[4:] if '=' in field)
+        try:
+            over, worst = int(values['over']), float(values['worst_mV'])
+        except (KeyError, ValueError):
+            raise GateError('summary line without its count or worst glitch: %s' % line)
+        if fields[3] == 'PASS':
+            if over:
+                problems.append('%s %s %s passes with %d nets over' % (key + (over,)))
+            continue
+        print('ci-gate: %s %s %s %d nets over, worst %.1f mV' % (key + (over, worst)))
+        if key not in listed:
+            problems.append('%s %s %s has %d nets over, which the row does not list' % (key + (over,)))
+            continue
+        count, bound = listed[key]
+        if over > count:
+            problems.append('%s %s %s has %d nets over, more than the listed %d' % (key + (over, count)))
+        if worst > bound + 1e-9:
+            problems.append('%s %s %s reaches %.1f mV, over the listed %.1f mV' % (key + (worst, bound)))
+    for key in NOISE_KEYS:
+        if key not in seen:
+            problems.append('no summary line for %s %s %s' % key)
+    if problems:
+        raise GateError('; '.join(problems))
+    return 'glitches within the figures that signoff/pending lists'
+
+
+GATES = {'flat': gate_flat, 'placed': gate_placed, 'floorplan': gate_floorplan,
+         'crosstalk': gate_crosstalk, 'noise': gate_noise}
 
 
 def main():

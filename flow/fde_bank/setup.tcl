@@ -74,6 +74,15 @@ set ::crosstalk_rounds 2
 # over 40 fF of coupling left 6,368 routing violations in its rows.
 set ::crosstalk_spread_ff 0
 set ::crosstalk_setup_margin 0.03
+# Setup is sized against crosstalk and takes no buffers: a buffer's new nets
+# time without wires until they are routed, so the repair counts them free
+# of the couplings that routing then gives them. With buffers the bank's
+# first round reached +0.031 ns and the second began at -0.734 ns; sized
+# alone, the first reached -0.059 ns and the second began at -0.023 ns.
+set ::crosstalk_buffers 0
+# The bank's ends meet setup with crosstalk by sizing alone, so its glitch
+# passes buffer no slow data pin.
+set ::crosstalk_slow_pin ""
 set ::crosstalk_hold_margin 0.02
 
 # Skew that the top may give the clk and ring_clk pins in shift mode, with

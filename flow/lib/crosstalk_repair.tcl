@@ -5,8 +5,10 @@ source flow/lib/crosstalk_windows.tcl
 # Time each corner with its neighbours switching, and repair against it
 # Couplings to nets that switch in the same window count twice on late edges
 # and not at all on early ones, each other coupling once (doc/crosstalk.rst).
-# The repair sizes and buffers against both, and the touched nets are routed
-# and extracted again, so a second round sees the new wires.
+# The repair sizes cells, and buffers where the level's setup allows it
+# ($::crosstalk_buffers), against setup, buffers against hold, and the
+# touched nets are routed and extracted again, so a second round sees the
+# new wires.
 proc crosstalk_parasitics {base} {
     flow_corner_parasitics $base
     set_mode func
@@ -80,6 +82,82 @@ proc crosstalk_spread {report} {
     flow_step "$spread nets over $::crosstalk_spread_ff fF of coupling routed again at twice the least spacing, $sized drivers sized up"
 }
 
+# Repair setup against the crosstalk parasitics that are read
+proc crosstalk_repair_setup {} {
+    set options {}
+    if {!$::crosstalk_buffers} {
+        lappend options -skip_buffering
+    }
+    repair_timing -setup -skip_pin_swap {*}$options -setup_margin $::crosstalk_setup_margin
+}
+
+# Buffer the slow data pins that sizing leaves behind
+# An end under the setup margin whose pin sees an edge slower than
+# crosstalk_slow_pin behind a cell with no larger size takes a buffer
+# beside that cell, which then drives the wire: the library's setup time
+# grows with the edge at D, and the cell charged the whole wire alone (the
+# bank's u_ifft64.u_stage1.out_im[7] behind an o21ai_1 that drove 30 fF at
+# 0.50 ns, the top's u_radix4_fwd.mult_re[14] behind a nand4_1 at 0.50 ns).
+# The level's setup gives the edge (::crosstalk_slow_pin), or "" for none.
+# The buffers are named after the stage; returns the count.
+proc crosstalk_buffer_slow_ends {stage} {
+    if {$::crosstalk_slow_pin eq ""} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $::crosstalk_setup_margin] {
+        set pin [$path pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $::crosstalk_slow_pin} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+        if {![regexp {^(sg13g2_.*)_(\d+)$} $cell -> stem size] || [string match sg13g2_buf_* $cell]} {
+            continue
+        }
+        set larger 0
+        foreach next {2 4 8 16} {
+            if {$next > $size && [[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
+                set larger 1
+            }
+        }
+        if {!$larger} {
+            dict set nets [get_full_name $net] [list $net [get_property $driver full_name]]
+        }
+    }
+    set index 0
+    dict for {name entry} $nets {
+        lassign $entry net driver
+        set cut [string last / $driver]
+        set inst_name [string range $driver 0 [expr {$cut - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "flow: no instance $inst_name in the database"
+        }
+        lassign [flow_pin_centre [$inst findITerm [string range $driver [expr {$cut + 1}] end]]] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] \
+            -buffer_name slow_pin_buffer_${stage}_$index -net_name slow_pin_net_${stage}_$index]
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        foreach pin {A X} {
+            set touched [[$buffer_inst findITerm $pin] getNet]
+            if {[$touched getWire] ne "NULL"} {
+                odb::dbWire_destroy [$touched getWire]
+            }
+        }
+        incr index
+    }
+    flow_step "$index slow pins under the setup margin behind cells with no larger size buffered"
+    return $index
+}
+
 proc crosstalk_repair {round} {
     set base $::out/5_crosstalk
     flow_step "crosstalk round $round"
@@ -90,7 +168,7 @@ proc crosstalk_repair {round} {
     if {$round == 1 && $::crosstalk_spread_ff > 0} {
         crosstalk_spread ${base}_slow.couplings.tsv
     }
-    repair_timing -setup -skip_pin_swap -setup_margin $::crosstalk_setup_margin
+    crosstalk_repair_setup
     repair_timing -hold -skip_pin_swap -hold_margin $::crosstalk_hold_margin
     detailed_placement
     global_route -end_incremental

@@ -57,3 +57,35 @@ derive flat_listed.log flat_crash.log "a slow func session that stopped before i
     '/^flat: FAIL failed: run slow func abstract /d'
 derive flat_listed.log flat_other_exit.log "a session of another corner that stopped" \
     '/^flat: FAIL slow_func\/flat: the session failed/a flat: FAIL fast_shift/flat: the session failed'
+
+# Crosstalk timing, from the log of the layouts of commit e986e8f
+derive crosstalk_e986e8f.log crosstalk_worse.log "the bank's setup 1 ps under the row's figure" \
+    's/^crosstalk: FAIL bank slow func negative setup slack with crosstalk windows -0.2314/crosstalk: FAIL bank slow func negative setup slack with crosstalk windows -0.2324/'
+derive crosstalk_e986e8f.log crosstalk_hold.log "a negative hold with crosstalk windows" \
+    '/^crosstalk: wrote /i crosstalk: FAIL top slow func negative hold slack with crosstalk windows -0.0021'
+derive crosstalk_e986e8f.log crosstalk_shift.log "a negative setup in shift mode, which the row does not list" \
+    '/^crosstalk: wrote /i crosstalk: FAIL bank slow shift negative setup slack with crosstalk windows -0.0150'
+derive crosstalk_e986e8f.log crosstalk_session.log "a session that stopped" \
+    '/^crosstalk: wrote /i crosstalk: FAIL flat typ func: the session failed'
+derive crosstalk_e986e8f.log crosstalk_no_tables.log "no tables written" \
+    '/^crosstalk: wrote /d'
+
+# Glitch noise, from the log and summary of the layouts of commit e986e8f;
+# each changed summary goes with a log that names it
+derive_noise() {
+    derive noise_e986e8f.summary "$1.summary" "$2" "$3"
+    derive noise_e986e8f.log "$1.log" "$2, in $1.summary" "s|^noise: wrote .*|noise: wrote tests/cases/ci_gate/$1.summary|"
+}
+derive_noise noise_more "one more net over at the top's fast corner" \
+    '/^fde_top fast func /s/ over=13 / over=14 /'
+derive_noise noise_higher "the bank's worst glitch 0.1 mV higher" \
+    '/^fde_bank fast func /s/ worst_mV=546.7 / worst_mV=546.8 /'
+derive_noise noise_unlisted "a net over at the top's slow corner, which the row does not list" \
+    '/^fde_top slow func /s/ PASS threshold_mV=420.7 nets=51515 over=0 / FAIL threshold_mV=420.7 nets=51515 over=1 /'
+derive_noise noise_missing "the summary line of one level, corner and mode missing" \
+    '/^fde_top typ shift /d'
+derive noise_e986e8f.log noise_error.log "a check that could not run" \
+    '/^noise: wrote /i noise: FAIL fde_top fast: exit 2'
+derive noise_e986e8f.log noise_no_summary.log "no summary written" \
+    '/^noise: wrote /d'
+
