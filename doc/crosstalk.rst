@@ -163,9 +163,7 @@ tables of run crosstalk-1.
        alone, the top with buffers where they pay) and buffer against hold,
        and route and extract the touched nets again; each pass of the
        glitch repair times the layout it reads the same way, repairs setup
-       again, at the top buffers every data pin that an edge slower than
-       0.3 ns reaches behind a cell with no larger size, and buffers the
-       ends that miss hold
+       again and buffers the ends that miss hold
      - ``flow/lib/crosstalk_repair.tcl``, ``flow/lib/noise_eco.tcl``
 
 The global router sets a net's spacing rule aside where it would overflow
@@ -192,12 +190,9 @@ builds of the bank from the same clock tree). What sizing cannot mend are
 chains of ``a22oi_1`` and ``o21ai_1``, which have no larger size: the
 inverse transform's ends behind them moved between -0.019 and -0.066 ns
 over the passes of the glitch repair, each of which sizes again. At the
-top the repair kept no buffer either, and the worst end sat behind a
-``nand4_1`` whose 0.50 ns edge at the register's D pin raised the
-library's setup time; a buffer beside each such cell at the 44 data pins
-of the top's last pass that an edge over 0.3 ns reaches took that end
-from -0.479 ns to above -0.456 ns, the next being the forward radix-4
-stage's ripple subtraction (run crosstalk-4).
+top the repair kept no buffer either, and its worst ends are the forward
+radix-4 stage's ripple additions and products of the same cells, which the
+routing alone moves by about 0.05 ns between builds (run crosstalk-4).
 
 
 What limits the setup

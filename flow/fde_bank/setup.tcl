@@ -80,9 +80,6 @@ set ::crosstalk_setup_margin 0.03
 # first round reached +0.031 ns and the second began at -0.734 ns; sized
 # alone, the first reached -0.059 ns and the second began at -0.023 ns.
 set ::crosstalk_buffers 0
-# The bank's ends meet setup with crosstalk by sizing alone, so its glitch
-# passes buffer no slow data pin.
-set ::crosstalk_slow_pin ""
 set ::crosstalk_hold_margin 0.02
 
 # Skew that the top may give the clk and ring_clk pins in shift mode, with

@@ -78,12 +78,6 @@ set ::crosstalk_setup_margin 0.03
 # step of buffers only where it pays (in run crosstalk-4 the first round
 # tried 3,841 and took them back for a gain of 0.047 ns).
 set ::crosstalk_buffers 1
-# Each glitch pass buffers the data pins that an edge slower than 0.3 ns
-# reaches behind a cell with no larger size, at ends under the setup
-# margin with crosstalk: 44 such pins on the top's last pass, whose worst
-# end (u_radix4_fwd.mult_re[14] behind a nand4_1 at 0.50 ns) rose from
-# -0.479 to above -0.456 ns.
-set ::crosstalk_slow_pin 0.3
 set ::crosstalk_hold_margin 0.02
 
 # Fill, without decap cells, which break Metal1 spacing

@@ -199,7 +199,6 @@ flow_step "[dict size $causes] nets over the glitch threshold: $sized drivers si
 # buffers for 2 ends, whose placement cost the bank 0.08 ns of setup with
 # crosstalk
 crosstalk_repair_setup
-crosstalk_buffer_slow_ends $to
 repair_timing -hold -skip_pin_swap -hold_margin 0
 
 # Guard the gates that the routed repairs put behind hidden wires

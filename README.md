@@ -108,17 +108,21 @@ top-level testbench with coverage and mutants through `signoff run --only` at bo
 builds both levels to GDS with their views, and runs the floorplan and
 utilization checks, the early sign-off, the GDS grid, layout and frame comparison
 fault cases, the feed point check with its fault case, the equivalence proofs with their fault case, the scan flush with its broken-chain case, the project's layout
-checks and the flat timing at three corners. Three of these miss and are
-listed (see Open items): both levels' floorplan utilization, the bank's
-placed utilization in the floorplan check, and the flat setup at the slow
-corner in the functional mode. Each row in `signoff/pending`
-(utilization, flow-check-placed, flat-timing) ends with the figures at
-which CI goes on past its miss, and `scripts/ci_gate.py` holds the check's
-log to them: the failure must be that miss alone, at the listed figure or
-better, and in the flat timing's listed session hold, recovery and removal
-must not be negative. `make ci-gate-fault`, which CI runs, shows each gate
+checks, the antenna rules, the flat timing, and crosstalk timing and glitch
+noise at three corners. Four of these miss and are listed (see Open items):
+both levels' floorplan utilization, the bank's placed utilization in the
+floorplan check, setup with crosstalk at the slow corner in the functional
+mode at the top and flat, and one top net's glitch. Each row in
+`signoff/pending` (utilization, flow-check-placed, crosstalk, noise) ends
+with the figures at which CI goes on past its miss, and
+`scripts/ci_gate.py` holds the check's log to them: the failure must be
+that miss alone, at the listed figure or better (for the glitches no more
+nets over the margin at each level, corner and mode, and none higher). The
+flat timing has a gate of the same kind, whose row is gone while the flat
+design meets timing. `make ci-gate-fault`, which CI runs, shows each gate
 failing on a worse figure, a negative hold, another failure, a missing
-summary or row, and a floorplan folder without the bank's DEF. The full
+summary or row, the crosstalk and glitch logs of commit e986e8f's layouts,
+and a floorplan folder without the bank's DEF. The full
 sign-off (`make signoff`) takes about 75 minutes and runs outside CI, as do
 the unit benches (`make unit-tests`) and `make sustained`.
 
