@@ -223,6 +223,12 @@ cycle. A cut in ``fde_cmul`` or in the inverse stage needs a cycle that the
 specification's latency table does not leave, and a two-stage window
 multiply routed worse.
 
+On the layouts of commit 7386a6a (run signoff-10) the bank has no negative
+end, and the top's 429 are the synthesis window multiply (156), the
+inverse radix-4 stage (124), the forward one (82) and the analysis window
+(67), down to -0.479 ns on the forward stage's ripple additions and
+products (``u_radix4_fwd.diff_ac_re[1]`` to ``u_radix4_fwd.mult_re[14]``).
+
 
 Targets
 -------

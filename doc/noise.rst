@@ -314,47 +314,62 @@ mode, and the worst windowed peak. Release 1.3 had no repair for glitches.
 Release 1.4 routes its clock trunks and the top's port and bank pin nets
 wider, sizes the weak drivers of long nets, and runs the flow's glitch
 repair (below) on its routed layouts (run noise-1). Release 1.5 keeps those
-steps on the bank's new floorplan and RTL (run noise-2).
+steps on the bank's new floorplan and RTL (run noise-2). Commit e986e8f
+added the antenna guard's diodes (run signoff-9), and commit 7386a6a the
+repair of this section with five passes and the crosstalk repair of each
+pass (run signoff-10).
 
 .. list-table:: Nets over the threshold, functional and shift mode
    :header-rows: 1
-   :widths: 14 10 16 16 44
+   :widths: 12 8 14 14 14 38
 
    * - Level
      - Corner
-     - Release 1.4
      - Release 1.5
-     - Worst, release 1.5
+     - e986e8f
+     - 7386a6a
+     - Worst, commit 7386a6a
    * - ``fde_bank``
      - slow
      - 0 and 0
+     - 1 and 1
      - 0 and 0
-     - 374.0 mV on ``_13540_``
+     - 372.7 mV on ``_24285_``
    * - ``fde_bank``
      - typ
      - 0 and 0
+     - 1 and 1
      - 0 and 0
-     - 404.7 mV on ``_13540_``
+     - 409.8 mV on ``_16212_``
    * - ``fde_bank``
      - fast
-     - 1 and 1
      - 3 and 3
-     - 455.0 mV on ``net10407`` (``sg13g2_buf_2``, a port's input buffer)
+     - 1 and 1
+     - 0 and 0
+     - 419.5 mV on ``u_median.u_select.eight[2]``
    * - ``fde_top``
      - slow
-     - 0 and 0
      - 1 and 1
-     - 444.7 mV on ``net16144``
+     - 0 and 0
+     - 0 and 0
+     - 403.5 mV on ``_33347_``
    * - ``fde_top``
      - typ
-     - 1 and 1
      - 2 and 3
-     - 477.3 mV on ``net16144`` (``sg13g2_buf_1``)
+     - 4 and 6
+     - 1 and 1
+     - 432.5 mV on ``_33347_`` (``sg13g2_o21ai_1``)
    * - ``fde_top``
      - fast
-     - 2 and 3
      - 5 and 9
-     - 490.0 mV on ``net16144``
+     - 13 and 16
+     - 1 and 1
+     - 437.6 mV on ``_33347_``
+
+Release 1.5's worst were 455.0 mV on the bank's ``net10407`` and 490.0 mV
+on the top's ``net16144``, and e986e8f's 546.7 mV on the bank's
+``_18881_`` (an ``a22oi_1`` that three spread passes left over) and
+530.1 mV on the top's ``ring_out[1]``.
 
 In release 1.3 the worst nets were weak drivers on long nets (711 mV on the
 bank's ``_20257_``, an ``a22oi_1``) and the top's north port nets, which ran
@@ -388,36 +403,45 @@ extracted again, and the check and repair repeat on the new layout until a
 pass finds no net over or five passes are done. The last layout is
 ``5_noise``.
 
-.. list-table:: Nets taken by each pass, release 1.4
+.. list-table:: Nets taken by each pass, commit 7386a6a
    :header-rows: 1
 
    * - Level
      - Pass 1
      - Pass 2
      - Pass 3
+     - Pass 4
+     - Pass 5
    * - ``fde_bank``
-     - 214 (2 sized)
-     - 44 (3 sized)
-     - 8
+     - 182 (1 sized)
+     - 21 (3 sized, 1 buffered)
+     - 2
+     - 2
+     - 1 (sized)
    * - ``fde_top``
-     - 112 (12 sized)
-     - 12
-     - 4
+     - 145 (22 sized)
+     - 22 (3 sized, 2 buffered)
+     - 1 (sized)
+     - 1
+     - 1
 
 The global router drops a spacing rule where it would overflow a gcell, as
 it did for 172 of the bank's 212 nets of the first pass. Those nets are
-still routed again, beside other neighbours. The four nets over after the
-third pass are listed in ``signoff/pending``.
+still routed again, beside other neighbours. The net over after the last
+pass is listed in ``signoff/pending``.
 
-The bank's nets over the threshold after the first passes are mostly the
-median's detours round ``u_history.u_ram2`` (see :doc:`crosstalk`, section
-What limits the setup), long resistive routes whose spreading costs setup.
-Three other repairs were run on the same layouts (run place-4): a buffer
-beside each weak driver that no size of its own clears left one net over at
-the top but the bank 0.339 ns short of setup in the flow, a repeater halfway
-along each resistive route made more detours in the bank than it mended,
-and a fix list from 90% of the threshold left 3,475 routing violations in
-the bank's second pass. The flow keeps the repair of release 1.4.
+On the release 1.4 layouts the bank's nets over the threshold after the
+first passes were mostly the median's detours round ``u_history.u_ram2``
+(see :doc:`crosstalk`, section What limits the setup), long resistive
+routes whose spreading costs setup, and three other repairs were run on
+them (run place-4): a buffer beside each weak driver that no size of its
+own clears left one net over at the top but the bank 0.339 ns short of
+setup in the flow, a repeater halfway along each resistive route made more
+detours in the bank than it mended, and a fix list from 90% of the
+threshold left 3,475 routing violations in the bank's second pass. The
+flow buffers only the spread nets that a pass still finds over, one to
+three a pass (table above), and each pass repairs setup with crosstalk
+after its changes.
 
 
 What the check leaves out

@@ -119,3 +119,7 @@ antenna-1,fde_bank,antenna,e986e8f,,,,,,,,,,make antenna; strict kit deck on the
 antenna-1,fde_top,antenna,e986e8f,,,,,,,,,,make antenna; strict kit deck with the banks' and SRAMs' layouts; 0 gates over 200; highest 186.1 (release 1.5: 199.6); 3710 diodes (release 1.5: 393)
 signoff-9,fde_bank,sign-off,e986e8f,32262,,746591,,0.484,,0.063,,0,SIGNOFF PASS with the density rules; --record from a clean clone; 66.9 mW; routed 82.4%; crosstalk slow func -0.231 ns; 1 net over the glitch threshold
 signoff-9,fde_top,sign-off,e986e8f,38530,,688695,,0.305,,0.063,,0,SIGNOFF OPEN on the die area alone; --record from a clean clone; 384.4 mW; routed 76.1%; flat slow func setup +0.237 ns; crosstalk slow func -0.455 ns; make handoff PASS
+crosstalk-4,fde_bank,crosstalk,124efbf,,,,,0.005,,,,,bank trials from e986e8f's clock tree; sizing alone in the crosstalk rounds and a setup repair in each glitch pass; windows setup at slow func -0.231 (e986e8f) to +0.005 ns; grounded +0.377 ns
+crosstalk-4,fde_top,crosstalk,7386a6a,,,,,-0.479,,,,,top trials on trial C's bank; slow-pin buffers in every glitch pass made the top worse and were taken out; windows setup at slow func -0.479 ns (e986e8f -0.455)
+signoff-10,fde_bank,sign-off,7386a6a,32262,,726932,80.3,0.467,,0.063,,0,SIGNOFF PASS with the density rules; --record from a clean clone; 66.4 mW; crosstalk slow func +0.005 ns; no net over the glitch threshold; 561 diodes
+signoff-10,fde_top,sign-off,7386a6a,38530,,629199,69.6,0.310,,0.062,,0,SIGNOFF OPEN on the die area alone; --record from a clean clone; 378.8 mW; flat slow func setup +0.236 ns; crosstalk slow func -0.479 ns; 1 net over the glitch threshold at typ and fast; 1317 diodes

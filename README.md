@@ -8,11 +8,11 @@ same rate and a fixed latency. It is built in IHP SG13G2 at 153.45 MHz as one
 top level, `fde_top`, with four copies of the hardened partition `fde_bank`
 and 30 SRAMs.
 
-![fde_top routed, run route-12](runs/route-12-fde_top.png)
+![fde_top final, run signoff-10](runs/signoff-10-fde_top.png)
 
-*`fde_top` of release 1.5 after routing, its crosstalk and noise repairs
-and its metal-only grid ECO, run route-12: four banks around the spine that
-holds the filter bank, the crossbar and the mask unit.*
+*`fde_top` of commit 7386a6a, final, run signoff-10: four banks around the
+spine that holds the filter bank, the crossbar and the mask unit. The bank
+of the same run is in `runs/signoff-10-fde_bank.png`.*
 
 **Status.** Release 1.5 draws the bank's floorplan from its data flow and
 shortens in RTL the paths that crosstalk left negative in release 1.4. The
@@ -26,20 +26,22 @@ butterfly controls are registered a cycle ahead, at the same latency and
 with every output unchanged for every stream that keeps the interface.
 Since release 1.5 the flow places an antenna diode beside every gate that a
 wire hidden from the level's own antenna check reaches (inside a bank or an
-SRAM, or routed by the parent to a port) and beside every gate more than
-150 um from its driver, and `make antenna` runs the kit's antenna rules on
-both filled streams with the banks' and SRAMs' own layouts: no gate is over
-the limit, and the highest ratio falls from 199.6 to 186.1 of 200 (run
-antenna-1). The table below gives the layouts of commit e986e8f, which
-`make` builds (run signoff-9). With crosstalk counted, setup at the slow
-corner in the functional mode misses by 0.231 ns in the bank (108 ends)
-and by 0.455 ns at the top and flat, and hold is met everywhere; one bank
-and sixteen top nets carry a glitch over the cells' noise margin. The bank
-is signed off (SIGNOFF PASS, setup +0.484 ns). The top is **not signed
-off**, since it ends in SIGNOFF OPEN with the die area of 7.71 mm2 against
-7 mm2 as its one open sign-off item; its setup margin is +0.305 ns, and the
-flat design meets every corner and mode. Every open item stands in
-`signoff/pending` with its figure.
+SRAM, or routed by the parent to a port), and bridges the routed wire of
+every gate that its own wires bring to half the limit; `make antenna` runs
+the kit's antenna rules on both filled streams with the banks' and SRAMs'
+own layouts, and no gate is over the limit (run signoff-10). The crosstalk
+repair sizes the bank's cells without buffers, and each pass of the glitch
+repair repairs setup with crosstalk again and gives a spread net that is
+still over a stronger driver (run crosstalk-4). The table below gives the
+layouts of commit 7386a6a, which `make` builds (run signoff-10). With
+crosstalk counted, setup at the slow corner in the functional mode is met
+in the bank and misses by 0.479 ns at the top and flat, and hold is met
+everywhere; one top net carries a glitch over the cells' noise margin at
+the typical and fast corners. The bank is signed off (SIGNOFF PASS, setup
++0.467 ns). The top is **not signed off**, since it ends in SIGNOFF
+OPEN with the die area of 7.71 mm2 against 7 mm2 as its one open sign-off
+item; its setup margin is +0.310 ns, and the flat design meets every corner and mode. Every
+open item stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL was frozen at commit 511c35b for release 1.0. For
 release 1.1 the freeze was lifted for the median network and its history
@@ -64,33 +66,33 @@ butterfly adds once a stage, its reorder SRAM read one count ahead (TP-3).
 
 ## Targets and results
 
-| Target | Required | Measured, commit e986e8f | Release 1.5 | Run |
+| Target | Required | Measured, commit 7386a6a | Release 1.5 | Run |
 | --- | --- | --- | --- | --- |
-| Core clock | 6.516 ns (153.45 MHz) | setup +0.484 ns (bank), +0.305 ns (top), both modes, every corner | +0.457, +0.069 ns | signoff-9 |
-| Hold | met at every corner and mode | +0.063 ns (bank), +0.063 ns (top) | +0.063, +0.063 ns | signoff-9 |
-| Flat timing | both levels together, every corner and mode | setup +0.237 ns at slow func, every corner and mode met; hold +0.063 ns | setup **-0.004 ns**, hold +0.063 ns | signoff-9 |
-| Crosstalk delay | setup and hold not negative with crosstalk, every corner and mode, both levels and flat | setup **missed** at slow func: -0.231 ns (bank, 108 ends), -0.455 ns (top), -0.455 ns (flat), met in the other 15 sessions; hold met in all 18, least +0.036 ns | setup -0.019, -0.777, -0.777 ns; flat hold at slow shift -0.090 ns | signoff-9 |
-| Crosstalk noise | no net's glitch over the cells' least noise margin (420.7 mV) | 1 bank and 16 top nets over at the fast corner, up to 546.7 and 530.1 mV, **missed**; no clock, reset, scan enable, gate enable, SRAM control or synchronizer net over | 3 and 9 nets | signoff-9 |
-| Antenna | the kit's antenna rules (SG13G2 layout rules 7.1) | no gate over the limit at either level, on the filled streams with the banks' and SRAMs' own metal and each layer counted until a diffusion joins the gate; highest cumulative ratio 152.1 (bank) and 186.1 (top) of 200 | none over, highest 195.1 and 199.6 | antenna-1 |
-| Metal density | the kit's density rules on the delivered GDS | every rule met over the die and in every window at both levels, with fill | the same | signoff-9 |
-| Power | 346 mW in all, 60.7 mW a bank | 384.4 mW in all, 66.9 mW a bank, workload at the typical corner; **missed** | 382.8 mW, 66.5 mW a bank | signoff-9 |
+| Core clock | 6.516 ns (153.45 MHz) | setup +0.467 ns (bank), +0.310 ns (top), both modes, every corner | +0.457, +0.069 ns | signoff-10 |
+| Hold | met at every corner and mode | +0.063 ns (bank), +0.062 ns (top) | +0.063, +0.063 ns | signoff-10 |
+| Flat timing | both levels together, every corner and mode | setup +0.236 ns at slow func, every corner and mode met; hold +0.062 ns | setup **-0.004 ns**, hold +0.063 ns | signoff-10 |
+| Crosstalk delay | setup and hold not negative with crosstalk, every corner and mode, both levels and flat | setup met in the bank at slow func (+0.005 ns), **missed** at the top and flat (-0.479 ns, 429 ends; commit e986e8f -0.455 ns), met in the other 15 sessions; hold met in all 18, least +0.008 ns | setup -0.019 (bank), -0.777, -0.777 ns; flat hold at slow shift -0.090 ns | signoff-10 |
+| Crosstalk noise | no net's glitch over the cells' least noise margin (420.7 mV) | no bank net at any corner; 1 top net at the typical and fast corners (432.5 and 437.6 mV), none at the slow corner, **missed**; no clock, reset, scan enable, gate enable, SRAM control or synchronizer net over | bank 3 nets at fast (455.0 mV); top 1 at slow, 2 and 3 at typical, 5 and 9 at fast (490.0 mV) | signoff-10 |
+| Antenna | the kit's antenna rules (SG13G2 layout rules 7.1) | no gate over the limit at either level, on the filled streams with the banks' and SRAMs' own metal and each layer counted until a diffusion joins the gate; highest cumulative ratio under half the limit in the bank and 168.8 of 200 at the top (commit e986e8f: 152.1 and 186.1) | none over, highest 195.1 and 199.6 | signoff-10 |
+| Metal density | the kit's density rules on the delivered GDS | every rule met over the die and in every window at both levels, with fill | the same | signoff-10 |
+| Power | 346 mW in all, 60.7 mW a bank | 378.8 mW in all, 66.4 mW a bank, workload at the typical corner; **missed** | 382.8 mW, 66.5 mW a bank | signoff-10 |
 | Throughput | one sample in 2 cycles | 2.000 cycles per output sample at every `WINDOW` | the same | bench, `make sustained` |
 | Latency | fixed, at most 4,096 cycles | 3,456 cycles for every sample and at `WINDOW` 8, 16, 24 and 32 | the same | bench, `make sustained` |
 | Die area | at most 7 mm2 | 7.71 mm2 (3,286.56 x 2,347.38 um), **missed** | the same | route-12 |
 | Bank outline | at most 1.595 mm2 | 1.407 mm2 (1,618.56 x 869.40 um) | the same | route-12 |
 | Aspect | 1.4:1 | 1.400 | the same | route-12 |
-| Frame | the bank's macros redrawn inside its outline, the top's frame kept | both levels' die, rows, macros, pins and supply wiring equal to release 1.5 (`make frame-compare`) | top equal to release 1.4; bank's `u_history.u_ram2` and `u_ram3` 45.36 um lower | signoff-9 |
-| Bank detours | routed wire at most 1.15 times the half perimeter, at most 30 nets over 300 um beyond it | 1.096 and 21 nets (top 1.112 and 29) | 1.094 and 25 nets (top 1.104 and 27) | signoff-9 |
-| Utilization | 62% at the floorplan | 71.3% (bank), 59.6% (top), both **outside** the 1.5-point tolerance; 82.4% and 76.1% routed, over the project's 68.0% allowance | the same at the floorplan; 80.4% and 73.6% routed | gates-1, signoff-9 |
+| Frame | the bank's macros redrawn inside its outline, the top's frame kept | both levels' die, rows, macros, pins and supply wiring equal to release 1.5 (`make frame-compare`) | top equal to release 1.4; bank's `u_history.u_ram2` and `u_ram3` 45.36 um lower | signoff-10 |
+| Bank detours | routed wire at most 1.15 times the half perimeter, at most 30 nets over 300 um beyond it | 1.094 and 18 nets (top 1.107 and 36) | 1.094 and 25 nets (top 1.104 and 27) | signoff-10 |
+| Utilization | 62% at the floorplan | 71.3% (bank), 59.6% (top), both **outside** the 1.5-point tolerance; 80.3% and 69.6% routed, over the project's 68.0% allowance | the same at the floorplan; 80.4% and 73.6% routed | gates-1, signoff-10 |
 | Size | about 128,000 cells, 30 SRAMs | 167,578 cells after synthesis, 30 SRAMs | the same | route-12 |
-| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | the same | signoff-9 |
+| Bank latency | at most 4 cycles each way, equal for all banks | 1 cycle in (`fwd`, `mask`), 2 out (`bwd`, `flag`), equal | the same | signoff-10 |
 | Excision | | a tone of 1,500 LSB at subband 37.25, on for 4 frames in 16 from frame 40, in 200 LSB rms of noise, with `WINDOW` 32, measured mid-burst (each burst less its first and last 64 samples, output with the mask against output without it): 54 dB or more in every burst, median 64 dB, over 300 noise draws of the reference model (5% of bursts under 57.5 dB, and 226 draws with a burst under 63 dB) | the same | `make excision-draws`, excision-1 |
 | Pass-through | | 45 dB SNR at 200 LSB rms | the same | `make model-test` |
-| Static IR drop | 1.5% at each level, 3% in all | 0.468% at the top fed at both strap ends as the chip must join them, 0.060% in the bank; 0.570% at the top's cells and 0.513% at a bank's cells with the banks' own grids | 0.456% top, 0.059% bank; 0.842% and 0.519% with the banks' grids | signoff-9 |
-| Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 82.4% of its limit (83.1% with the banks' grids) | highest 77.9% of its limit (83.2% with the banks' grids) | signoff-9 |
-| Coverage | 90% of lines and branches | lines 100% and branches 99.6% (bank), 99.8% and 99.2% (top) | the same | signoff-9 |
-| Mutants | the sign-off bars | 100% and 85% (bank), 90.0% and 75% (top), all modules and control | the same | signoff-9 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the die area alone, which a release counts as SIGNOFF FAIL | the same | signoff-9 |
+| Static IR drop | 1.5% at each level, 3% in all | 0.437% at the top fed at both strap ends as the chip must join them, 0.060% in the bank; 0.948% at the top's cells and 0.507% at a bank's cells with the banks' own grids | 0.456% top, 0.059% bank; 0.842% and 0.519% with the banks' grids | signoff-10 |
+| Grid current | within the LEF's DC limits | every segment of both nets under the chip's feed, highest 75.4% of its limit (80.5% with the banks' grids) | highest 77.9% of its limit (83.2% with the banks' grids) | signoff-10 |
+| Coverage | 90% of lines and branches | lines 100% and branches 99.6% (bank), 99.8% and 99.2% (top) | the same | signoff-10 |
+| Mutants | the sign-off bars | 100% and 85% (bank), 90.0% and 75% (top), all modules and control | the same | signoff-10 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the die area alone, which a release counts as SIGNOFF FAIL | the same | signoff-10 |
 
 The area miss, the four attempts and what limits the die are recorded in
 [doc/floorplan.rst](doc/floorplan.rst), section Area, and in runs area-1
@@ -183,33 +185,36 @@ model and the crosstalk and glitch analyses.
 ## Open items
 
 - With crosstalk counted, setup at the slow corner in the functional mode
-  misses by 0.231 ns in the bank (108 ends, worst
-  `u_schedule.mask_cycle[3]` to `u_ifft64.u_stage1.out_im[5]`, all 108 in
-  the inverse transform `u_ifft64`), 0.455 ns at the top (229 ends) and
-  0.455 ns flat (run signoff-9), against 0.019, 0.777 and 0.777 ns at
-  release 1.5, whose bank missed on one end. The top's worst is the forward
-  radix-4 stage (`u_radix4_fwd.read_word[18]` to `diff_bd_re[15]`), and its
-  ends are the synthesis window multiply (112), the inverse radix-4 stage
-  (79) and the forward one (30), whose products and additions take the
-  whole cycle. A cut in `fde_cmul` or in the inverse stage needs a cycle
+  misses by 0.479 ns at the top and flat (429 ends, worst
+  `u_radix4_fwd.diff_ac_re[1]` to `u_radix4_fwd.mult_re[14]`; run
+  signoff-10), against 0.455 ns at commit e986e8f and 0.777 ns at release
+  1.5; the bank meets it (+0.005 ns). The top's ends are the synthesis
+  window multiply (156), the inverse radix-4 stage (124), the forward one
+  (82) and the analysis window (67): ripple additions and products of
+  `a22oi_1` and `o21ai_1` cells, which have no larger size, so sizing
+  reaches no further, the repair keeps no buffer there, and the routing
+  alone moves the worst ends by about 0.05 ns between builds (run
+  crosstalk-4). A cut in `fde_cmul` or in the radix-4 stages needs a cycle
   that the specification's latency table does not leave, and a two-stage
   window multiply routed worse (review section of release 1.5 in
   [doc/design_review.rst](doc/design_review.rst)). Hold with crosstalk is
-  met in all 18 sessions, least +0.036 ns. The method counts every
+  met in all 18 sessions, least +0.008 ns. The method counts every
   overlapping aggressor as switching against the victim with an equal slew
   and clock nets as always switching, which bounds the delay but overstates
   it.
-- After three passes of the flow's glitch repair, one bank net (`_18881_`,
-  546.7 mV) and sixteen top nets (13 in the functional mode) stay over the
-  cells' least noise margin of 420.7 mV at the fast corner, the top's worst
-  `ring_out[1]` at 530.1 mV (run signoff-9), against 3 and 9 nets at
-  release 1.5. No clock, reset, scan enable, clock-gate enable, SRAM
-  control or synchronizer net is over at any corner.
+- After up to five passes of the flow's glitch repair, one top net
+  (`_33347_`, behind an `o21ai_1` of 4.5 kOhm) stays over the cells' least
+  noise margin of 420.7 mV, at 432.5 mV at the typical corner and 437.6 mV
+  at the fast corner in both modes (run signoff-10); no bank net is over at
+  any corner and no top net at the slow corner, against 3 bank and 9 top
+  nets at release 1.5 and 1 bank and 16 top nets at commit e986e8f. No
+  clock, reset, scan enable, clock-gate enable, SRAM control or
+  synchronizer net is over at any corner.
 - The global router sets the top's port and bank pin rule aside on 371 of
   the 449 nets in the channel between the banks, so the rule is not claimed
   there; the detailed router keeps it on every path of 763 of the 840 nets
   that carry it at the end (`make spacing-rules`, run route-12, on release
-  1.5; not run on e986e8f).
+  1.5; not run on the layouts since).
 - The die is 7.71 mm2 against the 7 mm2 limit, so the top is not signed
   off. Four attempts took it from 8.58 mm2: copy registers as plain flops on
   the scan chains, the full halo only on macro edges with pins and the
@@ -221,8 +226,8 @@ model and the crosstalk and glitch analyses.
   0.07 mm2 and a single-port at 0.05 mm2, 2.02 mm2 for the 30 macros, but
   the kit's are 0.0963 and 0.0495 mm2, 2.70 mm2, so the macros take
   0.68 mm2 (9.7% of the 7 mm2) more than the requirements planned.
-- The workload power is 384.4 mW against the 346 mW asked, and a bank
-  draws 66.9 mW against 60.7 mW (run signoff-9; 382.8 mW and 66.5 mW at
+- The workload power is 378.8 mW against the 346 mW asked, and a bank
+  draws 66.4 mW against 60.7 mW (run signoff-10; 382.8 mW and 66.5 mW at
   release 1.5, 357.8 mW and 61.5 mW at release 1.4). The median's pipeline registers of release 1.5, which
   setup with crosstalk needed, add 6.6 mW a bank. The 30 SRAMs draw about
   128 mW at their functional rate, and the transforms' delay lines and the
@@ -232,15 +237,15 @@ model and the crosstalk and glitch analyses.
   outline allowed (run power-2).
 - The bank's cells fill 71.3% of its placeable area at the floorplan and
   the top's 59.6%, against the 62% target and the project's 1.5-point
-  tolerance, and the routed levels reach 82.4% and 76.1% (80.4% and 73.6%
-  at release 1.5, before the antenna diodes), over the 68.0%
+  tolerance, and the routed levels reach 80.3% and 69.6% (80.4% and 73.6%
+  at release 1.5), over the 68.0%
   that the project's floorplan check allows (the bank's placed level too,
   at 74.9%). The median's 1,148 pipeline registers (review row BP-4), which
   setup with crosstalk needed, take the bank's fixed outline, and the
   top's RTL changes took 1,615 cells out of its logic (run route-12). The
   floorplan figures are from `make utilization`, the placed from `make
   flow-check` (run gates-1) and the routed from `make flow-check-final`
-  (run signoff-9).
+  (run signoff-10).
 - Sign-off's power model counts an SRAM port whose select and enable are
   one net at its duty squared, so partly enabled ports read low at both
   releases (run power-2).
@@ -248,8 +253,8 @@ model and the crosstalk and glitch analyses.
   which shorts the rails, and takes each bank as one node. On release 1.1
   that put 174% of the DC limit through two via stacks that carry 11% with
   the banks' grids (run ir-2). `make ir-flat` measures the grid without both
-  and stands beside sign-off's figures; both pass on e986e8f (run
-  signoff-9).
+  and stands beside sign-off's figures; both pass on the layouts of
+  7386a6a (run signoff-10).
 - In shift mode the top's constraints hold the 35 ADC and ring inputs by
   case analysis, so their paths to the scan flops' `D` pins and the clock
   gates' `GATE` pins are not timed in that mode. No register samples them
@@ -280,11 +285,17 @@ IHP extra rules and the density rules on the top's filled GDS (run
 signoff-8). The bank passes its release bars, and the top fails them on the
 die area alone, as `signoff/pending` lists.
 
-After 1.5, commit e986e8f places antenna diodes beside the gates that a
+After 1.5, commit e986e8f placed antenna diodes beside the gates that a
 wire hidden from a level's own antenna check reaches and beside the gates
-far from their drivers, and adds `make antenna` (runs antenna-1 and
-signoff-9); its layouts keep release 1.5's frame, and no release has been
-cut from it. The results table gives its figures.
+far from their drivers, and added `make antenna` (runs antenna-1 and
+signoff-9); its layouts left the bank's setup with crosstalk at -0.231 ns
+and one bank and 16 top nets over the glitch margin. Commits 124efbf and
+7386a6a take out the far-sink diodes in favour of bridges on the routed
+wires, size the bank's cells against crosstalk without buffers, repair
+setup with crosstalk in each glitch pass and give a spread net that is
+still over a stronger driver (run crosstalk-4), and CI holds crosstalk and
+noise to their rows. Their layouts keep release 1.5's frame, and no release
+has been cut from them. The results table gives their figures.
 
 Between 1.4 and 1.5 the bank's floorplan is drawn from its data flow and
 the paths that crosstalk left negative are cut in RTL. Each change is
