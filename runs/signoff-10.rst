@@ -134,3 +134,21 @@ The mutant survivors are those of release 1.5 (bank 95, 100 and 106; top 8,
        density (highest 38.1% of the DC limit in the bank, 75.4% at the
        top) and pin grid pass; the floorplan check of the final layouts
        fails on utilization alone (row flow-check-final)
+   * - ``make xcheck``, ``make scan``, ``make equiv``
+     - PASS: four-state reset check; scan flush of all ten chains at both
+       levels in two and four states; both final netlists equal to the RTL
+   * - ``make utilization``
+     - the floorplans of release 1.5 (71.3% and 59.6%, row utilization)
+   * - ``make handoff``
+     - PASS: both levels' views written, the top's at every corner in both
+       modes, in the folder of trial E with this run's sign-off records,
+       whose layouts are this run's file for file
+   * - ``make power-table``, ``make power-table-fault``
+     - PASS: the top's rows sum to sign-off's 378.809 mW and the bank's to
+       66.376 mW; every bad input fails
+
+``make signoff`` ended with ``signoff: some steps failed`` on the rows
+flow-check-final, utilization, crosstalk and noise alone; its make
+crosstalk, make noise, make antenna and make flat-timing gave the figures
+above, which trial E's folder had given first, and its make ir-flat those
+of a run of the same target in this folder after both sign-off runs.
